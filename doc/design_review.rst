@@ -1,0 +1,270 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work, apart from its writing
+and against the requirements and the plan alone. Each of three parts of the review
+looked for one kind of fault across the whole design: ordinary operation (O),
+limits, errors and mode changes (L), and budgets (B). A finding was kept only with
+a concrete case worked through the plan step by step. The plan was then changed,
+and no requirement was eased. A second review of the changed plan, made the same
+way, gave six more cases (S). The tables keep the failing case, its severity, the
+fix as it now stands, and the test or run that covers it. Bench runs are described
+by what they do, and the bench gives them their names.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A one-block ONLY message at offset 0 is followed by a second message, which
+       starts at stream byte 520. An offset of 12 bits in 64-byte units cannot
+       name that byte. Sent as offset 8, the first 8 bytes of block 1 are taken as
+       block 0's PI and the queue pair fails its guard.
+     - serious
+     - The sideband offset is a 7-bit block number and a 7-bit 8-byte word within
+       the 520-byte interval, and the opcode has 2 bits.
+     - bench run with messages of 1, 3, 7 and 9 blocks back to back on one queue
+       pair, and the message model
+   * - O2
+     - The 12-bit beat offset wraps after 4,096 beats, which is 63 phase periods
+       of 65 beats and one beat more. The wrap lands 64 bytes into block 504.
+       Entries and slots are stranded and all later blocks are misplaced.
+     - serious
+     - Block numbers wrap at 128, a whole number of intervals, so each queue pair
+       places into a 64 KiB ring of its own.
+     - bench run across the ring wrap at the sustained rate
+   * - O3
+     - 25 queue pairs receive 64 KiB writes in order, round robin. Each keeps its
+       open front block in a tracker entry between packets, and the 33rd
+       allocation fails with no disorder at all.
+     - serious
+     - The open front block is parked in its block tracker word, with its slot in
+       the context. Tracker entries serve only disorder and packets in flight. At
+       most 64 blocks are parked (see S3).
+     - bench run with 64 queue pairs interleaved in order, and one with the
+       disorder window full
+   * - O4
+     - Packet a (PSN P) ends, a packet of another queue pair follows, and a's PSN
+       P+1 starts before a's context write has reached the RAM. It reads the old
+       expected PSN, its commit undoes the advance, and a later PSN fails.
+     - serious
+     - All context writes go through one write path, and a first-item read takes
+       the newest pending value for its queue pair.
+     - pipeline model with the a, b, a sequence, and a bench run alternating queue
+       pairs with short packets
+   * - O5
+     - An error frees the slot of a block whose AW is out and whose W beats 4 to 7
+       are still unread. Another queue pair takes the slot, and its data goes out
+       in the first queue pair's burst.
+     - serious
+     - An error frees at once only the slots of filling and parked blocks. A
+       verified block's slot is freed when the scheduler discards it, and an
+       issued block's slot when its write response is accepted (S2 moved this from
+       the last W beat).
+     - message model (slot ownership), and a bench run with an error during a W
+       stall
+   * - L1
+     - The slot reuse of O5, and a queued block that issues after its queue pair
+       has left error sends another queue pair's data.
+     - serious
+     - As O5. W beats of a queue pair in error carry zero strobes and earn no
+       block record. A ``QP_PSN`` write takes effect only after all blocks queued
+       or issued at its arrival has left.
+     - as O5, and a bench run that clears an error while writes are queued
+   * - L2
+     - About 1.3 us of DMA or completion backpressure fills all 128 slots. Each
+       active queue pair is then put in error in turn, and up to 256 error records
+       meet a stalled link with nowhere to wait.
+     - serious
+     - Ingress stalls before a first beat when fewer than 9 slots are free, which
+       always clears, since at most ``TRACKER_ENTRIES`` + 64 slots are filling or
+       parked. Window overflow is left only for disorder beyond the tracker. Error
+       records wait in a 256-bit pending map. S1 and S3 extend this.
+     - bench runs with long ``dma_awready``, ``dma_wready`` and ``cpl_ready``
+       stalls in mid-traffic, checking that no error appears and no record is lost
+   * - L3
+     - O2 seen from the limits: a queue pair fails once its stream passes 256 KiB.
+     - serious
+     - As O1 and O2.
+     - as O2
+   * - L4
+     - A register write moves a queue pair's base page at t+30 while a packet of
+       that queue pair read the context at t. The packet's commit at t+70 writes
+       the old page back. An error from ``dma_bresp`` set at t+30 is undone in the
+       same way.
+     - serious
+     - A commit writes only the fields the packet owns and keeps an error set
+       meanwhile. A register write to a queue pair waits until none of its packets
+       is in flight.
+     - pipeline model, and bench runs with a register write and with a DMA error
+       during a packet of the same queue pair
+   * - L5
+     - A ``core_clk`` reset alone in mid-burst clears the W beat count while the
+       DMA engine waits for five more beats. All later bursts are misaligned and
+       responses are charged to the wrong blocks.
+     - serious
+     - ``core_rst_n`` is applied only together with the transport and DMA engines'
+       port resets. The ports stay idle through the reset and the 256-cycle
+       context initialization.
+     - bench run that resets the core domain and the bench's engine models
+       together in mid-traffic, with an access in the first cycle after release
+   * - B1
+     - Supply pins on M6 run parallel to the chip's M8, and the chip reaches them
+       only at via stacks. A mesh model of the planned M5 and M6 grid over the 19
+       macros drops 4% with feeds every 25 um and 10% every 50 um, while the
+       default feed over all M6 pins reads 0.2% and hides it.
+     - serious
+     - The supply pins are wide M7 straps, which the chip's M8 crosses and lands
+       on at every crossing. M5 is denser over the staging array. The drop is also
+       analysed with sources only at the M7 by M8 crossings at the chip's pitch.
+     - sign-off IR check, and the project's IR run with those sources
+   * - B2
+     - ``dma_wready`` falls during a read burst. Stopping grants in the same cycle
+       misses timing by 30 to 60 ps over 380 um, and a skid buffer of three or
+       four beats adds about 2,000 ungated flops and breaks the gating budget.
+     - serious
+     - A registered copy of ``dma_wready`` stops the grants one cycle later, and
+       beats already read wait in their banks' capture registers, one beat a bank.
+       S4 adds the unregistered input's control of the W register.
+     - bench run with random ``dma_wready``, and placed timing of the grant and
+       gate-enable paths
+   * - B3
+     - The ungated flop count left out the 513-flop read-return register. Coverage
+       is then 60.8% at 32 entries and under 60% from 35 entries.
+     - moderate
+     - The read-return register is gone, the mux feeding the W output register
+       directly. Coverage is tracked at each synthesis against
+       ``TRACKER_ENTRIES``.
+     - gating coverage script at each synthesis, at the chosen tracker size
+   * - B4
+     - SRAM clocks taken from the first level below a bank gate arrive about
+       105 ps ahead of the bank's flops, against the 80 ps skew limit.
+     - moderate
+     - SRAM clocks come from the level above the bank's leaf buffers, 30 +- 10 ps
+       ahead, inside the skew budget.
+     - clock figures script: insertion, skew and SRAM lead at SS and FF
+   * - B5
+     - Bank 3's gate was placed between pairs B and C, which abut back to back
+       with no room between them.
+     - moderate
+     - Bank 3's gate sits in the south end of channel C, and its gated clock
+       crosses to channel B over the macros on M5 to M7.
+     - floorplan check script and the placed layout picture
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One-beat LAST packets arrive back to back, and each brings a
+       read-merge-write to the same bank faster than the bank's merge path can
+       take them. No ingress stall covers this. The merge path overruns and an
+       item is lost.
+     - serious
+     - A first beat is admitted only while each bank's write queue has room and
+       the context and block tracker RAMs can take the packet's accesses. The
+       queues are sized for all items of the packets already accepted.
+     - bench run with one-beat LAST packets back to back merging into one bank,
+       checking the data and that ``ing_tready`` falls only before first beats
+   * - S2
+     - An issued block's slot is freed after its last W beat and taken by another
+       queue pair before the block's write response returns. The response, and an
+       error in it, is charged to the new owner.
+     - serious
+     - An issued block's slot is freed only when its write response is accepted,
+       and the response's owner is kept in the in-order record of issued writes.
+     - bench run that holds write responses back while slots are reused, with an
+       error response among them, checking records and causes
+   * - S3
+     - 65 queue pairs each end a packet with an open block while all traffic is in
+       order. The 65th finds no parking place and is put in error, though nothing
+       is out of order.
+     - serious
+     - A packet that may park reserves a place at its first beat. If none is free,
+       the packet is dropped without commit, its queue pair's PSN and state stay,
+       and a resend record is sent.
+     - bench run with more than 64 queue pairs interleaved in order, checking the
+       resend records and that no error appears
+   * - S4
+     - With ``dma_wready`` registered, the W output register loads the next beat
+       in the cycle in which ``dma_wready`` falls and overwrites a beat that was
+       not accepted, which breaks the AXI rule.
+     - serious
+     - The unregistered ``dma_wready`` controls the W register and the capture
+       advance, and the registered copy only stops grants. The path is budgeted
+       from the 470 ps input delay.
+     - bench run with ``dma_wready`` falling in mid-burst, for single cycles and
+       long runs, checking that each beat leaves once and in order, and placed
+       timing of the path
+   * - S5
+     - The synchronous reset does not reach the integrity pipeline, whose gate is
+       closed during reset because its enable comes from registers that are being
+       reset. Its registers keep unknown or stale values.
+     - serious
+     - The synchronized reset is ORed into each regional gate enable, and it lasts
+       at least 4 cycles.
+     - four-state simulation in which no control output is unknown after reset,
+       and a bench run with a reset in mid-traffic
+   * - S6
+     - A ``mgmt_clk`` reset during a register write changes the held address and
+       data while the core side copies them, or restarts the handshake while the
+       core still holds its acknowledge. The write lands on the wrong register or
+       with the wrong data.
+     - moderate
+     - Held address and data are not reset. ``core_clk`` cancels a waiting access
+       when its request drops. After a mgmt reset no new access starts until the
+       synchronized acknowledge is low.
+     - bench run with a mgmt reset at each step of a register write, followed by
+       an access in the first cycle after release
+
+Left to the specification
+-------------------------
+
+The first review did not check four items and left them to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - item
+     - settled in the specification
+     - covered by
+   * - register port under a reset of either domain
+     - A core reset leaves the mgmt side's request standing, and the access is
+       performed after the context initialization and acknowledged then. A mgmt
+       reset follows S6, and ``reg_ack`` is low through it (specification, section
+       Resets).
+     - bench runs resetting each domain alone during an access and accessing in
+       the first cycle after release
+   * - leaving scan shift
+     - ``scan_clk`` stops, ``scan_en`` falls, and both functional resets are
+       asserted before ``scan_mode`` falls and held until the functional clocks
+       have run four cycles, which makes a clock mux glitch harmless
+       (specification, section Scan).
+     - scan shift simulation ending with that sequence, followed by a packet
+   * - chains across the two functional domains
+     - The ``mgmt_clk`` flops form the tail of one chain, which crosses once, from
+       the late ``core_clk`` tree into the early ``mgmt_clk`` tree. That crossing
+       costs setup at 10 ns and no hold, and needs no lockup latch. The
+       synchronizer stages stay out of the chains.
+     - scan shift simulation through all chains, and shift-mode timing
+   * - PSN compare at the 2^24 wrap
+     - The distance is (psn - expected) mod 2^24, and the expected PSN advances
+       modulo 2^24. The window of eight and the bitmap work across the wrap.
+     - bench run across the PSN wrap with packets out of order

@@ -1,0 +1,840 @@
+Hyrax-RXDP specification
+========================
+
+Hyrax-RXDP places the payload of RDMA WRITE messages that carry T10 protection
+information into host memory. One instance serves one 400 GbE port, and the chip
+carries two. It takes RoCEv2 packets from the transport engine, checks the
+invariant CRC (ICRC) of each packet and the guard and tags of each 512-byte
+protection block, holds the data in a 64 KiB staging buffer until its block has
+passed, and writes each passed block to the DMA engine as one AXI4 burst of eight
+64-byte beats. Written blocks, queue pairs that fail and packets to be resent are
+reported on a 64-bit completion link.
+
+The design is one flat level, ``hyrax_rxdp``, in ASAP7 with a 941 ps core clock
+(1.0625 GHz). It is planned at about 50,000 cells and holds 19 SRAM macros. The
+ports, the packet, sideband and record formats, the registers, and what is seen at
+the ports when requests meet or a domain is reset are given in the interface
+specification (Hyrax-RXDP interface). This document gives the function behind
+them, the pipeline, the memories, the clock plan, the floorplan and the power
+grid.
+
+
+Function
+--------
+
+Data flow
+~~~~~~~~~
+
+Packets arrive on the ingress stream at up to one 64-byte beat per cycle, with a
+sideband on the first beat that names the packet's queue pair, PSN, opcode and
+offset (interface specification, section Sideband). The integrity pipeline
+registers each beat, runs the ICRC over the whole packet and, beside it, strips
+the headers and realigns the payload onto block-aligned data beats. Beat m (0 to
+7) of block k holds data bytes 64m to 64m+63 of that block, with a mask of its
+valid 8-byte lanes. The guard checker then forms each beat's guard contribution
+and separates the protection information (PI). Each block-aligned item leaves the
+integrity pipeline carrying at most one data beat and one PI word of the same
+block, and the items of one block come in stream order.
+
+Control matches each item against the blocks in flight, takes a staging slot for a
+block it has not seen, writes the data into the staging buffer, and at the end of
+each packet commits it or puts its queue pair in error. A block that passes is
+handed to write-out, which reads its eight beats from the four staging banks and
+sends the burst on the DMA write channel. The DMA engine's write response ends the
+block's life in the staging buffer and earns its block record.
+
+The block sustains 0.75 beats per cycle in and out (408 Gb/s) while disorder stays
+within the reorder tracker. The ICRC, the realigner and the guard checker are
+built for one beat per cycle, which leaves 25% margin. ``TRACKER_ENTRIES`` sets
+the disorder window, not the rate.
+
+Protected stream and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each queue pair has a protected receive stream made of 520-byte intervals, each
+512 data bytes followed by 8 bytes of PI. A message is a whole number of
+intervals. The sideband offset of a packet names the interval (block number) and
+the 8-byte word inside it (0 to 64) where the packet's first payload byte falls.
+Payload byte j of the packet is stream byte::
+
+    s = (520 * block + 8 * word + j) mod (520 * 128)
+
+Stream byte s lies in interval k = s div 520 at position p = s mod 520. For p <
+512 it is data byte p of block k, otherwise PI byte p - 512. The block number
+wraps at 128, a whole number of intervals, so each queue pair places into a ring
+of 128 blocks (64 KiB of data) in host memory. Block k of queue pair q is written
+to::
+
+    addr = {WINDOW[63:30], ((base_page(q) << 12) + (k << 9)) mod 2^30}
+
+where WINDOW is the 1 GiB window held in two registers and ``base_page`` is the
+queue pair's ring base in 4 KiB pages. The PI is checked and never written. The
+RETH fields and the PSN and opcode inside the BTH are not used for placement.
+
+Because a packet that does not end its message carries at least 1,024 payload
+bytes, a protection block straddles at most one packet boundary and has at most
+one beat that a boundary splits. PI never straddles a packet. A packet carries at
+most 4,096 payload bytes and the PSN window spans eight packets. At most 32 KiB of
+a queue pair's stream can be staged at once. Two staged blocks of one queue pair
+therefore never share a block number.
+
+Block checks
+~~~~~~~~~~~~
+
+The guard is the T10-DIF CRC-16 over the 512 data bytes. With a zero seed and no
+final inversion the CRC is linear. The guard checker therefore computes the CRC of
+each data beat (missing lanes as zero), multiplies it by the constant for the
+beat's position in the block, and the block's syndrome is the XOR of these terms
+and of the received guard. The syndrome does not depend on the order in which
+beats arrive, and it is zero exactly when the guard matches.
+
+The expected reference tag of a block is addr[40:9] of its destination, which the
+initiator knows because it addresses the ring. The expected application tag is the
+``APP_TAG`` register. A received application tag of 0xFFFF disables both tag
+checks. The guard is always checked.
+
+A block passes when its syndrome is zero, all 512 data bytes and its PI have
+arrived, its tags compare (or are disabled), and all packets that touched it
+passed its ICRC. The last condition is known only at the last item of a packet, so
+blocks pass only when a packet commits.
+
+Packet sequence and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue-pair context holds the expected PSN E, a bitmap B of the next PSNs
+already received (bit d stands for PSN E + d, d = 1 to 7), the state (idle, active
+or error), the error cause, the parked slot and the ring base page.
+
+At a packet's first item control reads the context, taking the newest value of any
+write still on its way to the RAM. A packet for a queue pair in error is dropped
+without a record. A packet for an idle queue pair puts it in error with cause PSN.
+Otherwise d = (psn - E) mod 2^24, and d of 8 or more, or B[d] set, is a PSN error.
+With the difference taken modulo 2^24, the window works across the wrap (with E =
+0xFFFFFE, PSN 0x000001 gives d = 3).
+
+At the packet's last item the packet commits, if its ICRC is good, none of its
+checks failed and its queue pair is not in error. d is taken again against the
+newest E, because a packet that started out of order becomes in order when its
+predecessor commits while it is in flight. For d = 0, E advances by one plus the
+number of consecutive set bits B[1], B[2] and so on, and B shifts down by the same
+count. For d > 0, B[d] is set. The commit writes E, B and the parked slot into the
+newest copy of the word. A packet that fails makes no commit, and neither does a
+packet whose queue pair entered error while it was in flight. An error set
+meanwhile therefore stays, and the error record carries the E from before the
+failing packet.
+
+Parking
+~~~~~~~
+
+A queue pair that receives in order holds no reorder tracker entry between
+packets. When an in-order packet commits and its last block is incomplete, with
+the rest in the next PSN, that block is parked. Its partial state (syndrome, words
+received, split beat) is written into its block tracker word and its slot into the
+context's parked slot. The next in-order packet finds the parked slot at its first
+item, reloads the word into a tracker entry and continues the block. Only disorder
+therefore holds entries across packets, and the tracker size bounds the disorder
+window rather than the number of active queue pairs. Out-of-order packets keep
+their incomplete blocks in the tracker until the missing packet arrives.
+
+At most 64 blocks are parked or have a place reserved. A packet reserves a parking
+place at its first item when d = 0, its opcode is FIRST or MIDDLE, and its queue
+pair holds no parked block. A packet that reloads a parked block takes over that
+block's place. If no place is free, the packet is dropped at its first item and
+not committed, E, B and the state stay as they are, no error is raised, and a
+resend record for (queue pair, E) is sent. At the commit the packet's last block
+(that of its last item with data or PI) is parked if the packet holds a place and
+the block is incomplete, and a place not used is released.
+
+A parked block stays in its tracker entry until its block tracker write is done. A
+packet of the same queue pair that follows closely may therefore find the block
+still in the entry, and then continues it there instead of reloading it.
+
+Staging slots
+~~~~~~~~~~~~~
+
+The staging buffer holds 128 block slots. A slot is held by exactly one owner at a
+time.
+
+========  =======================  ====================  ==============================
+state     owner                    entered by            left by
+========  =======================  ====================  ==============================
+free      slot pool                reset, purge,         allocation by an item that
+                                   discard, response     matches no tracker entry
+filling   tracker entry            allocation, reload    park, pass at commit, purge
+parked    context and block        park at commit        reload, purge
+          tracker word
+verified  write-out's verified     pass at commit        AW issue, discard
+          map
+issued    record of issued writes  AW issue              acceptance of its write
+                                                         response
+========  =======================  ====================  ==============================
+
+A purge frees the filling and parked slots of a queue pair at once. A verified
+block of a queue pair in error is discarded when the scheduler reaches it (slot
+freed, no AW). An issued block keeps its slot until its write response has been
+accepted, whether or not its queue pair is in error, and the response is charged
+to the owner kept in the record of issued writes, not to the block tracker word. W
+beats of an issued block whose queue pair is in error carry zero strobes, and its
+response earns no block record.
+
+At most ``TRACKER_ENTRIES`` + 64 slots are filling or parked (104 at the largest
+allowed tracker). At least 24 slots therefore hold verified or issued blocks or
+are free, and those drain through the DMA port.
+
+Errors
+~~~~~~
+
+=====  ===============  ================================================================
+cause  name             found
+=====  ===============  ================================================================
+1      ICRC             at the last item of a packet whose ICRC fails
+2      guard            at the last item, for a block completed by the packet with a
+                        nonzero syndrome
+3      tag              at the last item, for a block completed by the packet whose tags
+                        differ
+4      PSN              at the first item: idle queue pair, d of 8 or more, or B[d] set
+5      window overflow  at an item whose block needs a tracker entry when none is free
+6      DMA error        at the acceptance of a write response with ``dma_bresp`` not
+                        zero
+=====  ===============  ================================================================
+
+The first failure found decides the cause. PSN is judged at a packet's first item
+and window overflow at once, at the item concerned. At the last item the order is
+ICRC, then guard, then tag, each over all the blocks that the packet completed
+(all 64 data words and the PI). The tag result of a block is kept in its entry
+from the arrival of its PI.
+
+A failure sets the queue pair's state to error with its cause, sets its bit in the
+256-bit error map, sets its pending error record, and purges the queue pair. Any
+packet of that queue pair still in flight loses its remaining items and makes no
+commit. Later packets of the queue pair are dropped at their first item without a
+record. A queue pair already in error takes no second cause and sends no second
+record. Only a ``QP_PSN`` register write takes it out of error.
+
+Stalls
+~~~~~~
+
+``ing_tready`` falls only before a packet's first beat, and only for conditions
+that clear without further ingress:
+
+* too few free staging slots: a packet can touch 9 blocks (4,096 payload bytes
+  starting anywhere cross at most 9 intervals), so control keeps 9 slots for each
+  packet admitted and not ended, less the slots those already hold, plus 13 for
+  the next packet and two short packets that may be accepted before control sees
+  them,
+* a staging bank's write queue lacks room for the items that packets already
+  admitted can still send to it,
+* the context RAM cannot take the new packet's read, because context writes are
+  still queued or an earlier first-beat read is still waiting (as after a run of
+  one-beat packets, each of which needs a read and a commit write),
+* eight or more blocks wait for their block tracker write.
+
+Each bank's write queue is sized for all items that can reach it after the last
+admission check, and a packet once admitted never finds a full queue. Within a
+packet ``ing_tready`` stays high, except that the realigner may hold it low for
+one cycle after a last beat to flush its residue.
+
+Conditions that would not clear become errors or drops instead of stalls. A block
+that needs a tracker entry when none is free puts its queue pair in error (window
+overflow), and a packet that finds no free parking place is dropped with a resend
+record.
+
+Register writes to a queue pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write to a queue pair waits until the queue pair is settled, with no
+packet of it in flight and no verified block of it left in the tracker. A
+``QP_PSN`` write then takes the set of blocks queued or issued in write-out and
+waits until all of them have left. Either write is made only if the queue pair is
+still settled in that cycle, and otherwise the wait starts again. Ingress is not
+stalled for it, and a register write to a queue pair that receives without pause
+can wait long. The ``QP_PSN`` write sets E and the state, clears B and the cause,
+purges the queue pair without a record, and clears its error map bit and its
+pending error record. A packet is in flight from its first beat until its last
+item has been processed by control. DMA error responses are taken while a register
+write waits, since the blocks it waits for may need them to leave.
+
+
+Pipeline
+--------
+
+Placement latency is counted from the cycle in which the last beat of the packet
+that completes a block is accepted at the ingress port to the cycle in which the
+block's first W beat is presented (``dma_wvalid`` high), with no other traffic and
+the DMA engine always ready. The limit is 15 cycles. The table follows that beat
+and the block through the pipeline.
+
+========  ==================  ==========================================================
+cycle     region              work
+========  ==================  ==========================================================
+c         ingress port        last beat accepted at the ingress port
+c+1       port registers      ingress port register
+c+2, c+3  integrity, gated    ICRC, two stages, beside header strip and realigner
+c+4, c+5  integrity, gated    guard checker (beat CRC, position weighting, PI), item on
+                              ``pl_*`` in c+5
+c+5       control             match cycle: item compared with all entries, staging write
+                              issued
+c+6       control             update cycle: entry updated, commit decided
+c+7       control, write-out  ``vfy_valid``, block tracker word written as verified
+c+8       write-out           scheduler pick, block tracker read granted
+c+9       write-out           block tracker RAM read
+c+10      write-out           ``bt_rd_valid``, error map check, AW and first grant
+                              registered
+c+11      bank, gated         ``dma_awvalid``, SRAM read of beat 0
+c+12      bank, gated         beat 0 in its bank's capture register
+c+13      port registers      four-way read mux into the W output register
+c+14      DMA port            ``dma_wvalid`` with beat 0
+========  ==================  ==========================================================
+
+The budget is 14 cycles, and 15 when the realigner needs its flush cycle after the
+last beat. The limit of 15 is met with no cycle to spare. A split beat's
+read-merge-write does not lengthen it. The merge of beat m is issued no later than
+the block's last item, while the read of beat m is granted m cycles after that of
+beat 0, and a read waits only for writes of its block in the same bank. If the run
+shows a cycle more, the first bank grants are issued beside the block tracker read
+instead of after it, which gains two cycles at the cost of reading blocks that are
+then discarded. The measured figure (``FIGURE latency_cycles`` of the bench's
+latency run) will be entered here once the bench runs on the RTL.
+
+Verified blocks are kept in a 128-bit map, and the order in which the scheduler
+takes them is free. Between a packet's commit and its blocks' writes nothing
+depends on that order, since each block has a destination of its own.
+
+
+Memories
+--------
+
+====================================  ===================  =====  ============  =====================
+use                                   macro                count  size (um)     wrapper
+====================================  ===================  =====  ============  =====================
+staging, banks 0 to 3, slices 0 to 3  ``fakeram_256x128``  16     16.72 x 84.0  ``rxdp_sram_256x128``
+block tracker, first and second word  ``fakeram7_128x64``  2      16.72 x 21.6  ``rxdp_sram_128x64``
+queue-pair context                    ``fakeram_256x64``   1      16.72 x 42.0  ``rxdp_sram_256x64``
+====================================  ===================  =====  ============  =====================
+
+The macros are single ported, with all signal pins on M4 along one edge (the west
+edge when not mirrored). A read returns data only in the cycle after it, and the
+kit's model drives X after a cycle with the chip enable low. ``fakeram7_128x64``
+ships no model, and the project keeps one of its own.
+
+The macros' Liberty is typical only (read 218 ps after the clock, 50 ps setup and
+50 ps hold on each input), and their delays carry a 10% derate at all corners. All
+timing figures that rest on a macro arc, the SRAM read path, the setup and hold at
+the macro inputs and the SRAM clock lead among them, is an estimate.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Beat m (0 to 7) of the block in slot s (0 to 127) is held in bank m mod 4 at word
+address 2s + m div 4. A bank is four macros side by side forming one 512-bit word,
+with slice j holding bytes 16j to 16j+15 of the beat (bits 128j+127 to 128j). The
+four banks hold 128 blocks of 512 bytes. PI is not staged.
+
+====  ===================================  ===================================
+bank  slices 0 and 1                       slices 2 and 3
+====  ===================================  ===================================
+0     pair A, row 0, west and east column  pair A, row 1, west and east column
+1     pair B, row 0, west and east column  pair B, row 1, west and east column
+2     pair C, row 0, west and east column  pair C, row 1, west and east column
+3     pair B, row 2, west and east column  pair C, row 2, west and east column
+====  ===================================  ===================================
+
+The macros have no write mask. A beat that a packet boundary splits is therefore
+written twice. The part that arrives first is written with its missing lanes zero,
+and the part that arrives second by a read-merge-write in the bank's write path,
+in which lanes outside the item's mask keep their stored value. Writes to one bank
+are served in order, and a read of a block's beat is granted only after all writes
+of that block in the same bank have left the bank's write queue.
+
+Block tracker
+~~~~~~~~~~~~~
+
+The block tracker is two ``fakeram7_128x64``, one 64-bit word in each per staging
+slot. The first holds what write-out needs to issue a verified block, and the
+second the partial state of a parked block.
+
+======  =========  ============================
+macro   bits       field
+======  =========  ============================
+first   7:0        queue pair
+first   14:8       block number
+first   35:15      destination addr[29:9]
+first   38:36      state, 3 for verified
+second  15:0       partial guard syndrome
+second  22:16      data words received, 0 to 64
+second  23         PI received
+second  24         tag compare failed
+second  25, 28:26  split beat valid, split beat
+second  35:29      block number
+======  =========  ============================
+
+Unlisted bits are written zero. The verify write goes to the first macro in the
+cycle of ``vfy_valid``, and write-out's issue read reads it back and returns
+``bt_rd_addr`` = {WINDOW[63:30], destination, 9'b0}. The park write and the reload
+read use the second macro. Each macro's port is arbitrated on its own: on the
+first, verify writes go ahead of issue reads, which are refused and repeated, and
+on the second, reload reads go ahead of park writes. Allocation and freeing of a
+slot are kept in the slot pool in flops and do not access the words.
+
+Queue-pair context
+~~~~~~~~~~~~~~~~~~
+
+One ``fakeram_256x64`` word per queue pair, at the queue pair's number.
+
+=====  ===============  =======================================================
+bits   field            use
+=====  ===============  =======================================================
+23:0   expected PSN     E
+31:24  received bitmap  bit 24+d for PSN E+d (d = 1 to 7), bit 24 always zero
+33:32  state            0 idle, 1 active, 2 error
+36:34  cause            error cause, 0 while not in error
+37     parked valid
+44:38  parked slot
+62:45  base page        ring base in 4 KiB pages
+63     zero
+=====  ===============  =======================================================
+
+After reset the 256 words are written to zero (idle, PSN 0, base page 0) in
+256 cycles. All writes (initialization, commit, error, register write) go through
+one write path that takes one write a cycle, and each write is a full word built
+from the newest copy of that queue pair. Reads (a packet's first item, the
+completion link's cause and PSN read, a register read) take the newest value of
+any write not yet in the RAM. The packet pipeline's writes go ahead of those of
+the register and DMA error engine, which serves one access at a time.
+
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+============  ======  ==================================================================
+clock         period  use
+============  ======  ==================================================================
+``core_clk``  941 ps  everything but the register port's mgmt side, from the chip PLL
+                      at the middle of the west edge
+``mgmt_clk``  10 ns   mgmt side of the register port, asynchronous to ``core_clk``
+``scan_clk``  10 ns   scan shift only
+============  ======  ==================================================================
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both. The only crossings are the register port's request and
+acknowledge, each through a two-stage synchronizer with the address, data and read
+data held stable around them, and the two reset releases.
+
+Trunk and taps
+~~~~~~~~~~~~~~
+
+``core_clk`` passes the scan clock mux at the root and then a planned trunk to
+five taps. Each tap drives one regional clock gate (``rxdp_clock_gate``, an ICG
+cell), and each gate drives one regional tree. Port registers, the trackers,
+control, write-out's scheduler and the read-return path hang off the trunk
+ungated, on branches balanced to the gated ones. The port registers of each
+interface form one branch along the west edge, so that their arrivals stay within
+5% of the period of their mean. The trunk runs on M6 and M7 at double width and
+spacing.
+
+=========  ===========================  ================  =================
+tap        gate drives                  place (um, core)  trunk length (um)
+=========  ===========================  ================  =================
+integrity  integrity pipeline           32, 245           114
+bank 0     bank 0 registers and macros  87.2, 206.2       130
+bank 1     bank 1, as bank 0            130.6, 206.2      174
+bank 2     bank 2, as bank 0            174.1, 206.2      217
+bank 3     bank 3, as bank 0            174.1, 97         240
+=========  ===========================  ================  =================
+
+The trunk lengths are Manhattan distances along the planned route from the root at
+the ``core_clk`` pin (west edge, y about 163), and the shorter branches are
+delayed to match the longest. The bank 3 branch runs through the middle gap. Bank
+3's gate sits in the south part of channel C beside its macros, and its gated
+clock crosses to channel B over the macros on M5 to M7.
+
+===========================================  ==========  ===========
+budget at SS                                 limit (ps)  figure (ps)
+===========================================  ==========  ===========
+root to tap (trunk)                          130         not yet run
+gate                                         40          not yet run
+regional tree                                150         not yet run
+insertion delay, flops and SRAM clock pins   350         not yet run
+skew                                         80          not yet run
+spread of the five gate clock pins (SS, FF)  25          not yet run
+===========================================  ==========  ===========
+
+These figures are measured by the project's clock script at SS and FF and entered
+here from the first clock tree run. As the reference documents advise, the clock
+arrivals at the five gates and at the SRAM clock pins are compared per corner
+(PrimeTime static timing analysis in practice, section 4.4), and the trunk's sinks
+are checked for registers or macro pins that no clock reaches (same document,
+section 5.3, and Notes on static timing checks, section 2.6).
+
+Regional gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable is formed in the cycle before it is used, from registers. A bank
+gate's enable comes from the arbiter's registered grant for that bank, held one
+more cycle for the read capture, and from the registered write item addressed to
+that bank. The integrity gate's enable comes from the registered ingress valid or
+from any valid stage of the pipeline. The synchronized core reset is ORed into
+each enable at the gate, so the gated registers see clock edges while their
+synchronous reset is asserted.
+
+An enable is launched at the full insertion delay and crosses up to half the block
+to a gate whose clock arrives at the trunk's latency, about 190 ps earlier. These
+paths, and not the datapath, decide where the taps sit. The longest runs about
+220 um from the arbiter's grant register to bank 2's gate, and its budget is in
+the table of long paths in section Floorplan.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins of a bank are taken from the level above the bank's leaf
+buffers, so that they arrive 30 +- 10 ps ahead of the bank's flops and stay inside
+the 80 ps skew. The earlier clock adds to the hold margin at the macro inputs,
+which need 50 ps of hold at all corners, and costs the same amount of setup on
+paths into the macros, where there is margin. Taking the SRAM clocks from the
+first level below the gate instead would put them about 105 ps ahead of the flops
+(design review, finding B4). The lead is measured at SS and FF by the clock script
+and is an estimate while the macros have only a typical view.
+
+Gating coverage
+~~~~~~~~~~~~~~~
+
+At least 60% of the ``core_clk`` flops, and all staging macros, must be behind a
+regional gate. The coverage is a budget tracked at each synthesis as a function of
+``TRACKER_ENTRIES``.
+
+=========================================  =====  =======  ==============
+flops (planned)                            gated  ungated  figure
+=========================================  =====  =======  ==============
+integrity pipeline                         4,500           from synthesis
+bank regions (write data and capture)      4,150           from synthesis
+ingress and egress port registers                 1,290    from synthesis
+reorder tracker (72 an entry, 32 entries)         2,300    from synthesis
+control, write-out and register port              1,500    from synthesis
+coverage                                   63.0%           from synthesis
+=========================================  =====  =======  ==============
+
+At 40 entries the plan gives 60.4%. A larger tracker has to be paid for with fewer
+ungated flops elsewhere.
+
+The DMA write-ready path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dma_wready`` arrives 470 ps after the clock at the port, which leaves 443 ps at
+SS for the path and the registers' setup. It is therefore used twice. The
+unregistered input drives only the W output register's load enable and the read
+pointer and capture-valid flags beside it, all placed at the west edge within the
+W pin group, so that a beat in the W register is replaced only when it has been
+accepted and a capture register is released only when its beat has moved on. A
+registered copy stops the bank grants in the next cycle. Beats already granted
+when a stall is seen then wait in their banks' capture registers. Consecutive
+beats rotate over the four banks. The W register and three capture registers hold
+all beats that can be in flight, and the W path needs no skid buffer. The read mux
+select comes from the registered pointer, and the mux and the 380 um read-return
+path start from registers.
+
+Scan
+~~~~
+
+``scan_clk`` reaches both clock domains through a clock mux at each domain root
+(``rxdp_clock_mux``), selected by ``scan_mode``. The kit has no clock mux cell, so
+the wrapper holds an AND-OR cell, which is safe because ``scan_mode`` is static in
+each mode. In shift (``scan_mode`` and ``scan_en`` high) all regional gates are
+held open through its test enable, which is ``scan_en``. In capture the gates
+follow their functional enables.
+
+Flops are replaced by scan flops after the floorplan and stitched into 16 chains
+by location after global placement. The reset synchronizer stages are the only
+flops outside the chains. The ``mgmt_clk`` domain's flops form the tail of one
+chain, after its ``core_clk`` flops and next to its ``scan_out`` pin. In shift
+both domains run on ``scan_clk``, but the ``mgmt_clk`` tree is much shorter than
+the ``core_clk`` tree, so a chain crosses once, from the late tree into the early
+one. That crossing costs setup at a 10 ns period and no hold, and needs no lockup
+latch. The chains are balanced with that tail counted.
+
+To leave shift, ``scan_clk`` is stopped, ``scan_en`` is lowered, and both
+``core_rst_n`` and ``mgmt_rst_n`` are asserted before ``scan_mode`` falls and held
+until the functional clocks have run for at least four cycles. The clock muxes may
+glitch when ``scan_mode`` changes, which is harmless while all registers are held
+in reset and the synchronizers are cleared asynchronously.
+
+Resets
+~~~~~~
+
+Each reset pin is asserted asynchronously and released through a synchronizer in
+its own domain (``rxdp_reset_sync``), two stages to resolve the release and two
+more that stretch it. All other registers reset synchronously from the
+synchronizer output. The core reset therefore stays asserted for at least four
+``core_clk`` edges after the pin is released, whatever the pin's pulse width, and
+with the reset ORed into the gate enables the gated registers see those edges.
+``scan_mode`` bypasses the synchronizers, and the tester drives reset directly in
+capture.
+
+A ``core_clk`` reset alone clears the whole data path. Packets in flight, staged
+blocks, tracker entries, parked blocks, outstanding writes, the error map, the
+pending maps and the global registers (``WINDOW_LOW``, ``WINDOW_HIGH``,
+``APP_TAG``) are lost, and the context is initialized again. Because an AXI burst
+cannot be resumed halfway, ``core_rst_n`` is applied only together with the
+transport and DMA engines' port resets. On the register port the core side forgets
+any access it had taken, while the mgmt side still holds its request. The access
+is performed again once initialization has finished and is acknowledged then.
+
+A ``mgmt_clk`` reset alone returns the mgmt side of the register port to idle and
+lowers ``reg_ack``. The held address, data and write flag are not reset, because
+the core side may still be copying them. An access that the core side has already
+taken completes there without an acknowledge, though a queue-pair write still
+waiting for its queue pair may be cancelled instead. An access still waiting to be
+taken is cancelled when its synchronized request falls. After the reset no new
+access starts until the synchronized acknowledge is low. The data path is not
+affected.
+
+What each reset shows at the ports is given in the interface specification,
+section Resets.
+
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized from 52% utilization (standard cells and macros over the core)
+at 1.6:1 with the long side west. The macro area follows from the Memories table::
+
+    16 x 16.72 x 84.0  = 22,471.7 um2   staging
+     2 x 16.72 x 21.6  =    722.3 um2   block tracker
+     1 x 16.72 x 42.0  =    702.2 um2   context
+                         23,896.2 um2
+
+The cell area is an estimate until synthesis gives the figure: about 8,000 um2,
+counting the 13,740 planned flops at the size of a scan flop (SDFHx1, 0.3645 um2,
+5,008 um2) and about 36,000 logic cells. Then::
+
+    core area = (8,000 + 23,896) / 0.52           = 61,339 um2
+    width     = sqrt(61,339 / 1.6) = 195.80 um    (3,626 sites of 0.054 um)
+    height    = 1.6 x 195.80       = 313.28 um, rounded up to 1,162 rows = 313.74 um
+
+The floorplan script computes the outline from the synthesized netlist in the same
+way, and the figures above are replaced by its result at the first synthesis. The
+die adds 2.16 um (eight rows) on each side for pin access, which gives 200.12 x
+318.06 um. Scan replacement is already counted, while the clock tree, timing
+repair and hold buffers can add a further 8 to 24% of cell area (the sign-off
+command's notes on closing for ASAP7), which would take the utilization to about
+53 to 55%.
+
+Macro array
+~~~~~~~~~~~
+
+The 16 staging macros fill the east part of the core in three rows of six columns,
+flush with the east core edge. The columns form three face-to-face pairs, A, B and
+C from west to east. The west column of each pair is mirrored about the vertical
+axis, and both columns face a shared pin channel, while the back of each pair's
+east column abuts the back of the next pair's west column. Banks 0, 1 and 2 take
+rows 0 and 1 of pairs A, B and C, bank 3 takes row 2 of pairs B and C, and row 2
+of pair A is left to the read mux and the egress data path.
+
+Cells keep 1.08 um (four rows, twenty sites) from each macro edge that faces them.
+The widths follow::
+
+    pair   = 2 x 16.72 + 10.00 (channel)         = 43.44 um
+    array  = 3 x 43.44                           = 130.32 um
+    west   = 195.80 - 130.32 - 1.08 (keep-out)   = 64.40 um
+
+The three rows share the height left over equally between four gaps, one above,
+one below and two between the rows::
+
+    gap    = (313.74 - 3 x 84.0) / 4             = 15.43 um
+
+Each row is then moved down onto a 2.16 um grid, a whole number of cell rows
+(eight) and of M4 tracks (45), so that the macros' M4 pins land on tracks. From
+the south edge of the core:
+
+================  ============================
+y (um)            use
+================  ============================
+0.00 to 15.12     south gap
+15.12 to 99.12    row 2
+99.12 to 114.48   middle gap, 13.2 um of cells
+114.48 to 198.48  row 1
+198.48 to 213.84  upper gap, 13.2 um of cells
+213.84 to 297.84  row 0
+297.84 to 313.74  north gap
+================  ============================
+
+====  ===================  =============================================
+pair  pin channel (x, um)  columns (x, um)
+====  ===================  =============================================
+A     82.20 to 92.20       65.48 to 82.20 (mirrored), 92.20 to 108.92
+B     125.64 to 135.64     108.92 to 125.64 (mirrored), 135.64 to 152.36
+C     169.08 to 179.08     152.36 to 169.08 (mirrored), 179.08 to 195.80
+====  ===================  =============================================
+
+The macros obstruct M1 to M4 only, and the read return, the trunk, the gate
+enables and the power straps cross them on M5 to M7. The gaps add M2 and M4 tracks
+across the array. The middle gap carries the read return of banks 1 to 3 and the
+write data, and holds the bank 3 branch of the trunk. The upper gap lies between
+the two rows of banks 0 to 2, beside the row 1 SRAM clock pins, which sit at the
+north end of each macro's pin edge, and holds the taps of those banks where it
+crosses their channels.
+
+Each pin channel holds its bank's write queue, write data register, merge path and
+read capture register, next to the macro pins they serve, together with the bank's
+gate at its tap. One channel segment of one row (7.84 x 84 um, 659 um2 of cells)
+serves two facing macros. It holds 512 scan flops for their write data and capture
+slices (187 um2) and, as an estimate, up to five hold buffers on each of their 276
+inputs (80 um2), about 47% of the segment.
+
+Each row segment bounded by macros, in the channels and the gaps, needs a tap cell
+of its own, because a well does not continue across a macro and each cell must lie
+within 30 um of a tap.
+
+West logic
+~~~~~~~~~~
+
+The 64.40 um west part holds the port registers of both 512-bit interfaces along
+the west edge, the integrity pipeline in its north half, the reorder tracker,
+control and the register file at mid height, and write-out's scheduler and egress
+AXI logic in its south half. The completion link's pending maps and output
+register sit at its north end, beside their pins. The control macros stand in one
+column against the back of pair A (x 48.76 to 65.48), pins facing west toward the
+tracker logic, the two block tracker macros above the context, centred on the
+core's mid height (y 112.32 to 198.72). About 6,500 um2 of cells go into the west
+part, which offers about 18,600 um2 after the control macros and their keep-outs,
+about 35%.
+
+.. code-block:: text
+
+   y (um)   west logic, 0 to 64.4    pair A            pair B            pair C
+   313.74  +----------------------+--------------------------------------------------+
+           | ingress port regs,   |                   north gap                      |
+   297.84  | integrity pipeline,  +----------------+-----------------+---------------+
+           | completion link      | W  |ch A|  E   | W  |ch B|  E   | W  |ch C|  E  |  row 0
+           |                      | bank 0         | bank 1          | bank 2        |
+   213.84  |               [bt]   +---- tap 0 -----+----- tap 1 -----+---- tap 2 ----+  upper gap
+   198.48  |               [bt]   | W  |ch A|  E   | W  |ch B|  E   | W  |ch C|  E  |  row 1
+           | clock root  [context]| bank 0         | bank 1          | bank 2        |
+   114.48  | trackers, control    +----------------+-----------------+---------------+
+           |                      | middle gap: read return, write data, trunk       |
+    99.12  | egress port regs,    +----------------+-----------------+------ tap 3 -+
+           | scheduler, AW, B     | read mux,      | W  |ch B|  E   | W  |ch C|  E  |  row 2
+           |                      | egress data    | bank 3          | bank 3        |
+    15.12  |                      +----------------+-----------------+---------------+
+           |                      |                   south gap                      |
+     0.00  +----------------------+--------------------------------------------------+
+           west edge, north to south: ingress lanes, sideband, core_clk, W lanes, AW, B
+
+Pins
+~~~~
+
+About 1,290 pins share the 313.74 um west edge, one every 0.24 um, alternating on
+M4 and M6, in the transport and DMA engines' order (north to south: ingress byte
+lanes 0 to 63 with their keep bits, sideband and handshake, ``core_clk`` and
+``core_rst_n``, write-data byte lanes 0 to 63 with their strobes and handshake,
+the write address channel and the write response). The north edge holds the
+completion link, the register port, scan, ``mgmt_clk``, ``mgmt_rst_n`` and
+``scan_clk``, from west to east, on M5. The order is kept in one committed
+pin-order file that the floorplan script reads. Signal routing uses M1 to M7.
+
+Long paths
+~~~~~~~~~~
+
+The lengths below are Manhattan distances on this floorplan. The estimates use
+1.7 ps per um of buffered wire at SS, the figure of 300 ps that the architecture
+plan (section Data path and pipeline) gives for the 180 um read return with its
+mux, and are replaced by placed timing at the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - path at SS
+     - um
+     - available (ps)
+     - estimate (ps)
+     - slack (ps)
+   * - ``dma_wready`` pin to the W register enable and pointer flags (after the
+       470 ps input delay)
+     - 140
+     - 443
+     - 305
+     - 138
+   * - capture register of bank 2, row 0, through the read mux to the W register
+     - 380
+     - 913
+     - 716
+     - 197
+   * - control's write item register to bank 2's write data register
+     - 290
+     - 913
+     - 563
+     - 350
+   * - arbiter grant (launched at 320 ps) to bank 2's gate enable (clock at
+       130 ps)
+     - 220
+     - 723
+     - 494
+     - 229
+
+Available time is the period less the 28 ps setup uncertainty, less the input
+delay or the difference between late launch and early gate clock where these
+apply. The estimates add 65 to 120 ps of register, logic and setup time to the
+wire.
+
+Power grid
+----------
+
+======  ==========  ====================================================================
+layer   direction   use
+======  ==========  ====================================================================
+M1, M2  horizontal  follow-pin rails on the cell rows
+M4      horizontal  the macros' supply pins
+M5      vertical    straps 0.12 um wide, each rail at 5.4 um pitch over cells and
+                    2.16 um over the staging macros, joined to their M4 pins
+M6      horizontal  straps 0.288 um wide, each rail at 5.4 um pitch, over cells and
+                    macros
+M7      vertical    supply pins: straps 0.544 um wide across the whole core height, a
+                    VDD and a VSS strap 0.544 um apart in each pair, pairs at 10.8 um
+                    pitch (18 straps a rail)
+======  ==========  ====================================================================
+
+Over a macro the cell rows and their M1 and M2 rails are absent and the macro
+obstructs M1 to M4. Current reaches the macro's M4 pins only through the M5
+straps, which run at 2.16 um there instead of 5.4 um. The M7 straps are the
+block's supply pins. The chip's M8 straps run horizontally across them, VDD and
+VSS alternating, each rail at 24 um pitch, and land by a via at every crossing
+with an M7 pin of the same rail. Supply pins on M6 would run parallel to M8 and be
+fed only at via stacks (design review, finding B1). With M7 pins no point of the
+core lies more than 5.4 um from a strap of each rail, and each strap is fed at
+24 um intervals. The M5 and M6 mesh only spreads current locally.
+
+Static drop is judged at 3% of the supply on each rail at the typical corner,
+which is 21 mV of 0.7 V. The analysis takes the cell power of the workload run and
+adds 4 mW for each ``fakeram_256x128`` and 1.5 mW for each smaller macro, 68.5 mW
+for the 19 macros. The sign-off check feeds the grid over all M7 pins. A second
+run of the project feeds it only at the M7 by M8 crossings at the chip's strap
+pitch given in the integration notes, which is how the chip supplies it. The
+figures of both runs (per rail, in mV and %) will be entered here from the first
+routed run.
+
+
+Protocol models
+---------------
+
+The ordering rules of the message level (arrival, commit, park and reload, verify,
+write-out, error and purge, responses, slot freeing) and the pipeline hazards
+(context read against pending writes of the same queue pair with other queue pairs
+between, register and error writes against a packet in flight, split-beat merge
+against a pending write, read of a block against its last write, slot reuse after
+an error) are model-checked in Murphi at the smallest sizes at which requests
+collide. What the models leave out and what they found will be entered here from
+their runs.
+
+
+References
+----------
+
+* PrimeTime static timing analysis in practice: from basic commands to advanced
+  report analysis (in Chinese: PT静态时序分析实战从基础命令到高级报告解析), sections 4.4 and 5.3.
+* Notes on static timing checks (in Chinese: STA静态时序检查笔记整理), section 2.6.
