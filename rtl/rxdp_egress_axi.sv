@@ -1,0 +1,239 @@
+module rxdp_egress_axi #(
+  parameter int OUTSTANDING_DEPTH = 8
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  init_done,
+
+  output logic                  issue_ready,
+  input  logic                  issue_load,
+  input  logic                  issue_valid,
+  input  logic [6:0]            issue_slot,
+  input  logic [7:0]            issue_qp,
+  input  logic [6:0]            issue_block,
+  input  logic [63:0]           issue_addr,
+
+  input  logic                  head_decided,
+  input  logic                  head_discard,
+  input  logic [7:0]            head_qp,
+  input  logic [6:0]            head_slot,
+  output logic                  head_done,
+
+  input  logic [3:0]            capture,
+  input  logic [3:0][511:0]     capture_data,
+  output logic [3:0]            beat_taken,
+  output logic                  write_stalled,
+
+  input  logic [255:0]          qp_error_map,
+
+  output logic                  dma_awvalid,
+  input  logic                  dma_awready,
+  output logic [63:0]           dma_awaddr,
+  output logic [7:0]            dma_awlen,
+  output logic [2:0]            dma_awsize,
+  output logic [1:0]            dma_awburst,
+  output logic                  dma_wvalid,
+  input  logic                  dma_wready,
+  output logic [511:0]          dma_wdata,
+  output logic [63:0]           dma_wstrb,
+  output logic                  dma_wlast,
+  input  logic                  dma_bvalid,
+  output logic                  dma_bready,
+  input  logic [1:0]            dma_bresp,
+
+  output logic                  free_valid,
+  output logic [6:0]            free_slot,
+  output logic                  dma_err_valid,
+  output logic [7:0]            dma_err_qp,
+  input  logic                  dma_err_ready,
+
+  output logic                  record_load,
+  output logic                  record_valid,
+  output logic [7:0]            record_qp,
+  output logic [6:0]            record_block,
+  output logic [31:0]           record_tag,
+  input  logic [1:0]            record_space
+);
+
+  localparam int POINTER_WIDTH = 3;
+  localparam int COUNT_WIDTH = 4;
+
+  logic [3:0]                   captured;
+  logic [2:0]                   beat_count;
+  logic                         write_strobe;
+  logic                         pending_free;
+  logic [6:0]                   pending_slot;
+
+  logic [1:0]                   bank;
+  logic                         beat_ready;
+  logic                         drop;
+  logic                         send;
+
+  logic [OUTSTANDING_DEPTH-1:0][6:0]    fifo_slot;
+  logic [OUTSTANDING_DEPTH-1:0][7:0]    fifo_qp;
+  logic [OUTSTANDING_DEPTH-1:0][6:0]    fifo_block;
+  logic [OUTSTANDING_DEPTH-1:0][31:0]   fifo_tag;
+  logic [POINTER_WIDTH-1:0]             fifo_head;
+  logic [POINTER_WIDTH-1:0]             fifo_tail;
+  logic [COUNT_WIDTH-1:0]               fifo_count;
+  logic [COUNT_WIDTH-1:0]               fifo_count_next;
+
+  logic                         response_accept;
+  logic [7:0]                   response_qp;
+  logic                         response_error;
+  logic                         error_next;
+
+  assign dma_awlen = 8'd7;
+  assign dma_awsize = 3'd6;
+  assign dma_awburst = 2'd1;
+  assign dma_wstrb = {64{write_strobe}};
+
+  // beats leave their capture registers in order, rotating over the banks
+  assign bank = beat_count[1:0];
+  assign beat_ready = init_done && head_decided && captured[bank];
+  assign drop = beat_ready && head_discard && !(beat_count == 3'd7 && pending_free);
+  assign send = beat_ready && !head_discard && (!dma_wvalid || dma_wready);
+  assign beat_taken = (drop || send) ? (4'd1 << bank) : 4'd0;
+  assign head_done = (drop || send) && beat_count == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      captured <= '0;
+      beat_count <= '0;
+      dma_wvalid <= 1'b0;
+      write_stalled <= 1'b0;
+    end else begin
+      captured <= (captured & ~beat_taken) | capture;
+      if (drop || send) begin
+        beat_count <= beat_count + 3'd1;
+      end
+      dma_wvalid <= send || (dma_wvalid && !dma_wready);
+      write_stalled <= dma_wvalid && !dma_wready;
+    end
+  end
+
+  // W output register, loaded from the capture registers only when empty or accepted
+  always_ff @(posedge clk) begin
+    if (send) begin
+      dma_wdata <= capture_data[bank];
+      dma_wlast <= beat_count == 3'd7;
+      write_strobe <= !qp_error_map[head_qp];
+    end
+  end
+
+  // AW register
+  assign issue_ready = init_done && !dma_awvalid && !issue_valid && (fifo_count < COUNT_WIDTH'(OUTSTANDING_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dma_awvalid <= 1'b0;
+    end else begin
+      dma_awvalid <= issue_valid || (dma_awvalid && !dma_awready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      dma_awaddr <= issue_addr;
+    end
+  end
+
+  // outstanding writes in issue order
+  assign response_accept = dma_bvalid && dma_bready;
+  assign response_qp = fifo_qp[fifo_head];
+  assign response_error = dma_bresp != 2'd0;
+  assign fifo_count_next = fifo_count + COUNT_WIDTH'(issue_valid) - COUNT_WIDTH'(response_accept);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (issue_valid) begin
+        fifo_tail <= fifo_tail + POINTER_WIDTH'(1);
+      end
+      if (response_accept) begin
+        fifo_head <= fifo_head + POINTER_WIDTH'(1);
+      end
+      fifo_count <= fifo_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      fifo_slot[fifo_tail] <= issue_slot;
+      fifo_qp[fifo_tail] <= issue_qp;
+      fifo_block[fifo_tail] <= issue_block;
+      fifo_tag[fifo_tail] <= issue_addr[40:9];
+    end
+  end
+
+  // write response, owned by the FIFO head
+  assign record_load = response_accept;
+  assign record_valid = response_accept && !response_error && !qp_error_map[response_qp];
+  assign record_qp = response_qp;
+  assign record_block = fifo_block[fifo_head];
+  assign record_tag = fifo_tag[fifo_head];
+  assign error_next = (response_accept && response_error) || (dma_err_valid && !dma_err_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dma_err_valid <= 1'b0;
+      dma_bready <= 1'b0;
+    end else begin
+      dma_err_valid <= error_next;
+      dma_bready <= init_done && fifo_count_next != '0 && !error_next && (record_space > 2'(record_valid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_accept && response_error) begin
+      dma_err_qp <= response_qp;
+    end
+  end
+
+  // A response frees its slot at once. The slot of a dropped block waits a cycle when both meet.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_valid <= 1'b0;
+      pending_free <= 1'b0;
+    end else begin
+      free_valid <= response_accept || pending_free;
+      pending_free <= (pending_free && response_accept) || (drop && beat_count == 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_accept) begin
+      free_slot <= fifo_slot[fifo_head];
+    end else begin
+      free_slot <= pending_slot;
+    end
+    if (drop && beat_count == 3'd7) begin
+      pending_slot <= head_slot;
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (!reset && !$past(reset)) begin
+      assert (!($past(dma_wvalid && !dma_wready) && !(dma_wvalid && dma_wdata == $past(dma_wdata)
+                && dma_wlast == $past(dma_wlast) && dma_wstrb == $past(dma_wstrb))))
+        else $error("W beat changed while not accepted");
+      assert (!($past(dma_awvalid && !dma_awready) && !(dma_awvalid && dma_awaddr == $past(dma_awaddr))))
+        else $error("AW changed while not accepted");
+    end
+    if (!reset) begin
+      assert (!(response_accept && fifo_count == '0))
+        else $error("write response with no outstanding write");
+      assert (!(issue_load && (dma_awvalid || fifo_count == COUNT_WIDTH'(OUTSTANDING_DEPTH))))
+        else $error("block issued while the AW register or the FIFO is full");
+      assert (!(|(capture & captured & ~beat_taken)))
+        else $error("capture register overwritten");
+      assert (!(drop && beat_count == 3'd7 && pending_free))
+        else $error("dropped block free lost");
+    end
+  end
+
+endmodule

@@ -1,0 +1,977 @@
+#!/usr/bin/env python3
+"""Write the testbench case files of Hyrax-RXDP from the reference model.
+
+Usage: python3 tests/cases/generate.py [--check]
+
+Each case is a command script that hyrax_rxdp_tb reads line by line.  All
+numbers are hexadecimal.
+
+    B index key pi                    payload interval: data pattern key and the 8 PI bytes
+    P tuser hlen len t0 icrc gap hdr  packet: header length, payload length, interval of its
+                                      first payload byte, ICRC, idle cycles before it, header
+                                      bytes (byte i at bits 8i+7:8i)
+    W addr key qp block kind          expected burst: 0 required with its block record,
+                                      1 allowed (any strobes, record optional), 2 required
+                                      without a record (error response)
+    E kind qp cause psn alt opt       expected record of kind 1 or 2 (psn or alt); opt 1 if optional
+    D qp count                        outstanding writes of qp become optional once packet count starts
+    RW addr data / RR addr exp mask alt
+    RA addr data / RJ / RP            register write in the background, wait for it, check it waits
+    Q cycles                          wait for every required output, then idle cycles
+    C cycles / WP count / WB count / WM
+    S count / R                       hold ingress after beat count, resume
+    DMA aw w b cpl                    ready-low percentages (ff held low) and response delay
+    WS count                          drop dma_wready for one cycle in mid-burst, count times
+    BE addr / BH addr / BR            error response, hold and release of a burst's response
+    RC cycles / RM cycles             core reset with the engine models, mgmt reset
+    L addr                            latency probe on the next packet (0: any block)
+    M on                              throughput window (0 prints the figures)
+    T cycles                          watchdog
+    X                                 end of case
+"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import reference as ref  # noqa: E402
+
+HERE = pathlib.Path(__file__).resolve().parent
+BANNER = "// made by tests/cases/generate.py; regenerate with: python3 tests/cases/generate.py"
+
+MUST, MAY, NO_RECORD = 0, 1, 2
+
+
+class Stream:
+    """One queue pair's receive stream: its PSN and the next interval of its ring."""
+
+    def __init__(self, case, qp, psn, page, block=0, version=4):
+        self.case = case
+        self.qp = qp
+        self.psn = psn
+        self.page = page
+        self.interval = block
+        self.version = version
+
+    def message(self, blocks, mtu=4096, faults=None, versions=None, icrc_faults=()):
+        """Packets of one WRITE message of whole intervals; faults maps interval to a PI fault."""
+        faults = faults or {}
+        case = self.case
+        first_index = len(case.blocks)
+        stream = bytearray()
+        for n in range(blocks):
+            number = (self.interval + n) % ref.RING_BLOCKS
+            key = case.new_key()
+            data = ref.pattern_block(key)
+            guard = ref.crc16_t10dif(data)
+            application = case.model.app_tag
+            reference = case.model.reference_tag(self.qp, number)
+            fault = faults.get(n)
+            if fault == "guard":
+                guard ^= 0x0100
+            elif fault == "reference":
+                reference ^= 0x10
+            elif fault == "application":
+                application ^= 0x0003
+            elif fault == "escape":
+                application = 0xFFFF
+                reference ^= 0xFFFF0000
+            elif fault is not None:
+                raise ValueError(fault)
+            pi = ref.protection_info(guard, application, reference)
+            case.add_interval(key, pi, data)
+            stream += data + pi
+        total = len(stream)
+        assert mtu % 8 == 0
+        packets = []
+        start = 0
+        count = (total + mtu - 1) // mtu
+        address = case.model.destination(self.qp, self.interval % ref.RING_BLOCKS)
+        for index in range(count):
+            end = min(start + mtu, total)
+            if count == 1:
+                opcode = ref.ONLY
+            elif index == 0:
+                opcode = ref.FIRST
+            elif index == count - 1:
+                opcode = ref.LAST
+            else:
+                opcode = ref.MIDDLE
+            position = ref.INTERVAL * self.interval + start
+            block = (position // ref.INTERVAL) % ref.RING_BLOCKS
+            word = (position % ref.INTERVAL) // 8
+            version = versions[index % len(versions)] if versions else self.version
+            packet = ref.make_packet(version, opcode, self.qp, self.psn, block, word, bytes(stream[start:end]),
+                                     case.rng, reth=(address, 0x1000 + self.qp, total),
+                                     corrupt_icrc=index in icrc_faults)
+            packets.append(Plan(packet, first_index + start // ref.INTERVAL))
+            self.psn = (self.psn + 1) % ref.PSN_MODULUS
+            start = end
+        self.interval += blocks
+        return packets
+
+
+class Plan:
+    def __init__(self, packet, table_index):
+        self.packet = packet
+        self.table_index = table_index
+
+    @property
+    def beats(self):
+        return (len(self.packet.wire()) + 63) // 64
+
+
+class Case:
+    def __init__(self, name, seed, watchdog):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = ref.Placement()
+        self.lines = []
+        self.blocks = []
+        self.keys = {}
+        self.next_key = self.rng.randrange(1 << 20) << 8
+        self.packets = 0
+        self.beats = 0
+        self.sent_packets = 0
+        self.sent_beats = 0
+        self.uncertain = False
+        self.tight = []
+        self.emit("T", watchdog)
+
+    # output
+
+    def emit(self, command, *fields):
+        self.lines.append(" ".join([command] + [f"{f:x}" if isinstance(f, int) else f for f in fields]))
+
+    def note(self, text):
+        self.lines.append(f"// {text}")
+
+    def save(self, check=False):
+        tight = self.tight + self.model.tight
+        assert not tight, f"{self.name}: " + "; ".join(tight)
+        text = "\n".join([BANNER] + self.lines + ["X"]) + "\n"
+        path = HERE / f"{self.name}.txt"
+        if check:
+            if not path.exists() or path.read_text() != text:
+                raise SystemExit(f"{path.name} is out of date")
+        else:
+            path.write_text(text)
+        return len(text)
+
+    # payload intervals
+
+    def new_key(self):
+        self.next_key = (self.next_key + 0x9E5) & 0xFFFFFFFF
+        return self.next_key
+
+    def add_interval(self, key, pi, data):
+        index = len(self.blocks)
+        self.blocks.append((key, pi))
+        self.keys[bytes(data)] = key
+        self.emit("B", index, key, pi.hex())
+        return index
+
+    # registers
+
+    def reg_write(self, address, value):
+        for event in self.model.write_register(address, value):
+            self._expect(event)
+        self.emit("RW", address, value)
+
+    def reg_read(self, address, mask=0xFFFFFFFF, alt=None):
+        value = self.model.read_register(address)
+        if alt is None and ref.REG_QP_PSN <= address < ref.REG_QP_PSN + 8 * ref.QUEUE_PAIRS and address % 8 == 0:
+            choices = self.model.contexts[(address - ref.REG_QP_PSN) // 8].psn_choices
+            if len(choices) > 1:
+                alt = (value & ~0xFFFFFF) | choices[-1]
+        self.emit("RR", address, value & mask, mask, (value if alt is None else alt) & mask)
+
+    def reg_write_background(self, address, value):
+        for event in self.model.write_register(address, value):
+            self._expect(event)
+        self.emit("RA", address, value)
+
+    def setup(self, window=0x0000_0012_8000_0000, app_tag=0x5A5A):
+        self.reg_write(ref.REG_WINDOW_HIGH, window >> 32)
+        self.reg_write(ref.REG_WINDOW_LOW, window & 0xFFFFFFFF)
+        self.reg_write(ref.REG_APP_TAG, app_tag)
+
+    def open(self, qp, psn, page, block=0, version=4):
+        self.reg_write(ref.REG_QP_RING + 8 * qp, page)
+        self.reg_write(ref.REG_QP_PSN + 8 * qp, psn | ref.ACTIVE << 24)
+        return Stream(self, qp, psn, page, block, version)
+
+    # traffic
+
+    def send(self, plan, gap=0, probe=None):
+        packet = plan.packet
+        if probe is not None:
+            self.emit("L", probe)
+        header = int.from_bytes(packet.header.ljust(76, b"\0"), "little")
+        self.emit("P", packet.tuser, len(packet.header), len(packet.payload), plan.table_index, packet.icrc, gap,
+                  f"{header:0152x}")
+        self.packets += 1
+        self.beats += plan.beats
+        self.sent_packets += 1
+        self.sent_beats += plan.beats
+        events = self.model.receive_packet(packet)
+        for event in events:
+            self._expect(event)
+        return events
+
+    def send_all(self, plans, gap=0):
+        events = []
+        for plan in plans:
+            events += self.send(plan, gap)
+        return events
+
+    def _expect(self, event):
+        if isinstance(event, ref.Write):
+            key = self.keys[event.data]
+            assert ref.pattern_block(key) == event.data
+            assert event.address == self.model.destination(event.qp, event.number)
+            kind = NO_RECORD if event.dma_error else (MAY if self.uncertain else MUST)
+            self.emit("W", event.address, key, event.qp, event.number, kind)
+        elif isinstance(event, ref.ErrorRecord):
+            psns = event.psns
+            self.emit("E", 1, event.qp, event.cause, psns[0], psns[-1], int(self.uncertain))
+        elif isinstance(event, ref.ResendRecord):
+            self.emit("E", 2, event.qp, 0, event.psn, event.psn, int(self.uncertain))
+        elif isinstance(event, ref.Purge):
+            self.emit("D", event.qp, self.packets)
+        else:
+            raise TypeError(event)
+
+    def quiet(self, cycles=64):
+        self.model.barrier()
+        self.emit("Q", cycles)
+
+    def dma(self, aw=0, w=0, b=0, cpl=0):
+        self.emit("DMA", aw, w, b, cpl)
+
+    def dma_error(self, address):
+        self.model.arm_dma_error(address)
+        self.emit("BE", address)
+
+    def check_contexts(self, qps, ring_mask=0xFFFFFFFF):
+        for qp in qps:
+            self.reg_read(ref.REG_QP_PSN + 8 * qp)
+            self.reg_read(ref.REG_QP_RING + 8 * qp, mask=ring_mask)
+
+    def check_error_map(self):
+        for word in range(8):
+            self.reg_read(ref.REG_ERROR_MAP + 4 * word)
+
+    def reset_core(self, cycles=12):
+        self.emit("RC", cycles)
+        self.tight += self.model.tight
+        self.model = ref.Placement()
+        self.uncertain = False
+        self.packets = 0
+        self.beats = 0
+
+
+def interleave(groups):
+    """Round robin over lists of plans."""
+    out = []
+    longest = max(len(g) for g in groups)
+    for index in range(longest):
+        for group in groups:
+            if index < len(group):
+                out.append(group[index])
+    return out
+
+
+def disorder(plans, rng, chance=0.3):
+    """Swap neighbouring packets of one stream, at most one PSN apart."""
+    plans = list(plans)
+    index = 0
+    while index + 1 < len(plans):
+        if rng.random() < chance:
+            plans[index], plans[index + 1] = plans[index + 1], plans[index]
+            index += 2
+        else:
+            index += 1
+    return plans
+
+
+# cases
+
+def case_workload():
+    case = Case("workload", 11, 60000)
+    case.setup()
+    rng = case.rng
+    layout = [(0x03, 0x000100, 0x00010, 0), (0x11, 0xFFFFF0, 0x00020, 100), (0x40, 0x123456, 0x00030, 64),
+              (0x82, 0x000000, 0x3FFF0, 120), (0xC8, 0x7FFFFE, 0x01230, 30), (0xFF, 0x00ABCD, 0x00100, 90)]
+    streams = [case.open(qp, psn, page, block, 6 if n % 2 else 4) for n, (qp, psn, page, block) in enumerate(layout)]
+    case.quiet(32)
+    groups = []
+    for n, stream in enumerate(streams):
+        plans = []
+        target = 150 if n < 2 else 70
+        total = 0
+        while total < target:
+            blocks = rng.choice([1, 2, 5, 8, 9, 16, 23, 31])
+            mtu = rng.choice([4096, 4096, 4096, 2048])
+            plans += stream.message(blocks, mtu, versions=[4, 6] if n == 2 else None)
+            total += blocks
+        groups.append(disorder(plans, rng))
+    case.emit("M", 1)
+    case.send_all(interleave(groups))
+    case.quiet(200)
+    case.emit("M", 0)
+    case.check_contexts([s.qp for s in streams])
+    case.check_error_map()
+    return case
+
+
+def case_latency():
+    case = Case("latency", 12, 20000)
+    case.setup()
+    a = case.open(0x21, 0x10, 0x00400)
+    b = case.open(0x22, 0x20, 0x00500, block=5, version=6)
+    case.quiet(32)
+
+    case.note("one block in one packet")
+    plans = a.message(1)
+    case.send(plans[0], probe=case.model.destination(0x21, 0))
+    case.quiet(64)
+
+    case.note("a block that a packet boundary splits")
+    plans = a.message(2, mtu=1024)
+    case.send(plans[0], probe=case.model.destination(0x21, 1))
+    case.quiet(64)
+    case.send(plans[1], probe=case.model.destination(0x21, 2))
+    case.quiet(64)
+
+    case.note("a full-size packet; the probe takes the first of its seven blocks")
+    plans = b.message(8)
+    case.send(plans[0], probe=0)
+    case.quiet(64)
+    case.send(plans[1], probe=case.model.destination(0x22, 12))
+    case.quiet(64)
+
+    case.note("a packet that completes a split block and a whole one")
+    plans = b.message(3, mtu=1024)
+    case.send(plans[0], probe=case.model.destination(0x22, 13))
+    case.quiet(64)
+    case.send(plans[1], probe=0)
+    case.quiet(64)
+    case.emit("F")
+    return case
+
+
+def case_errors():
+    case = Case("errors", 13, 80000)
+    case.setup()
+    qps = {"icrc": 0x10, "guard": 0x11, "reference": 0x12, "application": 0x13, "escape": 0x14,
+           "duplicate": 0x15, "bitmap": 0x16, "distance": 0x17, "idle": 0x18, "dma": 0x19}
+    streams = {name: case.open(qp, 0x100 * qp, 0x40 * qp, block=qp) for name, qp in qps.items() if name != "idle"}
+    case.quiet(32)
+
+    case.note("a good message first, so that each purge meets written blocks")
+    case.send_all(interleave([s.message(2, mtu=1024) for s in streams.values()]))
+    case.quiet()
+
+    case.note("one fault of each kind, queue pairs interleaved")
+    groups = []
+    groups.append(streams["icrc"].message(4, mtu=1024, icrc_faults=(1,)))
+    groups.append(streams["guard"].message(3, mtu=1024, faults={1: "guard"}))
+    groups.append(streams["reference"].message(1, faults={0: "reference"}))
+    groups.append(streams["application"].message(2, faults={1: "application"}))
+    groups.append(streams["escape"].message(2, faults={0: "escape"}))
+    far = streams["distance"].message(2)
+    for plan in far:
+        packet = plan.packet
+        plan.packet = ref.make_packet(4, packet.opcode, packet.qp, (packet.psn + ref.PSN_WINDOW) % ref.PSN_MODULUS,
+                                      packet.block, packet.word, packet.payload, case.rng)
+    groups.append(far)
+    dma = streams["dma"]
+    case.dma_error(case.model.destination(dma.qp, (dma.interval + 1) % ref.RING_BLOCKS))
+    groups.append(dma.message(3))
+    duplicate = streams["duplicate"].message(3, mtu=1024)
+    groups.append(duplicate + [duplicate[1]])
+    bitmap = streams["bitmap"].message(4, mtu=1024)
+    groups.append([bitmap[0], bitmap[2], bitmap[2]])
+    groups.append(Stream(case, qps["idle"], 0, 0, block=3).message(1))
+    case.send_all(interleave(groups))
+    case.quiet(100)
+
+    case.note("packets of a queue pair in error are dropped without a record")
+    for name in ("icrc", "guard", "reference", "duplicate"):
+        case.send_all(streams[name].message(2, mtu=1024))
+    case.quiet(100)
+    case.check_error_map()
+    case.check_contexts(qps.values(), ring_mask=0x00FFFFFF)
+
+    case.note("leave error and place again over the purged blocks")
+    for name, qp in qps.items():
+        if name == "idle":
+            streams[name] = case.open(qp, 0x500, 0x40 * qp, block=3)
+        else:
+            stream = streams[name]
+            stream.interval -= 2
+            stream.psn = 0x200 * qp
+            case.reg_write(ref.REG_QP_PSN + 8 * qp, stream.psn | ref.ACTIVE << 24)
+    case.check_error_map()
+    case.send_all(interleave([s.message(3, mtu=1024) for s in streams.values()]))
+    case.quiet()
+    case.check_contexts(qps.values())
+    case.check_error_map()
+    return case
+
+
+def case_purge():
+    case = Case("purge", 14, 60000)
+    case.setup()
+    a = case.open(0x31, 0x1000, 0x00800)
+    b = case.open(0x32, 0x2000, 0x00900)
+    c = case.open(0x33, 0x3000, 0x00A00)
+    d = case.open(0x34, 0x4000, 0x00B00)
+    e = case.open(0x35, 0x5000, 0x00C00)
+    f = case.open(0x05, 0x6000, 0x00D00)
+    g = case.open(0x07, 0x7000, 0x00E00)
+    case.quiet(32)
+
+    case.note("error during a W stall, then another queue pair takes the freed slots")
+    case.dma(w=0xFF)
+    case.send_all(a.message(3))
+    case.emit("C", 80)
+    case.send_all(a.message(2, mtu=1024, icrc_faults=(0,)))
+    case.send_all(b.message(6) + b.message(3, mtu=1024))
+    case.emit("C", 200)
+    case.dma()
+    case.quiet()
+    case.check_contexts([0x31, 0x32])
+
+    case.note("clear an error while writes of the queue pair are queued")
+    case.dma(w=0xFF)
+    case.send_all(c.message(5))
+    case.emit("C", 40)
+    case.send_all(c.message(1, icrc_faults=(0,)))
+    case.emit("C", 100)
+    case.reg_write_background(ref.REG_QP_PSN + 8 * 0x33, 0x3100 | ref.ACTIVE << 24)
+    case.emit("C", 300)
+    case.emit("RP")
+    case.dma()
+    case.emit("RJ")
+    c.psn = 0x3100
+    c.interval -= 6
+    case.send_all(c.message(6))
+    case.quiet()
+    case.check_contexts([0x33])
+
+    case.note("ring write during a packet of the same queue pair")
+    case.send_all(d.message(2))
+    case.quiet()
+    case.send_all(d.message(9))
+    case.emit("WP", case.packets)
+    case.reg_write_background(ref.REG_QP_RING + 8 * 0x34, 0x00F00)
+    case.emit("RJ")
+    d.page = 0x00F00
+    case.send_all(d.message(4))
+    case.quiet()
+    case.check_contexts([0x34])
+
+    case.note("error response during a packet of the same queue pair")
+    plans = e.message(2)
+    held = case.model.destination(0x35, 1)
+    case.dma_error(held)
+    case.emit("BH", held)
+    case.send_all(plans)
+    case.emit("C", 60)
+    late = e.message(8)
+    case.send(late[0])
+    case.emit("WP", case.packets)
+    case.emit("WB", case.beats - 40)
+    case.emit("BR")
+    case.send(late[1])
+    case.quiet()
+    context = case.model.contexts[0x35]
+    assert context.state == ref.ERROR and context.cause == ref.CAUSE_DMA
+    case.reg_read(ref.REG_QP_PSN + 8 * 0x35)
+    case.check_error_map()
+
+    case.note("a late response of a queue pair in error is not charged to the next owner of its slot")
+    plans = f.message(2)
+    held = case.model.destination(0x05, 1)
+    case.emit("BH", held)
+    case.emit("BE", held)
+    case.send_all(plans)
+    case.emit("C", 60)
+    case.send_all(f.message(1, icrc_faults=(0,)))
+    case.emit("C", 60)
+    case.send_all(g.message(12) + g.message(20, mtu=2048))
+    case.emit("C", 100)
+    case.emit("BR")
+    case.quiet()
+    case.reg_read(ref.REG_QP_PSN + 8 * 0x07)
+    case.reg_read(ref.REG_QP_PSN + 8 * 0x05)
+    case.check_error_map()
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 15, 60000)
+    case.setup()
+    streams = [case.open(0x41 + n, 0x100 * n, 0x1000 + 0x10 * n, block=7 * n) for n in range(3)]
+    case.quiet(32)
+    case.uncertain = True
+    case.dma(aw=20, w=25, b=6, cpl=20)
+    case.send_all(interleave([s.message(40) for s in streams]))
+    case.emit("WB", 400)
+    case.emit("WM")
+    case.note("reset in mid-burst, then ingress and a register read in the first cycle after it")
+    case.reset_core()
+    case.dma()
+    fresh = Stream(case, 0x44, 0, 0, block=2)
+    case.send(fresh.message(1)[0])
+    case.reg_read(ref.REG_STATUS)
+    case.quiet()
+    case.reg_read(ref.REG_WINDOW_HIGH)
+    case.reg_read(ref.REG_APP_TAG)
+    case.check_contexts([0x41, 0x42, 0x43, 0x44])
+    case.check_error_map()
+
+    case.setup(window=0x0000_00AB_4000_0000, app_tag=0x1234)
+    streams = [case.open(0x41 + n, 0x200 * n, 0x2000 + 0x10 * n, block=9 * n) for n in range(3)]
+    case.send_all(interleave([s.message(5) for s in streams]))
+    case.quiet()
+
+    case.note("reset with ingress paused in mid-packet and a register write on its way")
+    case.uncertain = True
+    plans = streams[0].message(9)
+    case.send(plans[0])
+    case.emit("S", case.beats - 25)
+    case.emit("WB", case.beats - 25)
+    case.emit("C", 40)
+    case.emit("RA", ref.REG_QP_RING + 8 * 0x70, 0x1357)
+    case.reset_core()
+    case.emit("R")
+    case.model.write_register(ref.REG_QP_RING + 8 * 0x70, 0x1357)
+    case.reg_read(ref.REG_QP_RING + 8 * 0x70)
+    case.setup(window=0x0000_00AB_4000_0000, app_tag=0x1234)
+    stream = case.open(0x41, 0x300, 0x2000, block=9)
+    case.send_all(stream.message(3) + stream.message(1))
+    case.quiet()
+    case.check_contexts([0x41])
+    case.check_error_map()
+    return case
+
+
+def case_mgmt_reset():
+    case = Case("mgmt_reset", 16, 60000)
+    case.setup()
+    a = case.open(0x51, 0x10, 0x3000)
+    b = case.open(0x52, 0x20, 0x3100)
+    case.quiet(32)
+
+    case.note("mgmt reset in mid-traffic with an access in progress")
+    case.send_all(interleave([a.message(24), b.message(24)]))
+    case.emit("WB", 300)
+    case.emit("RA", ref.REG_QP_RING + 8 * 0x60, 0x2222)
+    case.emit("C", 3)
+    case.emit("RM", 3)
+    case.reg_read(ref.REG_ID)
+    case.reg_read(ref.REG_QP_RING + 8 * 0x60, alt=0x2222)
+    case.quiet()
+    case.check_contexts([0x51, 0x52])
+
+    case.note("mgmt reset while a ring write waits for a packet of its queue pair")
+    plans = a.message(7)
+    assert len(plans) == 1
+    case.send(plans[0])
+    case.emit("S", case.beats - 20)
+    case.emit("WB", case.beats - 20)
+    case.emit("RA", ref.REG_QP_RING + 8 * 0x51, 0x3500)
+    case.emit("C", 200)
+    case.emit("RP")
+    case.emit("RM", 2)
+    case.reg_read(ref.REG_QP_RING + 8 * 0x51, alt=0x3500)
+    case.emit("R")
+    case.quiet()
+    case.reg_write(ref.REG_QP_RING + 8 * 0x51, 0x3500)
+    a.page = 0x3500
+    case.send_all(interleave([a.message(6), b.message(6)]))
+    case.quiet()
+    case.check_contexts([0x51, 0x52])
+    case.check_error_map()
+    return case
+
+
+def case_registers():
+    case = Case("registers", 17, 200000)
+    case.note("values after reset")
+    for address in (ref.REG_ID, ref.REG_STATUS, ref.REG_WINDOW_LOW, ref.REG_WINDOW_HIGH, ref.REG_APP_TAG):
+        case.reg_read(address)
+    case.check_error_map()
+    case.check_contexts([0x00, 0x7F, 0xFF])
+
+    case.note("globals, read-only and unused addresses")
+    for address, value in ((ref.REG_WINDOW_LOW, 0xFFFFFFFF), (ref.REG_WINDOW_HIGH, 0xA5A55A5A),
+                           (ref.REG_APP_TAG, 0xFFFFFFFF), (ref.REG_WINDOW_LOW, 0x7FFFFFFF),
+                           (ref.REG_APP_TAG, 0x12345678), (ref.REG_WINDOW_HIGH, 0x00000001)):
+        case.reg_write(address, value)
+        case.reg_read(address)
+    for address in (ref.REG_ID, ref.REG_STATUS, ref.REG_ERROR_MAP, ref.REG_ERROR_MAP + 0x1C):
+        case.reg_write(address, 0xFFFFFFFF)
+        case.reg_read(address)
+    for address in (0x0001, 0x0006, 0x000F, 0x0014, 0x0018, 0x001C, 0x0022, 0x0040, 0x0800, 0x0FFC, 0x1002, 0x1005,
+                    0x1800, 0x1FFC, 0x2000, 0x8000, 0xFFFC):
+        case.reg_write(address, 0xFFFFFFFF)
+        case.reg_read(address)
+    case.check_error_map()
+    for address in (ref.REG_WINDOW_LOW, ref.REG_WINDOW_HIGH, ref.REG_APP_TAG):
+        case.reg_read(address)
+
+    case.note("every context word: write all, then read all")
+    rng = case.rng
+    for qp in range(ref.QUEUE_PAIRS):
+        case.reg_write(ref.REG_QP_RING + 8 * qp, rng.randrange(1 << 18) | rng.randrange(1 << 14) << 18)
+        case.reg_write(ref.REG_QP_PSN + 8 * qp, rng.randrange(1 << 24) | rng.randrange(1 << 8) << 24)
+    for qp in range(ref.QUEUE_PAIRS):
+        case.reg_read(ref.REG_QP_PSN + 8 * qp)
+        case.reg_read(ref.REG_QP_RING + 8 * qp)
+
+    case.note("context writes during traffic of the same queue pair")
+    case.setup(window=0x0000_0003_C000_0000, app_tag=0x0F0F)
+    a = case.open(0x20, 0xFFFFFE, 0x0400, block=120)
+    b = case.open(0x21, 0x000040, 0x0500)
+    case.quiet(32)
+    case.send_all(interleave([a.message(9), b.message(9)]))
+    case.emit("WP", case.packets)
+    case.reg_write_background(ref.REG_QP_RING + 8 * 0x21, 0x0580)
+    case.emit("RJ")
+    b.page = 0x0580
+    case.quiet()
+    plans = a.message(8)
+    case.send(plans[0])
+    case.emit("WP", case.packets)
+    case.reg_write_background(ref.REG_QP_PSN + 8 * 0x20, 0x000777 | ref.ACTIVE << 24)
+    case.emit("RJ")
+    a.psn = 0x000777
+    a.interval += 3
+    case.send_all(interleave([a.message(4), b.message(4)]))
+    case.quiet()
+    case.check_contexts([0x20, 0x21])
+
+    case.note("received bitmap")
+    plans = b.message(8, mtu=1024)
+    assert len(plans) == 5
+    case.send_all([plans[0], plans[2], plans[3]])
+    case.quiet()
+    case.check_contexts([0x21])
+    case.send_all([plans[1], plans[4]])
+    case.quiet()
+    case.check_contexts([0x21])
+
+    case.note("error map words")
+    targets = (0x00, 0x1F, 0x20, 0x3F, 0x80, 0xFF)
+    for qp in targets:
+        if qp == 0x20:
+            psn = (a.psn + ref.PSN_WINDOW + 1) % ref.PSN_MODULUS
+        else:
+            case.reg_write(ref.REG_QP_RING + 8 * qp, 0x100 + qp)
+            case.reg_write(ref.REG_QP_PSN + 8 * qp, ref.ACTIVE << 24)
+            psn = 0x100
+        case.send(Stream(case, qp, psn, 0x100 + qp, block=1).message(1)[0])
+    case.quiet()
+    case.check_error_map()
+    for qp in targets:
+        case.reg_read(ref.REG_QP_PSN + 8 * qp)
+        case.reg_write(ref.REG_QP_PSN + 8 * qp, 0x9 | ref.IDLE << 24)
+    case.check_error_map()
+    case.check_contexts(targets)
+
+    case.note("application tag and window changes take effect")
+    case.reg_write(ref.REG_APP_TAG, 0x7777)
+    case.reg_write(ref.REG_WINDOW_HIGH, 0x00000100)
+    case.reg_write(ref.REG_WINDOW_LOW, 0x40000000)
+    b.interval += 2
+    case.send_all(b.message(3))
+    case.quiet()
+    case.check_contexts([0x21])
+
+    case.note("an error is cleared while dropped packets of its queue pair follow each other closely")
+    c = case.open(0x44, 0x000100, 0x0600, version=6)
+    case.send_all(c.message(1, icrc_faults=(0,)))
+    case.quiet()
+    # three idle cycles keep each first beat ahead of the previous packet's last item in control, while the
+    # IPv6 headers hold back each packet's first item
+    dropped = Stream(case, 0x44, 0x000200, 0x0600, block=10, version=6)
+    for _ in range(24):
+        case.send(dropped.message(1)[0], gap=3)
+    case.emit("WP", case.packets - 20)
+    case.reg_write_background(ref.REG_QP_PSN + 8 * 0x44, 0x000200 | ref.ACTIVE << 24)
+    case.emit("C", 150)
+    case.emit("RP")
+    case.emit("RJ")
+    c.psn = 0x000200
+    case.send_all(c.message(2))
+    case.quiet()
+    case.check_contexts([0x44])
+    case.check_error_map()
+    return case
+
+
+def case_ordering():
+    case = Case("ordering", 18, 60000)
+    case.setup()
+    a = case.open(0x61, 0x100, 0x4000, block=0)
+    b = case.open(0x62, 0x200, 0x4100, block=60, version=6)
+    c = case.open(0x63, 0x300, 0x4200, block=10)
+    d = case.open(0x64, 0x400, 0x4300, block=20)
+    w = case.open(0x65, 0xFFFFFD, 0x4400, block=125)
+    x = case.open(0x66, 0x000800, 0x4500, block=40)
+    case.quiet(32)
+
+    case.note("messages of 1, 3, 7 and 9 blocks back to back")
+    plans = []
+    for blocks in (1, 3, 7, 9, 1, 9, 7, 3):
+        plans += a.message(blocks)
+    for blocks in (1, 3, 7, 9):
+        plans += b.message(blocks, mtu=1024)
+    case.send_all(plans)
+    case.quiet()
+    case.check_contexts([0x61, 0x62])
+
+    case.note("alternating queue pairs with short packets")
+    plans = interleave([c.message(1) + c.message(1) + c.message(1) + c.message(2, mtu=1024) + c.message(2, mtu=1024),
+                        d.message(2, mtu=1024) + d.message(1) + d.message(2, mtu=1024) + d.message(1)])
+    case.send_all(plans)
+    last_c = c.message(2, mtu=1024)
+    last_d = d.message(2, mtu=1024)
+    case.send_all([last_c[0], last_d[0], last_c[1], last_d[1]])
+    case.quiet()
+    case.check_contexts([0x63, 0x64])
+
+    case.note("PSN wrap with disorder")
+    plans = w.message(5, mtu=1024) + w.message(6, mtu=2048)
+    assert len(plans) == 5
+    plans[2], plans[3] = plans[3], plans[2]
+    case.send_all(plans)
+    case.quiet()
+    case.check_contexts([0x65])
+
+    case.note("the whole PSN window received ahead of its first packet")
+    plans = x.message(16, mtu=1024)
+    assert len(plans) == 9
+    case.send_all(plans[7:0:-1])
+    case.quiet()
+    case.check_contexts([0x66])
+    case.send_all([plans[0], plans[8]])
+    case.quiet()
+    case.check_contexts([0x66])
+
+    case.note("32 queue pairs: 1040-byte messages at a 1024-byte MTU, then all LAST packets")
+    streams = [case.open(0x80 + n, 0x1000 * n, 0x8000 + 0x10 * n, block=(5 * n) % 128) for n in range(32)]
+    case.quiet(32)
+    for _ in range(2):
+        messages = [s.message(2, mtu=1024) for s in streams]
+        assert all(m[1].beats == 1 for m in messages)
+        case.send_all([m[0] for m in messages])
+        case.send_all([m[1] for m in messages])
+        case.quiet()
+    case.check_error_map()
+    case.check_contexts([s.qp for s in streams[::7]])
+    return case
+
+
+def case_parking():
+    case = Case("parking", 19, 80000)
+    case.setup()
+    streams = [case.open(n if n < 64 else 0xF0, 0x10 * n, 0x100 * n, block=(3 * n) % 128, version=6 if n % 3 else 4)
+               for n in range(65)]
+    case.quiet(32)
+    messages = [s.message(7, mtu=1024) for s in streams]
+    assert all(len(m) == 4 for m in messages)
+
+    case.note("64 queue pairs interleaved in order, each holding a parked block")
+    case.send_all([m[0] for m in messages[:64]])
+    case.quiet()
+    assert case.model.parked == 64
+    case.note("a 65th open block finds no parking place")
+    events = case.send(messages[64][0])
+    assert any(isinstance(event, ref.ResendRecord) for event in events)
+    case.quiet()
+    case.check_contexts([0xF0])
+    for index in (1, 2, 3):
+        case.send_all([m[index] for m in messages[:64]])
+    case.quiet()
+    assert case.model.parked == 0
+    case.note("the refused packet is sent again")
+    case.send_all(messages[64])
+    case.quiet()
+    case.check_error_map()
+    case.check_contexts([s.qp for s in streams[::8]] + [0xF0])
+    return case
+
+
+def case_window():
+    case = Case("window", 20, 60000)
+    case.setup()
+    streams = [case.open(0x90 + n, 0x100 * n, 0x200 * n + 0x20, block=(7 * n) % 128) for n in range(17)]
+    case.quiet(32)
+    messages = [s.message(11, mtu=1024) for s in streams[:16]]
+    assert all(len(m) == 6 for m in messages)
+
+    case.note("fill the tracker with disorder: 15 queue pairs hold two waiting blocks each")
+    case.send_all([m[1] for m in messages[:15]])
+    case.quiet()
+    assert len(case.model.waiting) == 30
+    case.note("a packet of two blocks takes the last two entries")
+    case.send(messages[15][5])
+    assert len(case.model.waiting) == 31
+    case.quiet()
+    case.note("one more entry overflows the window of a queue pair that holds two")
+    events = case.send(messages[0][2])
+    assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_WINDOW for e in events), events
+    assert len(case.model.waiting) == 29
+    case.quiet()
+    case.note("the purged entries serve another queue pair")
+    extra = streams[16].message(3, mtu=1024)
+    case.send(extra[1])
+    assert len(case.model.waiting) == 30
+    case.quiet()
+    case.check_error_map()
+    case.check_contexts([0x90, 0x9F, 0xA0])
+
+    case.note("drain in order")
+    case.send_all([m[0] for m in messages[1:15]])
+    case.quiet()
+    case.send_all([m[index] for index in (2, 3, 4, 5) for m in messages[1:15]])
+    case.send_all(messages[15][:5])
+    case.send(extra[0])
+    case.quiet()
+    assert not case.model.waiting, case.model.waiting
+    assert case.model.parked == 0
+    case.check_error_map()
+    case.check_contexts([0x91, 0x9F, 0xA0])
+
+    case.note("queue pairs that each hold the last 40 words and the PI of a block, one entry each")
+    holders = [case.open(0xB0 + n, 0x20 * n, 0x8000 + 0x10 * n, block=(5 * n) % 128) for n in range(62)]
+    early = case.open(0xF0, 0x4000, 0x8400, block=3, version=6)
+    case.quiet(32)
+    messages = [s.message(3, mtu=1232) for s in holders]
+    assert all(len(m) == 2 and len(m[1].packet.payload) == 328 for m in messages)
+    case.send_all([m[1] for m in messages[:24]])
+    case.quiet()
+
+    case.note("a packet that starts with the PI of a block arrives ahead of the block's data")
+    plans = early.message(3, mtu=1032)
+    assert len(plans) == 2 and len(plans[1].packet.payload) == 528
+    case.send(plans[1])
+    case.quiet()
+    case.send(plans[0])
+    case.quiet()
+
+    case.note("every entry held, then each half purged in turn and refilled while the other half waits")
+    case.send_all([m[1] for m in messages[24:32]])
+    case.quiet()
+    assert len(case.model.waiting) == 32
+    # holders take the entries in arrival order, so every purged entry has a waiting block two entries away
+    for half, newcomers in ((0, messages[32:48]), (2, messages[48:62])):
+        for n in range(32):
+            if n % 4 in (half, half + 1):
+                events = case.send(messages[n][1])
+                assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_PSN for e in events), events
+        case.quiet()
+        case.send_all([m[1] for m in newcomers])
+        case.quiet()
+    assert len(case.model.waiting) == 30
+
+    case.note("the newest holders complete first, so that their new blocks take the freed slots")
+    heads = [m[0] for m in messages[48:62] + messages[32:48]]
+    # one at a time while the tracker is nearly full, since each head takes two new entries
+    for plan in heads[:4]:
+        case.send(plan)
+        case.quiet()
+    case.send_all(heads[4:])
+    case.quiet()
+    assert not case.model.waiting, case.model.waiting
+    case.check_error_map()
+    case.check_contexts([0xB0, 0xB3, 0xD0, 0xEF, 0xF0])
+    return case
+
+
+def case_stalls():
+    case = Case("stalls", 21, 80000)
+    case.setup()
+    streams = [case.open(0xA0 + 9 * n, 0x40 * n, 0x5000 + 0x10 * n, block=(13 * n) % 128, version=4 + 2 * (n % 2))
+               for n in range(8)]
+    case.quiet(32)
+
+    case.note("random ready on every channel")
+    case.dma(aw=30, w=35, b=12, cpl=30)
+    case.send_all(interleave([disorder(s.message(12), case.rng) for s in streams]))
+    case.quiet()
+
+    case.note("single-cycle dma_wready drops in mid-burst")
+    case.dma()
+    case.emit("WS", 12)
+    case.send_all(interleave([s.message(4) for s in streams[:4]]))
+    case.quiet()
+
+    case.note("long dma_awready stall in mid-traffic: the staging slots fill and ingress stalls")
+    case.send_all(interleave([s.message(24) for s in streams]))
+    case.emit("WB", case.beats - 1400)
+    case.dma(aw=0xFF)
+    case.emit("C", 2500)
+    case.dma()
+    case.quiet()
+
+    case.note("long dma_wready stall in mid-traffic")
+    case.send_all(interleave([s.message(24) for s in streams]))
+    case.emit("WB", case.beats - 1400)
+    case.dma(w=0xFF)
+    case.emit("C", 2500)
+    case.dma()
+    case.quiet()
+
+    case.note("long cpl_ready stall with error records waiting")
+    case.send_all(interleave([s.message(7) for s in streams[:4]]))
+    case.emit("WB", case.beats - 200)
+    case.dma(cpl=0xFF)
+    case.send_all(interleave([s.message(3, icrc_faults=(0,)) for s in streams[4:]]))
+    case.send_all(interleave([s.message(30) for s in streams[:4]]))
+    case.emit("C", 3000)
+    case.dma()
+    case.quiet()
+    case.check_error_map()
+    case.check_contexts([s.qp for s in streams])
+
+    case.note("ingress pauses after the opening beats of IPv6 packets, which carry no whole data beat")
+    for stream in (streams[1], streams[3]):
+        for plan in stream.message(3, mtu=1032):
+            start = case.beats
+            case.send(plan)
+            for pause in (1, 2):
+                case.emit("S", start + pause)
+                case.emit("WB", start + pause)
+                case.emit("C", 5)
+            case.emit("R")
+    case.quiet()
+    case.check_contexts([streams[1].qp, streams[3].qp])
+    return case
+
+
+CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
+         case_registers, case_ordering, case_parking, case_window, case_stalls]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true", help="fail if a committed case differs")
+    args = parser.parse_args()
+    for make in CASES:
+        case = make()
+        size = case.save(args.check)
+        print(f"{case.name:12s} {case.sent_packets:4d} packets {case.sent_beats:6d} beats {size:8d} bytes")
+
+
+if __name__ == "__main__":
+    main()
