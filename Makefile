@@ -1,0 +1,105 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+WORK ?= build/orfs
+RTL_DIR ?= $(CURDIR)/rtl
+
+RESULTS = $(WORK)/results/asap7/hyrax_rxdp/base
+SIGNOFF_CONFIG = signoff/hyrax_rxdp.toml
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# QUICK_PLACE places without timing weights, for CI.
+QUICK_PLACE ?= 0
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(WORK)) \
+	PROJECT_DIR=$(CURDIR) RTL_DIR=$(RTL_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(filter 1,$(QUICK_PLACE)),GPL_TIMING_DRIVEN=0)
+
+export TMPDIR ?= /tmp
+
+# Each stage depends on its own sections of the configuration, so that a placement setting does not cost a new
+# synthesis. A section's copy changes only when its text does.
+SETTINGS = $(WORK)/settings
+$(SETTINGS)/%.mk: flow/config.mk | build
+	@mkdir -p $(SETTINGS)
+	@sed -n '/^# $*$$/,/^$$/p' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+RTL = $(wildcard $(RTL_DIR)/*.sv)
+SYNTH_INPUTS = $(RTL) flow/constraints/func.sdc $(SETTINGS)/libraries.mk $(SETTINGS)/synthesis.mk flow/scripts/synth.tcl
+FLOORPLAN_INPUTS = $(SETTINGS)/floorplan.mk $(SETTINGS)/scan.mk flow/pin_order.txt $(addprefix flow/scripts/,floorplan_outline.tcl place_pins.tcl scan_swap.tcl place_macros.tcl pdn.tcl pdn_check.tcl)
+GLOBAL_PLACE_INPUTS = $(SETTINGS)/placement.mk flow/scripts/scan_stitch.tcl
+
+.PHONY: synth floorplan global-place place early check-floorplan gating bench mutants model signoff ci clean
+
+# flow stages, each restarted when its own inputs change
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+build:
+	mkdir -p build
+
+$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS) | build
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+# Pins and macros are fixed in the floorplan, so the stock flow's two pin-placement steps would only copy the
+# database. The copy is made here.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_INPUTS)
+	$(ORFS) clean_place
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl
+	rm -f $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+	$(ORFS) place
+
+flow/pin_order.txt: flow/scripts/pin_order.py
+	python3 flow/scripts/pin_order.py $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# flops behind the regional gates, at synthesis
+gating: $(RESULTS)/1_synth.odb
+	DATABASE=$< openroad -exit -no_init flow/scripts/gating_coverage.tcl
+
+# checks on the globally placed database
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D flow=$(RESULTS) --early $< --out $(WORK)/signoff/early
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	openroad -exit -no_init -python flow/scripts/check_floorplan.py flow/config.mk $(RESULTS)/2_floorplan.odb $<
+
+bench: | build
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(WORK)/signoff/bench
+
+mutants: | build
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(WORK)/signoff/mutants
+
+model:
+	$(MAKE) -C model
+
+# The second configuration feeds the grid at the chip's M8 crossings alone, for the project's own drop figure.
+signoff: $(RESULTS)/3_place.odb
+	$(ORFS) finish
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D flow=$(RESULTS)
+	openroad -exit -no_init -python flow/scripts/chip_feed.py $(RESULTS)/6_final.odb $(RESULTS)/chip_feed.toml
+	signoff run signoff/hyrax_rxdp_chip_feed.toml -j $(NUM_CORES) -D flow=$(RESULTS) --only power,ir --out $(WORK)/signoff/chip_feed
+
+# CI keeps its quicker placement in a folder of its own, apart from the full flow's.
+CI_WORK ?= build/ci
+ci:
+	$(MAKE) WORK=$(CI_WORK) QUICK_PLACE=1 mutants synth gating floorplan global-place early check-floorplan
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,67 @@
+export PLATFORM = asap7
+export DESIGN_NAME = hyrax_rxdp
+export DESIGN_NICKNAME = hyrax_rxdp
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# libraries
+# RVT gives the flops and the clock buffers, LVT and SLVT serve repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export SRAM_CELLS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_LIBS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 0
+# Adders are left to ABC, which maps the whole design once at the end with its area script. That script maps for
+# delay, despite its name.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+# The project's script adds clock gates for register enables ahead of flop mapping (flow/scripts/synth.tcl).
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_outline.tcl
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT = 1.6
+export FLOORPLAN_MARGIN = 2.16
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/place_pins.tcl
+export PIN_ORDER_FILE = $(PROJECT_DIR)/flow/pin_order.txt
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/place_macros.tcl
+export STAGING_CHANNEL = 10
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan
+export SCAN_CHAINS = 16
+# synchronizer stages stay out of the chains
+export SCAN_SKIP = *sync_stage*
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The standard cells fill about a third of the area that the macros leave, so density alone spreads them, and
+# global routing judges congestion.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SKIP_LAST_GASP = 1
+# report_checks -from a port that gates a clock does not end here (scan_en on the clock gates)
+export SKIP_REPORT_METRICS = 1

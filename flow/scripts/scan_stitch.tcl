@@ -1,0 +1,141 @@
+# scan chains stitched by location after global placement
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+proc remove_dangling {net} {
+  # drop a tie or buffer whose output no longer reaches anything, and what fed only it
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        return
+      }
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc link_flops {block net flops} {
+  # each flop's SI on the net before it, and its QN as the next net
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_link_[$inst getId]"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  return $net
+}
+
+# scan flops and their clock domain
+set mgmt_names [dict create]
+foreach cell [all_registers -clock mgmt_clk -cells] {
+  dict set mgmt_names [[sta::sta_to_db_inst $cell] getName] 1
+}
+set core_flops {}
+set mgmt_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[dict exists $mgmt_names [$inst getName]]} {
+    lappend mgmt_flops [list $x $y $inst]
+  } else {
+    lappend core_flops [list $x $y $inst]
+  }
+}
+set total [expr {[llength $core_flops] + [llength $mgmt_flops]}]
+utl::report "scan: [llength $core_flops] core_clk and [llength $mgmt_flops] mgmt_clk flops in $chain_count chains"
+
+# Chains are strips of equal count from west to east. Each runs south along the west half of its strip and back
+# north along the east half, so that both ends are near the north edge with the scan ports.
+set core_flops [lsort -integer -index 0 [lsort -integer -index 1 $core_flops]]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set size [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+  if {$chain == 0} {
+    set size [expr {$size - [llength $mgmt_flops]}]
+  }
+  set strip [lrange $core_flops $start [expr {$start + $size - 1}]]
+  incr start $size
+  set half [expr {$size / 2}]
+  set south [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set north [lsort -integer -index 1 [lrange $strip $half end]]
+  set members {}
+  foreach flop [concat $south $north] {
+    lappend members [lindex $flop 2]
+  }
+  lappend chains $members
+}
+
+# The register port's mgmt_clk flops close chain 0 behind a lockup latch, which holds the last core_clk bit for half
+# a scan_clk cycle against the skew between the two domains' trees.
+set mgmt_members {}
+foreach flop [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $mgmt_flops]] {
+  lappend mgmt_members [lindex $flop 2]
+}
+
+# Each flop's QN feeds the next SI, since ASAP7's SDFH has no Q. A chain therefore inverts at every stage: a bit
+# shifted through n flops leaves inverted n times, which the shift test must expect.
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $port connect $net
+  }
+  set net [link_flops $block $net $members]
+
+  if {$chain == 0 && [llength $mgmt_members]} {
+    set last [lindex $members end]
+    set latch [odb::dbInst_create $block $latch_master scan_lockup]
+    $latch setLocation {*}[$last getLocation]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set net [odb::dbNet_create $block scan_lockup_q]
+    [$latch findITerm Q] connect $net
+    set net [link_flops $block $net $mgmt_members]
+    lappend members {*}$mgmt_members
+  }
+
+  # The tail reaches scan_out through an AND with scan_en, in place of the RTL's tie-off. The output then stays low in
+  # functional mode, as the RTL has it, and no register of either domain reaches the port there.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  remove_dangling $old
+  set tail [odb::dbInst_create $block $gate_master "scan_tail_$chain"]
+  $tail setLocation {*}[[lindex $members end] getLocation]
+  $tail setPlacementStatus PLACED
+  [$tail findITerm A] connect $net
+  [$tail findITerm B] connect $scan_enable
+  set net [odb::dbNet_create $block "scan_out_$chain"]
+  [$tail findITerm Y] connect $net
+  $port connect $net
+
+  utl::report "scan: chain $chain has [llength $members] flops"
+}
+
+global_connect

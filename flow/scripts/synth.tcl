@@ -1,0 +1,33 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# generic synthesis, flat
+synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
+synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+techmap -map $::env(LATCH_MAP_FILE)
+
+# register enables become clock gates
+# ASAP7 has no enable flop, so each held register bit costs two cells of feedback mux. A kit ICG per enable group
+# replaces them. SE is tied low here and joined to scan_en when the chains are stitched.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# flops and logic
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+# reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
