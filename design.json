@@ -14,6 +14,7 @@
     "rtl/rxdp_realigner.sv",
     "rtl/rxdp_guard_check.sv",
     "rtl/rxdp_integrity.sv",
+    "rtl/rxdp_equals_next.sv",
     "rtl/rxdp_first_set.sv",
     "rtl/rxdp_onehot_mux.sv",
     "rtl/rxdp_slot_pool.sv",

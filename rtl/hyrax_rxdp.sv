@@ -1,5 +1,5 @@
 module hyrax_rxdp #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -24,9 +24,10 @@ module rxdp_commit (
   input  logic         parked_entry_exists,
   input  logic         pop,
   input  logic [7:0]   head_qp,
+  input  logic [7:0]   head_qp_next,
   input  logic [63:0]  head_word,
   input  logic [63:0]  head_word_next,
-  output logic [63:0]  view_word,
+  output logic         same_as_current,
   output logic         suppress_write,
   output logic         apply,
   output logic         allocate,
@@ -82,9 +83,13 @@ module rxdp_commit (
   logic         tag_failed;
   logic [3:0]   allocs;
   logic [6:0]   parking_count;
-  logic         first_near;
-  logic [3:0]   first_distance;
-  logic [3:0]   first_correction;
+  logic [2:0]   parking_released;
+  logic         first_window;
+  logic [2:0]   first_offset;
+  logic [23:0]  packet_psn;
+  logic [10:0]  packet_low_up;
+  logic [9:0]   packet_high_up;
+  logic         packet_low_ones;
 
   logic [23:0]  context_psn;
   logic [7:0]   context_bitmap;
@@ -93,12 +98,24 @@ module rxdp_commit (
   logic [6:0]   context_parked_slot;
   logic [17:0]  context_base;
 
-  logic         same_as_current;
+  logic         next_active;
+  logic [7:0]   next_qp;
   logic         verdict_known;
-  logic [23:0]  view_distance;
+  logic         head_next;
+  logic         current_next;
+  logic         behind_next;
+  logic [3:0]   behind_distance;
+  logic         behind_near;
+  logic [3:0]   shifted_distance;
+  logic [2:0]   head_offset;
+  logic [2:0]   current_offset;
+  logic [2:0]   shifted_offset;
+  logic         head_window;
+  logic         current_window;
+  logic         shifted_window;
+  logic         shift_view;
 
   logic         first;
-  logic [4:0]   corrected;
   logic         in_window;
   logic [2:0]   offset;
   logic         in_order_now;
@@ -160,22 +177,59 @@ module rxdp_commit (
   assign context_parked_slot = current_word[44:38];
   assign context_base = current_word[62:45];
 
-  // view of the context for the item in the match stage
-  assign same_as_current = current_active && (current_qp == head_qp);
-  assign view_word = (match_first && !same_as_current) ? head_word : current_word;
+  // view of the context for the item in the match stage; whether the head of
+  // the first-beat queue belongs to the current packet's queue pair is kept in a flop
+  assign next_active = pop || (current_active && !packet_end);
+  assign next_qp = pop ? head_qp : current_qp;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      same_as_current <= 1'b0;
+    end else begin
+      same_as_current <= next_active && (next_qp == head_qp_next);
+    end
+  end
+
   assign verdict_known = !(item_valid && item_first);
-  assign suppress_write = match_first ? (view_word[33:32] != STATE_ACTIVE)
+  assign suppress_write = match_first ? ((same_as_current ? context_state : head_word[33:32]) != STATE_ACTIVE)
                                       : (verdict_known && (!accepted || (context_state != STATE_ACTIVE)));
 
-  // PSN distance of a first item, taken in the match stage against the view
-  assign view_distance = match_psn - view_word[23:0];
+  // distance of a first item below 8, checked in the match stage against the view
+  // and against the expected PSN that the packet in the update stage commits
+  rxdp_equals_next #(.WIDTH(21)) u_head_next (
+    .value (match_psn[23:3]),
+    .base  (head_word[23:3]),
+    .equal (head_next)
+  );
 
-  // first-item checks; the distance is corrected when the previous packet of
-  // the same queue pair advanced the expected PSN in the match cycle
+  rxdp_equals_next #(.WIDTH(21)) u_current_next (
+    .value (match_psn[23:3]),
+    .base  (context_psn[23:3]),
+    .equal (current_next)
+  );
+
+  // against an in-order packet in the update stage: its own PSN plus its advance
+  rxdp_equals_next #(.WIDTH(20)) u_behind_next (
+    .value (match_psn[23:4]),
+    .base  (packet_psn[23:4]),
+    .equal (behind_next)
+  );
+
+  assign head_offset = match_psn[2:0] - head_word[2:0];
+  assign head_window = (match_psn[2:0] >= head_word[2:0]) ? (match_psn[23:3] == head_word[23:3]) : head_next;
+  assign current_offset = match_psn[2:0] - context_psn[2:0];
+  assign current_window = (match_psn[2:0] >= context_psn[2:0]) ? (match_psn[23:3] == context_psn[23:3]) : current_next;
+  assign behind_distance = match_psn[3:0] - packet_psn[3:0];
+  assign behind_near = (match_psn[3:0] >= packet_psn[3:0]) ? (match_psn[23:4] == packet_psn[23:4]) : behind_next;
+  assign shifted_distance = behind_distance - advance;
+  assign shifted_offset = shifted_distance[2:0];
+  assign shifted_window = behind_near && (behind_distance >= advance) && !shifted_distance[3];
+  assign shift_view = same_as_current && commit_now && in_order_use;
+
+  // first-item checks from the distance taken in the match stage
   assign first = item_valid && item_first;
-  assign corrected = {1'b0, first_distance} - {1'b0, first_correction};
-  assign in_window = first_near && !corrected[4] && !corrected[3];
-  assign offset = corrected[2:0];
+  assign in_window = first_window;
+  assign offset = first_offset;
   assign in_order_now = in_window && (offset == 3'd0);
   assign psn_bad = !in_window || ((offset != 3'd0) && context_bitmap[offset]);
   assign state_active = (context_state == STATE_ACTIVE);
@@ -237,11 +291,12 @@ module rxdp_commit (
     end
   end
 
-  // advance of 1 to 8: add to the low bits and carry into a precomputed increment
+  // an in-order packet carries the expected PSN; its increments were taken in
+  // two halves at the first item, so no carry chain sits in this cycle
   assign advance = run + 4'd1;
-  assign low_sum = {1'b0, context_psn[2:0]} + advance;
-  assign upper_next = context_psn[23:3] + 21'd1;
-  assign psn_advanced = {low_sum[3] ? upper_next : context_psn[23:3], low_sum[2:0]};
+  assign low_sum = {1'b0, packet_psn[2:0]} + advance;
+  assign upper_next = {packet_low_ones ? packet_high_up : packet_psn[23:14], packet_low_up};
+  assign psn_advanced = {low_sum[3] ? upper_next : packet_psn[23:3], low_sum[2:0]};
   assign bitmap_advanced = context_bitmap >> advance;
   assign bitmap_marked = context_bitmap | (8'd1 << offset_use);
   assign parked_keep = (first && reload_now) ? 8'd0 : {context_parked_slot, context_parked};
@@ -297,12 +352,15 @@ module rxdp_commit (
   assign release_parked = free_now && !orphan_free;
   assign release_access = access_error && access_hits_current && holds_place;
 
+  // releases reach the count one cycle late, keeping the late decisions off the
+  // adder; a first item sees a released place from the second cycle on
   always_ff @(posedge clk) begin
     if (reset) begin
       parking_count <= '0;
+      parking_released <= '0;
     end else begin
-      parking_count <= parking_count + 7'(reserve) - 7'(release_commit) - 7'(release_item_error)
-                       - 7'(release_parked) - 7'(release_access);
+      parking_released <= 3'(release_commit) + 3'(release_item_error) + 3'(release_parked) + 3'(release_access);
+      parking_count <= parking_count + 7'(reserve) - 7'(parking_released);
     end
   end
 
@@ -312,9 +370,12 @@ module rxdp_commit (
       current_active <= 1'b0;
       current_qp <= '0;
       current_word <= '0;
-      first_near <= 1'b0;
-      first_distance <= '0;
-      first_correction <= '0;
+      first_window <= 1'b0;
+      first_offset <= '0;
+      packet_psn <= '0;
+      packet_low_up <= '0;
+      packet_high_up <= '0;
+      packet_low_ones <= 1'b0;
       accepted <= 1'b0;
       packet_offset <= '0;
       packet_in_order <= 1'b0;
@@ -334,9 +395,20 @@ module rxdp_commit (
       if (pop) begin
         current_active <= 1'b1;
         current_qp <= head_qp;
-        first_near <= (view_distance[23:4] == 20'd0);
-        first_distance <= view_distance[3:0];
-        first_correction <= (same_as_current && commit_now && in_order_use) ? advance : 4'd0;
+        if (shift_view) begin
+          first_window <= shifted_window;
+          first_offset <= shifted_offset;
+        end else if (same_as_current) begin
+          first_window <= current_window;
+          first_offset <= current_offset;
+        end else begin
+          first_window <= head_window;
+          first_offset <= head_offset;
+        end
+        packet_psn <= match_psn;
+        packet_low_up <= match_psn[13:3] + 11'd1;
+        packet_high_up <= match_psn[23:14] + 10'd1;
+        packet_low_ones <= &match_psn[13:3];
       end else if (packet_end) begin
         current_active <= 1'b0;
       end
@@ -419,6 +491,8 @@ module rxdp_commit (
         else $error("two context writes in one cycle");
       assert (!(item_generate && !may_generate))
         else $error("context write from an item that may not write");
+      assert (same_as_current == (current_active && (current_qp == head_qp)))
+        else $error("registered queue-pair match of the first-beat head is wrong");
     end
   end
 

@@ -92,6 +92,7 @@ module rxdp_control #(
 
   // prefetch and write queue
   logic [7:0]   head_qp;
+  logic [7:0]   head_qp_next;
   logic [63:0]  head_word;
   logic [63:0]  head_word_next;
   logic [2:0]   prefetch_count;
@@ -125,7 +126,7 @@ module rxdp_control #(
   logic         parked_entry_exists;
 
   // decisions
-  logic [63:0]  view_word;
+  logic         same_as_current;
   logic         suppress_write;
   logic         apply;
   logic         allocate;
@@ -175,13 +176,20 @@ module rxdp_control #(
   logic         dead_valid;
   logic [6:0]   dead_slot;
   logic [5:0]   write_backlog;
-  logic [6:0]   pool_lowest;
-  logic [6:0]   pool_highest;
-  logic [7:0]   free_count;
+  logic [6:0]   ready_slot [2];
+  logic         item_pool_index;
+  logic [7:0]   free_slots;
 
   // admission
   logic [2:0]   packets_seen;
-  logic [8:0]   slots_needed;
+  logic [6:0]   slots_reserved;
+  logic [6:0]   slots_kept;
+  logic [8:0]   slots_wanted;
+  logic [8:0]   wanted_one;
+  logic [8:0]   wanted_two;
+  logic [8:0]   wanted_three;
+  logic [7:0]   free_seen;
+  logic         hdr_seen;
   logic         admit_next;
 
   assign pop = pl_valid && pl_first;
@@ -196,6 +204,7 @@ module rxdp_control #(
     .hdr_qp            (hdr_qp),
     .pop               (pop),
     .head_qp           (head_qp),
+    .head_qp_next      (head_qp_next),
     .head_word         (head_word),
     .head_word_next    (head_word_next),
     .prefetch_count    (prefetch_count),
@@ -249,12 +258,14 @@ module rxdp_control #(
     .pl_syndrome           (pl_syndrome),
     .cfg_window            (cfg_window),
     .cfg_app_tag           (cfg_app_tag),
-    .view_word             (view_word),
+    .head_word             (head_word),
+    .current_word          (current_word),
+    .same_as_current       (same_as_current),
     .suppress_write        (suppress_write),
     .head_reload_valid     (head_reload_valid),
     .head_reload_state     (head_reload_state),
-    .pool_lowest           (pool_lowest),
-    .pool_highest          (pool_highest),
+    .ready_slot            (ready_slot),
+    .pool_take             (pool_take),
     .stg_wr_valid          (stg_wr_valid),
     .stg_wr_slot           (stg_wr_slot),
     .stg_wr_beat           (stg_wr_beat),
@@ -269,6 +280,7 @@ module rxdp_control #(
     .item_access           (item_access),
     .item_no_match         (item_no_match),
     .item_slot             (item_slot),
+    .item_pool_index       (item_pool_index),
     .entry_miss            (entry_miss),
     .entry_dropped         (entry_dropped),
     .entry_free            (entry_free),
@@ -330,9 +342,10 @@ module rxdp_control #(
     .parked_entry_exists (parked_entry_exists),
     .pop                 (pop),
     .head_qp             (head_qp),
+    .head_qp_next        (head_qp_next),
     .head_word           (head_word),
     .head_word_next      (head_word_next),
-    .view_word           (view_word),
+    .same_as_current     (same_as_current),
     .suppress_write      (suppress_write),
     .apply               (apply),
     .allocate            (allocate),
@@ -433,6 +446,7 @@ module rxdp_control #(
     .clk           (clk),
     .reset         (reset),
     .take_valid    (pool_take),
+    .take_index    (item_pool_index),
     .take_slot     (item_slot),
     .release_valid (free_valid),
     .release_slot  (free_slot),
@@ -440,24 +454,55 @@ module rxdp_control #(
     .dead_slot     (dead_slot),
     .parked_valid  (parked_free_valid),
     .parked_slot   (parked_free_slot),
-    .lowest_slot   (pool_lowest),
-    .highest_slot  (pool_highest),
-    .free_count    (free_count)
+    .ready_slot    (ready_slot),
+    .free_slots    (free_slots)
   );
 
-  // first-beat admission
-  assign packets_seen = prefetch_count + 3'(hdr_valid) + 3'(current_active);
-  assign slots_needed = 9'(PACKET_SLOTS) * 9'(packets_seen) - 9'(current_allocs) + 9'(PACKET_SLOTS + UNSEEN_SLOTS);
+  // first-beat admission; the slot figures are taken from last cycle's state, which
+  // only errs towards stalling, and the first beats seen since then are charged here
+  assign packets_seen = prefetch_count + 3'(current_active);
+
+  always_comb begin
+    slots_reserved = '0;
+    for (int packets = 1; packets < 8; packets++) begin
+      if (packets_seen == 3'(packets)) begin
+        slots_reserved = 7'(PACKET_SLOTS * packets);
+      end
+    end
+  end
+
+  assign slots_kept = slots_reserved - 7'(current_allocs);
+
+  always_comb begin
+    if (hdr_valid && hdr_seen) begin
+      slots_wanted = wanted_three;
+    end else if (hdr_valid || hdr_seen) begin
+      slots_wanted = wanted_two;
+    end else begin
+      slots_wanted = wanted_one;
+    end
+  end
+
   assign admit_next = init_done && stg_room_ok && (queue_count == 3'd0)
                       && ((prefetch_count + 3'(hdr_valid)) <= 3'd1)
                       && (write_backlog < 6'(BACKLOG_LIMIT))
-                      && ({1'b0, free_count} >= slots_needed);
+                      && ({1'b0, free_seen} >= slots_wanted);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       admit_ok <= 1'b0;
+      hdr_seen <= 1'b0;
+      free_seen <= '0;
+      wanted_one <= '0;
+      wanted_two <= '0;
+      wanted_three <= '0;
     end else begin
       admit_ok <= admit_next;
+      hdr_seen <= hdr_valid;
+      free_seen <= free_slots;
+      wanted_one <= {2'd0, slots_kept} + 9'(PACKET_SLOTS + UNSEEN_SLOTS);
+      wanted_two <= {2'd0, slots_kept} + 9'(2 * PACKET_SLOTS + UNSEEN_SLOTS);
+      wanted_three <= {2'd0, slots_kept} + 9'(3 * PACKET_SLOTS + UNSEEN_SLOTS);
     end
   end
 

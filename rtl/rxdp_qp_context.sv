@@ -5,6 +5,7 @@ module rxdp_qp_context (
   input  logic [7:0]  hdr_qp,
   input  logic        pop,
   output logic [7:0]  head_qp,
+  output logic [7:0]  head_qp_next,
   output logic [63:0] head_word,
   output logic [63:0] head_word_next,
   output logic [2:0]  prefetch_count,
@@ -41,36 +42,43 @@ module rxdp_qp_context (
   localparam logic [1:0] RETURN_PREFETCH = 2'd1;
   localparam logic [1:0] RETURN_CTXQ = 2'd2;
   localparam logic [1:0] RETURN_ACCESS = 2'd3;
+  localparam logic [1:0] STATE_ACTIVE = 2'd1;
 
   logic [7:0]  init_address;
 
+  // write queue, oldest entry first
   logic [7:0]  queue_qp [DEPTH];
   logic [63:0] queue_word [DEPTH];
   logic [7:0]  queue_qp_next [DEPTH];
   logic [63:0] queue_word_next [DEPTH];
   logic        queue_pop;
 
-  logic [7:0]  prefetch_qp [DEPTH];
-  logic [63:0] prefetch_word [DEPTH];
-  logic [DEPTH-1:0] prefetch_valid;
+  // first-beat queue, head at entry 0
+  logic [7:0]       prefetch_qp [DEPTH];
+  logic [63:0]      prefetch_word [DEPTH];
   logic [DEPTH-1:0] prefetch_ready;
-  logic [1:0]  read_pointer;
-  logic [1:0]  write_pointer;
   logic [DEPTH-1:0] reload_pending;
   logic [DEPTH-1:0] reload_expected;
   logic [DEPTH-1:0] reload_valid;
-  logic [35:0] reload_state [DEPTH];
-  logic        reload_busy;
-  logic [1:0]  reload_index;
-  logic        reload_found;
-  logic [1:0]  reload_pick;
+  logic [35:0]      reload_state [DEPTH];
+  logic [7:0]       updated_qp [DEPTH];
+  logic [63:0]      updated_word [DEPTH];
+  logic [DEPTH-1:0] updated_ready;
+  logic [DEPTH-1:0] updated_pending;
+  logic [DEPTH-1:0] updated_expected;
+  logic [DEPTH-1:0] updated_valid;
+  logic [35:0]      updated_state [DEPTH];
   logic [DEPTH-1:0] parked_changed;
   logic [DEPTH-1:0] park_bypass;
+  logic [2:0]       push_index;
+  logic             reload_busy;
+  logic [1:0]       reload_index;
+  logic             reload_found;
+  logic [1:0]       reload_pick;
 
   logic [1:0]  return_kind;
   logic [7:0]  return_qp;
   logic [1:0]  return_index;
-  logic        return_hits_head;
 
   logic        ram_enable;
   logic        ram_write;
@@ -156,7 +164,7 @@ module rxdp_qp_context (
       return_index <= '0;
     end else begin
       return_qp <= ram_address;
-      return_index <= write_pointer;
+      return_index <= 2'(push_index);
       if (!init_done) begin
         return_kind <= '0;
       end else if (hdr_valid) begin
@@ -222,13 +230,15 @@ module rxdp_qp_context (
     end
   end
 
-  // prefetch queue of first-beat reads
-  assign head_qp = prefetch_qp[read_pointer];
-  assign head_word = prefetch_word[read_pointer];
-  assign return_hits_head = (return_kind == RETURN_PREFETCH) && (return_index == read_pointer);
+  // first-beat queue; the head sits in entry 0 so that it is read from flops
+  assign head_qp = prefetch_qp[0];
+  assign head_word = prefetch_word[0];
+  assign head_reload_valid = reload_valid[0];
+  assign head_reload_state = reload_state[0];
+  assign push_index = prefetch_count - 3'(pop);
 
   always_comb begin
-    if (return_hits_head) begin
+    if ((return_kind == RETURN_PREFETCH) && (return_index == 2'd0)) begin
       head_word_next = merged_word;
     end else if (gen_valid && (gen_qp == head_qp)) begin
       head_word_next = gen_word;
@@ -237,22 +247,37 @@ module rxdp_qp_context (
     end
   end
 
+  always_comb begin
+    if (pop) begin
+      head_qp_next = (hdr_valid && (prefetch_count <= 3'd1)) ? hdr_qp : prefetch_qp[1];
+    end else begin
+      head_qp_next = (hdr_valid && (prefetch_count == 3'd0)) ? hdr_qp : prefetch_qp[0];
+    end
+  end
+
+  always_comb begin
+    query_in_flight = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if ((3'(entry) < prefetch_count) && (prefetch_qp[entry] == query_qp)) begin
+        query_in_flight = 1'b1;
+      end
+    end
+  end
+
   // parked-state reads for packets that may reload, oldest entry first
   always_comb begin
     reload_found = 1'b0;
-    reload_pick = read_pointer;
-    for (int age = DEPTH - 1; age >= 0; age--) begin
-      if (reload_pending[2'(read_pointer + 2'(age))] && prefetch_valid[2'(read_pointer + 2'(age))]) begin
+    reload_pick = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (reload_pending[entry] && (3'(entry) < prefetch_count)) begin
         reload_found = 1'b1;
-        reload_pick = 2'(read_pointer + 2'(age));
+        reload_pick = 2'(entry);
       end
     end
   end
 
   assign reload_read = reload_found;
   assign reload_slot = prefetch_word[reload_pick][44:38];
-  assign head_reload_valid = reload_valid[read_pointer];
-  assign head_reload_state = reload_state[read_pointer];
 
   // a write that changes the parked slot makes the read state stale; a park
   // write of the entry's parked block hands its state over directly
@@ -265,94 +290,96 @@ module rxdp_qp_context (
     end
   end
 
+  // every entry updated in place, then shifted down when the head leaves
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      updated_qp[entry] = prefetch_qp[entry];
+      updated_word[entry] = prefetch_word[entry];
+      updated_ready[entry] = prefetch_ready[entry];
+      updated_pending[entry] = reload_pending[entry];
+      updated_expected[entry] = reload_expected[entry];
+      updated_valid[entry] = reload_valid[entry];
+      updated_state[entry] = reload_state[entry];
+      if (gen_valid && prefetch_ready[entry] && (prefetch_qp[entry] == gen_qp)) begin
+        updated_word[entry] = gen_word;
+      end
+      if (reload_found && (reload_pick == 2'(entry))) begin
+        updated_pending[entry] = 1'b0;
+        updated_expected[entry] = 1'b1;
+      end
+      if (reload_busy && (reload_index == 2'(entry)) && reload_expected[entry]) begin
+        updated_state[entry] = reload_word[35:0];
+        updated_valid[entry] = 1'b1;
+        updated_expected[entry] = 1'b0;
+      end
+      if ((return_kind == RETURN_PREFETCH) && (return_index == 2'(entry))) begin
+        updated_word[entry] = merged_word;
+        updated_ready[entry] = 1'b1;
+        updated_pending[entry] = merged_word[37] && (merged_word[33:32] == STATE_ACTIVE);
+        updated_valid[entry] = 1'b0;
+      end
+      if (park_bypass[entry]) begin
+        updated_state[entry] = park_write_state;
+        updated_valid[entry] = 1'b1;
+        updated_pending[entry] = 1'b0;
+        updated_expected[entry] = 1'b0;
+      end
+      if (parked_changed[entry]) begin
+        updated_valid[entry] = 1'b0;
+        updated_pending[entry] = 1'b0;
+        updated_expected[entry] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      prefetch_count <= '0;
+      prefetch_ready <= '0;
       reload_pending <= '0;
       reload_expected <= '0;
       reload_valid <= '0;
       reload_busy <= 1'b0;
       reload_index <= '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
+        prefetch_qp[entry] <= '0;
+        prefetch_word[entry] <= '0;
         reload_state[entry] <= '0;
       end
     end else begin
-      reload_busy <= reload_found;
-      reload_index <= reload_pick;
-      if (reload_found) begin
-        reload_pending[reload_pick] <= 1'b0;
-        reload_expected[reload_pick] <= 1'b1;
-      end
-      if (reload_busy && reload_expected[reload_index]) begin
-        reload_state[reload_index] <= reload_word[35:0];
-        reload_valid[reload_index] <= 1'b1;
-        reload_expected[reload_index] <= 1'b0;
-      end
-      if ((return_kind == RETURN_PREFETCH) && prefetch_valid[return_index]) begin
-        reload_pending[return_index] <= merged_word[37] && (merged_word[33:32] == 2'd1);
-        reload_valid[return_index] <= 1'b0;
-      end
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (park_bypass[entry]) begin
-          reload_state[entry] <= park_write_state;
-          reload_valid[entry] <= 1'b1;
-          reload_pending[entry] <= 1'b0;
-          reload_expected[entry] <= 1'b0;
-        end
-        if (parked_changed[entry]) begin
-          reload_valid[entry] <= 1'b0;
-          reload_pending[entry] <= 1'b0;
-          reload_expected[entry] <= 1'b0;
-        end
-      end
-      if (pop) begin
-        reload_valid[read_pointer] <= 1'b0;
-        reload_pending[read_pointer] <= 1'b0;
-        reload_expected[read_pointer] <= 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    query_in_flight = 1'b0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (prefetch_valid[entry] && (prefetch_qp[entry] == query_qp)) begin
-        query_in_flight = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      prefetch_count <= '0;
-      prefetch_valid <= '0;
-      prefetch_ready <= '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        prefetch_qp[entry] <= '0;
-        prefetch_word[entry] <= '0;
-      end
-    end else begin
       prefetch_count <= prefetch_count + 3'(hdr_valid) - 3'(pop);
+      reload_busy <= reload_found;
+      reload_index <= reload_pick - 2'(pop);
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (gen_valid && prefetch_ready[entry] && (prefetch_qp[entry] == gen_qp)) begin
-          prefetch_word[entry] <= gen_word;
+        if (pop && (entry < DEPTH - 1)) begin
+          prefetch_qp[entry] <= updated_qp[entry+1];
+          prefetch_word[entry] <= updated_word[entry+1];
+          prefetch_ready[entry] <= updated_ready[entry+1];
+          reload_pending[entry] <= updated_pending[entry+1];
+          reload_expected[entry] <= updated_expected[entry+1];
+          reload_valid[entry] <= updated_valid[entry+1];
+          reload_state[entry] <= updated_state[entry+1];
+        end else if (pop) begin
+          prefetch_ready[entry] <= 1'b0;
+          reload_pending[entry] <= 1'b0;
+          reload_expected[entry] <= 1'b0;
+          reload_valid[entry] <= 1'b0;
+        end else begin
+          prefetch_qp[entry] <= updated_qp[entry];
+          prefetch_word[entry] <= updated_word[entry];
+          prefetch_ready[entry] <= updated_ready[entry];
+          reload_pending[entry] <= updated_pending[entry];
+          reload_expected[entry] <= updated_expected[entry];
+          reload_valid[entry] <= updated_valid[entry];
+          reload_state[entry] <= updated_state[entry];
         end
-      end
-      if ((return_kind == RETURN_PREFETCH) && prefetch_valid[return_index]) begin
-        prefetch_word[return_index] <= merged_word;
-        prefetch_ready[return_index] <= 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-        prefetch_valid[read_pointer] <= 1'b0;
-        prefetch_ready[read_pointer] <= 1'b0;
-      end
-      if (hdr_valid) begin
-        write_pointer <= write_pointer + 2'd1;
-        prefetch_qp[write_pointer] <= hdr_qp;
-        prefetch_valid[write_pointer] <= 1'b1;
-        prefetch_ready[write_pointer] <= 1'b0;
+        if (hdr_valid && (push_index == 3'(entry))) begin
+          prefetch_qp[entry] <= hdr_qp;
+          prefetch_ready[entry] <= 1'b0;
+          reload_pending[entry] <= 1'b0;
+          reload_expected[entry] <= 1'b0;
+          reload_valid[entry] <= 1'b0;
+        end
       end
     end
   end
@@ -365,10 +392,12 @@ module rxdp_qp_context (
         else $error("context write queue overflow");
       assert (!pop || (prefetch_count != 3'd0))
         else $error("first item without a first beat");
-      assert (!pop || prefetch_ready[read_pointer])
+      assert (!pop || prefetch_ready[0])
         else $error("first item less than two cycles after its first beat");
       assert (!hdr_valid || init_done)
         else $error("first beat during context initialization");
+      assert (!(reload_found && pop && (reload_pick == 2'd0)))
+        else $error("parked-state read for a packet already leaving");
     end
   end
 

@@ -19,12 +19,14 @@ module rxdp_reorder_tracker #(
   input  logic [15:0]  pl_syndrome,
   input  logic [63:30] cfg_window,
   input  logic [15:0]  cfg_app_tag,
-  input  logic [63:0]  view_word,
+  input  logic [63:0]  head_word,
+  input  logic [63:0]  current_word,
+  input  logic         same_as_current,
   input  logic         suppress_write,
   input  logic         head_reload_valid,
   input  logic [35:0]  head_reload_state,
-  input  logic [6:0]   pool_lowest,
-  input  logic [6:0]   pool_highest,
+  input  logic [6:0]   ready_slot [2],
+  input  logic         pool_take,
   output logic         stg_wr_valid,
   output logic [6:0]   stg_wr_slot,
   output logic [2:0]   stg_wr_beat,
@@ -39,6 +41,7 @@ module rxdp_reorder_tracker #(
   output logic         item_access,
   output logic         item_no_match,
   output logic [6:0]   item_slot,
+  output logic         item_pool_index,
   output logic         entry_miss,
   output logic         entry_dropped,
   output logic         entry_free,
@@ -60,6 +63,7 @@ module rxdp_reorder_tracker #(
   input  logic [7:0]   purge_qp,
   input  logic [7:0]   access_qp,
   output logic         access_verify_pending,
+  input  logic         verify_ready,
   output logic         verify_write,
   output logic [6:0]   verify_slot,
   output logic [63:0]  verify_word,
@@ -127,52 +131,60 @@ module rxdp_reorder_tracker #(
   logic [6:0]   match_slot;
   logic [35:0]  match_state;
   logic [6:0]   pool_slot;
+  logic         pool_index_now;
+  logic         from_pool_now;
+  logic         pool_index_kept;
+  logic         item_from_pool;
   logic [6:0]   slot_now;
-  logic [13:0]  base_page_upper_next;
+  logic         use_head;
+  logic         head_may_reload;
+  logic         current_may_reload;
+  logic [4:0]   head_low_sum;
+  logic [4:0]   current_low_sum;
   logic [4:0]   dest_low_sum;
-  logic [20:0]  dest_now;
-  logic [31:0]  expected_ref_tag;
+  logic         head_tag_next;
+  logic         current_tag_next;
+  logic         head_tag_matches;
+  logic         current_tag_matches;
+  logic         ref_tag_matches;
   logic         tag_bad_now;
   logic [3:0]   words_now;
 
-  // block state before and after the item in the match stage
+  // block state before the item in the match stage
   logic [35:0]  fresh_state;
   logic [35:0]  start_state;
   logic         chain;
-  logic [15:0]  start_syndrome;
-  logic [6:0]   start_missing;
-  logic         start_pi;
-  logic         start_tag_bad;
-  logic         start_split_valid;
-  logic [2:0]   start_split_beat;
-  logic [6:0]   missing_after_start;
-  logic [6:0]   missing_after_chain;
-  logic         complete_after_start;
-  logic         complete_after_chain;
-  logic [15:0]  syndrome_after;
-  logic         pi_after;
-  logic         tag_bad_after;
-  logic         split_valid_after;
-  logic [2:0]   split_beat_after;
 
   // update stage registers
   logic [6:0]   item_block;
+  logic [2:0]   item_beat;
+  logic         item_has_data;
+  logic         item_partial;
+  logic [3:0]   item_words;
+  logic [15:0]  item_syndrome;
+  logic         item_pi;
+  logic         item_tag_bad;
+  logic [13:0]  item_base_upper;
+  logic [3:0]   item_dest_low;
+  logic         item_dest_carry;
   logic [20:0]  item_dest;
   logic [N-1:0] item_match;
   logic [N-1:0] item_qp_equal;
   logic         item_bypass;
   logic         item_reload;
-  logic [15:0]  item_syndrome_after;
-  logic [6:0]   item_missing_after;
-  logic         item_pi_after;
-  logic         item_tag_bad_after;
-  logic         item_split_valid_after;
-  logic [2:0]   item_split_beat_after;
-  logic         item_has_data;
-  logic [2:0]   item_beat;
+  logic [35:0]  item_start;
   logic [N-1:0] allocated_last;
   logic         allocated_any;
   logic [7:0]   allocated_last_qp;
+
+  // block state after the item in the update stage
+  logic [15:0]  syndrome_after;
+  logic [6:0]   missing_after;
+  logic         pi_after;
+  logic         tag_bad_after;
+  logic         split_valid_after;
+  logic [2:0]   split_beat_after;
+  logic [35:0]  after_state;
 
   // update stage
   logic [N-1:0] select_raw;
@@ -194,7 +206,15 @@ module rxdp_reorder_tracker #(
   logic         dead_found;
   logic [N-1:0] verify_pick;
   logic [N-1:0] park_pick;
+  logic [N-1:0] park_candidates;
+  logic [N-1:0] park_entry;
+  logic         park_pending;
+  logic         park_still;
+  logic [35:0]  park_pick_state;
+  logic [7:0]   park_pick_qp;
+  logic [6:0]   park_pick_slot;
   logic [N-1:0] dead_pick;
+  logic [6:0]   dead_pick_slot;
   logic [20:0]  verify_dest;
   logic [6:0]   verify_block;
   logic [7:0]   verify_qp;
@@ -256,12 +276,21 @@ module rxdp_reorder_tracker #(
   assign match_merge = |(match & split_here);
 
   // an in-order first item reloads a parked block that has left the tracker
-  assign reload_slot = view_word[44:38];
-  assign reload_now = pl_valid && pl_first && head_reload_valid && view_word[37]
-                      && (view_word[33:32] == STATE_ACTIVE) && (pl_psn == view_word[23:0])
+  // the context of a first item is the head of the first-beat queue, or the
+  // current packet's copy when that one belongs to the same queue pair; both are
+  // evaluated and the result selected, to keep the wide select off the path
+  assign use_head = pl_first && !same_as_current;
+  assign head_may_reload = head_word[37] && (head_word[33:32] == STATE_ACTIVE) && (pl_psn == head_word[23:0]);
+  assign current_may_reload = current_word[37] && (current_word[33:32] == STATE_ACTIVE) && (pl_psn == current_word[23:0]);
+  assign reload_slot = use_head ? head_word[44:38] : current_word[44:38];
+  assign reload_now = pl_valid && pl_first && head_reload_valid && (use_head ? head_may_reload : current_may_reload)
                       && !hit_now && !bypass_now;
 
-  assign pool_slot = (item_valid && (pool_lowest == item_slot)) ? pool_highest : pool_lowest;
+  // a new block takes a ready slot that the item in the update stage has not reserved
+  assign pool_index_now = item_valid && item_from_pool && !item_pool_index;
+  assign pool_slot = ready_slot[pool_index_now];
+  assign from_pool_now = !hit_now && (bypass_now ? (item_from_pool && !pool_take) : !reload_now);
+  assign pool_index_kept = bypass_now ? item_pool_index : pool_index_now;
 
   always_comb begin
     if (hit_now) begin
@@ -284,17 +313,31 @@ module rxdp_reorder_tracker #(
   assign stg_wr_merge = has_data && ((same_as_update && item_has_data && (item_beat == pl_beat))
                                      || (hit_now ? match_merge : (reload_now && !pl_lanes[0])));
 
-  // destination (base page * 8 + block) and tag compare
-  rxdp_increment #(.WIDTH(14)) u_dest_upper (
-    .value  (view_word[62:49]),
-    .result (base_page_upper_next)
+  // reference tag against {window, base page * 8 + block}, the upper part
+  // compared as equal or one above, so no carry chain is needed
+  assign head_low_sum = {1'b0, head_word[48:45]} + {1'b0, pl_block[6:3]};
+  assign current_low_sum = {1'b0, current_word[48:45]} + {1'b0, pl_block[6:3]};
+  assign dest_low_sum = use_head ? head_low_sum : current_low_sum;
+
+  rxdp_equals_next #(.WIDTH(14)) u_head_tag_upper (
+    .value (pl_ref_tag[20:7]),
+    .base  (head_word[62:49]),
+    .equal (head_tag_next)
   );
 
-  assign dest_low_sum = {1'b0, view_word[48:45]} + {1'b0, pl_block[6:3]};
-  assign dest_now = {dest_low_sum[4] ? base_page_upper_next : view_word[62:49], dest_low_sum[3:0], pl_block[2:0]};
-  assign expected_ref_tag = {cfg_window[40:30], dest_now};
-  assign tag_bad_now = pl_pi_valid && (pl_app_tag != 16'hffff)
-                       && ((pl_app_tag != cfg_app_tag) || (pl_ref_tag != expected_ref_tag));
+  rxdp_equals_next #(.WIDTH(14)) u_current_tag_upper (
+    .value (pl_ref_tag[20:7]),
+    .base  (current_word[62:49]),
+    .equal (current_tag_next)
+  );
+
+  assign head_tag_matches = (pl_ref_tag[6:3] == head_low_sum[3:0])
+                            && (head_low_sum[4] ? head_tag_next : (pl_ref_tag[20:7] == head_word[62:49]));
+  assign current_tag_matches = (pl_ref_tag[6:3] == current_low_sum[3:0])
+                               && (current_low_sum[4] ? current_tag_next : (pl_ref_tag[20:7] == current_word[62:49]));
+  assign ref_tag_matches = (pl_ref_tag[31:21] == cfg_window[40:30]) && (pl_ref_tag[2:0] == pl_block[2:0])
+                           && (use_head ? head_tag_matches : current_tag_matches);
+  assign tag_bad_now = pl_pi_valid && (pl_app_tag != 16'hffff) && ((pl_app_tag != cfg_app_tag) || !ref_tag_matches);
 
   always_comb begin
     words_now = '0;
@@ -303,46 +346,20 @@ module rxdp_reorder_tracker #(
     end
   end
 
-  // block state after this item, so that the update stage writes registers only;
-  // when the item in the update stage works on the same block its result is the start
+  // block state the item starts from; when the item in the update stage works on
+  // the same block, its result is the start, so no adder sits in the match stage
   assign fresh_state = {7'd0, 3'd0, 1'b0, 1'b0, 1'b0, 7'd64, 16'd0};
   assign chain = same_as_update && apply && !reload_now;
 
   always_comb begin
-    if (hit_now) begin
+    if (chain) begin
+      start_state = after_state;
+    end else if (hit_now) begin
       start_state = match_state;
     end else if (reload_now) begin
       start_state = head_reload_state;
     end else begin
       start_state = fresh_state;
-    end
-  end
-
-  assign start_syndrome = chain ? item_syndrome_after : start_state[15:0];
-  assign start_missing = start_state[22:16];
-  assign start_pi = chain ? item_pi_after : start_state[23];
-  assign start_tag_bad = chain ? item_tag_bad_after : start_state[24];
-  assign start_split_valid = chain ? item_split_valid_after : start_state[25];
-  assign start_split_beat = chain ? item_split_beat_after : start_state[28:26];
-
-  assign missing_after_start = start_missing - 7'(words_now);
-  assign missing_after_chain = item_missing_after - 7'(words_now);
-  assign complete_after_start = (start_missing == 7'(words_now)) && (start_state[23] || pl_pi_valid);
-  assign complete_after_chain = (item_missing_after == 7'(words_now)) && (item_pi_after || pl_pi_valid);
-  assign syndrome_after = start_syndrome ^ pl_syndrome;
-  assign pi_after = start_pi || pl_pi_valid;
-  assign tag_bad_after = start_tag_bad || tag_bad_now;
-
-  always_comb begin
-    split_valid_after = start_split_valid;
-    split_beat_after = start_split_beat;
-    if (has_data) begin
-      if (start_split_valid && (start_split_beat == pl_beat)) begin
-        split_valid_after = 1'b0;
-      end else if (pl_lanes != 8'hff) begin
-        split_valid_after = 1'b1;
-        split_beat_after = pl_beat;
-      end
     end
   end
 
@@ -358,21 +375,23 @@ module rxdp_reorder_tracker #(
       item_beat <= '0;
       item_access <= 1'b0;
       item_has_data <= 1'b0;
-      item_dest <= '0;
+      item_partial <= 1'b0;
+      item_words <= '0;
+      item_syndrome <= '0;
+      item_pi <= 1'b0;
+      item_tag_bad <= 1'b0;
+      item_base_upper <= '0;
+      item_dest_low <= '0;
+      item_dest_carry <= 1'b0;
       item_match <= '0;
       item_qp_equal <= '0;
       item_bypass <= 1'b0;
       item_reload <= 1'b0;
       item_no_match <= 1'b0;
       item_slot <= '0;
-      item_syndrome_after <= '0;
-      item_missing_after <= '0;
-      item_pi_after <= 1'b0;
-      item_tag_bad_after <= 1'b0;
-      item_split_valid_after <= 1'b0;
-      item_split_beat_after <= '0;
-      block_complete <= 1'b0;
-      block_syndrome_bad <= 1'b0;
+      item_from_pool <= 1'b0;
+      item_pool_index <= 1'b0;
+      item_start <= '0;
     end else begin
       item_valid <= pl_valid;
       item_first <= pl_first;
@@ -384,25 +403,53 @@ module rxdp_reorder_tracker #(
       item_beat <= pl_beat;
       item_access <= pl_valid && access_now;
       item_has_data <= has_data;
-      item_dest <= dest_now;
+      item_partial <= (pl_lanes != 8'hff);
+      item_words <= words_now;
+      item_syndrome <= pl_syndrome;
+      item_pi <= pl_pi_valid;
+      item_tag_bad <= tag_bad_now;
+      item_base_upper <= use_head ? head_word[62:49] : current_word[62:49];
+      item_dest_low <= dest_low_sum[3:0];
+      item_dest_carry <= dest_low_sum[4];
       item_match <= match;
       item_qp_equal <= qp_equal;
       item_bypass <= bypass_now;
       item_reload <= reload_now;
       item_no_match <= !hit_now;
       item_slot <= slot_now;
-      item_syndrome_after <= syndrome_after;
-      item_missing_after <= chain ? missing_after_chain : missing_after_start;
-      item_pi_after <= pi_after;
-      item_tag_bad_after <= tag_bad_after;
-      item_split_valid_after <= split_valid_after;
-      item_split_beat_after <= split_beat_after;
-      block_complete <= access_now && (chain ? complete_after_chain : complete_after_start);
-      block_syndrome_bad <= (syndrome_after != 16'd0);
+      item_from_pool <= from_pool_now;
+      item_pool_index <= pool_index_kept && !(pool_take && !item_pool_index);
+      item_start <= start_state;
     end
   end
 
-  assign block_tag_bad = item_tag_bad_after;
+  // destination block address of a new entry, base page * 8 + block
+  assign item_dest = {item_dest_carry ? (item_base_upper + 14'd1) : item_base_upper, item_dest_low, item_block[2:0]};
+
+  // block state after the item
+  assign syndrome_after = item_start[15:0] ^ item_syndrome;
+  assign missing_after = item_start[22:16] - 7'(item_words);
+  assign pi_after = item_start[23] || item_pi;
+  assign tag_bad_after = item_start[24] || item_tag_bad;
+
+  always_comb begin
+    split_valid_after = item_start[25];
+    split_beat_after = item_start[28:26];
+    if (item_has_data) begin
+      if (item_start[25] && (item_start[28:26] == item_beat)) begin
+        split_valid_after = 1'b0;
+      end else if (item_partial) begin
+        split_valid_after = 1'b1;
+        split_beat_after = item_beat;
+      end
+    end
+  end
+
+  assign after_state = {item_block, split_beat_after, split_valid_after, tag_bad_after, pi_after, missing_after,
+                        syndrome_after};
+  assign block_complete = item_access && (item_start[22:16] == 7'(item_words)) && pi_after;
+  assign block_syndrome_bad = (syndrome_after != 16'd0);
+  assign block_tag_bad = tag_bad_after;
 
   // update stage: entry of the item
   assign select_raw = item_bypass ? allocated_last : item_match;
@@ -462,8 +509,10 @@ module rxdp_reorder_tracker #(
     .index  ()
   );
 
+  assign park_candidates = is_parked & ~(park_pending ? park_entry : '0);
+
   rxdp_first_set #(.WIDTH(N)) u_park_pick (
-    .bits   (is_parked),
+    .bits   (park_candidates),
     .found  (park_found),
     .onehot (park_pick),
     .index  ()
@@ -491,31 +540,61 @@ module rxdp_reorder_tracker #(
   rxdp_onehot_mux #(.WIDTH(36), .COUNT(N)) u_park_state (
     .select (park_pick),
     .data   (state_data),
-    .out    (park_state)
+    .out    (park_pick_state)
   );
 
   rxdp_onehot_mux #(.WIDTH(8), .COUNT(N)) u_park_qp (
     .select (park_pick),
     .data   (qp_data),
-    .out    (park_qp)
+    .out    (park_pick_qp)
   );
 
   rxdp_onehot_mux #(.WIDTH(7), .COUNT(N)) u_park_slot (
     .select (park_pick),
     .data   (slot_data),
-    .out    (park_slot)
+    .out    (park_pick_slot)
   );
+
+  // a parked block is written one cycle after it is picked; the write is dropped
+  // when the block leaves the parked state or is updated meanwhile
+  assign park_still = park_pending && (|(park_entry & is_parked)) && !(|(park_entry & select));
+  assign park_write = park_still;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_pending <= 1'b0;
+      park_entry <= '0;
+      park_slot <= '0;
+      park_qp <= '0;
+      park_state <= '0;
+    end else if (!park_still || park_write_done) begin
+      park_pending <= park_found;
+      park_entry <= park_pick;
+      park_slot <= park_pick_slot;
+      park_qp <= park_pick_qp;
+      park_state <= park_pick_state;
+    end
+  end
 
   rxdp_onehot_mux #(.WIDTH(7), .COUNT(N)) u_dead_slot (
     .select (dead_pick),
     .data   (slot_data),
-    .out    (dead_slot)
+    .out    (dead_pick_slot)
   );
 
-  assign verify_write = verify_found;
+  assign verify_write = verify_found && verify_ready;
   assign verify_word = {25'd0, WORD_VERIFIED, verify_dest, verify_block, verify_qp};
-  assign park_write = park_found;
-  assign dead_valid = dead_found;
+
+  // a purged entry is free at once, its slot returns to the pool a cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dead_valid <= 1'b0;
+      dead_slot <= '0;
+    end else begin
+      dead_valid <= dead_found;
+      dead_slot <= dead_pick_slot;
+    end
+  end
 
   // entries waiting for a block tracker write, counted over two cycles for admission
   always_comb begin
@@ -563,9 +642,9 @@ module rxdp_reorder_tracker #(
         state_next[entry] = FILLING;
       end else if (unpark && parkish[entry] && qp_equal_update[entry]) begin
         state_next[entry] = FILLING;
-      end else if (verify_pick[entry]) begin
+      end else if (verify_pick[entry] && verify_ready) begin
         state_next[entry] = FREE;
-      end else if (park_pick[entry] && park_write_done) begin
+      end else if (park_entry[entry] && park_write_done) begin
         state_next[entry] = match[entry] ? PARK_WRITTEN : FREE;
       end else if ((entry_state[entry] == PARK_WRITTEN) && !match[entry]) begin
         state_next[entry] = FREE;
@@ -600,12 +679,12 @@ module rxdp_reorder_tracker #(
       for (int entry = 0; entry < N; entry++) begin
         entry_state[entry] <= state_next[entry];
         if (target[entry]) begin
-          entry_syndrome[entry] <= item_syndrome_after;
-          entry_missing[entry] <= item_missing_after;
-          entry_pi[entry] <= item_pi_after;
-          entry_tag_bad[entry] <= item_tag_bad_after;
-          entry_split_valid[entry] <= item_split_valid_after;
-          entry_split_beat[entry] <= item_split_beat_after;
+          entry_syndrome[entry] <= syndrome_after;
+          entry_missing[entry] <= missing_after;
+          entry_pi[entry] <= pi_after;
+          entry_tag_bad[entry] <= tag_bad_after;
+          entry_split_valid[entry] <= split_valid_after;
+          entry_split_beat[entry] <= split_beat_after;
         end
         if (allocate && allocate_onehot[entry]) begin
           entry_qp[entry] <= item_qp;
@@ -638,7 +717,7 @@ module rxdp_reorder_tracker #(
         else $error("entries still marked as touched at a first item");
       assert ((target & (target - 1'b1)) == '0)
         else $error("two entries updated by one item");
-      assert (!(|target) || (item_missing_after <= 7'd64))
+      assert (!(|target) || (missing_after <= 7'd64))
         else $error("block received more than 64 words");
       assert (!reload_now || (head_reload_state[35:29] == pl_block))
         else $error("reloaded block %0d is not the first item's block %0d", head_reload_state[35:29], pl_block);

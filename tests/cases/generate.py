@@ -767,8 +767,11 @@ def case_ordering():
     case.quiet()
     case.check_contexts([0x66])
 
-    case.note("32 queue pairs: 1040-byte messages at a 1024-byte MTU, then all LAST packets")
-    streams = [case.open(0x80 + n, 0x1000 * n, 0x8000 + 0x10 * n, block=(5 * n) % 128) for n in range(32)]
+    # more queue pairs than tracker entries, since a parked block holds no entry
+    count = ref.TRACKER_ENTRIES + 8
+    assert count <= ref.PARKING_PLACES
+    case.note(f"{count} queue pairs: 1040-byte messages at a 1024-byte MTU, then all LAST packets")
+    streams = [case.open(0x80 + n, 0x1000 * n, 0x8000 + 0x10 * n, block=(5 * n) % 128) for n in range(count)]
     case.quiet(32)
     for _ in range(2):
         messages = [s.message(2, mtu=1024) for s in streams]
@@ -814,51 +817,63 @@ def case_parking():
 def case_window():
     case = Case("window", 20, 60000)
     case.setup()
-    streams = [case.open(0x90 + n, 0x100 * n, 0x200 * n + 0x20, block=(7 * n) % 128) for n in range(17)]
+    entries = ref.TRACKER_ENTRIES
+    # an odd tracker takes one more packet of two blocks, each of which leaves one entry behind
+    pairs, odd = divmod(entries - 2, 2)
+    tails = 1 + odd
+    streams = [case.open(0x90 + n, 0x100 * n, 0x200 * n + 0x20, block=(7 * n) % 128)
+               for n in range(pairs + tails + 1)]
     case.quiet(32)
-    messages = [s.message(11, mtu=1024) for s in streams[:16]]
+    messages = [s.message(11, mtu=1024) for s in streams[:-1]]
     assert all(len(m) == 6 for m in messages)
 
-    case.note("fill the tracker with disorder: 15 queue pairs hold two waiting blocks each")
-    case.send_all([m[1] for m in messages[:15]])
+    case.note(f"fill the tracker with disorder: {pairs} queue pairs hold two waiting blocks each")
+    case.send_all([m[1] for m in messages[:pairs]])
     case.quiet()
-    assert len(case.model.waiting) == 30
+    assert len(case.model.waiting) == 2 * pairs
     case.note("a packet of two blocks takes the last two entries")
-    case.send(messages[15][5])
-    assert len(case.model.waiting) == 31
-    case.quiet()
+    for m in messages[pairs:]:
+        case.send(m[5])
+        case.quiet()
+    assert len(case.model.waiting) == entries - 1
     case.note("one more entry overflows the window of a queue pair that holds two")
     events = case.send(messages[0][2])
     assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_WINDOW for e in events), events
-    assert len(case.model.waiting) == 29
+    assert len(case.model.waiting) == entries - 3
     case.quiet()
     case.note("the purged entries serve another queue pair")
-    extra = streams[16].message(3, mtu=1024)
+    extra = streams[-1].message(3, mtu=1024)
     case.send(extra[1])
-    assert len(case.model.waiting) == 30
+    assert len(case.model.waiting) == entries - 2
     case.quiet()
     case.check_error_map()
-    case.check_contexts([0x90, 0x9F, 0xA0])
+    case.check_contexts([streams[0].qp, streams[-2].qp, streams[-1].qp])
 
     case.note("drain in order")
-    case.send_all([m[0] for m in messages[1:15]])
+    case.send_all([m[0] for m in messages[1:pairs]])
     case.quiet()
-    case.send_all([m[index] for index in (2, 3, 4, 5) for m in messages[1:15]])
-    case.send_all(messages[15][:5])
+    case.send_all([m[index] for index in (2, 3, 4, 5) for m in messages[1:pairs]])
+    for m in messages[pairs:]:
+        case.send_all(m[:5])
     case.send(extra[0])
     case.quiet()
     assert not case.model.waiting, case.model.waiting
     assert case.model.parked == 0
     case.check_error_map()
-    case.check_contexts([0x91, 0x9F, 0xA0])
+    case.check_contexts([streams[1].qp, streams[-2].qp, streams[-1].qp])
 
     case.note("queue pairs that each hold the last 40 words and the PI of a block, one entry each")
-    holders = [case.open(0xB0 + n, 0x20 * n, 0x8000 + 0x10 * n, block=(5 * n) % 128) for n in range(62)]
-    early = case.open(0xF0, 0x4000, 0x8400, block=3, version=6)
+    # each half of the entries is purged and refilled once, and the second refill leaves two entries for a head
+    halves = [[n for n in range(entries) if n % 4 in (half, half + 1)] for half in (0, 2)]
+    count = entries + len(halves[0]) + len(halves[1]) - 2
+    holders = [case.open(0xB0 + n, 0x20 * n, 0x8000 + 0x10 * n, block=(5 * n) % 128) for n in range(count)]
+    early = case.open(0xB0 + count, 0x4000, 0x8000 + 0x10 * count, block=3, version=6)
+    assert early.qp < ref.QUEUE_PAIRS
     case.quiet(32)
     messages = [s.message(3, mtu=1232) for s in holders]
     assert all(len(m) == 2 and len(m[1].packet.payload) == 328 for m in messages)
-    case.send_all([m[1] for m in messages[:24]])
+    ahead = entries * 3 // 4
+    case.send_all([m[1] for m in messages[:ahead]])
     case.quiet()
 
     case.note("a packet that starts with the PI of a block arrives ahead of the block's data")
@@ -870,22 +885,23 @@ def case_window():
     case.quiet()
 
     case.note("every entry held, then each half purged in turn and refilled while the other half waits")
-    case.send_all([m[1] for m in messages[24:32]])
+    case.send_all([m[1] for m in messages[ahead:entries]])
     case.quiet()
-    assert len(case.model.waiting) == 32
+    assert len(case.model.waiting) == entries
     # holders take the entries in arrival order, so every purged entry has a waiting block two entries away
-    for half, newcomers in ((0, messages[32:48]), (2, messages[48:62])):
-        for n in range(32):
-            if n % 4 in (half, half + 1):
-                events = case.send(messages[n][1])
-                assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_PSN for e in events), events
+    first = messages[entries:entries + len(halves[0])]
+    second = messages[entries + len(halves[0]):]
+    for purged, newcomers in zip(halves, (first, second)):
+        for n in purged:
+            events = case.send(messages[n][1])
+            assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_PSN for e in events), events
         case.quiet()
         case.send_all([m[1] for m in newcomers])
         case.quiet()
-    assert len(case.model.waiting) == 30
+    assert len(case.model.waiting) == entries - 2
 
     case.note("the newest holders complete first, so that their new blocks take the freed slots")
-    heads = [m[0] for m in messages[48:62] + messages[32:48]]
+    heads = [m[0] for m in second + first]
     # one at a time while the tracker is nearly full, since each head takes two new entries
     for plan in heads[:4]:
         case.send(plan)
@@ -894,7 +910,7 @@ def case_window():
     case.quiet()
     assert not case.model.waiting, case.model.waiting
     case.check_error_map()
-    case.check_contexts([0xB0, 0xB3, 0xD0, 0xEF, 0xF0])
+    case.check_contexts([holders[0].qp, holders[3].qp, holders[entries].qp, holders[-1].qp, early.qp])
     return case
 
 
