@@ -7,9 +7,10 @@ looked for one kind of fault across the whole design: ordinary operation (O),
 limits, errors and mode changes (L), and budgets (B). A finding was kept only with
 a concrete case worked through the plan step by step. The plan was then changed,
 and no requirement was eased. A second review of the changed plan, made the same
-way, gave six more cases (S). The tables keep the failing case, its severity, the
-fix as it now stands, and the test or run that covers it. Bench runs are described
-by what they do, and the bench gives them their names.
+way, gave six more cases (S). A fault that the bench found in the RTL (T) is kept
+in the same form. The tables keep the failing case, its severity, the fix as it
+now stands, and the test or run that covers it. Bench runs are named by their
+plusarg (``+test=NAME``), with what they do in parentheses.
 
 First review
 ------------
@@ -31,8 +32,8 @@ First review
      - serious
      - The sideband offset is a 7-bit block number and a 7-bit 8-byte word within
        the 520-byte interval, and the opcode has 2 bits.
-     - bench run with messages of 1, 3, 7 and 9 blocks back to back on one queue
-       pair, and the message model
+     - ``+test=ordering`` (messages of 1, 3, 7 and 9 blocks back to back on one
+       queue pair), and the message model
    * - O2
      - The 12-bit beat offset wraps after 4,096 beats, which is 63 phase periods
        of 65 beats and one beat more. The wrap lands 64 bytes into block 504.
@@ -40,7 +41,7 @@ First review
      - serious
      - Block numbers wrap at 128, a whole number of intervals, so each queue pair
        places into a 64 KiB ring of its own.
-     - bench run across the ring wrap at the sustained rate
+     - ``+test=workload`` (streams across the ring wrap at the sustained rate)
    * - O3
      - 25 queue pairs receive 64 KiB writes in order, round robin. Each keeps its
        open front block in a tracker entry between packets, and the 33rd
@@ -49,8 +50,8 @@ First review
      - The open front block is parked in its block tracker word, with its slot in
        the context. Tracker entries serve only disorder and packets in flight. At
        most 64 blocks are parked (see S3).
-     - bench run with 64 queue pairs interleaved in order, and one with the
-       disorder window full
+     - ``+test=parking`` (64 queue pairs interleaved in order) and
+       ``+test=window`` (the disorder window full)
    * - O4
      - Packet a (PSN P) ends, a packet of another queue pair follows, and a's PSN
        P+1 starts before a's context write has reached the RAM. It reads the old
@@ -58,8 +59,8 @@ First review
      - serious
      - All context writes go through one write path, and a first-item read takes
        the newest pending value for its queue pair.
-     - pipeline model with the a, b, a sequence, and a bench run alternating queue
-       pairs with short packets
+     - pipeline model with the a, b, a sequence, and ``+test=ordering``
+       (alternating queue pairs with short packets)
    * - O5
      - An error frees the slot of a block whose AW is out and whose W beats 4 to 7
        are still unread. Another queue pair takes the slot, and its data goes out
@@ -69,8 +70,8 @@ First review
        verified block's slot is freed when the scheduler discards it, and an
        issued block's slot when its write response is accepted (S2 moved this from
        the last W beat).
-     - message model (slot ownership), and a bench run with an error during a W
-       stall
+     - message model (slot ownership), and ``+test=purge`` (an error during a W
+       stall)
    * - L1
      - The slot reuse of O5, and a queued block that issues after its queue pair
        has left error sends another queue pair's data.
@@ -78,7 +79,8 @@ First review
      - As O5. W beats of a queue pair in error carry zero strobes and earn no
        block record. A ``QP_PSN`` write takes effect only after all blocks queued
        or issued at its arrival has left.
-     - as O5, and a bench run that clears an error while writes are queued
+     - as O5, and ``+test=purge`` (an error cleared while writes of its queue pair
+       are queued)
    * - L2
      - About 1.3 us of DMA or completion backpressure fills all 128 slots. Each
        active queue pair is then put in error in turn, and up to 256 error records
@@ -88,8 +90,9 @@ First review
        always clears, since at most ``TRACKER_ENTRIES`` + 64 slots are filling or
        parked. Window overflow is left only for disorder beyond the tracker. Error
        records wait in a 256-bit pending map. S1 and S3 extend this.
-     - bench runs with long ``dma_awready``, ``dma_wready`` and ``cpl_ready``
-       stalls in mid-traffic, checking that no error appears and no record is lost
+     - ``+test=stalls`` (long ``dma_awready``, ``dma_wready`` and ``cpl_ready``
+       stalls in mid-traffic, checking that no error appears and no record is
+       lost)
    * - L3
      - O2 seen from the limits: a queue pair fails once its stream passes 256 KiB.
      - serious
@@ -104,8 +107,9 @@ First review
      - A commit writes only the fields the packet owns and keeps an error set
        meanwhile. A register write to a queue pair waits until none of its packets
        is in flight.
-     - pipeline model, and bench runs with a register write and with a DMA error
-       during a packet of the same queue pair
+     - pipeline model, ``+test=purge`` (a ring write and a DMA error each during a
+       packet of the same queue pair) and ``+test=registers`` (context writes
+       during traffic of the same queue pair)
    * - L5
      - A ``core_clk`` reset alone in mid-burst clears the W beat count while the
        DMA engine waits for five more beats. All later bursts are misaligned and
@@ -114,8 +118,8 @@ First review
      - ``core_rst_n`` is applied only together with the transport and DMA engines'
        port resets. The ports stay idle through the reset and the 256-cycle
        context initialization.
-     - bench run that resets the core domain and the bench's engine models
-       together in mid-traffic, with an access in the first cycle after release
+     - ``+test=core_reset`` (the core domain and the bench's engine models reset
+       together in mid-traffic, with an access in the first cycle after release)
    * - B1
      - Supply pins on M6 run parallel to the chip's M8, and the chip reaches them
        only at via stacks. A mesh model of the planned M5 and M6 grid over the 19
@@ -125,7 +129,8 @@ First review
      - The supply pins are wide M7 straps, which the chip's M8 crosses and lands
        on at every crossing. M5 is denser over the staging array. The drop is also
        analysed with sources only at the M7 by M8 crossings at the chip's pitch.
-     - sign-off IR check, and the project's IR run with those sources
+     - sign-off IR check, and the project's IR run with those sources (both not
+       yet run)
    * - B2
      - ``dma_wready`` falls during a read burst. Stopping grants in the same cycle
        misses timing by 30 to 60 ps over 380 um, and a skid buffer of three or
@@ -134,8 +139,8 @@ First review
      - A registered copy of ``dma_wready`` stops the grants one cycle later, and
        beats already read wait in their banks' capture registers, one beat a bank.
        S4 adds the unregistered input's control of the W register.
-     - bench run with random ``dma_wready``, and placed timing of the grant and
-       gate-enable paths
+     - ``+test=stalls`` (random ``dma_wready``), and timing of the grant and
+       gate-enable paths after the clock tree (not yet run)
    * - B3
      - The ungated flop count left out the 513-flop read-return register. Coverage
        is then 60.8% at 32 entries and under 60% from 35 entries.
@@ -143,21 +148,24 @@ First review
      - The read-return register is gone, the mux feeding the W output register
        directly. Coverage is tracked at each synthesis against
        ``TRACKER_ENTRIES``.
-     - gating coverage script at each synthesis, at the chosen tracker size
+     - gating coverage script at each synthesis, 68.7% at 24 entries (run
+       ``run1``)
    * - B4
      - SRAM clocks taken from the first level below a bank gate arrive about
        105 ps ahead of the bank's flops, against the 80 ps skew limit.
      - moderate
      - SRAM clocks come from the level above the bank's leaf buffers, 30 +- 10 ps
        ahead, inside the skew budget.
-     - clock figures script: insertion, skew and SRAM lead at SS and FF
+     - clock figures script: insertion, skew and SRAM lead at SS and FF (not yet
+       run)
    * - B5
      - Bank 3's gate was placed between pairs B and C, which abut back to back
        with no room between them.
      - moderate
      - Bank 3's gate sits in the south end of channel C, and its gated clock
        crosses to channel B over the macros on M5 to M7.
-     - floorplan check script and the placed layout picture
+     - placed layout picture. The floorplan check does not test the gate's place,
+       and the gates are not yet fixed at their taps.
 
 Second review
 -------------
@@ -180,8 +188,9 @@ Second review
      - A first beat is admitted only while each bank's write queue has room and
        the context and block tracker RAMs can take the packet's accesses. The
        queues are sized for all items of the packets already accepted.
-     - bench run with one-beat LAST packets back to back merging into one bank,
-       checking the data and that ``ing_tready`` falls only before first beats
+     - ``+test=ordering`` (32 queue pairs whose one-beat LAST packets follow back
+       to back, each merging into a split beat of bank 3). Every bench run checks
+       the data and that ``ing_tready`` falls only before first beats.
    * - S2
      - An issued block's slot is freed after its last W beat and taken by another
        queue pair before the block's write response returns. The response, and an
@@ -189,8 +198,8 @@ Second review
      - serious
      - An issued block's slot is freed only when its write response is accepted,
        and the response's owner is kept in the in-order record of issued writes.
-     - bench run that holds write responses back while slots are reused, with an
-       error response among them, checking records and causes
+     - ``+test=purge`` (an error response held back while other queue pairs reuse
+       slots, checking records and causes)
    * - S3
      - 65 queue pairs each end a packet with an open block while all traffic is in
        order. The 65th finds no parking place and is put in error, though nothing
@@ -199,8 +208,8 @@ Second review
      - A packet that may park reserves a place at its first beat. If none is free,
        the packet is dropped without commit, its queue pair's PSN and state stay,
        and a resend record is sent.
-     - bench run with more than 64 queue pairs interleaved in order, checking the
-       resend records and that no error appears
+     - ``+test=parking`` (65 queue pairs interleaved in order, checking the resend
+       record, that no error appears, and the refused packet sent again)
    * - S4
      - With ``dma_wready`` registered, the W output register loads the next beat
        in the cycle in which ``dma_wready`` falls and overwrites a beat that was
@@ -209,9 +218,9 @@ Second review
      - The unregistered ``dma_wready`` controls the W register and the capture
        advance, and the registered copy only stops grants. The path is budgeted
        from the 470 ps input delay.
-     - bench run with ``dma_wready`` falling in mid-burst, for single cycles and
-       long runs, checking that each beat leaves once and in order, and placed
-       timing of the path
+     - ``+test=stalls`` (``dma_wready`` falling in mid-burst, for single cycles and
+       long runs, checking that each beat leaves once and in order), and timing of
+       the path after the clock tree (not yet run)
    * - S5
      - The synchronous reset does not reach the integrity pipeline, whose gate is
        closed during reset because its enable comes from registers that are being
@@ -219,8 +228,8 @@ Second review
      - serious
      - The synchronized reset is ORed into each regional gate enable, and it lasts
        at least 4 cycles.
-     - four-state simulation in which no control output is unknown after reset,
-       and a bench run with a reset in mid-traffic
+     - ``+test=core_reset`` (a reset in mid-traffic). The four-state simulation in
+       which no control output is unknown after reset is not yet run.
    * - S6
      - A ``mgmt_clk`` reset during a register write changes the held address and
        data while the core side copies them, or restarts the handshake while the
@@ -230,8 +239,33 @@ Second review
      - Held address and data are not reset. ``core_clk`` cancels a waiting access
        when its request drops. After a mgmt reset no new access starts until the
        synchronized acknowledge is low.
-     - bench run with a mgmt reset at each step of a register write, followed by
-       an access in the first cycle after release
+     - ``+test=mgmt_reset`` (a mgmt reset during an access and one while a ring
+       write waits, each followed by an access)
+
+Found by the bench
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A 4,096-byte packet completes seven blocks, and the commit verifies them
+       with one block tracker write a cycle. The block tracker gave these writes
+       priority over write-out's lookup of the first verified block, which waited
+       six cycles. The first W beat came 19 cycles after the last ingress beat,
+       against the limit of 15.
+     - moderate
+     - Write-out's lookup wins the block tracker's first macro, and a verified
+       block waits in its tracker entry until its write is made. Write-out looks
+       up one block at a time, at most once in six cycles, so the writes are not
+       starved. The figure is 13 cycles from commit 4b797a6 on.
+     - ``+test=latency`` (seven probes, among them a full-size packet)
 
 Left to the specification
 -------------------------
@@ -250,21 +284,23 @@ The first review did not check four items and left them to the specification.
        performed after the context initialization and acknowledged then. A mgmt
        reset follows S6, and ``reg_ack`` is low through it (specification, section
        Resets).
-     - bench runs resetting each domain alone during an access and accessing in
-       the first cycle after release
+     - ``+test=core_reset`` and ``+test=mgmt_reset`` (each domain reset alone
+       during an access, and an access in the first cycle after release)
    * - leaving scan shift
      - ``scan_clk`` stops, ``scan_en`` falls, and both functional resets are
        asserted before ``scan_mode`` falls and held until the functional clocks
        have run four cycles, which makes a clock mux glitch harmless
        (specification, section Scan).
-     - scan shift simulation ending with that sequence, followed by a packet
+     - scan shift simulation ending with that sequence, followed by a packet (not
+       yet run)
    * - chains across the two functional domains
      - The ``mgmt_clk`` flops form the tail of one chain, which crosses once, from
-       the late ``core_clk`` tree into the early ``mgmt_clk`` tree. That crossing
-       costs setup at 10 ns and no hold, and needs no lockup latch. The
-       synchronizer stages stay out of the chains.
-     - scan shift simulation through all chains, and shift-mode timing
+       the late ``core_clk`` tree into the early ``mgmt_clk`` tree behind a
+       lockup latch, which holds the last ``core_clk`` bit for half a
+       ``scan_clk`` cycle. The synchronizer stages stay out of the chains.
+     - scan shift simulation through all chains, and shift-mode timing (not yet
+       run)
    * - PSN compare at the 2^24 wrap
      - The distance is (psn - expected) mod 2^24, and the expected PSN advances
        modulo 2^24. The window of eight and the bitmap work across the wrap.
-     - bench run across the PSN wrap with packets out of order
+     - ``+test=ordering`` (PSN wrap with disorder)

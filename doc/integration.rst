@@ -66,7 +66,7 @@ least four cycles.
 Pins
 ----
 
-The west edge carries about 1,290 pins, one every 0.24 um, alternating on M4 and
+The west edge carries about 1,290 pins, one every 0.27 um, alternating on M4 and
 M6. The north edge carries about 190 pins on M5. The order is kept in one
 committed pin-order file (``flow/pin_order.txt``, written by
 ``flow/scripts/pin_order.py``) that the block's floorplan script reads, and it is

@@ -16,7 +16,7 @@ Parameters
 ===================  =====================  ============================================
 parameter            value                  meaning
 ===================  =====================  ============================================
-``TRACKER_ENTRIES``  32 (24 to 40 allowed)  reorder tracker entries, which bound the
+``TRACKER_ENTRIES``  24 (24 to 40 allowed)  reorder tracker entries, which bound the
                                             disorder window and not the rate
 ===================  =====================  ============================================
 
@@ -432,9 +432,10 @@ One 128-bit word a staging slot, one port.
      - Reload reads go ahead of park writes on the second macro. A parked block
        stays in its tracker entry until its park write is done, so a reload finds
        it either in the entry or in the word.
-   * - a verify (write) and an issue read of the same slot
-     - The verify write is made in the cycle of ``vfy_valid``. An issue read in
-       that cycle is refused and repeated, and a later one sees the word.
+   * - a verify (write) and an issue read
+     - The issue read goes first, and the verify write waits with its block in the
+       tracker entry. The write is made in the cycle of ``vfy_valid``, and an issue
+       read of that slot comes later and sees the word.
    * - issue reads of different slots
      - Their order is free.
    * - a purge and a reload of the queue pair's parked block in flight

@@ -11,12 +11,12 @@ passed, and writes each passed block to the DMA engine as one AXI4 burst of eigh
 reported on a 64-bit completion link.
 
 The design is one flat level, ``hyrax_rxdp``, in ASAP7 with a 941 ps core clock
-(1.0625 GHz). It is planned at about 50,000 cells and holds 19 SRAM macros. The
-ports, the packet, sideband and record formats, the registers, and what is seen at
-the ports when requests meet or a domain is reset are given in the interface
-specification (Hyrax-RXDP interface). This document gives the function behind
-them, the pipeline, the memories, the clock plan, the floorplan and the power
-grid.
+(1.0625 GHz). It is planned at about 97,000 cells (section Floorplan, Cell count)
+and holds 19 SRAM macros. The ports, the packet, sideband and record formats, the
+registers, and what is seen at the ports when requests meet or a domain is reset
+are given in the interface specification (Hyrax-RXDP interface). This document
+gives the function behind them, the pipeline, the memories, the clock plan, the
+floorplan and the power grid.
 
 
 Function
@@ -46,7 +46,16 @@ block's life in the staging buffer and earns its block record.
 The block sustains 0.75 beats per cycle in and out (408 Gb/s) while disorder stays
 within the reorder tracker. The ICRC, the realigner and the guard checker are
 built for one beat per cycle, which leaves 25% margin. ``TRACKER_ENTRIES`` sets
-the disorder window, not the rate.
+the disorder window, not the rate, and is 24.
+
+===========================  ========  =====================================
+figure (beats per cycle)     measured  run
+===========================  ========  =====================================
+``in_beats_per_cycle``       0.985     bench run ``test=workload``
+``out_beats_per_cycle``      0.931     bench run ``test=workload``
+===========================  ========  =====================================
+
+The figures are defined in the interface specification, section Performance.
 
 Protected stream and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,26 +284,39 @@ c+4, c+5  integrity, gated    guard checker (beat CRC, position weighting, PI), 
 c+5       control             match cycle: item compared with all entries, staging write
                               issued
 c+6       control             update cycle: entry updated, commit decided
-c+7       control, write-out  ``vfy_valid``, block tracker word written as verified
-c+8       write-out           scheduler pick, block tracker read granted
-c+9       write-out           block tracker RAM read
-c+10      write-out           ``bt_rd_valid``, error map check, AW and first grant
-                              registered
-c+11      bank, gated         ``dma_awvalid``, SRAM read of beat 0
-c+12      bank, gated         beat 0 in its bank's capture register
-c+13      port registers      four-way read mux into the W output register
-c+14      DMA port            ``dma_wvalid`` with beat 0
+c+7       control, write-out  ``vfy_valid``, block tracker word written as verified,
+                              scheduler takes the arriving slot
+c+8       write-out           block tracker read granted, read of beat 0 granted at its
+                              bank
+c+9       write-out, bank     block tracker RAM read, SRAM read of beat 0
+c+10      write-out, bank     ``bt_rd_valid``, error map check, AW fields loaded, beat 0
+                              into its bank's capture register
+c+11      write-out           AW issued, block decided, four-way read mux into the W
+                              output register
+c+12      DMA port            ``dma_awvalid``, and ``dma_wvalid`` with beat 0
 ========  ==================  ==========================================================
 
-The budget is 14 cycles, and 15 when the realigner needs its flush cycle after the
-last beat. The limit of 15 is met with no cycle to spare. A split beat's
-read-merge-write does not lengthen it. The merge of beat m is issued no later than
-the block's last item, while the read of beat m is granted m cycles after that of
-beat 0, and a read waits only for writes of its block in the same bank. If the run
-shows a cycle more, the first bank grants are issued beside the block tracker read
-instead of after it, which gains two cycles at the cost of reading blocks that are
-then discarded. The measured figure (``FIGURE latency_cycles`` of the bench's
-latency run) will be entered here once the bench runs on the RTL.
+The first bank reads of a block are granted beside its block tracker read instead
+of after it. This gains two cycles, at the cost of reading blocks that are then
+discarded. Beat 0 waits in its capture register until the block tracker word has
+decided the block, and its strobes are fixed as it enters the W register. The AW
+is issued a cycle after the word arrives, which keeps the error map lookup off the
+AW and outstanding-write enables.
+
+The budget is therefore 12 cycles, and 13 when the realigner needs its flush cycle
+after the last beat, which delays the packet's last item and its commit by one
+cycle. A split beat's read-merge-write does not lengthen it. The merge of beat m is
+issued no later than the block's last item, while the read of beat m is granted m
+cycles after that of beat 0, and a read waits only for writes of its block in the
+same bank.
+
+The bench's latency run (``test=latency``) measures 12 cycles for the packets that
+need no flush and 13 for a full-size packet whose last beat leaves a residue, so
+``FIGURE latency_cycles`` is 13 against the limit of 15 (run record Placement
+latency, from commit 4b797a6 on). The figure was 19 while the block tracker's
+first macro gave the commit's verify writes priority over write-out's lookup, so
+a packet that completed seven blocks held the lookup of its first block for six
+cycles. The lookup now wins that port (section Block tracker).
 
 Verified blocks are kept in a 128-bit map, and the order in which the scheduler
 takes them is free. Between a packet's commit and its blocks' writes nothing
@@ -371,10 +393,11 @@ second  35:29      block number
 Unlisted bits are written zero. The verify write goes to the first macro in the
 cycle of ``vfy_valid``, and write-out's issue read reads it back and returns
 ``bt_rd_addr`` = {WINDOW[63:30], destination, 9'b0}. The park write and the reload
-read use the second macro. Each macro's port is arbitrated on its own: on the
-first, verify writes go ahead of issue reads, which are refused and repeated, and
-on the second, reload reads go ahead of park writes. Allocation and freeing of a
-slot are kept in the slot pool in flops and do not access the words.
+read use the second macro. Each macro's port is arbitrated on its own. On the
+first, issue reads go ahead of verify writes, and a verified block stays in its
+tracker entry until its write is made. On the second, reload reads go ahead of
+park writes. Allocation and freeing of a slot are kept in the slot pool in flops
+and do not access the words.
 
 Queue-pair context
 ~~~~~~~~~~~~~~~~~~
@@ -438,18 +461,23 @@ spacing.
 =========  ===========================  ================  =================
 tap        gate drives                  place (um, core)  trunk length (um)
 =========  ===========================  ================  =================
-integrity  integrity pipeline           32, 245           114
-bank 0     bank 0 registers and macros  87.2, 206.2       130
-bank 1     bank 1, as bank 0            130.6, 206.2      174
-bank 2     bank 2, as bank 0            174.1, 206.2      217
-bank 3     bank 3, as bank 0            174.1, 97         240
+integrity  integrity pipeline           43.6, 273         137
+bank 0     bank 0 registers and macros  110.1, 227.8      158
+bank 1     bank 1, as bank 0            153.5, 227.8      201
+bank 2     bank 2, as bank 0            196.9, 227.8      245
+bank 3     bank 3, as bank 0            196.9, 105.6      271
 =========  ===========================  ================  =================
 
 The trunk lengths are Manhattan distances along the planned route from the root at
-the ``core_clk`` pin (west edge, y about 163), and the shorter branches are
-delayed to match the longest. The bank 3 branch runs through the middle gap. Bank
+the ``core_clk`` pin (west edge, y about 180), and the shorter branches are
+delayed to match the longest. The bank taps lie in the pin channels, those of
+banks 0 to 2 in the upper gap. The bank 3 branch runs through the middle gap. Bank
 3's gate sits in the south part of channel C beside its macros, and its gated
 clock crosses to channel B over the macros on M5 to M7.
+
+The gates are not yet fixed at their taps. In run ``run1`` global placement put
+the four bank gates near the west edge of the staging array (x 90 to 98 um, y 104
+to 123 um) and the integrity gate at (25, 222).
 
 ===========================================  ==========  ===========
 budget at SS                                 limit (ps)  figure (ps)
@@ -482,9 +510,21 @@ synchronous reset is asserted.
 
 An enable is launched at the full insertion delay and crosses up to half the block
 to a gate whose clock arrives at the trunk's latency, about 190 ps earlier. These
-paths, and not the datapath, decide where the taps sit. The longest runs about
-220 um from the arbiter's grant register to bank 2's gate, and its budget is in
-the table of long paths in section Floorplan.
+paths, and not the datapath, decide where the taps sit. On the plan's floorplan the
+longest ran about 220 um from the arbiter's grant register to bank 2's gate, and
+its budget is in the table of long paths in section Floorplan.
+
+Clock gates for register enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis (``flow/scripts/synth.tcl``) runs Yosys's ``clockgate`` ahead of flop
+mapping. Every group of at least eight flops with one enable gets an ``ICGx1`` in
+place of its feedback muxes, 123 gates at 24 entries besides the five regional
+gates. Synthesis ties their SE pins low, and they are joined to ``scan_en`` after
+the floorplan, so they pass ``scan_clk`` in shift like the regional gates. They
+sit below the regional gates and do not change the coverage. One of them takes the
+W output register's load enable, which ``dma_wready`` drives, off a select of 576
+loads.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -502,22 +542,30 @@ Gating coverage
 ~~~~~~~~~~~~~~~
 
 At least 60% of the ``core_clk`` flops, and all staging macros, must be behind a
-regional gate. The coverage is a budget tracked at each synthesis as a function of
-``TRACKER_ENTRIES``.
+regional gate. The coverage is tracked at each synthesis as a function of
+``TRACKER_ENTRIES`` by ``flow/scripts/gating_coverage.tcl``, which follows the
+``core_clk`` tree from the root mux and counts each flop and macro against the
+regional gate it passes. The plan's figures are at 32 entries, and the measured
+ones at 24 (run ``run1``).
 
-=========================================  =====  =======  ==============
-flops (planned)                            gated  ungated  figure
-=========================================  =====  =======  ==============
-integrity pipeline                         4,500           from synthesis
-bank regions (write data and capture)      4,150           from synthesis
-ingress and egress port registers                 1,290    from synthesis
-reorder tracker (72 an entry, 32 entries)         2,300    from synthesis
-control, write-out and register port              1,500    from synthesis
-coverage                                   63.0%           from synthesis
-=========================================  =====  =======  ==============
+=========================================  ======  ========  ===================
+flops                                      plan,   plan,     measured,
+                                           gated   ungated   24 entries
+=========================================  ======  ========  ===================
+integrity pipeline                         4,500             3,132
+bank regions (write queues and capture)    4,150             12,688 (3,172 each)
+ingress and egress port registers                  1,290
+reorder tracker (72 an entry, 32 entries)          2,300
+control, write-out and register port               1,500
+all ungated                                        5,090     7,205
+coverage                                   63.0%             68.7% (15,820 of
+                                                             23,025)
+=========================================  ======  ========  ===================
 
-At 40 entries the plan gives 60.4%. A larger tracker has to be paid for with fewer
-ungated flops elsewhere.
+All 16 staging macros are behind a bank gate in run ``run1``. At 32 entries the
+ungated flops number 7,825 and the coverage is 66.9% (run ``gates-32``), so each
+entry adds about 78 ungated flops. At that rate 40 entries would give about 65%.
+The plan gave 60.4% at 40 entries.
 
 The DMA write-ready path
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,8 +599,10 @@ flops outside the chains. The ``mgmt_clk`` domain's flops form the tail of one
 chain, after its ``core_clk`` flops and next to its ``scan_out`` pin. In shift
 both domains run on ``scan_clk``, but the ``mgmt_clk`` tree is much shorter than
 the ``core_clk`` tree, so a chain crosses once, from the late tree into the early
-one. That crossing costs setup at a 10 ns period and no hold, and needs no lockup
-latch. The chains are balanced with that tail counted.
+one. A lockup latch (``scan_lockup``, a ``DLLx1`` on the last ``core_clk`` flop's
+clock) holds the last ``core_clk`` bit for half a ``scan_clk`` cycle ahead of the
+``mgmt_clk`` tail, so that the crossing does not depend on the skew between the
+two trees. The chains are balanced with that tail counted.
 
 To leave shift, ``scan_clk`` is stopped, ``scan_en`` is lowered, and both
 ``core_rst_n`` and ``mgmt_rst_n`` are asserted before ``scan_mode`` falls and held
@@ -597,6 +647,32 @@ section Resets.
 Floorplan
 ---------
 
+Cell count
+~~~~~~~~~~
+
+``TRACKER_ENTRIES`` was chosen by synthesis at three sizes, without clock gates
+for register enables:
+
+=================  ========  ==========  ==========
+TRACKER_ENTRIES    cells     area um2    run
+=================  ========  ==========  ==========
+24                 133,028   40,757      sweep-24
+32                 137,458   41,297      sweep-32
+40                 142,645   41,865      sweep-40
+=================  ========  ==========  ==========
+
+Area includes the macros. 24 entries come nearest the architecture plan's 50,000
+cells, so the design uses 24, though no allowed value comes near the plan. With
+the clock gates of section Clocking the design synthesizes to 96,661 cells at 24
+entries (run ``run1``), and the planned size is about 97,000 cells.
+
+The plan counted about 13,700 ``core_clk`` flops, and synthesis gives 23,025.
+Most of the difference lies in the four bank regions, which hold 12,688 flops
+against 4,150 planned, because each bank's write queue has five entries, sized for
+the split-beat merge stall of case S1 (design review). ASAP7 has no flop with an
+enable, so every held bit that no clock gate covers costs a feedback mux (section
+Clocking, Clock gates for register enables).
+
 Core size
 ~~~~~~~~~
 
@@ -608,21 +684,23 @@ at 1.6:1 with the long side west. The macro area follows from the Memories table
      1 x 16.72 x 42.0  =    702.2 um2   context
                          23,896.2 um2
 
-The cell area is an estimate until synthesis gives the figure: about 8,000 um2,
-counting the 13,740 planned flops at the size of a scan flop (SDFHx1, 0.3645 um2,
-5,008 um2) and about 36,000 logic cells. Then::
+The cell area is taken from the synthesized netlist, with each flop that the scan
+swap will replace counted at the size of its scan flop (``SDFHx1``). In run
+``run1`` it is 15,873 um2. Then::
 
-    core area = (8,000 + 23,896) / 0.52           = 61,339 um2
-    width     = sqrt(61,339 / 1.6) = 195.80 um    (3,626 sites of 0.054 um)
-    height    = 1.6 x 195.80       = 313.28 um, rounded up to 1,162 rows = 313.74 um
+    core area = (15,873 + 23,896) / 0.52   = 76,479 um2
+    width     = sqrt(76,479 / 1.6)         = 218.63 um, rounded up to 4,049 sites of 0.054 um = 218.65 um
+    height    = 1.6 x 218.65               = 349.83 um, rounded up to 1,296 rows (648 pairs)  = 349.92 um
 
-The floorplan script computes the outline from the synthesized netlist in the same
-way, and the figures above are replaced by its result at the first synthesis. The
-die adds 2.16 um (eight rows) on each side for pin access, which gives 200.12 x
-318.06 um. Scan replacement is already counted, while the clock tree, timing
-repair and hold buffers can add a further 8 to 24% of cell area (the sign-off
-command's notes on closing for ASAP7), which would take the utilization to about
-53 to 55%.
+The floorplan script (``flow/scripts/floorplan_outline.tcl``) computes the outline
+in this way, and the figures are those it reported in run ``run1``. The die adds
+2.16 um (eight rows) on each side for pin access, which gives 222.966 x 354.240 um
+(78,983 um2). The floorplan check reads 52.4% utilization, with the tap cells.
+The clock tree, timing repair and hold buffers can add a further 8 to 24% of cell
+area (the sign-off command's notes on closing for ASAP7), which would take the
+utilization to about 54 to 57%. In run ``run1`` placement and its timing repair
+brought the design area to 40,786 um2 (53%). The clock tree and hold buffers are
+not yet run.
 
 Macro array
 ~~~~~~~~~~~
@@ -636,39 +714,41 @@ rows 0 and 1 of pairs A, B and C, bank 3 takes row 2 of pairs B and C, and row 2
 of pair A is left to the read mux and the egress data path.
 
 Cells keep 1.08 um (four rows, twenty sites) from each macro edge that faces them.
-The widths follow::
+The macro placement script (``flow/scripts/place_macros.tcl``) derives the array
+from the core outline. The widths follow::
 
     pair   = 2 x 16.72 + 10.00 (channel)         = 43.44 um
     array  = 3 x 43.44                           = 130.32 um
-    west   = 195.80 - 130.32 - 1.08 (keep-out)   = 64.40 um
+    west   = 218.65 - 130.32 - 1.08 (keep-out)   = 87.25 um
 
 The three rows share the height left over equally between four gaps, one above,
 one below and two between the rows::
 
-    gap    = (313.74 - 3 x 84.0) / 4             = 15.43 um
+    gap    = (349.92 - 3 x 84.0) / 4             = 24.48 um
 
 Each row is then moved down onto a 2.16 um grid, a whole number of cell rows
-(eight) and of M4 tracks (45), so that the macros' M4 pins land on tracks. From
-the south edge of the core:
+(eight) and of M4 tracks (45), so that the macros' M4 pins land on tracks. The
+script puts the south edge of row r at the core top less r + 1 gaps and macro
+heights, moved down in this way. From the south edge of the core:
 
-================  ============================
-y (um)            use
-================  ============================
-0.00 to 15.12     south gap
-15.12 to 99.12    row 2
-99.12 to 114.48   middle gap, 13.2 um of cells
-114.48 to 198.48  row 1
-198.48 to 213.84  upper gap, 13.2 um of cells
-213.84 to 297.84  row 0
-297.84 to 313.74  north gap
-================  ============================
+=================  =============================
+y (um)             use
+=================  =============================
+0.00 to 23.76      south gap
+23.76 to 107.76    row 2
+107.76 to 131.76   middle gap, 21.84 um of cells
+131.76 to 215.76   row 1
+215.76 to 239.76   upper gap, 21.84 um of cells
+239.76 to 323.76   row 0
+323.76 to 349.92   north gap
+=================  =============================
 
 ====  ===================  =============================================
 pair  pin channel (x, um)  columns (x, um)
 ====  ===================  =============================================
-A     82.20 to 92.20       65.48 to 82.20 (mirrored), 92.20 to 108.92
-B     125.64 to 135.64     108.92 to 125.64 (mirrored), 135.64 to 152.36
-C     169.08 to 179.08     152.36 to 169.08 (mirrored), 179.08 to 195.80
+A     105.05 to 115.05     88.33 to 105.05 (mirrored), 115.05 to 131.77
+B     148.49 to 158.49     131.77 to 148.49 (mirrored), 158.49 to 175.21
+C     191.93 to 201.93     175.21 to 191.93 (mirrored), 201.93 to 218.65
 ====  ===================  =============================================
 
 The macros obstruct M1 to M4 only, and the read return, the trunk, the gate
@@ -682,9 +762,11 @@ crosses their channels.
 Each pin channel holds its bank's write queue, write data register, merge path and
 read capture register, next to the macro pins they serve, together with the bank's
 gate at its tap. One channel segment of one row (7.84 x 84 um, 659 um2 of cells)
-serves two facing macros. It holds 512 scan flops for their write data and capture
-slices (187 um2) and, as an estimate, up to five hold buffers on each of their 276
-inputs (80 um2), about 47% of the segment.
+serves two facing macros. Half a bank's 3,172 flops, as scan flops, take 578 um2,
+88% of a segment, so the write queues spread into the gaps beside the channel. In
+run ``run1`` about half of each bank's flops lie in the pin channels and most of
+the rest in the gaps. As an estimate, up to five hold buffers on each of the 276
+inputs of two facing macros (80 um2) have to find room there as well.
 
 Each row segment bounded by macros, in the channels and the gaps, needs a tap cell
 of its own, because a well does not continue across a macro and each cell must lie
@@ -693,34 +775,34 @@ within 30 um of a tap.
 West logic
 ~~~~~~~~~~
 
-The 64.40 um west part holds the port registers of both 512-bit interfaces along
+The 87.25 um west part holds the port registers of both 512-bit interfaces along
 the west edge, the integrity pipeline in its north half, the reorder tracker,
 control and the register file at mid height, and write-out's scheduler and egress
 AXI logic in its south half. The completion link's pending maps and output
 register sit at its north end, beside their pins. The control macros stand in one
-column against the back of pair A (x 48.76 to 65.48), pins facing west toward the
+column against the back of pair A (x 71.61 to 88.33), pins facing west toward the
 tracker logic, the two block tracker macros above the context, centred on the
-core's mid height (y 112.32 to 198.72). About 6,500 um2 of cells go into the west
-part, which offers about 18,600 um2 after the control macros and their keep-outs,
-about 35%.
+core's mid height (y 129.60 to 216.00). In run ``run1`` about 9,500 um2 of cells
+are placed in the west part, which offers about 29,000 um2 after the control
+macros and their keep-outs, about 33%.
 
 .. code-block:: text
 
-   y (um)   west logic, 0 to 64.4    pair A            pair B            pair C
-   313.74  +----------------------+--------------------------------------------------+
+   y (um)   west logic, 0 to 87.25   pair A            pair B            pair C
+   349.92  +----------------------+--------------------------------------------------+
            | ingress port regs,   |                   north gap                      |
-   297.84  | integrity pipeline,  +----------------+-----------------+---------------+
+   323.76  | integrity pipeline,  +----------------+-----------------+---------------+
            | completion link      | W  |ch A|  E   | W  |ch B|  E   | W  |ch C|  E  |  row 0
            |                      | bank 0         | bank 1          | bank 2        |
-   213.84  |               [bt]   +---- tap 0 -----+----- tap 1 -----+---- tap 2 ----+  upper gap
-   198.48  |               [bt]   | W  |ch A|  E   | W  |ch B|  E   | W  |ch C|  E  |  row 1
-           | clock root  [context]| bank 0         | bank 1          | bank 2        |
-   114.48  | trackers, control    +----------------+-----------------+---------------+
-           |                      | middle gap: read return, write data, trunk       |
-    99.12  | egress port regs,    +----------------+-----------------+------ tap 3 -+
+   239.76  |                      +---- tap 0 -----+----- tap 1 -----+---- tap 2 ----+  upper gap
+   215.76  |               [bt]   | W  |ch A|  E   | W  |ch B|  E   | W  |ch C|  E  |  row 1
+           | clock root    [bt]   | bank 0         | bank 1          | bank 2        |
+   131.76  | trackers, [context]  +----------------+-----------------+---------------+
+           | control              | middle gap: read return, write data, trunk       |
+   107.76  | egress port regs,    +----------------+-----------------+------ tap 3 -+
            | scheduler, AW, B     | read mux,      | W  |ch B|  E   | W  |ch C|  E  |  row 2
            |                      | egress data    | bank 3          | bank 3        |
-    15.12  |                      +----------------+-----------------+---------------+
+    23.76  |                      +----------------+-----------------+---------------+
            |                      |                   south gap                      |
      0.00  +----------------------+--------------------------------------------------+
            west edge, north to south: ingress lanes, sideband, core_clk, W lanes, AW, B
@@ -728,7 +810,7 @@ about 35%.
 Pins
 ~~~~
 
-About 1,290 pins share the 313.74 um west edge, one every 0.24 um, alternating on
+About 1,290 pins share the 354.24 um west edge, one every 0.27 um, alternating on
 M4 and M6, in the transport and DMA engines' order (north to south: ingress byte
 lanes 0 to 63 with their keep bits, sideband and handshake, ``core_clk`` and
 ``core_rst_n``, write-data byte lanes 0 to 63 with their strobes and handshake,
@@ -740,10 +822,11 @@ pin-order file that the floorplan script reads. Signal routing uses M1 to M7.
 Long paths
 ~~~~~~~~~~
 
-The lengths below are Manhattan distances on this floorplan. The estimates use
-1.7 ps per um of buffered wire at SS, the figure of 300 ps that the architecture
-plan (section Data path and pipeline) gives for the 180 um read return with its
-mux, and are replaced by placed timing at the first placement.
+The lengths below are Manhattan distances on the plan's floorplan (core
+195.80 x 313.74 um), which is about 10% smaller each way than the core of section
+Core size. The estimates were made before the first placement. They use 1.7 ps per
+um of buffered wire at SS, the figure of 300 ps that the architecture plan
+(section Data path and pipeline) gives for the 180 um read return with its mux.
 
 .. list-table::
    :header-rows: 1
@@ -782,6 +865,31 @@ delay or the difference between late launch and early gate clock where these
 apply. The estimates add 65 to 120 ps of register, logic and setup time to the
 wire.
 
+Placed timing
+~~~~~~~~~~~~~
+
+Run ``run1`` (clock-gating synthesis at 24 entries, timing-driven global
+placement, placement repair at both corners) gives the first placed timing. Its
+clocks are ideal and its parasitics are estimated from placement, so the figures
+are estimates until the clock tree is built.
+
+=========  ==========  ==========
+setup      slow        fast
+=========  ==========  ==========
+WNS        -29.8 ps    +200.2 ps
+TNS        -5.55 ns    0
+=========  ==========  ==========
+
+The run places 102,761 cells in a design area of 40,786 um2 (53%). The three worst
+paths at the slow corner miss by 28 to 30 ps:
+
+* the reorder tracker's queue-pair register to the commit's parking count, through
+  the first-item checks,
+* the guard checker's block number to the tracker's split flag,
+* bank 3's write queue head to its macro pins.
+
+Setup repair after the clock tree, hold repair and routing are not yet run.
+
 Power grid
 ----------
 
@@ -796,7 +904,7 @@ M6      horizontal  straps 0.288 um wide, each rail at 5.4 um pitch, over cells 
                     macros
 M7      vertical    supply pins: straps 0.544 um wide across the whole core height, a
                     VDD and a VSS strap 0.544 um apart in each pair, pairs at 10.8 um
-                    pitch (18 straps a rail)
+                    pitch (20 VDD and 21 VSS straps in run ``run1``)
 ======  ==========  ====================================================================
 
 Over a macro the cell rows and their M1 and M2 rails are absent and the macro
@@ -814,9 +922,9 @@ which is 21 mV of 0.7 V. The analysis takes the cell power of the workload run a
 adds 4 mW for each ``fakeram_256x128`` and 1.5 mW for each smaller macro, 68.5 mW
 for the 19 macros. The sign-off check feeds the grid over all M7 pins. A second
 run of the project feeds it only at the M7 by M8 crossings at the chip's strap
-pitch given in the integration notes, which is how the chip supplies it. The
-figures of both runs (per rail, in mV and %) will be entered here from the first
-routed run.
+pitch given in the integration notes, which is how the chip supplies it. Both
+runs take the routed layout, and their figures (per rail, in mV and %) are not yet
+run.
 
 
 Protocol models

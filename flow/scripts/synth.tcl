@@ -13,7 +13,7 @@ techmap -map $::env(LATCH_MAP_FILE)
 
 # register enables become clock gates
 # ASAP7 has no enable flop, so each held register bit costs two cells of feedback mux. A kit ICG per enable group
-# replaces them. SE is tied low here and joined to scan_en when the chains are stitched.
+# replaces them. SE is tied low here and joined to scan_en after the floorplan, with the scan swap.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # flops and logic

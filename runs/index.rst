@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner in
+mode ``func`` unless stated, with ideal clocks and placement parasitics until the
+clock tree is built. Cells exclude taps and fill. Hold, overflow and DRC wait for
+the clock tree and routing.
+
+============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
+run           stage        RTL             WNS ps    TNS ns     hold ps     ovf   DRC       area um2  cells      record
+============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
+trial-synth   synthesis    first copy      n/a       n/a        n/a         n/a   n/a       40,937    135,895    synthesis-trial
+place-a       placement    working copy    -56.6     -30.7      not run     n/a   not run   43,711    135,848    placement-trial
+place-b       placement    working copy    -141.9    -139.1     not run     n/a   not run   44,374    136,070    placement-trial
+sweep-24      synthesis    4b797a6         n/a       n/a        n/a         n/a   n/a       40,757    133,028    synthesis-trial
+sweep-32      synthesis    4b797a6         n/a       n/a        n/a         n/a   n/a       41,297    137,458    synthesis-trial
+sweep-40      synthesis    4b797a6         n/a       n/a        n/a         n/a   n/a       41,865    142,645    synthesis-trial
+gates-32      synthesis    4b797a6         n/a       n/a        n/a         n/a   n/a       38,000    99,968     synthesis-trial
+run1          placement    run1 copy       -29.8     -5.55      not run     n/a   not run   40,786    102,761    run1
+============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
+
+Area is the flow's design area with the macros (23,896 um2). The bench runs that
+decided something are recorded in latency.
