@@ -7,7 +7,8 @@ looked for one kind of fault across the whole design: ordinary operation (O),
 limits, errors and mode changes (L), and budgets (B). A finding was kept only with
 a concrete case worked through the plan step by step. The plan was then changed,
 and no requirement was eased. A second review of the changed plan, made the same
-way, gave six more cases (S). A fault that the bench found in the RTL (T) is kept
+way, gave six more cases (S). A fault that the bench found in the RTL (T) and a
+counterexample of the protocol models to a rule of the specification (M) are kept
 in the same form. The tables keep the failing case, its severity, the fix as it
 now stands, and the test or run that covers it. Bench runs are named by their
 plusarg (``+test=NAME``), with what they do in parentheses.
@@ -60,7 +61,8 @@ First review
      - All context writes go through one write path, and a first-item read takes
        the newest pending value for its queue pair.
      - pipeline model with the a, b, a sequence, and ``+test=ordering``
-       (alternating queue pairs with short packets)
+       (alternating queue pairs with short packets). The pipeline model shows
+       this fix incomplete (M3).
    * - O5
      - An error frees the slot of a block whose AW is out and whose W beats 4 to 7
        are still unread. Another queue pair takes the slot, and its data goes out
@@ -80,7 +82,7 @@ First review
        block record. A ``QP_PSN`` write takes effect only after all blocks queued
        or issued at its arrival has left.
      - as O5, and ``+test=purge`` (an error cleared while writes of its queue pair
-       are queued)
+       are queued). The message model shows the ``QP_PSN`` rule wrong (M1).
    * - L2
      - About 1.3 us of DMA or completion backpressure fills all 128 slots. Each
        active queue pair is then put in error in turn, and up to 256 error records
@@ -190,7 +192,10 @@ Second review
        queues are sized for all items of the packets already accepted.
      - ``+test=ordering`` (32 queue pairs whose one-beat LAST packets follow back
        to back, each merging into a split beat of bank 3). Every bench run checks
-       the data and that ``ing_tready`` falls only before first beats.
+       the data and that ``ing_tready`` falls only before first beats. Pipeline
+       model: a bank queue overruns when room is counted in the queue only, and
+       none does when admission also counts items in the integrity pipeline
+       (packets of 1 and 2 beats).
    * - S2
      - An issued block's slot is freed after its last W beat and taken by another
        queue pair before the block's write response returns. The response, and an
@@ -199,7 +204,9 @@ Second review
      - An issued block's slot is freed only when its write response is accepted,
        and the response's owner is kept in the in-order record of issued writes.
      - ``+test=purge`` (an error response held back while other queue pairs reuse
-       slots, checking records and causes)
+       slots, checking records and causes). Message model: freeing at the last W
+       beat charges the response to another queue pair's block, and the fix
+       passes.
    * - S3
      - 65 queue pairs each end a packet with an open block while all traffic is in
        order. The 65th finds no parking place and is put in error, though nothing
@@ -209,7 +216,9 @@ Second review
        the packet is dropped without commit, its queue pair's PSN and state stay,
        and a resend record is sent.
      - ``+test=parking`` (65 queue pairs interleaved in order, checking the resend
-       record, that no error appears, and the refused packet sent again)
+       record, that no error appears, and the refused packet sent again). Message
+       model: parking at commit fails an in-order queue pair, and the reservation
+       at the first item passes only with the resend rule of M2.
    * - S4
      - With ``dma_wready`` registered, the W output register loads the next beat
        in the cycle in which ``dma_wready`` falls and overwrites a beat that was
@@ -240,7 +249,10 @@ Second review
        when its request drops. After a mgmt reset no new access starts until the
        synchronized acknowledge is low.
      - ``+test=mgmt_reset`` (a mgmt reset during an access and one while a ring
-       write waits, each followed by an access)
+       write waits, each followed by an access). Pipeline model: clearing the held
+       address and data makes an access with cleared values, and the fix passes
+       with ``mgmt_clk`` at least 3 ``core_clk`` cycles long. The wait for a low
+       acknowledge could not be shown necessary there.
 
 Found by the bench
 ------------------
@@ -266,6 +278,81 @@ Found by the bench
        up one block at a time, at most once in six cycles, so the writes are not
        starved. The figure is 13 cycles from commit 4b797a6 on.
      - ``+test=latency`` (seven probes, among them a full-size packet)
+
+Found by the protocol models
+----------------------------
+
+Each row is a counterexample of the protocol models (specification, section
+Protocol models) to a rule of the specification. Counterexamples to rules that the
+specification had already replaced are noted in the rows of the reviews above. The
+RTL has not yet been checked against any fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix checked in the model
+     - status
+   * - M1
+     - Queue pair B parks a block and its next packet starts. A ``QP_PSN`` write
+       for B arrives while nothing of B is queued or issued, so the set it waits
+       for is empty. The packet completes the block, which is verified and issued,
+       and the write executes once the packet has left. B's old-stream block is
+       written after ``reg_ack``, and with an error of B before the write executes
+       it is written with strobes for a failed queue pair.
+     - serious
+     - A ``QP_PSN`` write executes only when no packet of the queue pair is in
+       flight and no block of it is queued or issued.
+     - fix checked in the model; RTL not yet checked; bench test not yet written
+   * - M2
+     - B's open block holds the only parking place. A's in-order packet finds no
+       place and is dropped with a resend record, but A's next PSN, already sent,
+       arrives out of order and takes both tracker entries. B's next in-order
+       packet cannot reload its parked block and B fails with window overflow,
+       though every sender sent in order. At full size 64 parked queue pairs and
+       16 dropped ones fill the 32 entries. After the resend, a PSN received
+       before the drop fails with cause PSN because its bitmap bit is set.
+     - serious
+     - Go-back-N. A drop sets a resend-outstanding bit (the spare bit 63 of the
+       context word). While it is set, every packet of the queue pair except the
+       expected PSN is discarded without error and marks the resend record pending
+       again, and the bit clears when the expected PSN is accepted. A packet whose
+       bitmap bit is set, or whose PSN lies behind E within the window of eight, is
+       discarded without error or record. A ``QP_PSN`` write clears both resend
+       bits.
+     - fix checked in the model; RTL not yet checked; bench test not yet written
+   * - M3
+     - A sends PSN 0 (2 beats) and PSN 1 (1 beat) back to back. PSN 1's first beat
+       reads the context one cycle after PSN 0's last beat, but PSN 0 commits only
+       when its last item reaches control five cycles later. No write is pending
+       at the read, PSN 1 sees expected PSN 0, and A fails with cause PSN. No
+       other queue pair is needed, and the a, b, a case of O4 is the same hazard.
+     - serious
+     - Every context write of a queue pair is also applied to the value held for
+       each of its packets until that packet's first item.
+     - fix checked in the model; RTL not yet checked; bench test not yet written
+   * - M4
+     - A's one-beat LAST packet merges into bank 1 behind another merge,
+       completes its block, and the block is verified and issued. The merge has
+       left the write queue for its read-merge-write when the read of beat 1 is
+       granted, between the merge's read and its write-back. Beat 1 goes out with
+       strobes but without its high lanes.
+     - serious
+     - A W read also waits for a merge in progress on its block. The bank's write
+       queue is served in order including merges, and a read may use the idle
+       port cycle of a merge of another block.
+     - fix checked in the model; RTL not yet checked; bench test not yet written
+   * - M5
+     - With 4 slots, 2 tracker entries, 1 parking place and a worst packet of 2
+       blocks, B parks a block and A's out-of-order packet holds 2 slots. One slot
+       is free against a stall threshold of 2, ingress stalls, and nothing drains.
+     - serious
+     - Slots must number at least the tracker entries plus the parking places plus
+       the blocks of the worst packet.
+     - holds at full size (128 >= 40 + 64 + 9 at the largest allowed tracker)
 
 Left to the specification
 -------------------------

@@ -120,6 +120,8 @@ without a record. A packet for an idle queue pair puts it in error with cause PS
 Otherwise d = (psn - E) mod 2^24, and d of 8 or more, or B[d] set, is a PSN error.
 With the difference taken modulo 2^24, the window works across the wrap (with E =
 0xFFFFFE, PSN 0x000001 gives d = 3).
+The protocol models found a counterexample to the PSN error for a set B[d], and
+the rule is open (design review, section Found by the protocol models, row M2).
 
 At the packet's last item the packet commits, if its ICRC is good, none of its
 checks failed and its queue pair is not in error. d is taken again against the
@@ -255,13 +257,16 @@ A register write to a queue pair waits until the queue pair is settled, with no
 packet of it in flight and no verified block of it left in the tracker. A
 ``QP_PSN`` write then takes the set of blocks queued or issued in write-out and
 waits until all of them have left. Either write is made only if the queue pair is
-still settled in that cycle, and otherwise the wait starts again. Ingress is not
-stalled for it, and a register write to a queue pair that receives without pause
-can wait long. The ``QP_PSN`` write sets E and the state, clears B and the cause,
-purges the queue pair without a record, and clears its error map bit and its
-pending error record. A packet is in flight from its first beat until its last
-item has been processed by control. DMA error responses are taken while a register
-write waits, since the blocks it waits for may need them to leave.
+still settled in that cycle, and otherwise the wait starts again. The protocol
+models found a counterexample to waiting only for the blocks queued or issued at
+the write's arrival, and the rule is open (design review, section Found by the
+protocol models, row M1). Ingress is not stalled for it, and a register write to a
+queue pair that receives without pause can wait long. The ``QP_PSN`` write sets E
+and the state, clears B and the cause, purges the queue pair without a record, and
+clears its error map bit and its pending error record. A packet is in flight from
+its first beat until its last item has been processed by control. DMA error
+responses are taken while a register write waits, since the blocks it waits for
+may need them to leave.
 
 
 Pipeline
@@ -308,7 +313,9 @@ after the last beat, which delays the packet's last item and its commit by one
 cycle. A split beat's read-merge-write does not lengthen it. The merge of beat m is
 issued no later than the block's last item, while the read of beat m is granted m
 cycles after that of beat 0, and a read waits only for writes of its block in the
-same bank.
+same bank. The protocol models found a counterexample to that wait for a merge in
+progress, and the rule is open (design review, section Found by the protocol
+models, row M4).
 
 The bench's latency run (``test=latency``) measures 12 cycles for the packets that
 need no flush and 13 for a full-size packet whose last beat leaves a residue, so
@@ -366,7 +373,9 @@ written twice. The part that arrives first is written with its missing lanes zer
 and the part that arrives second by a read-merge-write in the bank's write path,
 in which lanes outside the item's mask keep their stored value. Writes to one bank
 are served in order, and a read of a block's beat is granted only after all writes
-of that block in the same bank have left the bank's write queue.
+of that block in the same bank have left the bank's write queue. The protocol
+models found a counterexample to this rule for a read against a merge in progress,
+and the rule is open (design review, section Found by the protocol models, row M4).
 
 Block tracker
 ~~~~~~~~~~~~~
@@ -930,14 +939,65 @@ run.
 Protocol models
 ---------------
 
-The ordering rules of the message level (arrival, commit, park and reload, verify,
-write-out, error and purge, responses, slot freeing) and the pipeline hazards
-(context read against pending writes of the same queue pair with other queue pairs
-between, register and error writes against a packet in flight, split-beat merge
-against a pending write, read of a block against its last write, slot reuse after
-an error) are model-checked in Murphi at the smallest sizes at which requests
-collide. What the models leave out and what they found will be entered here from
-their runs.
+The ordering rules are model-checked with rumur in two Murphi models in the
+``model`` directory, each at the smallest sizes at which requests collide. The
+message model takes a packet in two steps (its first item, then its data and
+commit) and a W burst or a write response in one. It has 2 queue pairs with 3 PSNs each, a stream of 2 blocks per queue pair
+laid out so that every block is split between two packets, 5 staging slots, 2
+tracker entries, 1 parking place, a worst packet of 2 blocks, 2 outstanding AXI
+writes and a transport that sends any PSN in any order. The pipeline model is
+cycle by cycle. It has 3 queue pairs, each sending in order a 2-beat FIRST packet
+that parks its block and a 1-beat LAST packet that merges into it, 4 slots, 5
+cycles from the first-beat context read to the first item, a context RAM with one
+port and a 4-entry write path, 2 staging banks with a 3-entry write queue and a
+3-cycle read-merge-write, write-out of one block at a time, and the register port
+with its synchronizers.
+
+The message model checks that every slot has one owner and every block at most
+one live slot, that no W beat carries another queue pair's data, that a beat with
+strobes carries exactly the good data sent for its block, that no block of a
+failed queue pair is written with strobes, and that each write response is charged
+to the block that issued it. A block record is sent only for a block fully
+written, at most once and never after its queue pair's error record. No queue pair
+fails without an injected fault or real disorder to explain it. The pipeline model
+checks that every first item sees the expected PSN of its own stream, that the
+newest context value keeps every register write and error, that no write path or
+bank queue overruns, and that the register port makes each access once, with
+valid address and data, and acknowledges only accesses made. In both models a
+fault-free schedule leads from every state to the end, in which every queue pair
+has finished with its block records or failed with its error record.
+
+=======================  ===========================================  =========  ========
+run                      per run                                      states     check
+=======================  ===========================================  =========  ========
+protocol_faults          one fault: ICRC, guard, duplicate or         2,605,694  59 s
+                         ``SLVERR``
+protocol_reset           one ``QP_PSN`` write, no injected fault      3,896,446  90 s
+pipeline_traffic         one ICRC or DMA error, one ``QP_RING`` or    3,533,703  166 s
+                         ``QP_PSN`` write
+pipeline_register_port   one mgmt reset, two requests                 247        0 s
+=======================  ===========================================  =========  ========
+
+Check times are with 4 threads. Generating and compiling each verifier takes 40 to
+50 s more, and ``make model`` took 9 min 22 s.
+
+The models leave out PI, tags and the guard arithmetic (a guard failure is bad
+data with a good ICRC), the PSN window of eight and the 2^24 wrap, more than one
+message per stream, ONLY packets, blocks inside one packet, the ring wrap and the
+idle state. The message model never combines a reset and a fault in one run, has
+one packet on the ingress at a time and leaves out ``QP_RING``. The pipeline model
+has no disorder and no bitmap, no gaps inside a packet, one outstanding AXI write,
+no ``dma_wready`` stalls, read capture registers, realigner flush, register reads
+or core reset, and its block tracker word reads back its last write at once. Its
+admission rule is checked for packets of 1 and 2 beats only.
+
+``make model`` runs the four configurations, each within 300 s, and fails on an
+error, a time-out, a crash or a missing rumur. ``make -C model faults`` rebuilds
+each model with one rejected rule and fails unless that rule's counterexample is
+found, and each run's log in ``build/model`` holds the trace. With 4 threads the
+search order varies, so the first error that a rejected rule reports can differ
+between runs. The counterexamples that are faults of this specification are listed
+in the design review, section Found by the protocol models.
 
 
 References
