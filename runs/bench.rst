@@ -5,12 +5,12 @@ Run ``mutants-land`` (``signoff run signoff/hyrax_rxdp.toml -j 4 --only
 lock,design,bench,mutants`` on the landed RTL, 24 tracker entries). Design 14 of
 14, bench 16 of 16 (all 11 runs), mutants 2 of 2 items:
 
-=========  ======  ========  ==========  ===========  ======
-draw        drawn   caught    survived    equivalent   bar
-=========  ======  ========  ==========  ===========  ======
-all         33      26        4           3            26/30
-control     22      17        3           2            14/20
-=========  ======  ========  ==========  ===========  ======
+=======  =====  ======  ========  ==========  =====
+draw     drawn  caught  survived  equivalent  bar
+=======  =====  ======  ========  ==========  =====
+all      33     26      4         3           26/30
+control  22     17      3         2           14/20
+=======  =====  ======  ========  ==========  =====
 
 Bench figures: ``in_beats_per_cycle`` 0.9851, ``out_beats_per_cycle`` 0.931,
 ``latency_cycles`` 13, workload 9,389 cycles. The eleven runs took 8 to 14 s of
@@ -27,9 +27,9 @@ count and dead-slot mutants, the realigner's ``first_pending`` and the context's
 
 Survivors, none of them answered with a test yet:
 
-==================================================  ==========================================================
+===================================================  =========================================================
 mutant                                               why no test of the specification catches it
-==================================================  ==========================================================
+===================================================  =========================================================
 0: slot pool ``taken`` stuck at 0 in the free count  the count reads one slot high for one cycle; admission
                                                      keeps at least five slots free in every run
 1: admission reserve 13 read as 12                   a short packet not yet seen can use at most 11 of the 13
@@ -41,4 +41,4 @@ the data step
 92, 99: ``entry_merge`` never loaded (banks 0, 3)    mutant runs start with all ones, so every queued write is
                                                      merged, which gives the same data
 102: context ``reload_state`` after a pop inverted   not analyzed yet
-==================================================  ==========================================================
+===================================================  =========================================================

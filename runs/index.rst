@@ -16,7 +16,9 @@ sweep-24      synthesis    4b797a6         n/a       n/a        n/a         n/a 
 sweep-32      synthesis    4b797a6         n/a       n/a        n/a         n/a   n/a       41,297    137,458    synthesis-trial
 sweep-40      synthesis    4b797a6         n/a       n/a        n/a         n/a   n/a       41,865    142,645    synthesis-trial
 gates-32      synthesis    4b797a6         n/a       n/a        n/a         n/a   n/a       38,000    99,968     synthesis-trial
-run1          placement    run1 copy       -29.8     -5.55      not run     n/a   not run   40,786    102,761    run1
+run1          placement    working copy    -29.8     -5.55      not run     n/a   not run   40,786    102,761    run1
+run2          placement    8f4562a         +2.0      0          not run     n/a   not run   40,962    102,683    run2
+mutants-land  bench        8f4562a         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

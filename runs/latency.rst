@@ -19,10 +19,10 @@ Write-out's lookup now wins the block tracker port, and a verified entry waits
 in the tracker until its write is done (``verify_ready``). Write-out looks up one
 block at a time, at most once in six cycles, so the writes are not starved.
 
-=========================  ==========  =========================
-figure                      before      after (commit 4b797a6)
-=========================  ==========  =========================
-latency_cycles              19          13
-in_beats_per_cycle          0.9851      0.9851
-out_beats_per_cycle         0.9300      0.9310
-=========================  ==========  =========================
+===================  ======  ======================
+figure               before  after (commit 4b797a6)
+===================  ======  ======================
+latency_cycles       19      13
+in_beats_per_cycle   0.9851  0.9851
+out_beats_per_cycle  0.9300  0.9310
+===================  ======  ======================

@@ -7,12 +7,12 @@ working copy with the control unit's first timing changes). Both used the flow's
 own synthesis, without clock gates for register enables, and 32 tracker
 entries.
 
-====================  ==========  ===========  ========  ===========
-run                    WNS slow    TNS slow     WNS fast  cells
-====================  ==========  ===========  ========  ===========
-place-a                -56.6 ps    -30.7 ns     +102 ps   135,848
-place-b                -141.9 ps   -139.1 ns    +27.8 ps  136,070
-====================  ==========  ===========  ========  ===========
+=======  =========  =========  ========  =======
+run      WNS slow   TNS slow   WNS fast  cells
+=======  =========  =========  ========  =======
+place-a  -56.6 ps   -30.7 ns   +102 ps   135,848
+place-b  -141.9 ps  -139.1 ns  +27.8 ps  136,070
+=======  =========  =========  ========  =======
 
 Worst paths
 -----------

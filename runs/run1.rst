@@ -1,13 +1,13 @@
 Run run1: clock-gating synthesis at 24 entries, placed
-=====================================================
+======================================================
 
-The first run with ``TRACKER_ENTRIES`` at 24 and the project's synthesis script,
+The first run with ``TRACKER_ENTRIES`` at 24 and the project's synthesis script, on a working copy of the RTL between commits f736319 and 8f4562a,
 which replaces register enables with kit clock gates (``make place``, 6 threads,
 timing-driven global placement, placement repair at the slow and fast corners).
 
-=============================  ===============  ===============
+==============================  ===============  ===============
 figure                          place-b          run1
-=============================  ===============  ===============
+==============================  ===============  ===============
 cells at synthesis              136,070          96,661
 scan flops                      23,616           23,102
 clock gates                     5                128
@@ -18,7 +18,7 @@ setup WNS slow (ps)             -141.9           -29.8
 setup TNS slow (ns)             -139.1           -5.55
 setup WNS fast (ps)             +27.8            +200.2
 global placement (min)          17.4             11.3
-=============================  ===============  ===============
+==============================  ===============  ===============
 
 The ``dma_wready`` path to the W output register, which decided ``place-b``, now
 ends at one clock gate's enable and is off the list of failing paths. The worst
@@ -53,3 +53,9 @@ global placement put them. Bank 3's gate lies in the south row of pair A and not
 in channel C (design review B5). Regions for the bank registers and placed gates
 come with the clock tree. Not run: clock tree, hold, routing, and everything
 after.
+
+``check_floorplan.py`` was seen to fail on bad inputs (each exit 1): a copy of the
+pin order with ``ing_tdata[1]`` and ``ing_tdata[2]`` swapped
+(``FAIL pins: ing_tdata[1] is out of order on the west edge``), a copy of the
+configuration with ``MACRO_ROWS_HALO_X = 3`` (``FAIL keep-out: row ... reaches
+into the halo of ...``), and a database path that does not exist.

@@ -21,13 +21,13 @@ cells. The flow's report, ``synth_stat.txt``::
 The flops divide as follows (``flow/scripts/gating_coverage.tcl`` on run
 ``gates-32``):
 
-=========================  ======  ========
-region                      flops   planned
-=========================  ======  ========
-bank 0 to 3 (each)          3,172     1,040
-integrity pipeline          3,132     4,500
-ungated core_clk            7,825     5,100
-=========================  ======  ========
+==================  =====  =======
+region              flops  planned
+==================  =====  =======
+bank 0 to 3 (each)  3,172  1,040
+integrity pipeline  3,132  4,500
+ungated core_clk    7,825  5,100
+==================  =====  =======
 
 Each bank holds a five-entry write queue (512 data bits, lane mask, address and
 merge flag an entry) and its 512-bit read capture register. The queue depth
@@ -42,13 +42,13 @@ is most of the 41,000 AO21 and NOR2 cells above.
 Tracker size
 ------------
 
-=================  ========  ==========
-TRACKER_ENTRIES     cells     area um2
-=================  ========  ==========
-24                  133,028   40,757
-32                  137,458   41,297
-40                  142,645   41,865
-=================  ========  ==========
+===============  =======  ========
+TRACKER_ENTRIES  cells    area um2
+===============  =======  ========
+24               133,028  40,757
+32               137,458  41,297
+40               142,645  41,865
+===============  =======  ========
 
 Each entry costs about 550 cells. 24 entries come nearest the planned 50,000
 cells, so the design uses 24. No value in the allowed range comes near the
