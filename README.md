@@ -76,7 +76,9 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the lock, design, bench and mutant checks of `signoff`, synthesis, the gating check, floorplan, global
-placement, `signoff run --early` on the placed database and `flow/scripts/check_floorplan.py`.
+placement, `signoff run --early` on the placed database and `flow/scripts/check_floorplan.py`. On this machine, from
+a fresh clone of commit 816fdc8 with an empty HOME, `.ci/run` passed in 27 minutes, 10 of them in the mutant
+check.
 
 Other targets: `make bench`, `make mutants`, `make synth`, `make gating`, `make floorplan`, `make global-place`,
 `make place`, `make early`, `make check-floorplan`, `make model` and `make signoff`. Builds go to `build/`, which is
