@@ -354,6 +354,24 @@ RTL has not yet been checked against any fix below.
        the blocks of the worst packet.
      - holds at full size (128 >= 40 + 64 + 9 at the largest allowed tracker)
 
+Known weaknesses of the control unit
+------------------------------------
+
+Found by reasoning and by the control unit's own unit bench, not yet answered by a
+change or a bench run:
+
+* Offsets that repeat or skip bytes of a queue pair's stream can corrupt that
+  queue pair's own blocks or leave tracker entries until a purge. Only RTL
+  assertions flag it.
+* Under continuous traffic, ``ctxq`` lookups, register reads and the register and
+  DMA-error engine's context writes wait for admission gaps and packet
+  boundaries, and a register write to a queue pair whose packets keep arriving
+  can keep restarting its wait.
+* A released parking place becomes usable one cycle late, so a packet can be
+  dropped with a resend record although a place was just freed.
+* Before placement, the control unit at 40 tracker entries misses by 9 ps on
+  ``stg_wr_merge``. The design uses 24 entries.
+
 Left to the specification
 -------------------------
 
