@@ -74,3 +74,13 @@ reason = "lockup latch between the last core_clk flop of chain 0 and the registe
 what = "constant_output"
 names = ["dma_awaddr[0]", "dma_awaddr[1]", "dma_awaddr[2]", "dma_awaddr[3]", "dma_awaddr[4]", "dma_awaddr[5]", "dma_awaddr[6]", "dma_awaddr[7]", "dma_awaddr[8]", "dma_awlen", "dma_awsize", "dma_awburst"]
 reason = "every write is one burst of eight 64-byte beats (awlen 7, awsize 6, INCR) to a 512-byte block, so these bits are fixed"
+
+[[coverage.exclude]]
+module = "rxdp_reset_sync"
+text = ["assign reset = scan_mode"]
+reason = "the scan_mode arm hands reset to the tester; every functional run holds scan_mode low, as the functional ports have no meaning with it high"
+
+[[coverage.exclude]]
+module = "rxdp_qp_access"
+text = ["default: begin"]
+reason = "step_t names seven of the eight codes of step, and step leaves reset as IDLE and is only ever assigned named steps, so the default item of the step case is never taken"

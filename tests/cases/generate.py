@@ -223,6 +223,11 @@ class Case:
             self._expect(event)
         return events
 
+    def send_later(self, plan):
+        """Give the model a packet now and return its line, for the bench to send after later lines."""
+        self.send(plan)
+        return self.lines.pop()
+
     def send_all(self, plans, gap=0):
         events = []
         for plan in plans:
@@ -454,8 +459,13 @@ def case_purge():
     case.emit("C", 40)
     case.send_all(c.message(1, icrc_faults=(0,)))
     case.emit("C", 100)
+    # the model drops this packet before the write, as the RTL does while the write waits for the W channel
+    dropped = case.send_later(Stream(case, 0x33, 0x3040, 0x00A00, block=100).message(1)[0])
     case.reg_write_background(ref.REG_QP_PSN + 8 * 0x33, 0x3100 | ref.ACTIVE << 24)
-    case.emit("C", 300)
+    case.emit("C", 150)
+    case.note("a dropped packet of the queue pair restarts the write's wait")
+    case.lines.append(dropped)
+    case.emit("C", 150)
     case.emit("RP")
     case.dma()
     case.emit("RJ")
@@ -599,6 +609,23 @@ def case_mgmt_reset():
     case.send_all(interleave([a.message(6), b.message(6)]))
     case.quiet()
     case.check_contexts([0x51, 0x52])
+
+    case.note("mgmt reset while a QP_PSN write waits for the queue pair's queued writes")
+    case.dma(w=0xFF)
+    case.send_all(b.message(4))
+    case.emit("C", 100)
+    case.emit("RA", ref.REG_QP_PSN + 8 * 0x52, 0x000300 | ref.ACTIVE << 24)
+    case.emit("C", 200)
+    case.emit("RP")
+    case.emit("RM", 3)
+    case.dma()
+    case.quiet()
+    # the write may have been cancelled or made, and making it again gives the same context either way
+    case.reg_write(ref.REG_QP_PSN + 8 * 0x52, 0x000300 | ref.ACTIVE << 24)
+    b.psn = 0x000300
+    case.send_all(b.message(2))
+    case.quiet()
+    case.check_contexts([0x51, 0x52])
     case.check_error_map()
     return case
 
@@ -715,6 +742,18 @@ def case_registers():
     case.quiet()
     case.check_contexts([0x44])
     case.check_error_map()
+
+    case.note("ring writes of an unchanged page while the next packet of the queue pair follows at each gap")
+    e = case.open(0x45, 0x000010, 0x0700)
+    for gap in range(24):
+        plans = e.message(7) + e.message(1)
+        case.send(plans[0])
+        case.emit("WP", case.packets)
+        case.reg_write_background(ref.REG_QP_RING + 8 * 0x45, 0x0700)
+        case.send(plans[1], gap=gap)
+        case.emit("RJ")
+        case.quiet(16)
+    case.check_contexts([0x45])
     return case
 
 
@@ -779,6 +818,21 @@ def case_ordering():
         case.send_all([m[0] for m in messages])
         case.send_all([m[1] for m in messages])
         case.quiet()
+
+    case.note("LAST packets of one PI word, which fit one beat with no flush, back to back")
+    messages = [s.message(2, mtu=1032) for s in streams]
+    assert all(len(m[1].packet.payload) == 8 and m[1].beats == 1 for m in messages)
+    case.send_all([m[0] for m in messages])
+    case.send_all([m[1] for m in messages])
+    case.quiet()
+
+    case.note("LAST packets of 3 to 6 beats back to back, so that a first beat can meet the previous packet's first item")
+    for turn in range(2):
+        messages = [s.message(3, mtu=(1464, 1400, 1336, 1272)[(n + turn) % 4]) for n, s in enumerate(streams)]
+        assert {m[1].beats for m in messages} == {3, 4, 5, 6}
+        case.send_all([m[0] for m in messages])
+        case.send_all([m[1] for m in messages])
+        case.quiet()
     case.check_error_map()
     case.check_contexts([s.qp for s in streams[::7]])
     return case
@@ -802,6 +856,16 @@ def case_parking():
     assert any(isinstance(event, ref.ResendRecord) for event in events)
     case.quiet()
     case.check_contexts([0xF0])
+    case.note("refused again, while an idle queue pair's error record waits for cpl_ready")
+    case.dma(cpl=0xFF)
+    events = case.send(Stream(case, 0xF1, 0, 0, block=0).message(1)[0])
+    assert any(isinstance(event, ref.ErrorRecord) and event.cause == ref.CAUSE_PSN for event in events)
+    events = case.send(messages[64][0])
+    assert any(isinstance(event, ref.ResendRecord) for event in events)
+    case.emit("C", 200)
+    case.dma()
+    case.quiet()
+    case.check_contexts([0xF0, 0xF1])
     for index in (1, 2, 3):
         case.send_all([m[index] for m in messages[:64]])
     case.quiet()
