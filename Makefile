@@ -33,14 +33,20 @@ RTL = $(wildcard $(RTL_DIR)/*.sv)
 SYNTH_INPUTS = $(RTL) flow/constraints/func.sdc $(SETTINGS)/libraries.mk $(SETTINGS)/synthesis.mk flow/scripts/synth.tcl
 FLOORPLAN_INPUTS = $(SETTINGS)/floorplan.mk $(SETTINGS)/scan.mk flow/pin_order.txt $(addprefix flow/scripts/,floorplan_outline.tcl place_pins.tcl scan_swap.tcl place_macros.tcl pdn.tcl pdn_check.tcl)
 GLOBAL_PLACE_INPUTS = $(SETTINGS)/placement.mk flow/scripts/scan_stitch.tcl
+CTS_INPUTS = $(SETTINGS)/clock.mk flow/constraints/func.sdc flow/scripts/clock_trunk.tcl flow/scripts/clock_finish.tcl
 
-.PHONY: synth floorplan global-place place early check-floorplan gating bench mutants model signoff ci clean
+.PHONY: synth floorplan global-place place cts global-route route eco final early check-floorplan gating bench mutants coverage model ir-chip-feed signoff ci clean
 
 # flow stages, each restarted when its own inputs change
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 build:
 	mkdir -p build
@@ -65,6 +71,30 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tc
 	rm -f $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 	$(ORFS) place
 
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk flow/scripts/global_route_settings.tcl
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_2_route
+	$(ORFS) do-5_3_fillcell
+
+# The ECO stage works on the routed, filled database and hands 5_route.odb to the finish.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/5_route.odb
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 flow/pin_order.txt: flow/scripts/pin_order.py
 	python3 flow/scripts/pin_order.py $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -86,20 +116,31 @@ bench: | build
 mutants: | build
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(WORK)/signoff/mutants
 
+coverage: | build
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage --out $(WORK)/signoff/coverage
+
 model:
 	$(MAKE) -C model
 
 # The second configuration feeds the grid at the chip's M8 crossings alone, for the project's own drop figure.
-signoff: $(RESULTS)/3_place.odb
-	$(ORFS) finish
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D flow=$(RESULTS)
+ir-chip-feed: $(RESULTS)/6_final.gds
 	openroad -exit -no_init -python flow/scripts/chip_feed.py $(RESULTS)/6_final.odb $(RESULTS)/chip_feed.toml
 	signoff run signoff/hyrax_rxdp_chip_feed.toml -j $(NUM_CORES) -D flow=$(RESULTS) --only power,ir --out $(WORK)/signoff/chip_feed
+
+# the whole sign-off and the project's own checks on the final layout, each run even when another fails
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D flow=$(RESULTS) --out $(WORK)/signoff/full || status=1; \
+	$(MAKE) -k clock-figures vt-share unclocked scan-shift four-state ir-chip-feed || status=1; \
+	exit $$status
+
+include flow/checks.mk
+-include tests/gate_sims.mk
 
 # CI keeps its quicker placement in a folder of its own, apart from the full flow's.
 CI_WORK ?= build/ci
 ci:
-	$(MAKE) WORK=$(CI_WORK) QUICK_PLACE=1 mutants synth gating floorplan global-place early check-floorplan
+	$(MAKE) WORK=$(CI_WORK) QUICK_PLACE=1 mutants coverage synth gating floorplan global-place early check-floorplan
 
 clean:
 	rm -rf $(WORK)

@@ -65,3 +65,19 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SKIP_LAST_GASP = 1
 # report_checks -from a port that gates a clock does not end here (scan_en on the clock gates)
 export SKIP_REPORT_METRICS = 1
+
+# clock
+# The project's scripts build the trunk and place the gates (clock_trunk.tcl) and hang the SRAM clocks on the built
+# tree (clock_finish.tcl). Repair waits for the SDC to be read again with the tree, so that port budgets follow it.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
+export FUNC_SDC = $(PROJECT_DIR)/flow/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_settings.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

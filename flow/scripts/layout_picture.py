@@ -22,6 +22,9 @@ UNITS = [
     (r"^u_reg", (120, 120, 120)),
 ]
 OTHER = (200, 200, 200)
+# the trunk, tree buffers and clock gates, drawn over the units
+CLOCK = re.compile(r"^(clock_|sram_clock_|clkbuf|u_gate_)")
+CLOCK_COLOUR = (0, 0, 0)
 MACRO = (90, 90, 90)
 PINS = (220, 0, 0)
 
@@ -72,6 +75,8 @@ def main():
             continue
         name = inst.getName()
         colour = next((colour for pattern, colour in UNITS if re.match(pattern, name)), OTHER)
+        if CLOCK.match(name) or master.getName().startswith("ICG"):
+            colour = CLOCK_COLOUR
         fill(inst.getBBox(), colour)
         placed += 1
     for bterm in block.getBTerms():

@@ -1,0 +1,37 @@
+CHECK_ODB ?= $(RESULTS)/6_final.odb
+CHECK_SDC ?= $(RESULTS)/6_final.sdc
+CHECK_SPEF ?=
+CHECK_REPORTS = $(WORK)/checks
+
+.PHONY: clock-figures vt-share unclocked
+
+# Liberty files of one corner, as the flow lists them
+check_libraries = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+# Each corner gets its own session, so that a clock's latency never mixes the corners' libraries.
+clock_figures = DATABASE=$(CHECK_ODB) SDC=$(CHECK_SDC) SPEF="$(CHECK_SPEF)" CORNER=$(1) \
+	LIB_FILES="$(call check_libraries,$(2))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	REPORT=$(CHECK_REPORTS)/clock_figures_$(1).rpt NUM_CORES=$(NUM_CORES) \
+	openroad -exit -no_init flow/scripts/clock_figures.tcl
+
+clock-figures:
+	@mkdir -p $(CHECK_REPORTS)
+	status=0; \
+	$(call clock_figures,slow,SLOW) || status=1; \
+	$(call clock_figures,fast,FAST) || status=1; \
+	exit $$status
+
+vt-share:
+	@mkdir -p $(CHECK_REPORTS)
+	DATABASE=$(CHECK_ODB) REPORT=$(CHECK_REPORTS)/vt_share.rpt openroad -exit -no_init flow/scripts/vt_share.tcl
+
+# every mode in a session of its own
+unclocked:
+	@mkdir -p $(CHECK_REPORTS)
+	status=0; \
+	for mode in func shift; do \
+		DATABASE=$(CHECK_ODB) SDC=flow/constraints/$$mode.sdc MODE=$$mode LIB_FILES="$(call check_libraries,SLOW)" \
+		REPORT=$(CHECK_REPORTS)/unclocked_$$mode.rpt NUM_CORES=$(NUM_CORES) \
+		openroad -exit -no_init flow/scripts/unclocked_trunk.tcl || status=1; \
+	done; \
+	exit $$status

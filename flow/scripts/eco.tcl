@@ -1,0 +1,96 @@
+# timing ECO on the routed database
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc routed_slack {label} {
+  set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
+  foreach corner $::env(CORNERS) {
+    set line [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+    puts $report $line
+    utl::info FLW 940 $line
+  }
+  close $report
+}
+file delete $::env(REPORTS_DIR)/5_4_eco.rpt
+routed_slack before
+
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+  utl::info FLW 941 "no timing violations on the routed database, no ECO"
+} else {
+  # Each cell's master and place, and each net's pins, are noted first, so that only the nets whose pins changed or
+  # moved lose their wires.
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+    }
+    return [lsort $pins]
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  set before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -repair_tns 100 -verbose
+
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  utl::info FLW 942 "$touched nets changed by the ECO lose their wires"
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  routed_slack after
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
