@@ -75,7 +75,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk flow/scripts/global_route_settings.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk flow/scripts/global_route_prepare.tcl
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
@@ -135,7 +135,7 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 include flow/checks.mk
--include tests/gate_sims.mk
+include tests/gate_sims.mk
 
 # CI keeps its quicker placement in a folder of its own, apart from the full flow's.
 CI_WORK ?= build/ci

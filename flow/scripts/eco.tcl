@@ -92,5 +92,16 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
   routed_slack after
 }
 
+# Verilog keeps cells and nets in one name space, and the clock scripts gave some repeaters' output nets their
+# repeater's name. Those nets are renamed before any netlist is written.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 943 "$renamed nets renamed apart from their cells"
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
