@@ -116,8 +116,16 @@ module rxdp_egress_axi #(
   always_ff @(posedge clk) begin
     if (send) begin
       dma_wdata <= capture_data[bank];
-      dma_wlast <= beat_count == 3'd7;
       write_strobe <= !qp_error_map[head_qp];
+    end
+  end
+
+  // The last-beat flag is reset, so that every framing output is known from reset on.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dma_wlast <= 1'b0;
+    end else if (send) begin
+      dma_wlast <= beat_count == 3'd7;
     end
   end
 
