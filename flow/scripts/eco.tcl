@@ -50,8 +50,10 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  repair_timing -setup -repair_tns 100 -verbose
+  # Each round is bounded, so that the reroute stays incremental. The worst hold endpoints go first, since
+  # they fail at every clock rate.
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 500 -max_buffer_percent 1 -verbose
+  repair_timing -setup -repair_tns 10 -max_iterations 300 -skip_last_gasp -verbose
 
   # only new and resized cells move
   set locked {}

@@ -93,6 +93,6 @@ utl::info FLW 951 "scan_en: $count leaf, $branch_count branch buffers and a root
 detailed_placement
 check_placement
 
-# Repair after global routing takes the worst tenth of the failing endpoints, which bounds its time. The routed ECO
-# takes what is left, on extracted parasitics.
-set ::env(TNS_END_PERCENT) 10
+# No repair after global routing. With the first tree's skew, hold repair on global-route parasitics fixed about
+# 25 of 7,028 endpoints a minute, so the routed ECO repairs instead, on extracted parasitics.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
