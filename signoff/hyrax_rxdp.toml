@@ -1,5 +1,7 @@
 include = "signoff/hyrax_rxdp.limits.toml"
 design = "design.json"
+# A flat layout of some 123,000 cells: every tool gets four times its usual time.
+patience = 4
 
 [vars]
 flow = "build/orfs/results/asap7/hyrax_rxdp/base"
