@@ -85,7 +85,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_3_fillcell
 
 # The ECO stage works on the routed, filled database and hands 5_route.odb to the finish.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl $(SETTINGS)/eco.mk
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	ECO_STEP=measure $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_measure
 	ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair

@@ -81,3 +81,8 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# eco
+# The first full pass measures the routed database without repairing it: its tree leaves thousands of hold
+# endpoints, far beyond a bounded ECO round.
+export ECO_REPAIR = 0

@@ -61,6 +61,10 @@ if {$violations == 0} {
   utl::info FLW 941 "no timing violations on the routed database, no ECO"
   exit
 }
+if {!$::env(ECO_REPAIR)} {
+  utl::info FLW 944 "timing violations on the routed database, left for the next pass (ECO_REPAIR is 0)"
+  exit
+}
 
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
