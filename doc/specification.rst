@@ -484,27 +484,47 @@ banks 0 to 2 in the upper gap. The bank 3 branch runs through the middle gap. Ba
 3's gate sits in the south part of channel C beside its macros, and its gated
 clock crosses to channel B over the macros on M5 to M7.
 
-The gates are not yet fixed at their taps. In run ``run1`` global placement put
-the four bank gates near the west edge of the staging array (x 90 to 98 um, y 104
-to 123 um) and the integrity gate at (25, 222).
+As built by ``flow/scripts/clock_trunk.tcl`` in run ``run3``, the root is the
+scan clock mux at the ``core_clk`` pin, and the trunk runs east to a junction
+under channel A in the gap between staging rows 1 and 2. A branch leaves the
+junction for each tap, every branch with the same number of repeaters (LVT
+``BUFx12f``, about one for every 90 um of its route), so that the gates see equal
+stage counts. The bank gates sit at the south end of their channels, bank 3's at
+the south end of channel C, and the integrity gate at the centre of the flops it
+clocks. A sixth branch feeds the ungated registers from the centre of their flops.
+Every net below a tap, a regional gate or a register-enable gate gets its own
+tree from the tree builder, and ``flow/scripts/clock_finish.tcl`` then raises each
+region's mean flop arrival towards the latest by repeaters at the root of its tree
+and hangs the SRAM clocks on their region's root through repeaters and delay
+stages. The trunk nets carry a rule of double width and spacing on M5 to M7. Each
+clock gate is sized up (regional gates ``ICGx5``, the others ``ICGx4``, LVT),
+since synthesis gives every gate the smallest ICG. A register-enable gate whose
+enable synthesis tied high is removed and its flops join its clock, because
+OpenSTA passes no rising edge through an ICG with its enable held at 1.
 
-===========================================  ==========  ===========
-budget at SS                                 limit (ps)  figure (ps)
-===========================================  ==========  ===========
-root to tap (trunk)                          130         not yet run
-gate                                         40          not yet run
-regional tree                                150         not yet run
-insertion delay, flops and SRAM clock pins   350         not yet run
-skew                                         80          not yet run
-spread of the five gate clock pins (SS, FF)  25          not yet run
-===========================================  ==========  ===========
+===========================================  ==========  ======================
+budget (run ``run3``, clock tree database)   limit (ps)  slow / fast (ps)
+===========================================  ==========  ======================
+gate clock pins (root to gate)               130         239 to 419 / see run3
+insertion delay, flops and SRAM clock pins   350         858 / 646
+skew                                         80          369 / 307
+spread of the five gate clock pins           25          180 / 157
+===========================================  ==========  ======================
 
-These figures are measured by the project's clock script at SS and FF and entered
-here from the first clock tree run. As the reference documents advise, the clock
-arrivals at the five gates and at the SRAM clock pins are compared per corner
-(PrimeTime static timing analysis in practice, section 4.4), and the trunk's sinks
-are checked for registers or macro pins that no clock reaches (same document,
-section 5.3, and Notes on static timing checks, section 2.6).
+The first tree misses every clock budget. The trunk's repeaters drive 90 um of
+estimated M5 each, the five branches differ by up to 180 um of wire at equal stage
+counts, the trees below the register-enable gates come a gate and a tree level
+after the flops clocked straight from their region's tree, and the regions are
+balanced only by their means. The figures after routing are in the record of run
+``run3``.
+
+The figures are measured by the project's clock script
+(``flow/scripts/clock_figures.tcl``) at SS and FF, each corner in a session of its
+own. As the reference documents advise, the clock arrivals at the five gates and
+at the SRAM clock pins are compared within one corner (PrimeTime static timing
+analysis in practice, section 4.4), and the trunk's sinks are checked for
+registers or macro pins that no clock reaches (same document, section 5.3, and
+Notes on static timing checks, section 2.6).
 
 Regional gates and their enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -998,6 +1018,21 @@ found, and each run's log in ``build/model`` holds the trace. With 4 threads the
 search order varies, so the first error that a rejected rule reports can differ
 between runs. The counterexamples that are faults of this specification are listed
 in the design review, section Found by the protocol models.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit 8f4562a, the RTL that went through the
+first full pass from synthesis to GDS (run ``run3``). The reports, reviews and
+tests of that pass called for no RTL change. The one finding in synthesized logic,
+a register-enable clock gate whose enable became a constant, is handled in the flow
+(section Trunk and taps).
+
+From the freeze on, an RTL change is made only for a reason from a report, a
+review or a failing test, and its commit message gives that reason. The known
+items that can give one are the protocol models' counterexamples and the control
+unit's known weaknesses in the design review.
 
 
 References

@@ -19,7 +19,12 @@ gates-32      synthesis    4b797a6         n/a       n/a        n/a         n/a 
 run1          placement    working copy    -29.8     -5.55      not run     n/a   not run   40,786    102,761    run1
 run2          placement    8f4562a         +2.0      0          not run     n/a   not run   40,962    102,683    run2
 mutants-land  bench        8f4562a         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
+coverage      bench        87f8e5a         n/a       n/a        n/a         n/a   n/a       n/a       n/a        coverage
+run3-cts      clock tree   8f4562a         -10.4     -0.03      -207.7      n/a   not run   43,013    122,748    run3
+run3-grt      global rt.   8f4562a         -250.1    -7.40      -336.3      0     not run   43,069    123,259    run3
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
-decided something are recorded in latency.
+decided something are recorded in latency. From the clock tree on, timing has
+propagated clocks, hold is over both corners, and the RTL column names the RTL
+that the layout was made from.

@@ -1,0 +1,106 @@
+Run run3: the first full pass
+=============================
+
+The placed database of run ``run2`` (RTL of commit 8f4562a) taken through the
+clock tree, global and detailed routing, the ECO stage, fill and GDS with the
+flow of commits 4331a11 to bd4c9e3 (``make cts``, ``global-route``, ``route``,
+``eco`` and ``final``, 10 to 14 threads), then ``signoff run`` in full and the
+project's own checks. The RTL change that this pass called for (``dma_wlast``
+reset, commit af345eb) came after the layout had been started, so the layout and
+every figure below are of the RTL before it.
+
+Stages
+------
+
+=====================  ========  =================  =====================  ======
+stage                  cells     setup WNS / TNS    hold WNS / TNS         time
+=====================  ========  =================  =====================  ======
+placed (run2)          102,683   +2.0 ps / 0        not timed              
+clock tree, repaired   122,748   -10.4 ps / -0.03   -207.7 ps / -69.1 ns   81 min
+                                 ns (5 endpoints)   (13,741 hold buffers)
+global route           123,259   -250.1 ps / -7.40  -336.3 ps / -161.0 ns  30 min
+                                 ns (1,215)         (7,028 endpoints)
+=====================  ========  =================  =====================  ======
+
+Timing is at the slow corner for setup and over both corners for hold, in mode
+``func``, as the flow reports it: placement parasitics up to the tree, global
+routing parasitics at global route. The global route figures are from a first
+global route of the same tree database without the scan enable tree, stopped in
+its hold repair.
+
+Clock tree
+----------
+
+``flow/scripts/clock_trunk.tcl`` removed one register-enable clock gate whose
+enable synthesis had tied high (186 flops of ``u_control.u_context`` were untimed
+behind it), sized the gates up, placed the five regional gates and built the
+trunk (21 repeaters) and the tree builder's 125 nets. ``clock_finish.tcl`` then
+balanced the regions' mean flop arrivals and hung the SRAM clocks (log lines
+``FLW-0933`` to ``FLW-0935`` and ``FLW-0931``)::
+
+   region ungated: mean flop arrival 533.9 ps before balance
+   region integrity: mean flop arrival 512.6 ps before balance
+   region bank3: mean flop arrival 674.4 ps before balance
+   region ungated: mean flop arrival 648.1 ps after balance
+   region bank3: mean flop arrival 674.4 ps after balance
+   SRAM clock u_gate_bank0.gated_clk: lead 28.9 ps with 10 delay stages
+   SRAM clock u_gate_bank2.gated_clk: lead 17.2 ps with 7 delay stages
+
+The project's clock script on the repaired tree database
+(``make clock-figures CHECK_ODB=.../4_cts.odb CHECK_SDC=.../4_cts.sdc``,
+placement parasitics):
+
+=============================================  =========  =========  ==========
+figure                                         slow       fast       target
+=============================================  =========  =========  ==========
+insertion from ``core_clk``, max               858.1 ps   645.5 ps   350 ps
+skew over 23,360 ``core_clk`` flops            369.4 ps   306.9 ps   80 ps
+spread of the five gate clock pins             179.7 ps   157.3 ps   25 ps
+staging SRAM leads within 20 to 40 ps          4 of 16    0 of 16    16 of 16
+=============================================  =========  =========  ==========
+
+The gate clock pins arrive at 239 ps (bank 0) to 419 ps (bank 3) at the slow
+corner. The region means, balanced to within 26 ps in the flow's session, are 697
+to 787 ps in the script's single-corner session after repair and legalization.
+The tree misses every clock target, for four causes:
+
+- The trunk repeaters drive about 90 um of estimated M5 each, and equal stage
+  counts leave the branches 180 um of wire apart (bank 3's branch is the longest).
+- The trees below the 123 register-enable gates come a gate and a tree level after
+  the flops that their region's tree clocks directly, and only the regions' means
+  are balanced. Inside each region the flops spread by up to 370 ps.
+- The bank registers were placed by global placement in the read-mux area, 100 to
+  180 um from their gates in the pin channels, so the bank trees are long.
+- The SRAM lead loop took its delay per stage from two stages and rounded once,
+  and two macros of a bank 110 um apart share one head repeater, so the leads of
+  one bank differ by up to 56 ps.
+
+A scratch run of the same trunk with SLVT repeaters at 130 um and SLVT gates gave
+region means of 432 to 588 ps and gate clock pins of 201 to 313 ps before any
+balance, so a faster trunk alone does not reach the budget.
+
+The skew shows up as hold: scan shift paths between neighbouring flops of
+different trees (``SI`` pins, chains stitched by location before the tree) and
+paths into the late bank and W registers. Repair after the tree inserted 13,741
+hold buffers and left 11,791 endpoints short at first, -207.7 ps at worst.
+
+Global route
+------------
+
+Global routing first reported ``scan_en`` as one net of 23,577 pins, since repair
+leaves a net that every mode holds constant. ``global_route_prepare.tcl`` now
+builds a scan enable tree (486 leaf and 24 branch buffers and a root). With it,
+global routing needed 12 extra iterations and ended with no overflow (26.6% of
+the derated resources, M3 the fullest at 37.6%), and antenna repair found no
+violation. Repair on global-route parasitics fixed about 25 of 7,028 hold
+endpoints a minute, so the stage now skips repair and leaves it to the ECO. Detailed
+routing was started with timing not met, because this pass is meant to measure
+every stage once.
+
+Detailed routing
+----------------
+
+Detailed routing was running at the time of this record (50,489 violations after
+the first iteration and 8,676 after the second). The routed figures, the ECO
+stage's slack report, the full ``signoff run`` in both modes and the project's
+checks on the final layout follow in this record once they have run.

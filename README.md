@@ -14,60 +14,79 @@ cyan and pink, egress brown; macros dark grey). A larger picture is in `runs/pic
 
 ## Targets
 
-Figures from the runs named (records in `runs/`), on the commit given. The design is not signed off: it has been
-placed but not yet clock-tree synthesized, routed or run through the full sign-off.
+Figures from the runs named (records in `runs/`), on the commit given. The design is not signed off. Run `run3`
+takes the placed database of `run2` through the clock tree and routing to GDS with the flow of commits 4331a11 to
+947c084 and the RTL of commit 8f4562a.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| placed setup WNS, slow corner, func (target for the placed trial netlist) | no worse than -47 ps (5% of the period) | +2.0 ps (TNS 0), fast corner +199.3 ps | run2 | 8f4562a |
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not yet run | | |
-| core_clk insertion delay | at most 350 ps | not yet run (no clock tree) | | |
-| core_clk skew | at most 80 ps | not yet run | | |
-| regional gate clock pins | within 25 ps at SS and FF | not yet run | | |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not yet measured on the routed layout; after the clock tree, setup -10.4 ps (5 endpoints), hold -207.7 ps (flow, placement parasitics) | run3 | 4331a11 |
+| core_clk insertion delay | at most 350 ps | 858 ps SS, 646 ps FF (clock tree database) | run3 | 4331a11 |
+| core_clk skew | at most 80 ps | 369 ps SS, 307 ps FF (clock tree database) | run3 | 4331a11 |
+| regional gate clock pins | within 25 ps at SS and FF | 180 ps SS, 157 ps FF (clock tree database) | run3 | 4331a11 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 4 of 16 staging macros in range at SS, 0 at FF | run3 | 4331a11 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run2 | 8f4562a |
-| SLVT share | at most 25% of cells | not yet measured | | |
-| static IR drop | at most 3% per rail | not yet run | | |
+| SLVT share | at most 25% of cells | 6.2% of 122,748 cells (clock tree database) | run3 | 4331a11 |
+| static IR drop | at most 3% per rail | not yet measured (routing of run3 in progress) | | |
+| line and branch coverage | at least 90% each | 99.2% lines, 99.1% branches | coverage | 87f8e5a |
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | mutants-land, test=latency | 8f4562a |
-| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | mutants-land | 8f4562a |
-| planned size | about 50,000 cells (the specification now plans about 97,000) | 98,289 cells at synthesis, 102,683 placed | run2 | 8f4562a |
-| utilization at floorplan | 52% | 52.3% (core 219.40 x 351.54 um, die 223.72 x 355.86 um, 79,614 um2) | run2 | 8f4562a |
+| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | coverage | af345eb |
+| planned size | about 50,000 cells (the specification now plans about 97,000) | 98,289 cells at synthesis, 102,683 placed, 123,259 at global route | run2, run3 | 8f4562a |
+| utilization at floorplan | 52% | 52.3% | run2 | 8f4562a |
+
+The die outline that 52% utilization gave is 223.722 um (east-west) by 355.860 um (north-south), 79,614 um2, with
+a core of 219.40 by 351.54 um (run `run2`).
 
 `TRACKER_ENTRIES` is 24: synthesis gave 133,028, 137,458 and 142,645 cells at 24, 32 and 40 entries, and 24 comes
 nearest the planned size. The planned 50,000 cells could not be reached at any allowed tracker size, so the
 specification now states the measured size (record `runs/synthesis-trial.rst`).
 
+## RTL freeze
+
+The RTL is frozen at commit af345eb: the RTL that went through run `run3` (commit 8f4562a) with the one change
+that the pass called for, a reset on `dma_wlast` (the four-state simulation failed on it). From here on, an RTL
+change needs a reason from a report, a review or a failing test, given in its commit message.
+
 ## Closed and open
 
-Closed at commit 8f4562a and after (figures above):
+Closed:
 - Specification, interface, design review and integration notes in `doc/`.
 - Full-size RTL with every unit. The self-checking testbench (11 runs, written from the specification) passes,
-  and both mutant bars are met.
+  both mutant bars are met, and line and branch coverage are 99.2% and 99.1% (coverage joins CI).
 - Reference model (`model/reference.py`) and generated cases (`tests/cases/`); Murphi models of the protocol and
   the control pipeline (`make model`).
-- Constraints for `func` and `shift`; synthesis with clock gates for register enables; floorplan from 52%
-  utilization at 1.6:1; macro and pin placement by query from the committed pin order; the power grid; scan swap
-  and stitching of 16 chains; placement with repair at both corners. Placed timing meets the trial target, and
-  `signoff run --early`, the floorplan check and the gating check pass on the placed database.
+- Constraints for `func` and `shift`; synthesis with clock gates for register enables; floorplan; macro and pin
+  placement by query; the power grid; scan swap and stitching of 16 chains; placement with repair at both
+  corners; the project's clock trunk and regional trees; a scan enable tree; global and detailed routing; the
+  ECO stage; fill and GDS (`make final`).
+- The project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), each
+  seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`).
 
-Open (listed in `signoff/pending`):
-- Clock tree (trunk, taps, regional trees, SRAM lead), routing, ECO stage, GDS and the full `signoff run` in both
-  modes have not run. Setup and hold after the tree, the clock figures, SLVT share, IR drop, DRC, LVS and
-  antennas are not measured, and the project's scan shift and four-state simulations are not written yet.
+Open (listed in `signoff/pending`, figures in the record of run `run3`):
+- Run `run3` is in detailed routing at this commit; its routed figures, the full `signoff run` in both modes
+  and the project's checks on the final layout are not yet recorded.
+- The clock tree misses every clock target (insertion, skew, gate spread, SRAM lead), and the repair after it
+  left thousands of hold endpoints, most of them scan shift paths between flops of different trees. The causes
+  and the next tree's changes are in the record of run `run3`.
+- The four-state simulation fails on the RTL of run `run3` (`dma_wlast` had no reset); the RTL of commit
+  af345eb passes it on its synthesized netlist, and has not been laid out yet.
+- In shift, the flow's timer and the project's unclocked-endpoint check see only one clock edge at the 19,218
+  clock pins behind clock gates, since OpenSTA disables an ICG's rising arc once `scan_en` fixes its conditions.
 - The protocol models found five counterexamples to the specification's own rules (design review, rows M1 to
   M5). The fixes were checked in the models only; the RTL has not been checked against them and they are not
   bench tests yet.
-- Line and branch coverage is not measured yet.
-- The cell count is about twice the plan's 50,000 (see below), and the locked limits name 100,000 cells.
-- The regional gates and bank registers are placed where global placement puts them, not yet at their taps and
-  pin channels (design review B5 is open until the clock tree is built).
+- The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
+- The bank registers are placed by global placement in the read-mux area, not in their pin channels (design
+  review B5: the gates are at their taps, the registers are not).
 
 ## Tools
 
 The project needs, on PATH: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, and the ASAP7 platform of
-OpenROAD-flow-scripts. `make model` needs `rumur` (Debian package).
+OpenROAD-flow-scripts. The scan shift and four-state simulations need Icarus Verilog (`iverilog`, version 13), and
+`make model` needs `rumur` (Debian package).
 
 ## Use
 
@@ -75,13 +94,15 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff`, synthesis, the gating check, floorplan, global
-placement, `signoff run --early` on the placed database and `flow/scripts/check_floorplan.py`. On this machine, from
-a fresh clone of commit 816fdc8 with an empty HOME, `.ci/run` passed in 27 minutes, 10 of them in the mutant
-check.
+It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
+global placement, `signoff run --early` on the placed database and `flow/scripts/check_floorplan.py`. On this
+machine, from a fresh clone of commit 9b037b5 with an empty HOME, `.ci/run` passed in 31 minutes, 12 of them in
+the mutant check and 2 in the coverage check.
 
-Other targets: `make bench`, `make mutants`, `make synth`, `make gating`, `make floorplan`, `make global-place`,
-`make place`, `make early`, `make check-floorplan`, `make model` and `make signoff`. Builds go to `build/`, which is
+Other targets: `make bench`, `make mutants`, `make coverage`, `make synth`, `make gating`, `make floorplan`,
+`make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`,
+`make early`, `make check-floorplan`, `make model` and `make signoff`. `make signoff` builds every stage that is
+out of date, runs the whole `signoff run` and then the project's own checks, each even when another fails. Builds go to `build/`, which is
 created as a plain folder when absent. `NUM_CORES` (default 4) pins the thread count.
 
 ## Layout of the repository
