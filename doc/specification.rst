@@ -1023,10 +1023,11 @@ in the design review, section Found by the protocol models.
 RTL freeze
 ----------
 
-The RTL is frozen at the RTL of commit 8f4562a, the RTL that went through the
-first full pass from synthesis to GDS (run ``run3``). The reports, reviews and
-tests of that pass called for no RTL change. The one finding in synthesized logic,
-a register-enable clock gate whose enable became a constant, is handled in the flow
+The RTL is frozen at commit af345eb. That is the RTL of the first full pass from
+synthesis to GDS (run ``run3``, RTL of commit 8f4562a) with the one change that
+the pass called for: ``dma_wlast`` is reset, because the four-state simulation
+found it unknown after reset. One finding in synthesized logic, a
+register-enable clock gate whose enable became a constant, is handled in the flow
 (section Trunk and taps).
 
 From the freeze on, an RTL change is made only for a reason from a report, a
