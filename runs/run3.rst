@@ -100,7 +100,48 @@ every stage once.
 Detailed routing
 ----------------
 
-Detailed routing was running at the time of this record (50,489 violations after
-the first iteration and 8,676 after the second). The routed figures, the ECO
-stage's slack report, the full ``signoff run`` in both modes and the project's
-checks on the final layout follow in this record once they have run.
+Detailed routing (14 threads) took 25 minutes for its first iteration and
+brought the violations from 50,489 to 8,676, 7,089, 298, 39 and then 16 by its
+twelfth iteration, after about 80 minutes. The 16 that stay are 15 ``Rect Only``
+markers on M5 of three trunk nets (``clock_trunk_2_clk``,
+``clock_branch_bank1_3_clk``, ``clock_branch_bank2_3_clk``) and one metal
+spacing marker on M4 at a pin of ``u_control.u_block_tracker.u_parked.u_macro``::
+
+   violation type: Rect Only
+           srcs: net:clock_branch_bank1_3_clk
+           bbox = (117.6480, 139.8930) - (117.6720, 139.9200) on Layer M5
+
+The trunk's rule of double width and spacing covers M5 to M7, and M5 takes only
+rectangles of its own width, so the trunk's wide M5 jogs cannot be legal. The
+router does not give up before its 64th iteration, at about 1.7 minutes an
+iteration, so the routed database, the ECO stage's report, the GDS and the full
+``signoff run`` did not finish in the time of this record. Nothing after
+detailed routing has run on this layout.
+
+What closure will do
+--------------------
+
+============================  ==========================================================================
+class                         next step
+============================  ==========================================================================
+setup                         re-measure on the routed layout of the next pass; after the tree, 5
+                              endpoints failed by up to 10.4 ps, and after global route 1,215 by up to
+                              250 ps, most of them the regional gate enables and the bank 3 SRAM inputs,
+                              both set by the clock's skew
+hold                          balance every tree, not only each region's mean: the tree builder's
+                              register net of each tree root (``NAME_regs``) and each register-enable
+                              gate's tree get delay repeaters at their root; then restitch the scan
+                              chains within one tree after the tree is built, since most hold misses
+                              are shift paths between flops of different trees
+slew and capacitance          the scan enable tree is built before global routing; the rest waits for
+                              the routed electrical check
+clock figures                 pad the early gate branches to the latest gate by measured arrival; keep
+                              the trunk's wide rule to M6 and M7; place the bank registers in their pin
+                              channels (design review B5) so that the bank trees are short; give each
+                              SRAM its own delay chain and measure the lead at both corners
+gating                        unchanged: 67.7% at synthesis (run2); the flow removes one gate that
+                              synthesis left with a tied-high enable
+Vt                            6.2% SLVT after the tree (limit 25%)
+IR                            not yet run on this layout (``signoff`` ir and ``make ir-chip-feed``)
+DRC, LVS, antenna             not yet run; the router's 16 markers above come from the trunk's rule on M5
+============================  ==========================================================================

@@ -65,8 +65,10 @@ Closed:
   seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`).
 
 Open (listed in `signoff/pending`, figures in the record of run `run3`):
-- Run `run3` is in detailed routing at this commit; its routed figures, the full `signoff run` in both modes
-  and the project's checks on the final layout are not yet recorded.
+- Run `run3` is blocked in detailed routing: 16 markers stay after twelve iterations, 15 of them `Rect Only` on
+  M5 of three trunk nets, whose rule of double width also covers M5, and the router runs on to its 64th
+  iteration. Its routed figures, the ECO stage, the GDS, the full `signoff run` in both modes and the project's
+  checks on the final layout are not recorded.
 - The clock tree misses every clock target (insertion, skew, gate spread, SRAM lead), and the repair after it
   left thousands of hold endpoints, most of them scan shift paths between flops of different trees. The causes
   and the next tree's changes are in the record of run `run3`.
