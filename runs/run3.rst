@@ -118,6 +118,34 @@ iteration, so the routed database, the ECO stage's report, the GDS and the full
 ``signoff run`` did not finish in the time of this record. Nothing after
 detailed routing has run on this layout.
 
+Next tree, before repair
+------------------------
+
+``clock_finish.tcl`` now pads the early gate branches to the latest gate by
+measured arrival, and balances every tree below a gate or a tap (the tree
+builder's register net of a tree root that also clocks gates, and each
+register-enable gate's tree) instead of the six regions' means, and the trunk's
+wide rule covers M6 and M7 only. A scratch run of it (commit of this record) on
+run ``run2``'s placed database, without repair, gave these figures with
+``make clock-figures`` (placement parasitics):
+
+====================================  ==================  ==================
+figure                                run3 tree, SS / FF  next tree, SS / FF
+====================================  ==================  ==================
+insertion from ``core_clk``, max      858 / 646 ps        945 / 683 ps
+skew over the ``core_clk`` flops      369 / 307 ps        227 / 235 ps
+spread of the five gate clock pins    180 / 157 ps        71 / 92 ps
+====================================  ==================  ==================
+
+In the flow's own session the five gate clock pins came within 11 ps (343.7 to
+354.5 ps) and the 124 trees' flop means within 55 ps (685 to 740 ps, 805 delay
+repeaters). The flow estimates clock wires on M5 (``set_wire_rc -clock``), while
+``clock_figures.tcl`` keeps the platform's clock wire estimate, so the two differ
+by up to 60 ps before routing. The run3 column was measured after repair and
+legalization, the other before. Skew and insertion stay over their limits: the
+trees themselves spread by about 100 ps, the bank trees run 100 to 180 um from
+their gates, and balancing to the latest tree adds to the insertion.
+
 What closure will do
 --------------------
 

@@ -87,45 +87,119 @@ proc insert_delay {block net_name tag count} {
   }
 }
 
-# region balance
-# The tree builder builds each region's tree apart, so regions differ by the depth of their gates and trees. Each
-# region's mean flop arrival is raised towards the latest by repeaters at the root of its tree, below its gate, so
-# that the gate clock pins keep the trunk's balance. Stage delay is taken from a first insertion of two stages.
-set ::clock_delay_count 0
-set ungated_net [lindex [lsort -dictionary [lsearch -inline -all $::clock_trunk_nets clock_branch_ungated_*]] end]
-set regions [dict create ungated $ungated_net integrity integrity_clk]
-foreach bank {0 1 2 3} {
-  dict set regions bank$bank u_gate_bank$bank.gated_clk
+# gate balance
+# The five branches have equal stage counts but not equal wire, so the early gates get delay repeaters on their tap
+# net, ahead of the gate, until every gate clock pin is within reach of the latest.
+proc gate_arrival {gate} {
+  return [get_property [get_pins u_gate_$gate.u_icg/CLK] arrival_max_rise]
 }
-set means {}
-dict for {region net_name} $regions {
-  dict set means $region [mean_flop_arrival [list $net_name]]
+proc tap_net {block gate} {
+  return [[[$block findInst u_gate_$gate.u_icg] findITerm CLK] getNet]
 }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set first {}
-dict for {region mean} $means {
-  utl::info FLW 933 [format "region %s: mean flop arrival %.1f ps before balance" $region $mean]
-  if {$latest - $mean > 10} {
-    insert_delay $block [dict get $regions $region] $region 2
-    lappend first $region
-  }
-}
-if {[llength $first] > 0} {
+proc balance {block roots measure tag} {
+  # Roots are raised towards the latest by delay repeaters at their driver. Stage delay comes from a first
+  # insertion of two stages, and a second round corrects the first.
   estimate_parasitics -placement
-  foreach region $first {
-    set mean [mean_flop_arrival [list [dict get $regions $region]]]
-    set stage_delay [expr {($mean - [dict get $means $region]) / 2.0}]
-    set count [expr {$stage_delay > 1 ? int(round(($latest - $mean) / $stage_delay)) : 0}]
-    utl::info FLW 934 [format "region %s: %.1f ps with two stages of %.1f ps, %d more" $region $mean $stage_delay $count]
-    if {$count > 0} {
-      insert_delay $block [dict get $regions $region] $region $count
+  set values {}
+  foreach root $roots {
+    dict set values $root [$measure $root]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $values]]
+  set stage_delay {}
+  set inserted {}
+  foreach round {0 1 2} {
+    foreach root $roots {
+      set gap [expr {$latest - [dict get $values $root]}]
+      if {$gap <= 8} {
+        continue
+      }
+      if {$round == 0} {
+        set count 2
+      } elseif {[dict exists $stage_delay $root]} {
+        set count [expr {int(round($gap / [dict get $stage_delay $root]))}]
+      } else {
+        continue
+      }
+      if {$count > 0} {
+        insert_delay $block [[uplevel #0 [list $::balance_net $block $root]] getName] $tag $count
+        dict set inserted $root $count
+      }
+    }
+    estimate_parasitics -placement
+    foreach root $roots {
+      set value [$measure $root]
+      if {$round == 0 && [dict exists $inserted $root]} {
+        dict set stage_delay $root [expr {max(1.0, ($value - [dict get $values $root]) / 2.0)}]
+      }
+      dict set values $root $value
+    }
+    set inserted {}
+  }
+  return $values
+}
+set ::clock_delay_count 0
+set ::balance_net tap_net
+set gates {integrity bank0 bank1 bank2 bank3}
+dict for {gate value} [balance $block $gates gate_arrival gate] {
+  utl::info FLW 936 [format "gate %s: clock pin at %.1f ps after balance" $gate $value]
+}
+
+# tree balance
+# Every tree below a gate or a tap is balanced, not only each region's mean. A tree root that also clocks gates
+# has its flops on the tree builder's register net (NAME_regs), which is balanced apart from the gates below it.
+proc group_root {block name} {
+  set regs [$block findNet ${name}_regs]
+  return [expr {$regs ne "NULL" ? $regs : [$block findNet $name]}]
+}
+proc group_mean {name} {
+  return [direct_flop_mean [[group_root [ord::get_db_block] $name] getName]]
+}
+proc direct_flop_mean {net_name} {
+  # flops reached through buffers alone
+  set total 0.0
+  set count 0
+  set pending [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if {abs($arrival) < 1e6} {
+          set total [expr {$total + $arrival}]
+          incr count
+        }
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        # the tree builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
     }
   }
-  estimate_parasitics -placement
-  dict for {region net_name} $regions {
-    utl::info FLW 935 [format "region %s: mean flop arrival %.1f ps after balance" $region [mean_flop_arrival [list $net_name]]]
+  return [expr {$count > 0 ? $total / $count : -1e9}]
+}
+set ::balance_net group_root
+set groups {}
+foreach name $::clock_tree_nets {
+  if {[string match mgmt* $name]} {
+    continue
+  }
+  set mean [group_mean $name]
+  if {$mean > -1e8} {
+    lappend groups $name
   }
 }
+set values [balance $block $groups group_mean tree]
+utl::info FLW 937 [format "%d trees: flop means %.1f to %.1f ps after balance, %d delay repeaters" [llength $groups] \
+  [tcl::mathfunc::min {*}[dict values $values]] [tcl::mathfunc::max {*}[dict values $values]] $::clock_delay_count]
+
+set ungated_net [lindex [lsort -dictionary [lsearch -inline -all $::clock_trunk_nets clock_branch_ungated_*]] end]
 
 # SRAM clocks
 # Each SRAM gets a repeater beside its clock pin, fed from the root of its region's tree by a head repeater at the
@@ -202,8 +276,9 @@ dict for {net_name names} $groups {
 }
 
 # trunk rules
-# The trunk's nets get double width and spacing.
-create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+# The trunk's nets get double width and spacing on M6 and M7. M5 takes only wires of its own width, and the wide
+# rule there left Rect Only markers that the router could not clear (run3).
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
 foreach name $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

@@ -275,6 +275,7 @@ dict for {tap point} $taps {
   utl::info FLW 923 [format "tap %s at (%.1f, %.1f) um" $tap {*}$point]
 }
 
+set ::clock_tree_nets $tree_nets
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -apply_ndr none]
