@@ -502,6 +502,12 @@ since synthesis gives every gate the smallest ICG. A register-enable gate whose
 enable synthesis tied high is removed and its flops join its clock, because
 OpenSTA passes no rising edge through an ICG with its enable held at 1.
 
+Since run ``run3`` the script also pads the early gate branches with delay
+repeaters until the five gate clock pins meet, balances every tree below a gate
+or a tap instead of each region's mean, and keeps the trunk's wide rule to M6 and
+M7, because M5 takes only wires of its own width. Its figures before repair are
+in the record of run ``run3``.
+
 ===========================================  ==========  ======================
 budget (run ``run3``, clock tree database)   limit (ps)  slow / fast (ps)
 ===========================================  ==========  ======================
