@@ -20,11 +20,14 @@ clock tree, repaired   122,748   -10.4 ps / -0.03   -207.7 ps / -69.1 ns   81 mi
                                  ns (5 endpoints)   (13,741 hold buffers)
 global route           123,259   -250.1 ps / -7.40  -336.3 ps / -161.0 ns  30 min
                                  ns (1,215)         (7,028 endpoints)
+detailed route,        123,259   -186.6 ps / -18.7  -291.9 ps at SS,       135 min
+extracted                        ns                 -238.8 ps at FF
 =====================  ========  =================  =====================  ======
 
 Timing is at the slow corner for setup and over both corners for hold, in mode
 ``func``, as the flow reports it: placement parasitics up to the tree, global
-routing parasitics at global route. The global route figures are from a first
+routing parasitics at global route, and extracted parasitics after detailed
+routing (the ECO stage's report). The global route figures are from a first
 global route of the same tree database without the scan enable tree, stopped in
 its hold repair.
 
@@ -100,24 +103,34 @@ every stage once.
 Detailed routing
 ----------------
 
-Detailed routing (14 threads) took 25 minutes for its first iteration and
-brought the violations from 50,489 to 8,676, 7,089, 298, 39 and then 16 by its
-twelfth iteration, after about 80 minutes. The 16 that stay are 15 ``Rect Only``
+Detailed routing (14 threads) ran its 64 iterations in 2 hours 15 minutes (peak
+24 GB). The violations fell from 50,489 after the first iteration to 8,676,
+7,089, 298, 39 and 16 by the twelfth, and 10 stay at the end: 9 ``Rect Only``
 markers on M5 of three trunk nets (``clock_trunk_2_clk``,
 ``clock_branch_bank1_3_clk``, ``clock_branch_bank2_3_clk``) and one metal
-spacing marker on M4 at a pin of ``u_control.u_block_tracker.u_parked.u_macro``::
+spacing marker on M4 at a pin of ``u_control.u_block_tracker.u_parked.u_macro``
+(``5_route_drc.rpt``)::
 
    violation type: Rect Only
            srcs: net:clock_branch_bank1_3_clk
            bbox = (117.6480, 139.8930) - (117.6720, 139.9200) on Layer M5
 
-The trunk's rule of double width and spacing covers M5 to M7, and M5 takes only
-rectangles of its own width, so the trunk's wide M5 jogs cannot be legal. The
-router does not give up before its 64th iteration, at about 1.7 minutes an
-iteration, so the routed database, the ECO stage's report, the GDS and the full
-``signoff run`` did not finish in the time of this record. Nothing after
-detailed routing has run on this layout.
+The trunk's rule of double width and spacing covered M5 to M7, and M5 takes only
+wires of its own width, so the trunk's wide M5 jogs cannot be legal. The router
+kept working on them to its last iteration, about 50 minutes of the 135. The
+wire is 1,388,552 um long with 1,436,062 vias, and antenna checks found nothing.
 
+The ECO stage's first session renamed the 84 nets that the clock scripts had
+named after their repeaters, wrote the database and measured on extracted
+parasitics (``5_4_eco.rpt``, both corners loaded in one session)::
+
+   before slow: setup WNS -186.6 ps, TNS -18699.2 ps, hold WNS -291.9 ps
+   before fast: setup WNS 154.2 ps, TNS 0.0 ps, hold WNS -238.8 ps
+
+With ``ECO_REPAIR`` 0 the repair session stopped there, so the routed layout
+carries the tree's hold misses and the setup misses of global route unrepaired.
+
+Nothing after the ECO stage had been recorded at the time of this record.
 Next tree, before repair
 ------------------------
 

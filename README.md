@@ -16,24 +16,24 @@ cyan and pink, egress brown; macros dark grey). A larger picture is in `runs/pic
 
 Figures from the runs named (records in `runs/`), on the commit given. The design is not signed off. Run `run3`
 takes the placed database of `run2` through the clock tree and routing to GDS with the flow of commits 4331a11 to
-947c084 and the RTL of commit 8f4562a.
+bd4c9e3 and the RTL of commit 8f4562a.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not yet measured on the routed layout; after the clock tree, setup -10.4 ps (5 endpoints), hold -207.7 ps (flow, placement parasitics) | run3 | 4331a11 |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF | run3 | bd4c9e3 |
 | core_clk insertion delay | at most 350 ps | 858 ps SS, 646 ps FF (clock tree database) | run3 | 4331a11 |
 | core_clk skew | at most 80 ps | 369 ps SS, 307 ps FF (clock tree database) | run3 | 4331a11 |
 | regional gate clock pins | within 25 ps at SS and FF | 180 ps SS, 157 ps FF (clock tree database) | run3 | 4331a11 |
 | SRAM clock lead (design review B4) | 30 +- 10 ps | 4 of 16 staging macros in range at SS, 0 at FF | run3 | 4331a11 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run2 | 8f4562a |
 | SLVT share | at most 25% of cells | 6.2% of 122,748 cells (clock tree database) | run3 | 4331a11 |
-| static IR drop | at most 3% per rail | not yet measured (routing of run3 in progress) | | |
+| static IR drop | at most 3% per rail | not yet measured on the routed layout of run3 | | |
 | line and branch coverage | at least 90% each | 99.2% lines, 99.1% branches | coverage | 87f8e5a |
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | mutants-land, test=latency | 8f4562a |
 | mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | coverage | af345eb |
-| planned size | about 50,000 cells (the specification now plans about 97,000) | 98,289 cells at synthesis, 102,683 placed, 123,259 at global route | run2, run3 | 8f4562a |
+| planned size | about 50,000 cells (the specification now plans about 97,000) | 98,289 cells at synthesis, 102,683 placed, 123,259 routed | run2, run3 | 8f4562a |
 | utilization at floorplan | 52% | 52.3% | run2 | 8f4562a |
 
 The die outline that 52% utilization gave is 223.722 um (east-west) by 355.860 um (north-south), 79,614 um2, with
@@ -65,10 +65,10 @@ Closed:
   seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`).
 
 Open (listed in `signoff/pending`, figures in the record of run `run3`):
-- Run `run3` is blocked in detailed routing: 16 markers stay after twelve iterations, 15 of them `Rect Only` on
-  M5 of three trunk nets, whose rule of double width also covers M5, and the router runs on to its 64th
-  iteration. Its routed figures, the ECO stage, the GDS, the full `signoff run` in both modes and the project's
-  checks on the final layout are not recorded.
+- Run `run3` is routed with 10 router markers left (9 `Rect Only` on M5 of three trunk nets, whose wide rule
+  also covered M5, and one M4 spacing marker at a control macro pin), and its timing is not met. The full
+  `signoff run` in both modes has not completed on it in this session, so sign-off's own figures (timing per
+  mode and corner, DRC, LVS, IR, power) are not recorded; the record of run `run3` says what did run.
 - The clock tree misses every clock target (insertion, skew, gate spread, SRAM lead), and the repair after it
   left thousands of hold endpoints, most of them scan shift paths between flops of different trees. The causes
   and the next tree's changes are in the record of run `run3`.
