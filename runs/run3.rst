@@ -130,7 +130,74 @@ parasitics (``5_4_eco.rpt``, both corners loaded in one session)::
 With ``ECO_REPAIR`` 0 the repair session stopped there, so the routed layout
 carries the tree's hold misses and the setup misses of global route unrepaired.
 
-Nothing after the ECO stage had been recorded at the time of this record.
+Finish
+------
+
+``make final`` filled, reported and streamed the GDS (``6_final.gds``, 196 MB) in
+17 minutes. The final report's static drop, on the flow's default activity (105
+mW at the slow corner) with the grid fed over its M7 pins, is 3.18% on VDD and
+3.05% on VSS (``6_report.log``), over the 3% of the specification; sign-off's own
+figure with the workload's activity is not recorded yet. Pictures:
+``runs/pictures/routed.png`` (cells by unit, clock cells black) and
+``runs/pictures/routed_gds.png`` (the GDS with the kit's layer colours).
+
+The project's checks on the final layout (``make vt-share`` and ``make
+clock-figures`` with ``CHECK_SPEF=6_final.spef``):
+
+=============================================  =========  =========  ==========
+figure                                         slow       fast       target
+=============================================  =========  =========  ==========
+insertion from ``core_clk``, max               862.6 ps   613.6 ps   350 ps
+skew over 23,360 ``core_clk`` flops            409.8 ps   326.0 ps   80 ps
+spread of the five gate clock pins             127.8 ps   107.6 ps   25 ps
+staging SRAM leads within 20 to 40 ps          0 of 16    4 of 16    16 of 16
+SLVT share of 123,259 standard cells           6.1%                  25%
+=============================================  =========  =========  ==========
+
+The staging SRAM leads at the slow corner run from 12 ps (bank 0's row-0 macros)
+to 125 ps (bank 2's row-1 macros): the lead was set on placement estimates in the
+flow's two-corner session, and routing moved it.
+
+The other checks on the final layout:
+
+==============================  ============================================================================
+check                           result
+==============================  ============================================================================
+``make unclocked``              ``func`` passes; ``shift`` fails: 19,218 clock pins behind clock gates get one
+                                edge, since OpenSTA disables an ICG's rising arc once ``scan_en`` = 1 fixes
+                                its conditions (the design clocks them)
+``make scan-shift``             passes: all 16 chains (1,464 and 1,465 flops) shift 1,593 cycles of runs
+``make four-state``             fails: ``dma_wlast`` unknown after reset, as on this layout's RTL; the other
+                                seven control outputs are known (the frozen RTL resets ``dma_wlast``)
+``make ir-chip-feed``           started; not finished at the time of this record
+==============================  ============================================================================
+
+Sign-off
+--------
+
+``signoff run signoff/hyrax_rxdp.toml -j 11`` was started on the final layout at
+06:32 from a checkout of commit 345862a (the layout's RTL) with the configuration
+of commit bd4c9e3, and had not ended at the time of this record. The groups that
+had ended by then::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 91 s
+   PASS  structure    7 of 7 items passed, 129 s
+   PASS  design       14 of 14 items passed, 138 s
+   PASS  placement    4 of 4 items passed, 141 s
+   PASS  bench        16 of 16 items passed, 154 s
+   PASS  coverage     5 of 5 items passed, 256 s
+   PASS  crossings    8 of 8 items passed, 314 s
+   PASS  equiv        6 of 6 items passed, 632 s
+   PASS  gatesim      22 of 22 items passed, 729 s
+   PASS  grid         7 of 7 items passed, 804 s
+
+The verdict and the other groups (timing in both modes and every corner, clocks,
+electrical, DRC, LVS, power, IR, gate-level simulation, mutants) are not
+recorded.
 Next tree, before repair
 ------------------------
 

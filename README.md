@@ -7,10 +7,11 @@ each passed block to the DMA engine as one AXI4 burst of eight 64-byte beats. Fa
 on a completion link. The block is one flat level, `hyrax_rxdp`, in ASAP7 at 1.0625 GHz (941 ps), with 19 SRAM
 macros, taken from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-<img src="runs/pictures/placed_small.png" alt="placed layout of run run2: staging macros east, control and integrity logic west" width="179">
+<img src="runs/pictures/routed_small.png" alt="routed layout of run run3: staging macros east, control and integrity logic west" width="179">
 
-Placed layout of run `run2` (cells coloured by unit: integrity orange, control green, banks 0 to 3 blue, violet,
-cyan and pink, egress brown; macros dark grey). A larger picture is in `runs/pictures/placed.png`.
+Routed layout of run `run3` (cells coloured by unit: integrity orange, control green, banks 0 to 3 blue, violet,
+cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). Larger pictures are in
+`runs/pictures/routed.png` and, drawn from the GDS, `runs/pictures/routed_gds.png`.
 
 ## Targets
 
@@ -21,13 +22,13 @@ bd4c9e3 and the RTL of commit 8f4562a.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF | run3 | bd4c9e3 |
-| core_clk insertion delay | at most 350 ps | 858 ps SS, 646 ps FF (clock tree database) | run3 | 4331a11 |
-| core_clk skew | at most 80 ps | 369 ps SS, 307 ps FF (clock tree database) | run3 | 4331a11 |
-| regional gate clock pins | within 25 ps at SS and FF | 180 ps SS, 157 ps FF (clock tree database) | run3 | 4331a11 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 4 of 16 staging macros in range at SS, 0 at FF | run3 | 4331a11 |
+| core_clk insertion delay | at most 350 ps | 863 ps SS, 614 ps FF (routed, SPEF) | run3 | bd4c9e3 |
+| core_clk skew | at most 80 ps | 410 ps SS, 326 ps FF (routed, SPEF) | run3 | bd4c9e3 |
+| regional gate clock pins | within 25 ps at SS and FF | 128 ps SS, 108 ps FF (routed, SPEF) | run3 | bd4c9e3 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 0 of 16 staging macros in range at SS, 4 at FF (routed, SPEF) | run3 | bd4c9e3 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run2 | 8f4562a |
-| SLVT share | at most 25% of cells | 6.2% of 122,748 cells (clock tree database) | run3 | 4331a11 |
-| static IR drop | at most 3% per rail | not yet measured on the routed layout of run3 | | |
+| SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed) | run3 | bd4c9e3 |
+| static IR drop | at most 3% per rail | sign-off and chip-feed figures not recorded; the flow's own report with default activity gives 3.18% (VDD) and 3.05% (VSS) | run3 | bd4c9e3 |
 | line and branch coverage | at least 90% each | 99.2% lines, 99.1% branches | coverage | 87f8e5a |
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
@@ -62,7 +63,8 @@ Closed:
   corners; the project's clock trunk and regional trees; a scan enable tree; global and detailed routing; the
   ECO stage; fill and GDS (`make final`).
 - The project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), each
-  seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`).
+  seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`). On the routed layout of run
+  `run3` the scan shift passes through all 16 chains, and the SLVT share is 6.1%.
 
 Open (listed in `signoff/pending`, figures in the record of run `run3`):
 - Run `run3` is routed with 10 router markers left (9 `Rect Only` on M5 of three trunk nets, whose wide rule
