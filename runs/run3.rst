@@ -196,8 +196,8 @@ had ended by then::
    PASS  grid         7 of 7 items passed, 804 s
 
 The verdict and the other groups (timing in both modes and every corner, clocks,
-electrical, DRC, LVS, power, IR, gate-level simulation, mutants) are not
-recorded.
+electrical, DRC, LVS, power, IR, mutants) are not recorded.
+
 Next tree, before repair
 ------------------------
 
@@ -249,7 +249,10 @@ clock figures                 pad the early gate branches to the latest gate by 
                               SRAM its own delay chain and measure the lead at both corners
 gating                        unchanged: 67.7% at synthesis (run2); the flow removes one gate that
                               synthesis left with a tied-high enable
-Vt                            6.2% SLVT after the tree (limit 25%)
-IR                            not yet run on this layout (``signoff`` ir and ``make ir-chip-feed``)
-DRC, LVS, antenna             not yet run; the router's 16 markers above come from the trunk's rule on M5
+Vt                            6.1% SLVT on the routed layout (limit 25%); nothing to do
+IR                            the flow's own drop is 3.18% (VDD) and 3.05% (VSS) with default activity;
+                              sign-off's figure and the chip-feed figure come first, then M5 straps
+                              over the west logic if the drop stays over 3%
+DRC, LVS, antenna             the router's 10 markers come from the trunk's rule on M5 and one macro
+                              pin; the kit has no antenna rules
 ============================  ==========================================================================
