@@ -169,7 +169,7 @@ check                           result
 ``make scan-shift``             passes: all 16 chains (1,464 and 1,465 flops) shift 1,593 cycles of runs
 ``make four-state``             fails: ``dma_wlast`` unknown after reset, as on this layout's RTL; the other
                                 seven control outputs are known (the frozen RTL resets ``dma_wlast``)
-``make ir-chip-feed``           started; not finished at the time of this record
+``make ir-chip-feed``           passes: 1.62% drop (11.3 mV) at 143.7 mW, sources at the chip's M8 crossings
 ==============================  ============================================================================
 
 Sign-off
@@ -177,8 +177,8 @@ Sign-off
 
 ``signoff run signoff/hyrax_rxdp.toml -j 11`` was started on the final layout at
 06:32 from a checkout of commit 345862a (the layout's RTL) with the configuration
-of commit bd4c9e3, and had not ended at the time of this record. The groups that
-had ended by then::
+of commit bd4c9e3, and had not ended at the time of this record (07:09). The
+groups that had ended::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
@@ -194,9 +194,36 @@ had ended by then::
    PASS  equiv        6 of 6 items passed, 632 s
    PASS  gatesim      22 of 22 items passed, 729 s
    PASS  grid         7 of 7 items passed, 804 s
+   PASS  mutants      2 of 2 items passed, 839 s
+   PASS  lvs          7 of 7 items passed, 1009 s
+   PASS  parasitics   3 of 3 items passed, 1054 s
+   FAIL  electrical   3 of 13 items passed, 1057 s
+   FAIL  slack        32 of 45 items passed, 1065 s
+   PASS  corners      11 of 11 items passed, 1065 s
+   PASS  macros       15 of 15 items passed, 1245 s
+   PASS  power        5 of 5 items passed, 1656 s
 
-The verdict and the other groups (timing in both modes and every corner, clocks,
-electrical, DRC, LVS, power, IR, mutants) are not recorded.
+The failing items, as the run printed them (shortened)::
+
+   fail slew/func/SS: 14606 pins over; worst _134537_/A1 3.136 ns (at most 0.32), _134565_/A1 3.136 ns (at most 0.32)
+   fail slew/func/TT: 6416 pins over; worst scan_enable_branch_9/A 2.693 ns (at most 0.32), scan_enable_branch_21/A 2.679 ns (at most 0.32)
+   fail slew/func/FF: 1392 pins over; worst scan_enable_branch_9/A 2.736 ns (at most 0.32), scan_enable_branch_21/A 2.721 ns (at most 0.32)
+   fail slew/shift/SS: 14606 pins over; worst _134537_/A1 3.136 ns (at most 0.32), _134565_/A1 3.136 ns (at most 0.32)
+   fail capacitance/shift/SS: 1 pins over; worst _133306_/Y 164.5 fF (at most 46.08)
+   fail slew/shift/TT: 6416 pins over; worst scan_enable_branch_9/A 2.693 ns (at most 0.32), scan_enable_branch_21/A 2.679 ns (at most 0.32)
+   fail capacitance/shift/TT: 1 pins over; worst _133306_/Y 169.7 fF (at most 46.08)
+   fail slew/shift/FF: 1392 pins over; worst scan_enable_branch_9/A 2.736 ns (at most 0.32), scan_enable_branch_21/A 2.721 ns (at most 0.32)
+   fail capacitance/shift/FF: 1 pins over; worst _133306_/Y 177.7 fF (at most 46.08)
+   fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+   fail setup/func/SS: -0.18661 ns (at least 0), u_writeout.u_egress.beat_count[0]$_SDFFE_PP0P_/QN to u_writeout.u_egress.dma_wdata[109]$_DFFE_PP_/D; 805
+   fail hold/func/SS: -0.29191 ns (at least 0), u_writeout.g_bank[1].u_bank.head_select[0]$_SDFF_PP1_/QN to u_writeout.g_bank[2].u_bank.entry_addr[25]$_D
+   fail hold/func/TT: -0.26134 ns (at least 0), u_writeout.g_bank[1].u_bank.head_select[0]$_SDFF_PP1_/QN to u_writeout.g_bank[2].u_bank.entry_addr[25]$_D
+   fail hold/func/FF: -0.24493 ns (at least 0), u_writeout.g_bank[1].u_bank.head_select[0]$_SDFF_PP1_/QN to u_writeout.g_bank[2].u_bank.entry_addr[25]$_D
+
+Routing, DRC, IR, clocks, the constraint checks, levels, goals and the verdict
+are not recorded. ``make ir-chip-feed`` (power and IR with sources at the chip's
+M8 crossings only, 315 VDD and 294 VSS points) passed: 143.7 mW on the workload
+(98.2 mW of it the macros' Liberty power) and a drop of 1.62% (11.3 mV).
 
 Next tree, before repair
 ------------------------
@@ -250,9 +277,9 @@ clock figures                 pad the early gate branches to the latest gate by 
 gating                        unchanged: 67.7% at synthesis (run2); the flow removes one gate that
                               synthesis left with a tied-high enable
 Vt                            6.1% SLVT on the routed layout (limit 25%); nothing to do
-IR                            the flow's own drop is 3.18% (VDD) and 3.05% (VSS) with default activity;
-                              sign-off's figure and the chip-feed figure come first, then M5 straps
-                              over the west logic if the drop stays over 3%
+IR                            1.62% with the chip-feed sources (make ir-chip-feed); the flow's own drop
+                              with default activity is 3.18% (VDD) and 3.05% (VSS); sign-off's own
+                              figure comes next
 DRC, LVS, antenna             the router's 10 markers come from the trunk's rule on M5 and one macro
                               pin; the kit has no antenna rules
 ============================  ==========================================================================

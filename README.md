@@ -28,7 +28,7 @@ bd4c9e3 and the RTL of commit 8f4562a.
 | SRAM clock lead (design review B4) | 30 +- 10 ps | 0 of 16 staging macros in range at SS, 4 at FF (routed, SPEF) | run3 | bd4c9e3 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run2 | 8f4562a |
 | SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed) | run3 | bd4c9e3 |
-| static IR drop | at most 3% per rail | sign-off and chip-feed figures not recorded; the flow's own report with default activity gives 3.18% (VDD) and 3.05% (VSS) | run3 | bd4c9e3 |
+| static IR drop | at most 3% per rail | 1.62% (11.3 mV) with sources at the chip's M8 crossings and the workload's 143.7 mW (`make ir-chip-feed`); sign-off's own figure not recorded | run3 | bd4c9e3 |
 | line and branch coverage | at least 90% each | 99.2% lines, 99.1% branches | coverage | 87f8e5a |
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
@@ -70,7 +70,10 @@ Open (listed in `signoff/pending`, figures in the record of run `run3`):
 - Run `run3` is routed with 10 router markers left (9 `Rect Only` on M5 of three trunk nets, whose wide rule
   also covered M5, and one M4 spacing marker at a control macro pin), and its timing is not met. The full
   `signoff run` in both modes has not completed on it in this session, so sign-off's own figures (timing per
-  mode and corner, DRC, LVS, IR, power) are not recorded; the record of run `run3` says what did run.
+  mode and corner, DRC, IR) are not all recorded. Of the groups that ended, setup and hold fail in both modes
+  (setup -186.6 ps, hold -291.9 ps at func/SS) and electrical fails (slew on the scan enable tree and unrepaired
+  nets, unbuffered `scan_out` ports); LVS, equivalence, gate-level simulation, mutants, coverage, crossings,
+  power and the rest pass (record of run `run3`).
 - The clock tree misses every clock target (insertion, skew, gate spread, SRAM lead), and the repair after it
   left thousands of hold endpoints, most of them scan shift paths between flops of different trees. The causes
   and the next tree's changes are in the record of run `run3`.
