@@ -22,6 +22,7 @@ mutants-land  bench        8f4562a         n/a       n/a        n/a         n/a 
 coverage      bench        87f8e5a         n/a       n/a        n/a         n/a   n/a       n/a       n/a        coverage
 run3-cts      clock tree   8f4562a         -10.4     -0.03      -207.7      n/a   not run   43,013    122,748    run3
 run3-grt      global rt.   8f4562a         -250.1    -7.40      -336.3      0     not run   43,069    123,259    run3
+run3          routed       8f4562a         -186.6    -18.7      -291.9      0     10        43,069    123,259    run3
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

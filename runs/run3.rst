@@ -280,6 +280,6 @@ Vt                            6.1% SLVT on the routed layout (limit 25%); nothin
 IR                            1.62% with the chip-feed sources (make ir-chip-feed); the flow's own drop
                               with default activity is 3.18% (VDD) and 3.05% (VSS); sign-off's own
                               figure comes next
-DRC, LVS, antenna             the router's 10 markers come from the trunk's rule on M5 and one macro
+DRC, LVS, antenna             LVS passes; the router's 10 markers come from the trunk's rule on M5 and one macro
                               pin; the kit has no antenna rules
 ============================  ==========================================================================
