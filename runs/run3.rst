@@ -177,7 +177,7 @@ Sign-off
 
 ``signoff run signoff/hyrax_rxdp.toml -j 11`` was started on the final layout at
 06:32 from a checkout of commit 345862a (the layout's RTL) with the configuration
-of commit bd4c9e3, and had not ended at the time of this record (07:09). The
+of commit bd4c9e3, and had not ended at the time of this record (07:15). The
 groups that had ended::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -202,6 +202,8 @@ groups that had ended::
    PASS  corners      11 of 11 items passed, 1065 s
    PASS  macros       15 of 15 items passed, 1245 s
    PASS  power        5 of 5 items passed, 1656 s
+   FAIL  drc          3 of 4 items passed, 2515 s
+   PASS  ir           2 of 2 items passed, 2561 s
 
 The failing items, as the run printed them (shortened)::
 
@@ -220,8 +222,10 @@ The failing items, as the run printed them (shortened)::
    fail hold/func/TT: -0.26134 ns (at least 0), u_writeout.g_bank[1].u_bank.head_select[0]$_SDFF_PP1_/QN to u_writeout.g_bank[2].u_bank.entry_addr[25]$_D
    fail hold/func/FF: -0.24493 ns (at least 0), u_writeout.g_bank[1].u_bank.head_select[0]$_SDFF_PP1_/QN to u_writeout.g_bank[2].u_bank.entry_addr[25]$_D
 
-Routing, DRC, IR, clocks, the constraint checks, levels, goals and the verdict
-are not recorded. ``make ir-chip-feed`` (power and IR with sources at the chip's
+The DRC item that fails is ``rule/M5.W.3`` (an M5 wire of twice the minimum
+width at (157.40, 158.10), on the trunk net ``clock_branch_bank2_3_clk``); the deck
+ran on 166 of the die's 828 windows. IR over the M7 pins passes. Routing, clocks,
+the constraint checks, levels, goals and the verdict had not ended (07:15). ``make ir-chip-feed`` (power and IR with sources at the chip's
 M8 crossings only, 315 VDD and 294 VSS points) passed: 143.7 mW on the workload
 (98.2 mW of it the macros' Liberty power) and a drop of 1.62% (11.3 mV).
 

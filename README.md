@@ -70,9 +70,9 @@ Open (listed in `signoff/pending`, figures in the record of run `run3`):
 - Run `run3` is routed with 10 router markers left (9 `Rect Only` on M5 of three trunk nets, whose wide rule
   also covered M5, and one M4 spacing marker at a control macro pin), and its timing is not met. The full
   `signoff run` in both modes has not completed on it in this session, so sign-off's own figures (timing per
-  mode and corner, DRC, IR) are not all recorded. Of the groups that ended, setup and hold fail in both modes
+  mode and corner) are not all recorded. Of the groups that ended, setup and hold fail in both modes
   (setup -186.6 ps, hold -291.9 ps at func/SS) and electrical fails (slew on the scan enable tree and unrepaired
-  nets, unbuffered `scan_out` ports); LVS, equivalence, gate-level simulation, mutants, coverage, crossings,
+  nets, unbuffered `scan_out` ports), and DRC fails on one M5 width rule on a trunk net; LVS, IR, equivalence, gate-level simulation, mutants, coverage, crossings,
   power and the rest pass (record of run `run3`).
 - The clock tree misses every clock target (insertion, skew, gate spread, SRAM lead), and the repair after it
   left thousands of hold endpoints, most of them scan shift paths between flops of different trees. The causes
