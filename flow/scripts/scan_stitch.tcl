@@ -41,6 +41,41 @@ proc link_flops {block net flops} {
   return $net
 }
 
+proc order_by_tree {flops direction} {
+  # Flops that share a clock net before the tree is built get one subtree of it, and flops on different nets
+  # get different subtrees, whose arrivals can differ by a few hundred ps before balancing. A shift path between
+  # two subtrees then needs hold buffers. Each half strip is therefore walked one clock net at a time: nets in the
+  # order of their mean y along the direction of travel, and each net's flops by y.
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[[lindex $flop 2] findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key $flop
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] $key]
+  }
+  set order [expr {$direction eq "south" ? "-decreasing" : "-increasing"}]
+  set result {}
+  # a south walk starts at the north edge (scan_in pins), a north walk at the south end of the strip
+  set here [expr {$direction eq "south" ? 1e12 : 0}]
+  foreach entry [lsort -real $order -index 0 $keyed] {
+    # each net's flops by y, walked from the end nearer to where the last net ended
+    set run [lsort -integer -index 1 [dict get $groups [lindex $entry 1]]]
+    if {abs([lindex $run end 1] - $here) < abs([lindex $run 0 1] - $here)} {
+      set run [lreverse $run]
+    }
+    lappend result {*}$run
+    set here [lindex $run end 1]
+  }
+  return $result
+}
+
 # scan flops and their clock domain
 set mgmt_names [dict create]
 foreach cell [all_registers -clock mgmt_clk -cells] {
@@ -75,10 +110,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [lrange $core_flops $start [expr {$start + $size - 1}]]
   incr start $size
   set half [expr {$size / 2}]
-  set south [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set north [lsort -integer -index 1 [lrange $strip $half end]]
   set members {}
-  foreach flop [concat $south $north] {
+  foreach flop [concat [order_by_tree [lrange $strip 0 [expr {$half - 1}]] south] \
+                       [order_by_tree [lrange $strip $half end] north]] {
     lappend members [lindex $flop 2]
   }
   lappend chains $members
@@ -96,6 +130,7 @@ foreach flop [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $mgmt
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
 
@@ -131,8 +166,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $tail setPlacementStatus PLACED
   [$tail findITerm A] connect $net
   [$tail findITerm B] connect $scan_enable
-  set net [odb::dbNet_create $block "scan_out_$chain"]
+  set net [odb::dbNet_create $block "scan_out_tail_$chain"]
   [$tail findITerm Y] connect $net
+
+  # An output buffer at the pin, as every other output port has, so that the port's load and budget meet a
+  # buffer and not the chain-end gate (legalised with the rest of the design).
+  set box [$port getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $net
   $port connect $net
 
   utl::report "scan: chain $chain has [llength $members] flops"
