@@ -30,7 +30,9 @@ unclocked:
 	@mkdir -p $(CHECK_REPORTS)
 	status=0; \
 	for mode in func shift; do \
+		free=; if [ $$mode = shift ]; then free=scan_en; fi; \
 		DATABASE=$(CHECK_ODB) SDC=flow/constraints/$$mode.sdc MODE=$$mode LIB_FILES="$(call check_libraries,SLOW)" \
+		FREE_PORTS="$$free" \
 		REPORT=$(CHECK_REPORTS)/unclocked_$$mode.rpt NUM_CORES=$(NUM_CORES) \
 		openroad -exit -no_init flow/scripts/unclocked_trunk.tcl || status=1; \
 	done; \

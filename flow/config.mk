@@ -81,6 +81,9 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# run3's router cut its markers to 16 by the twelfth iteration and spent 50 of its 135 minutes on the last ten,
+# which its rules could not clear; 30 iterations leave room for a clean convergence and stop such a tail.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # eco
 # The first full pass measures the routed database without repairing it: its tree leaves thousands of hold

@@ -180,7 +180,22 @@ falling edge (``report_edges`` on ``u_gate_bank0.u_icg`` in ``shift``)::
 
 In ``shift``, ``scan_en`` is 1 on the ``SE`` pin of every gate, so every flop and
 SRAM behind a clock gate loses its rising edge, and with it its setup and hold
-checks. In ``func`` on ``3_place.odb`` the synthesis gate ``_166206_`` has its
+checks. The gate itself passes every edge with ``SE`` at 1, so the loss is the
+timer's and not the design's. ``make unclocked`` therefore lifts the case value
+of ``scan_en`` in ``shift`` (``FREE_PORTS=scan_en``, printed in the report);
+``scan_en`` reaches only test enables and scan selects, so no clock can reach a
+pin through it, and ``scan_mode`` still holds both clock muxes. ``func`` keeps
+every case value, so a gate whose enable is tied high still fails there. On
+run3's routed ``6_final.odb`` the ``shift`` run with ``scan_en`` free gave::
+
+   case analysis lifted from: scan_en (an ICG passes every edge with its test enable at 1)
+   register clock pins                           23450  scan_clk 23450
+   SRAM clock pins                                  19  scan_clk 19
+   clock gate clock pins                           123  scan_clk 123
+   clock pins that only one clock edge reaches       0  <= 0  PASS
+   PASS unclocked shift
+
+In ``func`` on ``3_place.odb`` the synthesis gate ``_166206_`` has its
 ``ENA`` tied high (``TIEHIx1``), so the 186 flops behind it
 (``u_control.u_context.prefetch_word`` and ``reload_state``) are untimed, and
 ``report_checks`` finds no path to or from ``prefetch_word[1][0]``. Clock tree
@@ -200,6 +215,8 @@ script                   input                                              resu
 ``vt_share.tcl``         a database path that does not exist                ``FAIL vt share: build/checks/missing.odb can't be read``
 ``unclocked_trunk.tcl``  an SDC with ``core_clk`` alone                     90 pins without a clock, ``check_setup`` errors
 ``unclocked_trunk.tcl``  ``core_clk`` and ``scan_clk``, ``scan_mode`` free  23,505 pins with two clocks
+``unclocked_trunk.tcl``  ``shift``, ``scan_en`` held, no ``FREE_PORTS``      19,218 pins with one edge (run3, ``6_final.odb``)
+``unclocked_trunk.tcl``  ``FREE_PORTS=scan_enx``                            ``FAIL unclocked: FREE_PORTS names scan_enx, which is no port``
 =======================  =================================================  ===========================================================
 
 Not checked

@@ -67,6 +67,22 @@ if {[llength [all_clocks]] == 0} {
   stop "$::env(SDC) defines no clock"
 }
 
+# OpenSTA disables an ICG cell's CLK to GCLK arc for the rising edge once a constant on its enable or test enable
+# fixes the arc's condition, although a gate whose test enable is held at 1 passes every clock edge. In shift the
+# mode holds scan_en at 1 on the test enable of every clock gate, so the ports named in FREE_PORTS lose their case
+# value here. scan_en reaches only test enables and scan selects, so no clock can reach a pin through it.
+set free_ports {}
+if {[info exists ::env(FREE_PORTS)]} {
+  set free_ports [string trim $::env(FREE_PORTS)]
+}
+foreach name $free_ports {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} {
+    stop "FREE_PORTS names $name, which is no port"
+  }
+  unset_case_analysis $port
+}
+
 # Reading an arrival from a graph that was never timed crashes this OpenROAD, so the design is timed first.
 sta::find_timing -full_update
 
@@ -94,6 +110,9 @@ if {[llength [dict get $groups SRAM]] != $macro_count} {
 }
 
 say "clock pins in mode $mode, database $::env(DATABASE), constraints $::env(SDC)"
+if {[llength $free_ports]} {
+  say "case analysis lifted from: [join $free_ports {, }] (an ICG passes every edge with its test enable at 1)"
+}
 set no_clock {}
 set several_clocks {}
 set one_edge {}
@@ -131,7 +150,8 @@ judge "clock pins without a clock" $no_clock
 judge "clock pins with two or more clocks" $several_clocks
 
 # OpenSTA drops the unconditional CLK to GCLK arc of an ICG cell whose enable or test enable is constant, which
-# leaves the pins behind it with the falling edge alone and their registers untimed.
+# leaves the pins behind it with the falling edge alone and their registers untimed. A register-enable gate whose
+# enable synthesis tied high shows here in every mode.
 judge "clock pins that only one clock edge reaches" $one_edge
 
 set clean [check_setup -verbose -no_clock -multiple_clock]
