@@ -90,6 +90,18 @@ foreach iterm $branches {
   $iterm connect $root
 }
 utl::info FLW 951 "scan_en: $count leaf, $branch_count branch buffers and a root for [llength $sinks] pins"
+
+# Electrical repair with the mode pins free. The flow's SDC holds scan_en and scan_mode low, so repair has left
+# alone every net that they keep constant in func but that switches in shift: the scan enable tree above (its root
+# drove 24 branches over the die, 2.7 ns of slew in run3) and the reset selects that scan_mode drives (one NAND2x1
+# fed 171 loads, 164.5 fF and 3.1 ns at the slow corner in run3). Both modes' sign-off judges slew and capacitance
+# on them. Setting the case again afterwards restores the flow's timing view.
+set mode_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $mode_ports
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $mode_ports
+utl::info FLW 952 "electrical repair with scan_en and scan_mode free done"
 detailed_placement
 check_placement
 
