@@ -33,7 +33,8 @@ RTL = $(wildcard $(RTL_DIR)/*.sv)
 SYNTH_INPUTS = $(RTL) flow/constraints/func.sdc $(SETTINGS)/libraries.mk $(SETTINGS)/synthesis.mk flow/scripts/synth.tcl
 FLOORPLAN_INPUTS = $(SETTINGS)/floorplan.mk $(SETTINGS)/scan.mk flow/pin_order.txt $(addprefix flow/scripts/,floorplan_outline.tcl place_pins.tcl scan_swap.tcl place_macros.tcl pdn.tcl pdn_check.tcl)
 GLOBAL_PLACE_INPUTS = $(SETTINGS)/placement.mk flow/scripts/scan_stitch.tcl
-CTS_INPUTS = $(SETTINGS)/clock.mk flow/constraints/func.sdc flow/scripts/clock_trunk.tcl flow/scripts/clock_finish.tcl
+CTS_INPUTS = $(SETTINGS)/clock.mk flow/constraints/func.sdc flow/constraints/shift.sdc flow/scripts/clock_trunk.tcl \
+	flow/scripts/clock_finish.tcl flow/scripts/shift_hold.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route eco final early check-floorplan gating bench mutants coverage model ir-chip-feed signoff ci clean
 
@@ -74,6 +75,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tc
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk flow/scripts/global_route_prepare.tcl
 	$(ORFS) clean_route

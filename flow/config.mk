@@ -73,6 +73,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
 export FUNC_SDC = $(PROJECT_DIR)/flow/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# After the tree's repair in func, a session of its own repairs hold in shift (shift_hold.tcl).
+export SHIFT_SDC = $(PROJECT_DIR)/flow/constraints/shift.sdc
+export SHIFT_HOLD_BUFFER_PERCENT = 2
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
