@@ -87,6 +87,37 @@ proc insert_delay {block net_name tag count} {
   }
 }
 
+proc insert_delay_before {block iterm tag count} {
+  # repeaters in front of one clock pin alone, placed beside its cell; its siblings on the net keep their arrival
+  set location [[$iterm getInst] getLocation]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [$iterm getNet]
+    set name clock_delay_${tag}_[incr ::clock_delay_count]
+    set output [clock_repeater $block BUFx4_ASAP7_75t_L $name $net $location]
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+proc pad_tree {block root tag count} {
+  # A register-enable gate's tree is padded ahead of the gate, so that the gate's clock pin moves with its flops and
+  # its enable keeps the setup time it had before the balance. Padding after the gate moved only the flops, and
+  # the enables, launched by flops of the balanced trees, lost the padding: 1,115 setup misses up to -240 ps at the
+  # gates' ENA pins, which repair could not bring below -152.8 ps. The regional gates are balanced at their clock
+  # pins beforehand, and other roots are padded after their driver.
+  set net [uplevel #0 [list $::balance_net $block $root]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]] && ![string match u_gate_* [$driver getName]]} {
+        insert_delay_before $block [$driver findITerm CLK] $tag $count
+        return
+      }
+    }
+  }
+  insert_delay $block [$net getName] $tag $count
+}
+
 # gate balance
 # The five branches have equal stage counts but not equal wire, so the early gates get delay repeaters on their tap
 # net, ahead of the gate, until every gate clock pin is within reach of the latest.
@@ -97,8 +128,8 @@ proc tap_net {block gate} {
   return [[[$block findInst u_gate_$gate.u_icg] findITerm CLK] getNet]
 }
 proc balance {block roots measure tag} {
-  # Roots are raised towards the latest by delay repeaters at their driver. Stage delay comes from a first
-  # insertion of two stages, and a second round corrects the first.
+  # Roots are raised towards the latest by delay repeaters (pad_tree). Stage delay comes from a first insertion of
+  # two stages, and a second round corrects the first.
   estimate_parasitics -placement
   set values {}
   foreach root $roots {
@@ -121,7 +152,7 @@ proc balance {block roots measure tag} {
         continue
       }
       if {$count > 0} {
-        insert_delay $block [[uplevel #0 [list $::balance_net $block $root]] getName] $tag $count
+        pad_tree $block $root $tag $count
         dict set inserted $root $count
       }
     }
