@@ -215,10 +215,33 @@ proc direct_flop_mean {net_name} {
   }
   return [expr {$count > 0 ? $total / $count : -1e9}]
 }
+proc tree_clocks {block name} {
+  # the clocks that reach the inputs of a tree root's driver
+  set clocks {}
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          foreach clock [get_property [get_pins "[$driver getName]/[[$input getMTerm] getName]"] clocks] {
+            lappend clocks [get_property $clock name]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
 set ::balance_net group_root
 set groups {}
+set mgmt_trees 0
 foreach name $::clock_tree_nets {
-  if {[string match mgmt* $name]} {
+  # Only core_clk trees are balanced. A register-enable gate on the mgmt_clk tree has a net of its own name, and
+  # padding it to the core_clk trees left 590 ps between it and the rest of mgmt_clk (hold -508 ps, first tree of
+  # run4).
+  if {[string match mgmt* $name] || "core_clk" ni [tree_clocks $block $name]} {
+    incr mgmt_trees
     continue
   }
   set mean [group_mean $name]
@@ -226,6 +249,7 @@ foreach name $::clock_tree_nets {
     lappend groups $name
   }
 }
+utl::info FLW 938 "[llength $groups] core_clk trees to balance, $mgmt_trees others left out"
 set values [balance $block $groups group_mean tree]
 utl::info FLW 937 [format "%d trees: flop means %.1f to %.1f ps after balance, %d delay repeaters" [llength $groups] \
   [tcl::mathfunc::min {*}[dict values $values]] [tcl::mathfunc::max {*}[dict values $values]] $::clock_delay_count]
