@@ -21,6 +21,96 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# scan_clk balance between the domains
+# In shift scan_clk reaches the mgmt_clk tree through its clock mux some 500 ps before the core_clk trees (run3:
+# reg_rdata flops at 237 ps against a mean of 766 ps), so the register port's crossings, its outputs and the end of
+# scan chain 0 miss hold there. Delay stages in front of the mgmt mux's scan_clk input move the mgmt_clk tree to
+# the core trees' mean in shift alone: in func scan_mode closes that input.
+proc flops_below {net_name} {
+  # flop clock pins below a net, through buffers, inverters and clock gates
+  set pins {}
+  set pending [list [[ord::get_db_block] findNet $net_name]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 962 "no clock arrival at the flops of a domain in shift"
+  }
+  return [expr {$total / $count}]
+}
+set block [ord::get_db_block]
+set mgmt_mux [$block findInst u_mgmt_clock_mux.u_clock_select]
+set core_pins [flops_below [[[[$block findInst u_core_clock_mux.u_clock_select] findITerm Y] getNet] getName]]
+set mgmt_pins [flops_below [[[$mgmt_mux findITerm Y] getNet] getName]]
+utl::info FLW 963 "shift: [llength $core_pins] core_clk and [llength $mgmt_pins] mgmt_clk flop clock pins"
+set scan_input [$mgmt_mux findITerm B1]
+set stage_delay 0.0
+set stages 0
+foreach round {0 1 2} {
+  set gap [expr {[mean_arrival $core_pins] - [mean_arrival $mgmt_pins]}]
+  utl::info FLW 961 [format "shift: mgmt_clk flops %.1f ps before the core_clk flops, %d delay stages" $gap $stages]
+  if {$gap < 15.0 || ($round > 0 && $stage_delay <= 0.0)} {
+    break
+  }
+  set count [expr {$round == 0 ? 2 : max(1, int(round($gap / $stage_delay)))}]
+  set location [$mgmt_mux getLocation]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name shift_clock_delay_[incr stages]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect [$scan_input getNet]
+    [$inst findITerm Y] connect $output
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    $scan_input disconnect
+    $scan_input connect $output
+  }
+  estimate_parasitics -placement
+  if {$round == 0} {
+    set stage_delay [expr {($gap - ([mean_arrival $core_pins] - [mean_arrival $mgmt_pins])) / 2.0}]
+  }
+}
+if {$stages > 0} {
+  # the stages sit on the mux's site until the legalizer moves them
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
+
 proc shift_hold {label} {
   foreach corner $::env(CORNERS) {
     set line [format "shift %s %s: hold WNS %.1f ps, TNS %.1f ps, setup WNS %.1f ps" $label $corner \
