@@ -205,7 +205,7 @@ groups that had ended::
    FAIL  drc          3 of 4 items passed, 2515 s
    PASS  ir           2 of 2 items passed, 2561 s
 
-The failing items, as the run printed them (shortened)::
+The failing items of these groups, as the run printed them (shortened)::
 
    fail slew/func/SS: 14606 pins over; worst _134537_/A1 3.136 ns (at most 0.32), _134565_/A1 3.136 ns (at most 0.32)
    fail slew/func/TT: 6416 pins over; worst scan_enable_branch_9/A 2.693 ns (at most 0.32), scan_enable_branch_21/A 2.679 ns (at most 0.32)
@@ -224,10 +224,65 @@ The failing items, as the run printed them (shortened)::
 
 The DRC item that fails is ``rule/M5.W.3`` (an M5 wire of twice the minimum
 width at (157.40, 158.10), on the trunk net ``clock_branch_bank2_3_clk``); the deck
-ran on 166 of the die's 828 windows. IR over the M7 pins passes. Routing, clocks,
-the constraint checks, levels, goals and the verdict had not ended (07:15). ``make ir-chip-feed`` (power and IR with sources at the chip's
-M8 crossings only, 315 VDD and 294 VSS points) passed: 143.7 mW on the workload
-(98.2 mW of it the macros' Liberty power) and a drop of 1.62% (11.3 mV).
+ran on 166 of the die's 828 windows. IR over the M7 pins passes. ``make
+ir-chip-feed`` (power and IR with sources at the chip's M8 crossings only, 315
+VDD and 294 VSS points) passed: 143.7 mW on the workload (98.2 mW of it the
+macros' Liberty power) and a drop of 1.62% (11.3 mV).
+
+The groups that had not ended by 07:15 were run again on the same final layout
+with ``--only``, each set with its own ``--out``: ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``goals`` and ``record`` (``-j 11``, from the main checkout, whose sign-off configuration has not changed
+since bd4c9e3), and
+``routing``, ``rtl``, ``levels`` and ``faults`` (from the checkout of 345862a)::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed, 10486 s
+   FAIL  clocks       7 of 13 items passed
+   ERROR goals        the bench figures are measured only in a run that has the bench group
+   ERROR record       runs/signoff.csv has no row
+   FAIL  routing      4 of 6 items passed, 2236 s
+   FAIL  rtl          4 of 6 items passed, 3641 s
+   N/A   levels
+   N/A   faults
+
+The failing items (shortened)::
+
+   fail port_skew/func/SS: 72.8 ps (at most 47.05); 176 of 1,396 port registers
+   fail port_skew/func/TT: 64.8 ps
+   fail port_skew/func/FF: 62.0 ps; 49 of 1,396 port registers
+   fail skew/shift/SS: 528.7 ps (at most 500); reg_rdata flops at 237 ps against a mean of 766 ps, 38 of 6,429
+   fail slew/func/TT, slew/shift/TT: 186 ps (at most 60) on 18 clock pins, worst u_writeout.u_arbiter.input_data[372]/CLK
+   fail rules/Metal_Spacing/M4: 1 marker at a pin of u_control.u_block_tracker.u_parked.u_macro
+   fail rules/Rect_Only/M5: 9 markers on clock_branch_bank1_3_clk and two other trunk nets
+   fail registers: 6,455 RTL registers without a netlist register of the same name, 1 differs
+        (u_control.u_tracker.entry_state[0]), 4 undecided
+   fail macros: 47 macro inputs unmatched
+
+The timed figures of the constraint audit: 100,260 timed endpoints, 10
+exceptions, 188 excepted endpoints; the routed wire is 1,388,600 um. The constraint
+audit (``sdc``, ``constrained``, ``exceptions``) alone took 2.9 hours, so a full
+``signoff run`` of this size needs about 3.5 hours at 11 threads.
+
+The causes: the port skew is the spread of the port registers' clock arrival on
+the run3 tree (410 ps of core skew); the shift skew is the mgmt_clk tree some 530
+ps ahead of the core_clk trees when scan_clk drives both; the 18 slow clock pins
+sit on one trunk-fed net of ``u_arbiter`` with a weak driver. The ``rtl`` misses
+come from synthesis, not the RTL: the generic synthesis widened each unpacked
+array into one register per bit column (``entry_dest[0][0..167]``), so the
+registers could not be paired by name, and the one that differs and the four
+undecided follow from the unpaired ones around them. Synthesis now maps the
+arrays without widening (``memory -nowiden`` before the generic synthesis), which
+keeps one register per element, named as in the RTL; that is measured on run
+``run4``. ``levels`` and ``faults`` reported N/A (nothing configured for them).
+
+The ECO stage's repair session was run once by hand on this routed database
+(``ECO_REPAIR=1`` on make's command line, scratch folder, 4 threads): hold repair
+went through all 8,811 endpoints in about 50 minutes and inserted 34 buffers (worst
+hold from -291.9 to -188.1 ps at the slow corner), and setup repair then stopped
+with ``RSZ-0074`` (no global route tree for a net of the routed database); reading
+the route guides back did not help, since the ECO stage renames nets. The flow
+keeps ``ECO_REPAIR`` at 0.
 
 Next tree, before repair
 ------------------------
