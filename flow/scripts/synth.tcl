@@ -2,6 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays become registers one element at a time
+# The generic synthesis widens an unpacked array's words into one register per bit column (entry_dest[0][0..167]),
+# so the register names no longer match the RTL's and the equivalence of registers by name cannot pair them.
+# Mapping the arrays first without widening keeps one register per element, named as in the RTL (mem[5][2]).
+yosys proc
+opt_clean
+memory -nowiden
+
 # generic synthesis, flat
 synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
 synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
