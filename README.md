@@ -72,15 +72,24 @@ Open (listed in `signoff/pending`, figures in the record of run `run3`):
   `signoff run` in both modes has not completed on it in this session, so sign-off's own figures (timing per
   mode and corner) are not all recorded. Of the groups that ended, setup and hold fail in both modes
   (setup -186.6 ps, hold -291.9 ps at func/SS) and electrical fails (slew on the scan enable tree and unrepaired
-  nets, unbuffered `scan_out` ports), and DRC fails on one M5 width rule on a trunk net; LVS, IR, equivalence, gate-level simulation, mutants, coverage, crossings,
-  power and the rest pass (record of run `run3`).
+  nets, unbuffered `scan_out` ports), and DRC fails on one M5 width rule on a trunk net; LVS, IR, equivalence,
+  gate-level simulation, mutants, coverage, crossings, power and the rest pass (record of run `run3`). The groups
+  that had not ended were run again with `--only`: the constraint audit (`sdc`, `constrained`, `exceptions`)
+  passes; `clocks` fails on port skew, shift skew and clock slew, `routing` on the router's 10 markers, and `rtl`
+  on 6,455 registers that it could not pair by name, since synthesis widened the RTL's arrays (synthesis now
+  keeps one register per array element). `goals` passes when the bench runs with it (`signoff run --only
+  lock,design,bench,goals` on commit 4123bda: 0.9851 and 0.931 beats a cycle, 13 cycles); `record` needs a
+  full run with `--record`, which has not been made on a routed layout. A full run takes about 3.5 hours at 11 threads, 2.9 of them in
+  the constraint audit.
 - The clock tree misses every clock target (insertion, skew, gate spread, SRAM lead), and the repair after it
   left thousands of hold endpoints, most of them scan shift paths between flops of different trees. The causes
   and the next tree's changes are in the record of run `run3`.
 - The four-state simulation fails on the RTL of run `run3` (`dma_wlast` had no reset); the RTL of commit
   af345eb passes it on its synthesized netlist, and has not been laid out yet.
-- In shift, the flow's timer and the project's unclocked-endpoint check see only one clock edge at the 19,218
-  clock pins behind clock gates, since OpenSTA disables an ICG's rising arc once `scan_en` fixes its conditions.
+- In shift, the flow's timer sees only one clock edge at the 19,218 clock pins behind clock gates, since OpenSTA
+  disables an ICG's rising arc once `scan_en` = 1 fixes its conditions. The project's unclocked-endpoint check
+  lifts `scan_en` in shift (`FREE_PORTS`) and passes in both modes on the routed layout of run `run3`; the
+  sign-off's own timing of the gates stands.
 - The protocol models found five counterexamples to the specification's own rules (design review, rows M1 to
   M5). The fixes were checked in the models only; the RTL has not been checked against them and they are not
   bench tests yet.
@@ -103,8 +112,7 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 global placement, `signoff run --early` on the placed database and `flow/scripts/check_floorplan.py`. On this
-machine, from a fresh clone of commit 9b037b5 with an empty HOME, `.ci/run` passed in 31 minutes, 12 of them in
-the mutant check and 2 in the coverage check.
+machine, from a fresh clone of commit 1421770 with an empty HOME, `.ci/run` passed in 29 minutes (1,768 s).
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make synth`, `make gating`, `make floorplan`,
 `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`,
