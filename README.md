@@ -76,8 +76,10 @@ Open (listed in `signoff/pending`, figures in the record of run `run3`):
   gate-level simulation, mutants, coverage, crossings, power and the rest pass (record of run `run3`). The groups
   that had not ended were run again with `--only`: the constraint audit (`sdc`, `constrained`, `exceptions`)
   passes; `clocks` fails on port skew, shift skew and clock slew, `routing` on the router's 10 markers, and `rtl`
-  on 6,455 registers that it could not pair by name, since synthesis widened the RTL's arrays (synthesis now
-  keeps one register per array element). `goals` passes when the bench runs with it (`signoff run --only
+  on 6,455 registers that it could not pair by name, since synthesis widened the RTL's arrays. Synthesis now
+  keeps one register per array element, and `rtl` passes (7 of 8 items, the eighth the pending row it removed)
+  with run `run4`'s synthesized netlist standing in for the final one; it has not run on a routed layout of
+  that synthesis. `goals` passes when the bench runs with it (`signoff run --only
   lock,design,bench,goals` on commit 4123bda: 0.9851 and 0.931 beats a cycle, 13 cycles); `record` needs a
   full run with `--record`, which has not been made on a routed layout. A full run takes about 3.5 hours at 11 threads, 2.9 of them in
   the constraint audit.
