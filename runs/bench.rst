@@ -25,7 +25,9 @@ count and dead-slot mutants, the realigner's ``first_pending`` and the context's
 ``query_in_flight``. The window case now takes every count from the model's
 ``TRACKER_ENTRIES``.
 
-Survivors, none of them answered with a test yet:
+Survivors, none of them answered with a test yet. Mutant 102 was traced with a probe on the RTL over the eleven
+cases, two sweeps of short LAST packets and twelve random stress cases (about 16,000 packets): the cycle that it
+changes was never reached, and the timing argument in its row says why.
 
 ===================================================  =========================================================
 mutant                                               why no test of the specification catches it
@@ -36,9 +38,14 @@ mutant                                               why no test of the specific
                                                      reserved slots, so the pool never runs dry
 21: bank 3 gate's test enable inverted               the gate stays open; every register behind it has its own
                                                      enable, so only power changes
-30: a cancelled context write passes one cycle in    it only delays the return to idle by a cycle
-the data step
+30: a cancelled context write passes one cycle       it only delays the return to idle by a cycle
+in the data step
 92, 99: ``entry_merge`` never loaded (banks 0, 3)    mutant runs start with all ones, so every queued write is
                                                      merged, which gives the same data
-102: context ``reload_state`` after a pop inverted   not analyzed yet
+102: entry 1 ``reload_state`` changes only on a pop  a packet's parked state lands at the earliest three
+                                                     cycles after its first-beat context read, and the packet
+                                                     ahead leaves for control by that cycle, so entry 1 of the
+                                                     first-beat queue never takes a state in place. A park
+                                                     write handed over a cycle sooner meets the packet's own
+                                                     reload read, which wins the block tracker port
 ===================================================  =========================================================
