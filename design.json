@@ -85,7 +85,8 @@
       "+test=ordering",
       "+test=parking",
       "+test=window",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

@@ -285,7 +285,8 @@ Found by the protocol models
 Each row is a counterexample of the protocol models (specification, section
 Protocol models) to a rule of the specification. Counterexamples to rules that the
 specification had already replaced are noted in the rows of the reviews above. The
-RTL has not yet been checked against any fix below.
+bench run ``models`` drives each row's case against the fixed rule, rows M1, M3, M4
+and M5 first and M2 last.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +307,8 @@ RTL has not yet been checked against any fix below.
      - serious
      - A ``QP_PSN`` write executes only when no packet of the queue pair is in
        flight and no block of it is queued or issued.
-     - fix checked in the model; RTL not yet checked; bench test not yet written
+     - fix checked in the model; the bench run ``models`` passes on the RTL, which
+       takes the set of blocks to wait for once the queue pair has settled
    * - M2
      - B's open block holds the only parking place. A's in-order packet finds no
        place and is dropped with a resend record, but A's next PSN, already sent,
@@ -323,7 +325,8 @@ RTL has not yet been checked against any fix below.
        bitmap bit is set, or whose PSN lies behind E within the window of eight, is
        discarded without error or record. A ``QP_PSN`` write clears both resend
        bits.
-     - fix checked in the model; RTL not yet checked; bench test not yet written
+     - fix checked in the model; the bench run ``models`` fails on the RTL, which
+       keeps the old drop rule and its resend record
    * - M3
      - A sends PSN 0 (2 beats) and PSN 1 (1 beat) back to back. PSN 1's first beat
        reads the context one cycle after PSN 0's last beat, but PSN 0 commits only
@@ -333,7 +336,7 @@ RTL has not yet been checked against any fix below.
      - serious
      - Every context write of a queue pair is also applied to the value held for
        each of its packets until that packet's first item.
-     - fix checked in the model; RTL not yet checked; bench test not yet written
+     - fix checked in the model; the bench run ``models`` passes on the RTL
    * - M4
      - A's one-beat LAST packet merges into bank 1 behind another merge,
        completes its block, and the block is verified and issued. The merge has
@@ -344,7 +347,9 @@ RTL has not yet been checked against any fix below.
      - A W read also waits for a merge in progress on its block. The bank's write
        queue is served in order including merges, and a read may use the idle
        port cycle of a merge of another block.
-     - fix checked in the model; RTL not yet checked; bench test not yet written
+     - fix checked in the model; the bench run ``models`` passes on the RTL, though
+       admission spaced the merging packets 2 to 6 cycles apart, so the case does
+       not show that a read was granted inside a merge
    * - M5
      - With 4 slots, 2 tracker entries, 1 parking place and a worst packet of 2
        blocks, B parks a block and A's out-of-order packet holds 2 slots. One slot
@@ -352,7 +357,9 @@ RTL has not yet been checked against any fix below.
      - serious
      - Slots must number at least the tracker entries plus the parking places plus
        the blocks of the worst packet.
-     - holds at full size (128 >= 40 + 64 + 9 at the largest allowed tracker)
+     - holds at full size (128 >= 40 + 64 + 9 at the largest allowed tracker); the
+       bench run ``models`` fills the parking places and the tracker at full size,
+       and the ingress stall clears once the DMA port resumes
 
 Known weaknesses of the control unit
 ------------------------------------

@@ -49,3 +49,29 @@ in the data step
                                                      write handed over a cycle sooner meets the packet's own
                                                      reload read, which wins the block tracker port
 ===================================================  =========================================================
+
+Protocol model cases
+--------------------
+
+The twelfth bench run, ``models``, drives the counterexamples of the protocol
+models (design review, rows M1 to M5) against the rules that fixed them, one
+after another with a core reset between them and row M2 last. Its case file is
+written by ``tests/cases/generate_models.py`` from the reference model, except
+where the model lacks a fixed rule (the ``QP_PSN`` write that waits for the queue
+pair's blocks, and go-back-N after a drop), whose expectations the generator
+writes itself. ``signoff run --only lock,design,bench`` with it::
+
+   FAIL  bench        16 of 17 items passed, 90 s
+           fail run/test=models: BENCH FAIL (8 errors), after: ERROR cycle 55588: unexpected resend record 944000a000000000 (qp 51 cause 0 psn 00a000)
+
+The run stops at its eighth error, inside row M2's part. A copy of the case cut
+before that part passed (40,631 cycles, 920 bursts and 923 records checked), so
+rows M1, M3, M4 and M5 hold on the RTL. Row M2 fails because the RTL keeps the
+old drop rule: a ``QP_PSN`` write leaves the pending resend record of queue pair
+0x51, and packets that go-back-N discards are still placed or failed. Run alone,
+an old-rule variant of the case also reproduced the review's full-size
+counterexample: seven parked in-order queue pairs (0x03, 0x06 and every third to 0x15) failed with window
+overflow. Note that the ``errors`` case, the specification's row for cause 4 and
+the reference model still expect cause PSN for a duplicate PSN and a set bitmap
+bit, which row M2's rule discards without an error, so they must change with the
+RTL.
