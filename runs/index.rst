@@ -23,6 +23,9 @@ coverage      bench        87f8e5a         n/a       n/a        n/a         n/a 
 run3-cts      clock tree   8f4562a         -10.4     -0.03      -207.7      n/a   not run   43,013    122,748    run3
 run3-grt      global rt.   8f4562a         -250.1    -7.40      -336.3      0     not run   43,069    123,259    run3
 run3          routed       8f4562a         -186.6    -18.7      -291.9      0     10        43,069    123,259    run3
+run4-place    placement    af345eb         -47.1     -5.29      not run     n/a   not run   40,948    103,048    run4
+run4-cts      clock tree   af345eb         -99.6     -0.91      +4.6        n/a   not run   42,631    117,865    run4
+run4-grt      global rt.   af345eb         -595.5    -177.4     -363.2      0     not run   42,842    118,968    run4
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

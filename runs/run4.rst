@@ -1,5 +1,5 @@
-Run run4: the frozen RTL from synthesis to GDS
-==============================================
+Run run4: the frozen RTL from synthesis to global route
+=======================================================
 
 The frozen RTL (commit af345eb) taken from synthesis through placement, the
 clock tree and global routing with the flow of commit 4123bda (``make synth
@@ -78,3 +78,138 @@ setup at -47.1 ps (TNS -5.29 ns, 273 endpoints, worst
 ps at the fast corner. On a copy of ``3_place.odb``, ``make four-state`` passed
 (8 control outputs known from 40 ns into reset to 400 ns after release) and
 ``make scan-shift`` passed (16 chains of 1,465 flops at most, 1,593 shift cycles).
+
+Clock tree
+----------
+
+The tree stage took 1 hour 48 minutes at 12 threads, 88 minutes of it in repair,
+and the shift hold session 8 minutes more (``4_1_cts.log``,
+``4_2_shift_hold.log``). The project's scripts built the trunk (21 repeaters, 126
+nets for the tree builder), padded the gates and balanced the 123 ``core_clk``
+trees; the ``mgmt_clk`` gate's tree was left out (``FLW-0938``)::
+
+   gate integrity: clock pin at 346.5 ps after balance
+   gate bank0: clock pin at 347.7 ps after balance
+   gate bank2: clock pin at 386.6 ps after balance
+   123 core_clk trees to balance, 2 others left out
+   123 trees: flop means 682.1 to 735.2 ps after balance, 839 delay repeaters
+   SRAM clock u_gate_bank1.gated_clk: lead 30.3 ps with 3 delay stages
+   SRAM clock u_gate_bank3.gated_clk: lead 33.6 ps with 7 delay stages
+
+Repair in ``func`` found 1,638 setup endpoints (-125.0 ps) and left 2 at -69.6 ps
+(``_167116_/ENA``), then fixed all 2,354 hold endpoints with 5,976 buffers. The
+shift session moved the ``mgmt_clk`` flops from 709.7 ps ahead of the
+``core_clk`` flops' mean to 28.3 ps behind it with 31 delay stages, and fixed
+hold in ``shift``::
+
+   shift before slow: hold WNS -181.1 ps, TNS -1479.5 ps, setup WNS 4661.3 ps
+   shift before fast: hold WNS -84.6 ps, TNS -746.4 ps, setup WNS 5694.1 ps
+   shift after slow: hold WNS 17.9 ps, TNS 0.0 ps, setup WNS 4520.1 ps
+   shift after fast: hold WNS 8.0 ps, TNS 0.0 ps, setup WNS 5633.5 ps
+
+Run3's tree left 11,791 hold endpoints after its repair and -514.8 ps in
+``shift``. On a copy of ``4_cts.odb`` (both corners, placement parasitics, clock
+wires on M5, ``func``) setup is -99.6 ps at the slow corner (TNS -0.91 ns), +115.8
+ps at the fast corner, and hold is met at both (+18.8 and +4.6 ps). The worst
+paths::
+
+   _167116_/ENA (ICGx4_ASAP7_75t_L)                  1282.64 1382.20  -99.56 (VIOLATED)
+   u_integrity.ingress.ing_tready$_SDFF_PP0_/D        1487.81 1570.55  -82.75 (VIOLATED)
+   u_writeout.u_egress.dma_bready$_SDFF_PP0_/D        1478.25 1526.78  -48.53 (VIOLATED)
+   u_integrity.ingress.beat_words[0]$_DFFE_PP_/D      1492.86 1540.52  -47.66 (VIOLATED)
+
+All four start at input ports, whose budgets count from the mean register
+arrival (696.9 ps). ``_167116_`` gates the 513 flops of the W output register,
+and its enable (``u_writeout.u_egress.send``) follows ``dma_wready`` through six
+cells. Its clock pin arrives at 423.4 ps, since six levels of tree lie below it,
+so the enable has 274 ps less than a flop's input. The three flops capture at
+606 to 610 ps, some 90 ps ahead of the mean, and hold buffers on their port
+paths (``hold37277``, ``hold31111``, ``hold31364``) add 100 ps to
+``ing_tready``.
+
+The project's clock script on a copy of ``4_cts.odb`` (``make clock-figures``,
+placement parasitics, the platform's clock wire estimate):
+
+=============================================  =========  =========  ==========
+figure                                         slow       fast       target
+=============================================  =========  =========  ==========
+insertion from ``core_clk``, max               984.5 ps   711.8 ps   350 ps
+skew over 23,360 ``core_clk`` flops            436.1 ps   322.8 ps   80 ps
+spread of the regional gate clock pins         104.8 ps   110.0 ps   25 ps
+staging SRAM leads within 20 to 40 ps          6 of 16    6 of 16    16 of 16
+=============================================  =========  =========  ==========
+
+The tree builder cloned the bank 2 gate (``clone_1_u_gate_bank2.u_icg``, 486.8 ps
+at the slow corner against 471.1 ps for the gate itself), which the script counts
+as a sixth gate. At the slow corner the staging SRAMs of rows 0 and 1 of banks 0
+to 2 lag their bank flops by 20 to 25 ps, those of rows 2 and 3 lead by 32 to 37
+ps, and bank 3's lead by 50 to 66 ps; the lead loop set one delay chain per bank
+on the flow's estimate, and the two macro pairs of a bank sit far apart. ``make
+vt-share`` gave 9.0% SLVT of 117,865 cells, and ``make unclocked`` passed in both
+modes.
+
+Global route
+------------
+
+The stage took 65 minutes at 12 threads (``5_1_grt.log``). The scan enable tree
+(469 leaf and 24 branch buffers and a root for 23,578 pins) came first, then
+electrical repair with ``scan_en`` and ``scan_mode`` free::
+
+   [INFO RSZ-0034] Found 279 slew violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0038] Inserted 609 buffers in 269 nets.
+
+Global routing needed 21 extra iterations (48.5 minutes) and ended with no
+overflow: 28.9% of the derated resources, M3 the fullest at 40.4%, 1,778,459 um
+of wire. Antenna repair found no violation. The stage repairs nothing after
+global routing (run3 found hold repair there too slow), so the figures below are
+the tree's repaired netlist on global-route parasitics, measured on a copy of
+``5_1_grt.odb`` (both corners, ``func``)::
+
+   slow: setup WNS -595.5 TNS -177386.2 hold WNS -363.2 TNS -56625.7
+   fast: setup WNS -272.0 TNS -1995.1 hold WNS -349.6 TNS -78889.6
+
+Against -99.6 ps and met hold on placement parasitics, the routes cost 500 ps.
+The worst setup paths run from ``u_writeout.u_arbiter.input_data`` (about 260 um
+north) to the write data pins of bank 3's macros (about 80 um) and to bank 3's
+``entry_data`` registers::
+
+   u_writeout.u_arbiter.input_data[185]$_DFF_P_/QN     807.9
+   place28591/Y (BUFx5_ASAP7_75t_L)                    858.2   net of 133 um
+   _097383_/Y (INVx3_ASAP7_75t_R)                     1276.4   net of 104 um, 13 pins
+   place26990/Y (BUFx6f_ASAP7_75t_L)                  1403.4   net of 145 um, 7 pins
+   _119407_/Y (AO21x1_ASAP7_75t_R)                    2089.2
+   u_writeout.g_bank[3].u_bank.g_macro[1].u_sram.u_macro/wd_in[57]   -595.5 ps
+
+(half-perimeter lengths). Placement buffered these nets for the average wire of
+the platform's estimate, while the routes run on M2 to M4, whose resistance in
+this kit is 20 to 46 ohm a micron, and 686 ps of the last stage is wire. The
+worst hold paths capture at bank 1 registers whose clock arrives at 1,149 ps on
+global-route parasitics, against 621 ps at their launch, so the bank trees'
+routed wire adds up to 500 ps as well. Detailed routing was not started: timing
+is far from met, and a routed database would only repeat these misses.
+
+Run4's layout picture (``runs/pictures/run4_tree.png``, the global-route
+database, cells by unit and clock cells black) shows why: each bank's
+registers spread along the channels between all the macro columns rather than
+in their own bank's channel, and bank 3's registers (pink) reach from the
+north-east corner to the south edge.
+
+What the next pass will change
+------------------------------
+
+================  ===============================================================
+class             change
+================  ===============================================================
+setup             each bank's registers placed in a region next to its own
+                  macros (design review B5); setup repair on global-route
+                  parasitics before detailed routing, with hold left to the
+                  tree's repair; gate splitting or a later gate clock pin for the
+                  W output register's gate, whose enable follows ``dma_wready``
+hold              the same regions, so that bank trees are short and their
+                  routed delay follows the estimate
+port skew         port registers early against the mean padded at their clock
+                  pin, late ones moved one tree level up
+clock figures     the tree builder's clone of the bank 2 gate kept out; one
+                  delay chain for each SRAM macro pair
+================  ===============================================================

@@ -17,24 +17,25 @@ cyan and pink, egress brown; clock repeaters and gates black; macros dark grey).
 
 Figures from the runs named (records in `runs/`), on the commit given. The design is not signed off. Run `run3`
 takes the placed database of `run2` through the clock tree and routing to GDS with the flow of commits 4331a11 to
-bd4c9e3 and the RTL of commit 8f4562a.
+bd4c9e3 and the RTL of commit 8f4562a. Run `run4` takes the frozen RTL (commit af345eb) from synthesis through the
+clock tree and global routing with the flow of commit 4123bda; it has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF | run3 | bd4c9e3 |
-| core_clk insertion delay | at most 350 ps | 863 ps SS, 614 ps FF (routed, SPEF) | run3 | bd4c9e3 |
-| core_clk skew | at most 80 ps | 410 ps SS, 326 ps FF (routed, SPEF) | run3 | bd4c9e3 |
-| regional gate clock pins | within 25 ps at SS and FF | 128 ps SS, 108 ps FF (routed, SPEF) | run3 | bd4c9e3 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 0 of 16 staging macros in range at SS, 4 at FF (routed, SPEF) | run3 | bd4c9e3 |
-| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run2 | 8f4562a |
-| SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed) | run3 | bd4c9e3 |
-| static IR drop | at most 3% per rail | 1.62% (11.3 mV) with sources at the chip's M8 crossings and the workload's 143.7 mW (`make ir-chip-feed`); sign-off's own figure not recorded | run3 | bd4c9e3 |
-| line and branch coverage | at least 90% each | 99.2% lines, 99.1% branches | coverage | 87f8e5a |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF (run3); global-route parasitics, `func`: setup -595.5 ps (TNS -177.4 ns), hold -363.2 ps at SS and -349.6 ps at FF (run4) | run3; run4 | bd4c9e3; 4123bda |
+| core_clk insertion delay | at most 350 ps | 863 ps SS, 614 ps FF (routed, SPEF); 985 ps SS, 712 ps FF (tree, placement parasitics) | run3; run4 | bd4c9e3; 4123bda |
+| core_clk skew | at most 80 ps | 410 ps SS, 326 ps FF (routed, SPEF); 436 ps SS, 323 ps FF (tree) | run3; run4 | bd4c9e3; 4123bda |
+| regional gate clock pins | within 25 ps at SS and FF | 128 ps SS, 108 ps FF (routed, SPEF); 105 ps SS, 110 ps FF with the tree builder's clone of the bank 2 gate (tree) | run3; run4 | bd4c9e3; 4123bda |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 0 of 16 staging macros in range at SS, 4 at FF (routed, SPEF); 6 of 16 at SS and FF (tree) | run3; run4 | bd4c9e3; 4123bda |
+| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run4 (synthesis) | 4123bda |
+| SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed); 9.0% of 117,865 (tree) | run3; run4 | bd4c9e3; 4123bda |
+| static IR drop | at most 3% per rail | sign-off's `ir` group passes (2 of 2 items); 1.62% (11.3 mV) with sources at the chip's M8 crossings and the workload's 143.7 mW (`make ir-chip-feed`) | run3 | bd4c9e3 |
+| line and branch coverage | at least 90% each | 99.2% lines, 99.1% branches on the eleven original runs; not measurable while the `models` run fails | coverage | 87f8e5a |
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | mutants-land, test=latency | 8f4562a |
-| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | coverage | af345eb |
-| planned size | about 50,000 cells (the specification now plans about 97,000) | 98,289 cells at synthesis, 102,683 placed, 123,259 routed | run2, run3 | 8f4562a |
+| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on the eleven original runs; not measurable while the `models` run fails | coverage | af345eb |
+| planned size | about 50,000 cells (the specification now plans about 97,000) | 98,703 cells at synthesis (run4); 98,289 at synthesis, 102,683 placed, 123,259 routed (run2, run3) | run4; run2, run3 | 4123bda; 8f4562a |
 | utilization at floorplan | 52% | 52.3% | run2 | 8f4562a |
 
 The die outline that 52% utilization gave is 223.722 um (east-west) by 355.860 um (north-south), 79,614 um2, with
@@ -54,50 +55,58 @@ change needs a reason from a report, a review or a failing test, given in its co
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
-- Full-size RTL with every unit. The self-checking testbench (11 runs, written from the specification) passes,
-  both mutant bars are met, and line and branch coverage are 99.2% and 99.1% (coverage joins CI).
+- Full-size RTL with every unit, frozen at commit af345eb. The self-checking testbench (written from the
+  specification) passes its eleven original runs; on those runs both mutant bars were met (26 of 30, 17 of 20
+  control, commit af345eb) and line and branch coverage were 99.2% and 99.1% (commit 87f8e5a). Coverage and
+  mutants run in CI.
 - Reference model (`model/reference.py`) and generated cases (`tests/cases/`); Murphi models of the protocol and
   the control pipeline (`make model`).
-- Constraints for `func` and `shift`; synthesis with clock gates for register enables; floorplan; macro and pin
-  placement by query; the power grid; scan swap and stitching of 16 chains; placement with repair at both
-  corners; the project's clock trunk and regional trees; a scan enable tree; global and detailed routing; the
-  ECO stage; fill and GDS (`make final`).
+- Constraints for `func` and `shift`; synthesis with clock gates for register enables, arrays mapped one
+  register per element; floorplan; macro and pin placement by query; the power grid; scan swap and stitching of
+  16 chains with a buffer at each `scan_out`; placement with repair at both corners; the project's clock trunk
+  and regional trees; hold repair in `shift` with `scan_clk` balanced between the domains; a scan enable tree
+  and electrical repair before global routing; global and detailed routing; the ECO stage; fill and GDS (`make
+  final`).
 - The project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), each
   seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`). On the routed layout of run
-  `run3` the scan shift passes through all 16 chains, and the SLVT share is 6.1%.
+  `run3` the scan shift passes through all 16 chains and the SLVT share is 6.1%; on run `run4`'s placed netlist
+  the scan shift and the four-state simulation pass.
 
-Open (listed in `signoff/pending`, figures in the record of run `run3`):
-- Run `run3` is routed with 10 router markers left (9 `Rect Only` on M5 of three trunk nets, whose wide rule
-  also covered M5, and one M4 spacing marker at a control macro pin), and its timing is not met. The full
-  `signoff run` in both modes has not completed on it in this session, so sign-off's own figures (timing per
-  mode and corner) are not all recorded. Of the groups that ended, setup and hold fail in both modes
-  (setup -186.6 ps, hold -291.9 ps at func/SS) and electrical fails (slew on the scan enable tree and unrepaired
-  nets, unbuffered `scan_out` ports), and DRC fails on one M5 width rule on a trunk net; LVS, IR, equivalence,
-  gate-level simulation, mutants, coverage, crossings, power and the rest pass (record of run `run3`). The groups
-  that had not ended were run again with `--only`: the constraint audit (`sdc`, `constrained`, `exceptions`)
-  passes; `clocks` fails on port skew, shift skew and clock slew, `routing` on the router's 10 markers, and `rtl`
-  on 6,455 registers that it could not pair by name, since synthesis widened the RTL's arrays. Synthesis now
-  keeps one register per array element, and `rtl` passes (7 of 8 items, the eighth the pending row it removed)
-  with run `run4`'s synthesized netlist standing in for the final one; it has not run on a routed layout of
-  that synthesis. `goals` passes when the bench runs with it (`signoff run --only
-  lock,design,bench,goals` on commit 4123bda: 0.9851 and 0.931 beats a cycle, 13 cycles); `record` needs a
-  full run with `--record`, which has not been made on a routed layout. A full run takes about 3.5 hours at 11 threads, 2.9 of them in
-  the constraint audit.
-- The clock tree misses every clock target (insertion, skew, gate spread, SRAM lead), and the repair after it
-  left thousands of hold endpoints, most of them scan shift paths between flops of different trees. The causes
-  and the next tree's changes are in the record of run `run3`.
-- The four-state simulation fails on the RTL of run `run3` (`dma_wlast` had no reset); the RTL of commit
-  af345eb passes it on its synthesized netlist, and has not been laid out yet.
+Open (listed in `signoff/pending`, figures in the records of runs `run3` and `run4`):
+- Run `run3` is the one routed layout. It has 10 router markers left (9 `Rect Only` on M5 of three trunk nets,
+  whose wide rule also covered M5, and one M4 spacing marker at a control macro pin), and its timing is not
+  met. Every `signoff run` group has been measured on it, in one full run and two `--only` runs: setup and
+  hold fail in both modes (setup -186.6 ps, hold -291.9 ps at func/SS), electrical fails (slew on the scan
+  enable tree and unrepaired nets, unbuffered `scan_out` ports), `clocks` fails on port skew, shift skew and
+  clock slew, `routing` on the router's 10 markers, DRC on one M5 width rule on a trunk net, and `rtl` on 6,455
+  registers that it could not pair by name, since synthesis widened the RTL's arrays. LVS, IR, equivalence,
+  gate-level simulation, mutants, coverage, crossings, power, the constraint audit and the rest pass. Synthesis
+  now keeps one register per array element, and `rtl` passes (7 of 8 items, the eighth the pending row it
+  removed) with run `run4`'s synthesized netlist standing in for the final one. `goals` passes when the bench
+  runs with it; `record` needs a full run with `--record`. A full run takes about 3.5 hours at 11 threads, 2.9
+  of them in the constraint audit.
+- Run `run4` (the frozen RTL, flow of commit 4123bda) reached global routing with no overflow, but its timing
+  on global-route parasitics is -595.5 ps setup and -363.2 ps hold at the slow corner, against -99.6 ps and
+  met hold on placement parasitics after the tree. The bank registers spread along every channel between the
+  macro columns instead of their own bank's channel (design review B5), so the bank write data and bank trees
+  run up to 200 um on thin layers. It was not routed in detail. The changes for the next pass are in its
+  record.
+- The clock tree misses every clock target (insertion 985 ps, skew 436 ps, gate spread 105 ps at the slow
+  corner on run `run4`'s tree; 6 of 16 SRAM leads in range). The tree builder cloned the bank 2 gate. Run
+  `run4`'s tree repaired all hold in both modes on placement parasitics, where run `run3`'s left 11,791
+  endpoints.
+- The bench run `models` drives the counterexamples of the protocol models (design review, rows M1 to M5)
+  against their fixed rules. Rows M1, M3, M4 and M5 pass. Row M2 fails, because the RTL keeps the old drop rule
+  instead of go-back-N, and an RTL change for it needs the `errors` case, the specification's row for cause 4
+  and the reference model to change with it. While a bench run fails, sign-off cannot run the mutant, coverage
+  and gate-level groups, so CI reports them open, and their last figures are those above.
 - In shift, the flow's timer sees only one clock edge at the 19,218 clock pins behind clock gates, since OpenSTA
   disables an ICG's rising arc once `scan_en` = 1 fixes its conditions. The project's unclocked-endpoint check
-  lifts `scan_en` in shift (`FREE_PORTS`) and passes in both modes on the routed layout of run `run3`; the
+  lifts `scan_en` in shift (`FREE_PORTS`) and passes in both modes (run `run3` routed, run `run4` tree); the
   sign-off's own timing of the gates stands.
-- The protocol models found five counterexamples to the specification's own rules (design review, rows M1 to
-  M5). The fixes were checked in the models only; the RTL has not been checked against them and they are not
-  bench tests yet.
+- `make signoff` from a clean checkout has not been run: the flow takes about 5 hours and the sign-off run 3.5
+  more at this size, longer than one working session here.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
-- The bank registers are placed by global placement in the read-mux area, not in their pin channels (design
-  review B5: the gates are at their taps, the registers are not).
 
 ## Tools
 
