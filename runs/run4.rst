@@ -125,7 +125,12 @@ cells. Its clock pin arrives at 423.4 ps, since six levels of tree lie below it,
 so the enable has 274 ps less than a flop's input. The three flops capture at
 606 to 610 ps, some 90 ps ahead of the mean, and hold buffers on their port
 paths (``hold37277``, ``hold31111``, ``hold31364``) add 100 ps to
-``ing_tready``.
+``ing_tready``. The port registers themselves sit near the mean: a scratch session
+on the same database (slow corner, late arrivals) found 1,463 of 1,465 port
+registers within 40 ps of the ``core_clk`` mean of 710.9 ps, the other two
+(``u_writeout.u_egress.dma_wdata[60]`` and ``[181]``) 64 and 53 ps early. What
+the port paths lose is the 5% derate on the launch and capture trees, some 70 ps
+at this insertion.
 
 The project's clock script on a copy of ``4_cts.odb`` (``make clock-figures``,
 placement parasitics, the platform's clock wire estimate):
@@ -208,8 +213,10 @@ setup             each bank's registers placed in a region next to its own
                   W output register's gate, whose enable follows ``dma_wready``
 hold              the same regions, so that bank trees are short and their
                   routed delay follows the estimate
-port skew         port registers early against the mean padded at their clock
-                  pin, late ones moved one tree level up
+insertion         shorter bank trees from the same regions, and trees balanced
+                  to a common target rather than to the latest tree, since the
+                  5% derate on some 700 ps of insertion costs about 70 ps on
+                  every path
 clock figures     the tree builder's clone of the bank 2 gate kept out; one
                   delay chain for each SRAM macro pair
 ================  ===============================================================
