@@ -3,6 +3,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# regional gates free again for legalization
+foreach inst [$block getInsts] {
+  if {[string match u_gate_*.u_icg [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # propagated clocks and port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)

@@ -235,6 +235,9 @@ foreach iterm $gates {
   $iterm connect [dict get $tap_nets $tap]
   lassign [dict get $taps $tap] x y
   $inst setLocation {*}[clock_point $block [expr {$x + 1}] $y]
+  # the tree builder clones a gate whose sinks lie far apart unless the gate is fixed (run4: bank 2's gate), so the
+  # gates stay firm through it and clock_finish.tcl releases them for legalization
+  $inst setPlacementStatus FIRM
 }
 
 # the ungated sinks move to their branch
