@@ -217,6 +217,8 @@ insertion         shorter bank trees from the same regions, and trees balanced
                   to a common target rather than to the latest tree, since the
                   5% derate on some 700 ps of insertion costs about 70 ps on
                   every path
-clock figures     the tree builder's clone of the bank 2 gate kept out; one
-                  delay chain for each SRAM macro pair
+clock figures     one delay chain for each SRAM macro pair; the regional gates
+                  now stay firm through the tree builder, which clones only a
+                  gate that is not fixed (a scratch tree stage on this placed
+                  database made no clone)
 ================  ===============================================================

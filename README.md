@@ -92,7 +92,7 @@ Open (listed in `signoff/pending`, figures in the records of runs `run3` and `ru
   run up to 200 um on thin layers. It was not routed in detail. The changes for the next pass are in its
   record.
 - The clock tree misses every clock target (insertion 985 ps, skew 436 ps, gate spread 105 ps at the slow
-  corner on run `run4`'s tree; 6 of 16 SRAM leads in range). The tree builder cloned the bank 2 gate. Run
+  corner on run `run4`'s tree; 6 of 16 SRAM leads in range). The tree builder cloned the bank 2 gate; the gates now stay firm through it, and a scratch tree stage made no clone. Run
   `run4`'s tree repaired all hold in both modes on placement parasitics, where run `run3`'s left 11,791
   endpoints.
 - The bench run `models` drives the counterexamples of the protocol models (design review, rows M1 to M5)
