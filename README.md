@@ -123,7 +123,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 global placement, `signoff run --early` on the placed database and `flow/scripts/check_floorplan.py`. On this
-machine, from a fresh clone of commit 77b82e2 with an empty HOME, `.ci/run` passed in 28 minutes (1,709 s).
+machine, from a fresh clone of commit dfdc4a1 with an empty HOME, `.ci/run` passed in 20 minutes (1,180 s); its
+bench, mutant and coverage checks end open, since the `models` run fails.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make synth`, `make gating`, `make floorplan`,
 `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`,
