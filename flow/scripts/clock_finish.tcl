@@ -265,8 +265,9 @@ set ungated_net [lindex [lsort -dictionary [lsearch -inline -all $::clock_trunk_
 
 # SRAM clocks
 # Each SRAM gets a repeater beside its clock pin, fed from the root of its region's tree by a head repeater at the
-# tree's driver. Delay stages go in ahead of the head until the pins lead the region's flops by 30 ps at the slow
-# corner (design review B4). A group that arrives late keeps the head alone.
+# tree's driver. Delay stages go in ahead of the head until the latest pin of the group leads the region's flops by
+# 30 ps at the slow corner (design review B4), then each pin that still leads by more than 40 ps gets stages of its
+# own in front of its repeater. A group that arrives late keeps the head alone.
 set lead_target 30.0
 set lead_most 40.0
 set groups {}
@@ -278,13 +279,18 @@ foreach entry $::sram_clocks {
   dict lappend groups $net_name $name
 }
 
-proc sram_lead {names flop_mean} {
+proc sram_leads {names flop_mean} {
   estimate_parasitics -placement
-  set sram_arrival 0.0
+  set leads {}
   foreach name $names {
-    set sram_arrival [expr {$sram_arrival + [get_property [get_pins $name/clk] arrival_max_rise]}]
+    dict set leads $name [expr {$flop_mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
   }
-  return [expr {$flop_mean - $sram_arrival / [llength $names]}]
+  return $leads
+}
+
+proc sram_lead {names flop_mean} {
+  # the lead of the latest pin: run4's banks spread by up to 57 ps around a mean set to 30 ps
+  return [tcl::mathfunc::min {*}[dict values [sram_leads $names $flop_mean]]]
 }
 
 dict for {net_name names} $groups {
@@ -334,6 +340,25 @@ dict for {net_name names} $groups {
       set lead [sram_lead $names $flop_mean]
       utl::info FLW 931 [format "SRAM clock %s: lead %.1f ps with %d delay stages" $net_name $lead $stages]
     }
+  }
+
+  # pins that still lead too far
+  dict for {name lead} [sram_leads $names $flop_mean] {
+    if {$lead <= $lead_most} {
+      continue
+    }
+    set macro [$block findInst $name]
+    set input [[$block findInst sram_clock_[$macro getId]] findITerm A]
+    set tag sram_[$macro getId]
+    insert_delay_before $block $input $tag 1
+    set trimmed [dict get [sram_leads [list $name] $flop_mean] $name]
+    set count [expr {int(round(($trimmed - $lead_target) / max(1.0, $lead - $trimmed)))}]
+    if {$count > 0} {
+      insert_delay_before $block [[$block findInst sram_clock_[$macro getId]] findITerm A] $tag $count
+      set trimmed [dict get [sram_leads [list $name] $flop_mean] $name]
+    }
+    utl::info FLW 939 [format "SRAM clock %s: lead %.1f ps, %.1f ps with %d stages of its own" $name $lead $trimmed \
+      [expr {$count + 1}]]
   }
 }
 
