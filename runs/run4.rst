@@ -222,3 +222,37 @@ clock figures     one delay chain for each SRAM macro pair; the regional gates
                   gate that is not fixed (a scratch tree stage on this placed
                   database made no clone)
 ================  ===============================================================
+
+Trials on run4's placed database
+--------------------------------
+
+Two changes to the tree scripts were tried on copies of ``3_place.odb`` with the
+tree stage alone (``do-cts`` at 4 threads, repair replaced by a stub, 26 and 34
+minutes), then measured with ``make clock-figures``:
+
+- With the regional gates firm through the tree builder (commit 99cd0e7), the
+  builder made no clone of a gate.
+- With each bank's SRAM delay set by its latest macro and the early macros
+  trimmed alone (commit d9e0bdc), the flow placed every staging macro within 16
+  to 35 ps of its bank flops in its own estimate (``FLW-0931``, ``FLW-0939``).
+
+================================  ==================  ==================
+figure, slow / fast corner        flow of d4333eb     flow of d9e0bdc
+================================  ==================  ==================
+skew over the ``core_clk`` flops  272.2 / 269.3 ps    272.4 / 269.3 ps
+spread of the five gate pins      84.3 / 73.9 ps      84.3 / 73.9 ps
+bank 0 leads, rows 0-1 / 2-3      -31 / 25 ps         0 / 15 ps
+bank 1 leads, rows 0-1 / 2-3      -9 / 48 ps          13 / 29 ps
+bank 2 leads, rows 0-1 / 2-3      -9 / 48 ps          -5 / 12 ps
+bank 3 leads                      56 to 69 ps         56 to 69 ps
+staging leads within 20 to 40     2 / 0 of 16         2 / 4 of 16
+================================  ==================  ==================
+
+The spread inside a bank fell from about 57 ps to 15 ps, but the check differs
+from the flow's figures by 15 to 45 ps, lower for banks 0 to 2 and higher for
+bank 3, since it keeps the platform's clock wire estimate where the flow
+estimates clock wires on M5. Bank 3 got no trim, because none of its macros led by
+to 40 ps in the flow's estimate. Without
+repair the tree's skew is 272 ps at the slow corner, against 436 ps on run4's
+repaired tree database, so repair and legalization add to the skew; that was
+not traced further.
