@@ -253,6 +253,6 @@ from the flow's figures by 15 to 45 ps, lower for banks 0 to 2 and higher for
 bank 3, since it keeps the platform's clock wire estimate where the flow
 estimates clock wires on M5. Bank 3 got no trim, because none of its macros led by
 more than 40 ps in the flow's estimate (the latest by 21.6 ps). Without
-repair the tree's skew is 272 ps at the slow corner, against 436 ps on run4's
-repaired tree database, so repair and legalization add to the skew; that was
-not traced further.
+repair these trees' skew is 272 ps at the slow corner, against 436 ps on run4's
+repaired tree database; whether the repair, the legalization or the gate clone
+made the difference was not traced.
