@@ -233,11 +233,11 @@ minutes), then measured with ``make clock-figures``:
 - With the regional gates firm through the tree builder (commit 99cd0e7), the
   builder made no clone of a gate.
 - With each bank's SRAM delay set by its latest macro and the early macros
-  trimmed alone (commit d9e0bdc), the flow placed every staging macro within 16
+  trimmed alone (commit 9d6aadd), the flow placed every staging macro within 16
   to 35 ps of its bank flops in its own estimate (``FLW-0931``, ``FLW-0939``).
 
 ================================  ==================  ==================
-figure, slow / fast corner        flow of d4333eb     flow of d9e0bdc
+figure, slow / fast corner        flow of d4333eb     flow of 9d6aadd
 ================================  ==================  ==================
 skew over the ``core_clk`` flops  272.2 / 269.3 ps    272.4 / 269.3 ps
 spread of the five gate pins      84.3 / 73.9 ps      84.3 / 73.9 ps
