@@ -178,11 +178,11 @@ Sign-off
 ``signoff run signoff/hyrax_rxdp.toml -j 11`` was started on the final layout at
 06:32 from a checkout of commit 345862a (the layout's RTL) with the configuration
 of commit bd4c9e3, and had not ended at the time of this record (07:15). The
-groups that had ended::
+groups that had ended (``lock`` also reported N/A, since that checkout had no
+lock folder beside it to compare with)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 91 s
    PASS  structure    7 of 7 items passed, 129 s
