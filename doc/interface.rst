@@ -273,8 +273,9 @@ Error and resend records are never lost. Each kind has a 256-bit pending map wit
 one bit a queue pair, which holds the record while the link is stalled. The cause
 and PSN are read from the context when a record is loaded into the output
 register. Two drops of one queue pair before its resend record leaves give one
-record. A ``QP_PSN`` write clears its queue pair's pending error record unless
-that record is already presented, in which case it is sent. Block records leave in
+record, and so do the packets discarded while the queue pair's resend is
+outstanding. A ``QP_PSN`` write clears its queue pair's pending error and resend
+records unless a record is already presented, in which case it is sent. Block records leave in
 the order of their responses and hold back the responses while they cannot be
 sent. The order between block, error and resend records, and between queue pairs
 in a pending map, is free.

@@ -115,13 +115,26 @@ already received (bit d stands for PSN E + d, d = 1 to 7), the state (idle, acti
 or error), the error cause, the parked slot and the ring base page.
 
 At a packet's first item control reads the context, taking the newest value of any
-write still on its way to the RAM. A packet for a queue pair in error is dropped
-without a record. A packet for an idle queue pair puts it in error with cause PSN.
-Otherwise d = (psn - E) mod 2^24, and d of 8 or more, or B[d] set, is a PSN error.
+write still on its way to the RAM, and judges the packet in this order:
+
+1. A packet for a queue pair in error is dropped without a record.
+2. A packet for an idle queue pair puts it in error with cause PSN.
+3. With d = (psn - E) mod 2^24, a duplicate is discarded without error or
+   record: B[d] set (d = 1 to 7), or a PSN among the eight before E (d from
+   2^24 - 8 to 2^24 - 1).
+4. While the queue pair's resend-outstanding bit R is set, a packet with d other
+   than 0 is discarded without error and sets the queue pair's pending resend
+   record again.
+5. Any other d of 8 or more is a PSN error.
+6. Otherwise the packet is accepted, subject to a parking place (section
+   Parking). An accepted packet with d = 0 clears R.
+
 With the difference taken modulo 2^24, the window works across the wrap (with E =
-0xFFFFFE, PSN 0x000001 gives d = 3).
-The protocol models found a counterexample to the PSN error for a set B[d], and
-the rule is open (design review, section Found by the protocol models, row M2).
+0xFFFFFE, PSN 0x000001 gives d = 3). The sender goes back to E after a resend
+record (go-back-N), so the packets that follow a drop are discarded until E comes
+again, and those it sends again that were received before the drop are duplicates.
+This rule answers the protocol models' counterexample of the design review,
+section Found by the protocol models, row M2.
 
 At the packet's last item the packet commits, if its ICRC is good, none of its
 checks failed and its queue pair is not in error. d is taken again against the
@@ -151,8 +164,8 @@ At most 64 blocks are parked or have a place reserved. A packet reserves a parki
 place at its first item when d = 0, its opcode is FIRST or MIDDLE, and its queue
 pair holds no parked block. A packet that reloads a parked block takes over that
 block's place. If no place is free, the packet is dropped at its first item and
-not committed, E, B and the state stay as they are, no error is raised, and a
-resend record for (queue pair, E) is sent. At the commit the packet's last block
+not committed, E, B and the state stay as they are, no error is raised, R is set,
+and a resend record for (queue pair, E) is sent. At the commit the packet's last block
 (that of its last item with data or PI) is parked if the packet holds a place and
 the block is incomplete, and a place not used is released.
 
@@ -203,7 +216,8 @@ cause  name             found
                         nonzero syndrome
 3      tag              at the last item, for a block completed by the packet whose tags
                         differ
-4      PSN              at the first item: idle queue pair, d of 8 or more, or B[d] set
+4      PSN              at the first item: idle queue pair, or d from 8 to 2^24 - 9
+                        while R is clear (section Packet sequence and commit)
 5      window overflow  at an item whose block needs a tracker entry when none is free
 6      DMA error        at the acceptance of a write response with ``dma_bresp`` not
                         zero
@@ -262,8 +276,8 @@ models found a counterexample to waiting only for the blocks queued or issued at
 the write's arrival, and the rule is open (design review, section Found by the
 protocol models, row M1). Ingress is not stalled for it, and a register write to a
 queue pair that receives without pause can wait long. The ``QP_PSN`` write sets E
-and the state, clears B and the cause, purges the queue pair without a record, and
-clears its error map bit and its pending error record. A packet is in flight from
+and the state, clears B, the cause and R, purges the queue pair without a record, and
+clears its error map bit and its pending error and resend records. A packet is in flight from
 its first beat until its last item has been processed by control. DMA error
 responses are taken while a register write waits, since the blocks it waits for
 may need them to leave.
@@ -423,7 +437,8 @@ bits   field            use
 37     parked valid
 44:38  parked slot
 62:45  base page        ring base in 4 KiB pages
-63     zero
+63     resend           R, set by a drop for want of a parking place, cleared when
+                        the expected PSN is accepted or by a ``QP_PSN`` write
 =====  ===============  =======================================================
 
 After reset the 256 words are written to zero (idle, PSN 0, base page 0) in
