@@ -185,7 +185,10 @@ Rules for the sender
   the ring of 128 intervals.
 * A packet boundary never falls inside the 8 PI bytes of an interval.
 * Packets of one queue pair may arrive in any order within the window of eight
-  PSNs. A PSN is delivered at most once, since a duplicate is a PSN error.
+  PSNs.
+* After a resend record the sender goes back to the record's PSN and sends every
+  packet again from there (go-back-N). Packets sent again that the block had
+  already received are discarded without a record.
 
 ICRC
 ~~~~

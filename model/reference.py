@@ -231,6 +231,7 @@ class Context:
     cause: int = 0
     page: int = 0
     parked: object = None
+    resend: bool = False
     psn_choices: tuple = ()
 
 
@@ -270,6 +271,7 @@ class ErrorRecord:
 class ResendRecord:
     qp: int
     psn: int
+    repeat: bool = False
 
 
 @dataclass
@@ -302,6 +304,7 @@ class Placement:
         self.waiting = {}
         self.parked = 0
         self.dma_errors = set()
+        self.resends = set()
         self.recent = []
         self.tight = []
 
@@ -361,7 +364,9 @@ class Placement:
                 context.state = state
                 context.bitmap = 0
                 context.cause = 0
+                context.resend = False
                 context.psn_choices = ()
+                self.resends.discard(qp)
                 events.append(Purge(qp))
             else:
                 context.page = value & 0x3FFFF
@@ -391,9 +396,18 @@ class Placement:
         events.append(Purge(qp))
         events.append(ErrorRecord(qp, cause, context.psn_choices))
 
+    def _resend(self, qp):
+        # a second request before the link has sent the first may merge into it
+        context = self.contexts[qp]
+        context.resend = True
+        repeat = qp in self.resends
+        self.resends.add(qp)
+        return ResendRecord(qp, context.psn, repeat)
+
     def barrier(self):
-        """Every packet so far has committed (the bench waited for quiet)."""
+        """Every packet so far has committed and every record has left (the bench waited for quiet)."""
         self.recent = []
+        self.resends = set()
 
     def _overlap(self):
         """Entries and parking reservations that packets just before may still hold."""
@@ -427,7 +441,13 @@ class Placement:
             self._fail(qp, CAUSE_PSN, (context.psn,), events)
             return events
         distance = (psn - context.psn) % PSN_MODULUS
-        if distance >= PSN_WINDOW or (context.bitmap >> distance) & 1:
+        behind = distance >= PSN_MODULUS - PSN_WINDOW
+        if behind or (distance < PSN_WINDOW and (context.bitmap >> distance) & 1):
+            return events
+        if context.resend and distance:
+            events.append(self._resend(qp))
+            return events
+        if distance >= PSN_WINDOW:
             self._fail(qp, CAUSE_PSN, (context.psn,), events)
             return events
 
@@ -435,8 +455,10 @@ class Placement:
         reload = in_order and context.parked is not None
         may_park = in_order and opcode in (FIRST, MIDDLE) and not reload
         if may_park and self.parked >= self.parking_places:
-            events.append(ResendRecord(qp, context.psn))
+            events.append(self._resend(qp))
             return events
+        if in_order:
+            context.resend = False
         if may_park and self.parked + overlap_reservations >= self.parking_places:
             self.tight.append(f"qp {qp} psn {psn}: parking place depends on the commit time of an earlier packet")
 
@@ -589,7 +611,22 @@ def self_test():
     assert records == [block_record(3, 0, 0x12_0004_0000), block_record(3, 1, 0x12_0004_0200)]
     assert placement.read_register(REG_QP_PSN + 8 * 3) == 0x101 | ACTIVE << 24
     packet.icrc ^= 1
-    assert expected_outputs(placement, [packet])[1] == [error_record(3, CAUSE_PSN, 0x101)]
+    assert expected_outputs(placement, [packet]) == ([], [])
+    far = make_packet(4, ONLY, 3, 0x109, 2, 0, stream, random.Random(2))
+    assert expected_outputs(placement, [far])[1] == [error_record(3, CAUSE_PSN, 0x101)]
+
+    # go-back-N after a drop for want of a parking place
+    placement = Placement(parking_places=0)
+    placement.write_register(REG_QP_PSN + 8 * 5, 0xFFFFFF | ACTIVE << 24)
+    stream = b"".join(pattern_block(n) + protection_info(crc16_t10dif(pattern_block(n)), 0xFFFF, 0) for n in range(2))
+    sent = [make_packet(4, opcode, 5, psn, 0, 0, stream, random.Random(psn))
+            for opcode, psn in ((FIRST, 0xFFFFFF), (MIDDLE, 0x000000), (ONLY, 0xFFFFFF), (ONLY, 0x000010))]
+    assert placement.receive_packet(sent[0]) == [ResendRecord(5, 0xFFFFFF)]
+    assert placement.receive_packet(sent[1]) == [ResendRecord(5, 0xFFFFFF, True)]
+    assert placement.receive_packet(sent[3]) == [ResendRecord(5, 0xFFFFFF, True)]
+    assert [type(event) for event in placement.receive_packet(sent[2])] == [Write, Write]
+    assert not placement.contexts[5].resend and placement.contexts[5].psn == 0
+    assert expected_outputs(placement, [sent[3]])[1] == [error_record(5, CAUSE_PSN, 0)]
 
 
 if __name__ == "__main__":

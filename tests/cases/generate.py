@@ -245,7 +245,7 @@ class Case:
             psns = event.psns
             self.emit("E", 1, event.qp, event.cause, psns[0], psns[-1], int(self.uncertain))
         elif isinstance(event, ref.ResendRecord):
-            self.emit("E", 2, event.qp, 0, event.psn, event.psn, int(self.uncertain))
+            self.emit("E", 2, event.qp, 0, event.psn, event.psn, int(self.uncertain or event.repeat))
         elif isinstance(event, ref.Purge):
             self.emit("D", event.qp, self.packets)
         else:
@@ -302,6 +302,13 @@ def disorder(plans, rng, chance=0.3):
         else:
             index += 1
     return plans
+
+
+def renumbered(plan, psn, rng):
+    """The same payload under another PSN."""
+    packet = plan.packet
+    return Plan(ref.make_packet(packet.version, packet.opcode, packet.qp, psn % ref.PSN_MODULUS, packet.block,
+                                packet.word, packet.payload, rng), plan.table_index)
 
 
 # cases
@@ -374,15 +381,19 @@ def case_errors():
     case = Case("errors", 13, 80000)
     case.setup()
     qps = {"icrc": 0x10, "guard": 0x11, "reference": 0x12, "application": 0x13, "escape": 0x14,
-           "duplicate": 0x15, "bitmap": 0x16, "distance": 0x17, "idle": 0x18, "dma": 0x19}
-    streams = {name: case.open(qp, 0x100 * qp, 0x40 * qp, block=qp) for name, qp in qps.items() if name != "idle"}
+           "duplicate": 0x15, "bitmap": 0x16, "distance": 0x17, "idle": 0x18, "dma": 0x19,
+           "wrap": 0x1A, "behind": 0x1B, "outside": 0x1C}
+    first_psns = {"wrap": 0xFFFFFA, "behind": 0xFFFFFB, "outside": 0x000001}
+    streams = {name: case.open(qp, first_psns.get(name, 0x100 * qp), 0x40 * qp, block=qp)
+               for name, qp in qps.items() if name != "idle"}
     case.quiet(32)
 
     case.note("a good message first, so that each purge meets written blocks")
-    case.send_all(interleave([s.message(2, mtu=1024) for s in streams.values()]))
+    opening = {name: s.message(2, mtu=1024) for name, s in streams.items()}
+    case.send_all(interleave(list(opening.values())))
     case.quiet()
 
-    case.note("one fault of each kind, queue pairs interleaved")
+    case.note("one fault of each kind and the PSNs that are discarded, queue pairs interleaved")
     groups = []
     groups.append(streams["icrc"].message(4, mtu=1024, icrc_faults=(1,)))
     groups.append(streams["guard"].message(3, mtu=1024, faults={1: "guard"}))
@@ -390,11 +401,7 @@ def case_errors():
     groups.append(streams["application"].message(2, faults={1: "application"}))
     groups.append(streams["escape"].message(2, faults={0: "escape"}))
     far = streams["distance"].message(2)
-    for plan in far:
-        packet = plan.packet
-        plan.packet = ref.make_packet(4, packet.opcode, packet.qp, (packet.psn + ref.PSN_WINDOW) % ref.PSN_MODULUS,
-                                      packet.block, packet.word, packet.payload, case.rng)
-    groups.append(far)
+    groups.append([renumbered(plan, plan.packet.psn + ref.PSN_WINDOW, case.rng) for plan in far])
     dma = streams["dma"]
     case.dma_error(case.model.destination(dma.qp, (dma.interval + 1) % ref.RING_BLOCKS))
     groups.append(dma.message(3))
@@ -402,12 +409,29 @@ def case_errors():
     groups.append(duplicate + [duplicate[1]])
     bitmap = streams["bitmap"].message(4, mtu=1024)
     groups.append([bitmap[0], bitmap[2], bitmap[2]])
+    # d = 8 across the wrap, an opening packet again at d = 2^24 - 8, and d = 2^24 - 9
+    wrap = streams["wrap"].message(1)
+    assert wrap[0].packet.psn == 0xFFFFFC
+    groups.append([renumbered(wrap[0], 0x000004, case.rng)])
+    behind = streams["behind"].message(11, mtu=1024)
+    assert len(behind) == 6 and behind[-1].packet.psn == 0x000002
+    groups.append(behind + [opening["behind"][0]])
+    outside = streams["outside"].message(1)
+    assert outside[0].packet.psn == 0x000003
+    groups.append([renumbered(outside[0], 0xFFFFFA, case.rng)])
     groups.append(Stream(case, qps["idle"], 0, 0, block=3).message(1))
     case.send_all(interleave(groups))
     case.quiet(100)
 
+    case.note("the queue pairs with discarded packets go on in order")
+    case.send_all([bitmap[1]] + streams["bitmap"].message(1))
+    case.send_all(streams["duplicate"].message(2, mtu=1024))
+    case.send_all(streams["behind"].message(2, mtu=1024))
+    case.quiet()
+    case.check_contexts([qps["duplicate"], qps["bitmap"], qps["behind"]])
+
     case.note("packets of a queue pair in error are dropped without a record")
-    for name in ("icrc", "guard", "reference", "duplicate"):
+    for name in ("icrc", "guard", "reference", "wrap"):
         case.send_all(streams[name].message(2, mtu=1024))
     case.quiet(100)
     case.check_error_map()
@@ -957,7 +981,7 @@ def case_window():
     second = messages[entries + len(halves[0]):]
     for purged, newcomers in zip(halves, (first, second)):
         for n in purged:
-            events = case.send(messages[n][1])
+            events = case.send(renumbered(messages[n][1], messages[n][0].packet.psn + ref.PSN_WINDOW, case.rng))
             assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_PSN for e in events), events
         case.quiet()
         case.send_all([m[1] for m in newcomers])

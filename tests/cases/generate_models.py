@@ -43,20 +43,6 @@ class Case(gen.Case):
             path.write_text(text)
         return len(text)
 
-    def discard(self, plan, resend=None, optional=False, gap=0):
-        """Send a packet that the go-back-N rule discards, without giving it to the model."""
-        packet = plan.packet
-        header = int.from_bytes(packet.header.ljust(76, b"\0"), "little")
-        self.emit("P", packet.tuser, len(packet.header), len(packet.payload), plan.table_index, packet.icrc, gap,
-                  f"{header:0152x}")
-        self.packets += 1
-        self.beats += plan.beats
-        self.sent_packets += 1
-        self.sent_beats += plan.beats
-        self.model.recent.append((plan.beats, 0, 0))
-        if resend is not None:
-            self.emit("E", 2, packet.qp, 0, resend, resend, int(optional))
-
     def psn_write_waiting(self, qp, psn):
         # every block of the queue pair leaves before the write is made, so its purge demotes none of them
         value = psn | ref.ACTIVE << 24
@@ -174,14 +160,12 @@ def resend(case):
         events = case.send(m[0])
         assert isinstance(events[-1], ref.ResendRecord)
     case.quiet()
-    # the reference model has no resend-outstanding bit, so the discarded PSNs and their records are kept from it
-    expected = [s.psn - 4 for s in dropped]
-    for m, psn in zip(dropped_messages, expected):
-        case.discard(m[1], resend=psn)
+    for m in dropped_messages:
+        events = case.send(m[1])
+        assert events == [ref.ResendRecord(m[0].packet.qp, m[0].packet.psn)]
     case.quiet()
     case.note("further PSNs of one of them give at least one more record")
-    case.discard(dropped_messages[0][2], resend=expected[0])
-    case.discard(dropped_messages[0][3], resend=expected[0], optional=True)
+    case.send_all(dropped_messages[0][2:])
     case.quiet()
 
     case.note("the parked queue pairs continue in order")
@@ -198,17 +182,15 @@ def resend(case):
     case.quiet()
     assert not case.model.waiting
 
-    # the reference model still fails a set bitmap bit and a PSN behind E, so those packets are kept from it
     case.note("a packet whose bitmap bit is set, or whose PSN lies just behind E, is discarded without a record")
     plans = y.message(7, mtu=1024)
     case.send(plans[1])
     case.quiet()
-    case.discard(plans[1])
+    assert case.send(plans[1]) == []
     case.quiet()
     case.send(plans[0])
     case.quiet()
-    case.discard(plans[1])
-    case.discard(plans[0])
+    assert case.send_all([plans[1], plans[0]]) == []
     case.quiet()
     case.send_all(plans[2:])
     case.quiet()
