@@ -85,6 +85,7 @@ module rxdp_commit (
   logic [6:0]   parking_count;
   logic [2:0]   parking_released;
   logic         first_window;
+  logic         first_before;
   logic [2:0]   first_offset;
   logic [23:0]  packet_psn;
   logic [10:0]  packet_low_up;
@@ -97,6 +98,7 @@ module rxdp_commit (
   logic         context_parked;
   logic [6:0]   context_parked_slot;
   logic [17:0]  context_base;
+  logic         context_resend;
 
   logic         next_active;
   logic [7:0]   next_qp;
@@ -104,6 +106,10 @@ module rxdp_commit (
   logic         head_next;
   logic         current_next;
   logic         behind_next;
+  logic         head_ahead;
+  logic         current_ahead;
+  logic         behind_ahead;
+  logic         behind_below;
   logic [3:0]   behind_distance;
   logic         behind_near;
   logic [3:0]   shifted_distance;
@@ -113,6 +119,9 @@ module rxdp_commit (
   logic         head_window;
   logic         current_window;
   logic         shifted_window;
+  logic         head_before;
+  logic         current_before;
+  logic         shifted_before;
   logic         shift_view;
 
   logic         first;
@@ -120,6 +129,8 @@ module rxdp_commit (
   logic [2:0]   offset;
   logic         in_order_now;
   logic         psn_bad;
+  logic         duplicate;
+  logic         discard;
   logic         state_active;
   logic         state_error;
   logic         may_park;
@@ -127,6 +138,7 @@ module rxdp_commit (
   logic         no_place;
   logic         psn_error;
   logic         resend_drop;
+  logic         resend_repeat;
   logic         accept_now;
   logic         reload_now;
   logic         live;
@@ -154,6 +166,7 @@ module rxdp_commit (
   logic [7:0]   parked_new;
   logic [63:0]  commit_word;
   logic [63:0]  error_word;
+  logic [63:0]  resend_word;
 
   logic         may_generate;
   logic         item_generate;
@@ -176,6 +189,7 @@ module rxdp_commit (
   assign context_parked = current_word[37];
   assign context_parked_slot = current_word[44:38];
   assign context_base = current_word[62:45];
+  assign context_resend = current_word[63];
 
   // view of the context for the item in the match stage; whether the head of
   // the first-beat queue belongs to the current packet's queue pair is kept in a flop
@@ -215,6 +229,25 @@ module rxdp_commit (
     .equal (behind_next)
   );
 
+  // the same compares the other way round find a PSN among the eight before E
+  rxdp_equals_next #(.WIDTH(21)) u_head_ahead (
+    .value (head_word[23:3]),
+    .base  (match_psn[23:3]),
+    .equal (head_ahead)
+  );
+
+  rxdp_equals_next #(.WIDTH(21)) u_current_ahead (
+    .value (context_psn[23:3]),
+    .base  (match_psn[23:3]),
+    .equal (current_ahead)
+  );
+
+  rxdp_equals_next #(.WIDTH(20)) u_behind_ahead (
+    .value (packet_psn[23:4]),
+    .base  (match_psn[23:4]),
+    .equal (behind_ahead)
+  );
+
   assign head_offset = match_psn[2:0] - head_word[2:0];
   assign head_window = (match_psn[2:0] >= head_word[2:0]) ? (match_psn[23:3] == head_word[23:3]) : head_next;
   assign current_offset = match_psn[2:0] - context_psn[2:0];
@@ -224,22 +257,33 @@ module rxdp_commit (
   assign shifted_distance = behind_distance - advance;
   assign shifted_offset = shifted_distance[2:0];
   assign shifted_window = behind_near && (behind_distance >= advance) && !shifted_distance[3];
+  assign head_before = (match_psn[2:0] >= head_word[2:0]) ? head_ahead : (match_psn[23:3] == head_word[23:3]);
+  assign current_before = (match_psn[2:0] >= context_psn[2:0]) ? current_ahead : (match_psn[23:3] == context_psn[23:3]);
   assign shift_view = same_as_current && commit_now && in_order_use;
+
+  // after an in-order commit a PSN before the new E lies less than the advance above
+  // the packet's PSN or up to seven below it, so the 16 PSNs below the packet are compared too
+  assign behind_below = (match_psn[3:0] >= packet_psn[3:0]) ? behind_ahead : (match_psn[23:4] == packet_psn[23:4]);
+  assign shifted_before = behind_near ? (behind_distance < advance)
+                                      : (behind_below && behind_distance[3] && ({1'b0, behind_distance[2:0]} >= advance));
 
   // first-item checks from the distance taken in the match stage
   assign first = item_valid && item_first;
   assign in_window = first_window;
   assign offset = first_offset;
   assign in_order_now = in_window && (offset == 3'd0);
-  assign psn_bad = !in_window || ((offset != 3'd0) && context_bitmap[offset]);
+  assign duplicate = first_before || (in_window && (offset != 3'd0) && context_bitmap[offset]);
+  assign discard = duplicate || (context_resend && !in_order_now);
+  assign psn_bad = !in_window && !first_before && !context_resend;
   assign state_active = (context_state == STATE_ACTIVE);
   assign state_error = (context_state == STATE_ERROR);
   assign may_park = (item_opcode == 2'd0) || (item_opcode == 2'd1);
   assign need_place = in_order_now && may_park && !context_parked;
   assign no_place = need_place && (parking_count >= PARKING_PLACES);
   assign psn_error = first && !state_error && (!state_active || psn_bad);
-  assign resend_drop = first && state_active && !psn_bad && no_place;
-  assign accept_now = first && state_active && !psn_bad && !no_place;
+  assign resend_drop = first && state_active && !psn_bad && !discard && no_place;
+  assign resend_repeat = first && state_active && context_resend && !duplicate && !in_order_now;
+  assign accept_now = first && state_active && !psn_bad && !discard && !no_place;
   assign reload_now = accept_now && in_order_now && context_parked;
 
   // entry updates do not wait for the error decision; a failing packet's
@@ -302,18 +346,21 @@ module rxdp_commit (
   assign parked_keep = (first && reload_now) ? 8'd0 : {context_parked_slot, context_parked};
   assign parked_new = park_candidate ? {last_block_slot, 1'b1} : parked_keep;
 
+  // R is cleared by the commit instead of a write at the first item. An accepted packet
+  // found R clear or carried E, and the next first item of its queue pair comes after its last.
   assign commit_word = {1'b0, context_base, parked_new, 3'd0, STATE_ACTIVE,
                         in_order_use ? bitmap_advanced : bitmap_marked,
                         in_order_use ? psn_advanced : context_psn};
   assign error_word = {1'b0, context_base, 8'd0, cause, STATE_ERROR, context_bitmap, context_psn};
+  assign resend_word = {1'b1, current_word[62:0]};
 
   // one context write per cycle, stage 4 first
   assign may_generate = item_valid && (item_first || item_last || item_no_match);
-  assign item_generate = commit_now || item_error;
+  assign item_generate = commit_now || item_error || resend_drop;
   assign access_gen_gnt = access_gen_req && !may_generate && (queue_count <= 3'd2);
   assign gen_valid = item_generate || access_gen_gnt;
   assign gen_qp = may_generate ? item_qp : access_qp;
-  assign gen_word = may_generate ? (item_error ? error_word : commit_word) : access_word;
+  assign gen_word = may_generate ? (item_error ? error_word : (resend_drop ? resend_word : commit_word)) : access_word;
 
   assign access_error = access_gen_gnt && (access_kind == KIND_DMA_ERROR);
   assign access_purge = access_gen_gnt && ((access_kind == KIND_DMA_ERROR) || (access_kind == KIND_PSN_WRITE));
@@ -371,6 +418,7 @@ module rxdp_commit (
       current_qp <= '0;
       current_word <= '0;
       first_window <= 1'b0;
+      first_before <= 1'b0;
       first_offset <= '0;
       packet_psn <= '0;
       packet_low_up <= '0;
@@ -397,12 +445,15 @@ module rxdp_commit (
         current_qp <= head_qp;
         if (shift_view) begin
           first_window <= shifted_window;
+          first_before <= shifted_before;
           first_offset <= shifted_offset;
         end else if (same_as_current) begin
           first_window <= current_window;
+          first_before <= current_before;
           first_offset <= current_offset;
         end else begin
           first_window <= head_window;
+          first_before <= head_before;
           first_offset <= head_offset;
         end
         packet_psn <= match_psn;
@@ -456,12 +507,12 @@ module rxdp_commit (
       qp_error_map <= '0;
     end else begin
       rec_err_valid <= error_event;
-      rec_rsd_valid <= resend_drop;
+      rec_rsd_valid <= resend_drop || resend_repeat;
       pend_clr_valid <= access_purge && !access_error;
       if (error_event) begin
         rec_err_qp <= gen_qp;
       end
-      if (resend_drop) begin
+      if (resend_drop || resend_repeat) begin
         rec_rsd_qp <= item_qp;
       end
       if (access_purge && !access_error) begin

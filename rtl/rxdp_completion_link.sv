@@ -80,6 +80,7 @@ module rxdp_completion_link (
   logic               lookup_due;
 
   logic               candidate_move;
+  logic               candidate_cancel;
   logic               select;
   logic [1:0]         kind;
   logic [15:0]        error_window;
@@ -156,7 +157,7 @@ module rxdp_completion_link (
 
   // One record is formed at a time. A block record may follow the candidate out in the same
   // cycle, while a context lookup starts only once the candidate register is empty.
-  assign candidate_move = candidate_valid && init_done && (!cpl_valid || cpl_ready);
+  assign candidate_move = candidate_valid && !candidate_cancel && init_done && (!cpl_valid || cpl_ready);
   assign start_block = select && kind == KIND_BLOCK && !ctxq_req && !lookup_granted && !lookup_due
                        && (!candidate_valid || candidate_move);
   assign start_lookup = select && kind != KIND_BLOCK && !ctxq_req && !lookup_granted && !lookup_due && !candidate_valid;
@@ -165,7 +166,8 @@ module rxdp_completion_link (
   // pending maps, where a new request wins over a clear in the same cycle
   assign error_clear = (pend_clr_valid ? (256'd1 << pend_clr_qp) : '0)
                        | ((start_lookup && kind == KIND_ERROR) ? (256'd1 << error_pick_qp) : '0);
-  assign resend_clear = (start_lookup && kind == KIND_RESEND) ? (256'd1 << resend_pick_qp) : '0;
+  assign resend_clear = (pend_clr_valid ? (256'd1 << pend_clr_qp) : '0)
+                        | ((start_lookup && kind == KIND_RESEND) ? (256'd1 << resend_pick_qp) : '0);
   assign error_next = (error_pending & ~error_clear) | (rec_err_valid ? (256'd1 << rec_err_qp) : '0);
   assign resend_next = (resend_pending & ~resend_clear) | (rec_rsd_valid ? (256'd1 << rec_rsd_qp) : '0);
 
@@ -184,7 +186,7 @@ module rxdp_completion_link (
       error_pending <= error_next;
       resend_pending <= resend_next;
       error_pick_valid <= error_hit && !(pend_clr_valid && pend_clr_qp == error_qp);
-      resend_pick_valid <= resend_hit;
+      resend_pick_valid <= resend_hit && !(pend_clr_valid && pend_clr_qp == resend_qp);
       if (!error_hit) begin
         error_group <= error_group + 4'd1;
         error_from <= '0;
@@ -221,14 +223,17 @@ module rxdp_completion_link (
     end
   end
 
-  // a register write that clears the error record while it is being formed cancels it
-  assign cancel_now = pend_clr_valid && pend_clr_qp == ctxq_qp && form_kind == KIND_ERROR;
+  // a QP_PSN write cancels its queue pair's error or resend record while the record is looked
+  // up or waits in the candidate register, but not once it is presented
+  assign cancel_now = pend_clr_valid && pend_clr_qp == ctxq_qp && form_kind != KIND_BLOCK;
+  assign candidate_cancel = pend_clr_valid && candidate_valid && candidate[63:62] != KIND_BLOCK
+                            && candidate[61:54] == pend_clr_qp;
 
   always_ff @(posedge clk) begin
     if (start_lookup) begin
       ctxq_qp <= pick_qp;
       form_kind <= kind;
-      form_cancelled <= kind == KIND_ERROR && pend_clr_valid && pend_clr_qp == pick_qp;
+      form_cancelled <= pend_clr_valid && pend_clr_qp == pick_qp;
     end else if (cancel_now) begin
       form_cancelled <= 1'b1;
     end
@@ -239,7 +244,7 @@ module rxdp_completion_link (
     if (reset) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= (candidate_valid && !candidate_move) || start_block || (ctxq_valid && !form_cancelled && !cancel_now);
+      candidate_valid <= (candidate_valid && !candidate_move && !candidate_cancel) || start_block || (ctxq_valid && !form_cancelled && !cancel_now);
     end
   end
 

@@ -95,6 +95,7 @@ module rxdp_qp_access (
         gen_request_word[33:32] = ctx_wdata[24] ? STATE_ACTIVE : STATE_IDLE;
         gen_request_word[36:34] = '0;
         gen_request_word[44:37] = '0;
+        gen_request_word[63] = 1'b0;
       end
       default: begin
         gen_request_word[62:45] = ctx_wdata[17:0];
