@@ -55,7 +55,10 @@ export SCAN_CHAINS = 16
 export SCAN_SKIP = *sync_stage*
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Each staging bank's registers and the logic that feeds only them are held to the rectangle of the bank's own
+# macros during global placement, and the regions are released before the scan chains are stitched.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bank_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bank_regions_release.tcl
 # The standard cells fill about a third of the area that the macros leave, so density alone spreads them, and
 # global routing judges congestion.
 export GPL_ROUTABILITY_DRIVEN = 0
