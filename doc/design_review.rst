@@ -325,8 +325,8 @@ and M5 first and M2 last.
        bitmap bit is set, or whose PSN lies behind E within the window of eight, is
        discarded without error or record. A ``QP_PSN`` write clears both resend
        bits.
-     - fix checked in the model; the bench run ``models`` fails on the RTL, which
-       keeps the old drop rule and its resend record
+     - fix checked in the model; the RTL follows it since the RTL change for this
+       row, and the bench run ``models`` passes there
    * - M3
      - A sends PSN 0 (2 beats) and PSN 1 (1 beat) back to back. PSN 1's first beat
        reads the context one cycle after PSN 0's last beat, but PSN 0 commits only
@@ -364,8 +364,8 @@ and M5 first and M2 last.
 Known weaknesses of the control unit
 ------------------------------------
 
-Found by reasoning and by the control unit's own unit bench, not yet answered by a
-change or a bench run:
+Found by reasoning, by the control unit's own unit bench and while the go-back-N
+rule was added to the RTL, not yet answered by a change or a bench run:
 
 * Offsets that repeat or skip bytes of a queue pair's stream can corrupt that
   queue pair's own blocks or leave tracker entries until a purge. Only RTL
@@ -378,6 +378,20 @@ change or a bench run:
   dropped with a resend record although a place was just freed.
 * Before placement, the control unit at 40 tracker entries misses by 9 ps on
   ``stg_wr_merge``. The design uses 24 entries.
+* A discarded packet's first item still writes its data into the staging buffer,
+  as a dropped packet's did before. This is harmless only because a packet that
+  does not end its message carries at least 1,024 bytes, so a block straddles at
+  most one packet boundary and a duplicate writes either the same data into a
+  pending split beat or into a free slot. A sender that resent different data
+  could corrupt a neighbouring packet's lanes without a guard error.
+* Every packet discarded while a resend is outstanding pends the resend record
+  again, so packets that the sender had in flight before it went back can raise
+  further records for the same PSN after the first has left. The bench accepts
+  such a record but does not check how many are sent.
+* A resend record that is already presented when a ``QP_PSN`` write executes is
+  still sent, with the PSN from before the write.
+* The resend-outstanding bit is not readable in any register, so the bench sees it
+  only through behaviour.
 
 Left to the specification
 -------------------------

@@ -343,8 +343,9 @@ The reset values of ``QP_PSN`` and ``QP_RING`` are those written by the context
 initialization after a core reset.
 
 A ``QP_PSN`` write sets the expected PSN and the state, clears the received bitmap
-and the cause, purges the queue pair like an error but without a record, and
-clears its error map bit and its pending error record. The state written is active
+and the cause, clears the resend-outstanding bit, purges the queue pair like an
+error but without a record, and clears its error map bit and its pending error and
+resend records. The state written is active
 when bit 24 is set and idle otherwise, and bit 25 is ignored. A ``QP_RING`` write
 sets the base page and keeps the rest. Both wait before they take effect, as given
 in the specification, section Register writes to a queue pair. Reads do not wait

@@ -30,7 +30,7 @@ clock tree and global routing with the flow of commit 4123bda; it has not been r
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run4 (synthesis) | 4123bda |
 | SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed); 9.0% of 117,865 (tree) | run3; run4 | bd4c9e3; 4123bda |
 | static IR drop | at most 3% per rail | sign-off's `ir` group passes (2 of 2 items); 1.62% (11.3 mV) with sources at the chip's M8 crossings and the workload's 143.7 mW (`make ir-chip-feed`) | run3 | bd4c9e3 |
-| line and branch coverage | at least 90% each | 99.2% lines, 99.1% branches on the eleven original runs; not measurable while the `models` run fails | coverage | 87f8e5a |
+| line and branch coverage | at least 90% each | 99.2% lines (1,530 of 1,542), 99.1% branches (640 of 646), all twelve runs | coverage | b4c37fd |
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | mutants-land, test=latency | 8f4562a |
@@ -49,7 +49,9 @@ specification now states the measured size (record `runs/synthesis-trial.rst`).
 
 The RTL is frozen at commit af345eb: the RTL that went through run `run3` (commit 8f4562a) with the one change
 that the pass called for, a reset on `dma_wlast` (the four-state simulation failed on it). From here on, an RTL
-change needs a reason from a report, a review or a failing test, given in its commit message.
+change needs a reason from a report, a review or a failing test, given in its commit message. One change has
+been made since: go-back-N after a drop (commit b4c37fd), because the bench run `models` failed on the design
+review's row M2.
 
 ## Closed and open
 
