@@ -57,9 +57,9 @@ The twelfth bench run, ``models``, drives the counterexamples of the protocol
 models (design review, rows M1 to M5) against the rules that fixed them, one
 after another with a core reset between them and row M2 last. Its case file is
 written by ``tests/cases/generate_models.py`` from the reference model, except
-where the model lacks a fixed rule (the ``QP_PSN`` write that waits for the queue
-pair's blocks, and go-back-N after a drop), whose expectations the generator
-writes itself. ``signoff run --only lock,design,bench`` with it::
+where the model lacked a fixed rule (the ``QP_PSN`` write that waits for the queue
+pair's blocks, and at first go-back-N after a drop), whose expectations the
+generator wrote itself. ``signoff run --only lock,design,bench`` with it::
 
    FAIL  bench        16 of 17 items passed, 90 s
            fail run/test=models: BENCH FAIL (8 errors), after: ERROR cycle 55588: unexpected resend record 944000a000000000 (qp 51 cause 0 psn 00a000)
@@ -75,3 +75,53 @@ overflow. Note that the ``errors`` case, the specification's row for cause 4 and
 the reference model still expect cause PSN for a duplicate PSN and a set bitmap
 bit, which row M2's rule discards without an error, so they must change with the
 RTL.
+
+Go-back-N
+---------
+
+The specification, the reference model and the RTL then took go-back-N after a
+drop (commits 3c6bceb, 4f0122e and b4c37fd). The errors case now expects the
+duplicates (a set bitmap bit, d = 2^24 - 1 and d = 2^24 - 8) to be discarded
+without a record and their queue pairs to go on in order, and cause PSN at d = 8
+across the wrap and at d = 2^24 - 9. The window case purges with d = 8. With the
+model's rule the generator writes the same ``models.txt`` as before. On the RTL
+before the change, the new errors case failed exactly on its three discard rows
+(unexpected error records for queue pairs 0x15, 0x16 and 0x1B) and the models case
+on row M2. After it, all twelve runs pass, with the same figures (0.9851 and
+0.931 beats a cycle, 13 cycles of latency).
+
+Coverage then gave 99.2% of lines (1,530 of 1,542) and 99.1% of branches (640 of
+646). The first mutation draw on b4c37fd caught 25 of 30 (one short) and 17 of 20
+control mutants. The new survivor, 32, keeps the link's record lookup alive when
+a ``QP_PSN`` write clears its queue pair's record in the cycle that the lookup
+starts. The registers case now sweeps such writes across the lookup: two queue
+pairs' error records wait on a stalled link, a third queue pair's record follows,
+and ``cpl_ready`` rises 12 to 35 cycles before its ``QP_PSN`` write, twice. On
+the mutant the record escapes with the new context and the bench reports it::
+
+   ERROR cycle 112691: unexpected error record 748000e014000000 (qp d2 cause 0 psn 00e014)
+
+Run ``mutants-m2`` (the same draw with the extended registers case):
+
+=======  =====  ======  ========  ==========  =====
+draw     drawn  caught  survived  equivalent  bar
+=======  =====  ======  ========  ==========  =====
+all      33     26      4         3           26/30
+control  22     17      3         2           14/20
+=======  =====  ======  ========  ==========  =====
+
+The test depends on cycle timing: each sweep catches mutant 32 at one delay (20
+cycles). A change of more than about 8 cycles in the link's lookup or in the
+register write path would need a wider sweep.
+
+The survivors of this draw are 0, 1, 21, 30, 92 and 99, with the reasons in the
+table above, and 103, which replaces 102:
+
+===================================================  =========================================================
+mutant                                               why no test of the specification catches it
+===================================================  =========================================================
+103: the last first-beat entry's ``reload_state``    it changes only as that entry empties, in the cycle that
+inverted on a pop                                    clears its valid flag; every path that sets the flag
+                                                     again loads a new state, and the state is read only while
+                                                     the flag is set
+===================================================  =========================================================

@@ -778,6 +778,35 @@ def case_registers():
         case.emit("RJ")
         case.quiet(16)
     case.check_contexts([0x45])
+
+    case.note("QP_PSN writes while the link forms the error record of their queue pair")
+    # the records of the first two queue pairs wait in cpl_data and in the link's record register, so the context
+    # lookup of the third starts in the cycle after cpl_ready rises. The ring write makes the QP_PSN write start on
+    # a mgmt_clk edge, and the delays move that lookup across the write one cycle at a time, from a record sent
+    # before the write to one cleared while it waits.
+    trios = [(0xD0 + 3 * n, 0xD1 + 3 * n, 0xD2 + 3 * n) for n in range(4)]
+    for qp in range(0xD0, 0xDC):
+        case.reg_write(ref.REG_QP_PSN + 8 * qp, 0x000D00 + qp)
+    for turn, delay in enumerate(list(range(12, 36)) * 2):
+        first, second, target = trios[turn % len(trios)]
+        case.dma(cpl=0xFF)
+        for qp in (first, second):
+            case.send(Stream(case, qp, 0, 0x100 + qp).message(1)[0])
+        # the record may still leave if it is presented before the write
+        case.uncertain = True
+        case.send(Stream(case, target, 0, 0x100 + target).message(1)[0])
+        case.uncertain = False
+        case.emit("C", 60)
+        case.reg_write_background(ref.REG_QP_RING + 8 * target, 0x100 + target)
+        case.reg_write_background(ref.REG_QP_PSN + 8 * target, 0x00E000 + delay)
+        case.emit("C", delay)
+        case.dma()
+        case.emit("RJ")
+        case.quiet(16)
+        for qp in (first, second):
+            case.reg_write(ref.REG_QP_PSN + 8 * qp, 0x000D00 + qp)
+    case.check_error_map()
+    case.check_contexts(range(0xD0, 0xDC))
     return case
 
 
