@@ -34,7 +34,7 @@ clock tree and global routing with the flow of commit 4123bda; it has not been r
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | mutants-land, test=latency | 8f4562a |
-| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on the eleven original runs; not measurable while the `models` run fails | coverage | af345eb |
+| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, all twelve runs | mutants-m2 | 3abf179 |
 | planned size | about 50,000 cells (the specification now plans about 97,000) | 98,703 cells at synthesis (run4); 98,289 at synthesis, 102,683 placed, 123,259 routed (run2, run3) | run4; run2, run3 | 4123bda; 8f4562a |
 | utilization at floorplan | 52% | 52.3% | run2 | 8f4562a |
 
