@@ -91,6 +91,10 @@ export TNS_END_PERCENT = 100
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
+# run4's global routes put long nets on M2 to M4 and missed setup by 595.5 ps and hold by 363.2 ps on their
+# parasitics; routed again from the same tree database with resistance-aware layer assignment they missed by 75.6
+# and 39.1 ps.
+export ENABLE_RESISTANCE_AWARE = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # run3's router cut its markers to 16 by the twelfth iteration and spent 50 of its 135 minutes on the last ten,
