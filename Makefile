@@ -32,7 +32,7 @@ $(SETTINGS)/%.mk: flow/config.mk | build
 RTL = $(wildcard $(RTL_DIR)/*.sv)
 SYNTH_INPUTS = $(RTL) flow/constraints/func.sdc $(SETTINGS)/libraries.mk $(SETTINGS)/synthesis.mk flow/scripts/synth.tcl
 FLOORPLAN_INPUTS = $(SETTINGS)/floorplan.mk $(SETTINGS)/scan.mk flow/pin_order.txt $(addprefix flow/scripts/,floorplan_outline.tcl place_pins.tcl scan_swap.tcl place_macros.tcl pdn.tcl pdn_check.tcl)
-GLOBAL_PLACE_INPUTS = $(SETTINGS)/placement.mk $(addprefix flow/scripts/,bank_regions.tcl bank_regions_release.tcl scan_stitch.tcl)
+GLOBAL_PLACE_INPUTS = $(SETTINGS)/placement.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS = $(SETTINGS)/clock.mk flow/constraints/func.sdc flow/constraints/shift.sdc flow/scripts/clock_trunk.tcl \
 	flow/scripts/clock_finish.tcl flow/scripts/shift_hold.tcl
 

@@ -818,20 +818,6 @@ run ``run1`` about half of each bank's flops lie in the pin channels and most of
 the rest in the gaps. As an estimate, up to five hold buffers on each of the 276
 inputs of two facing macros (80 um2) have to find room there as well.
 
-Global placement holds each bank's cells to a rectangle around its own macros
-(``flow/scripts/bank_regions.tcl``). Bank 0 takes pair A from the north edge of
-row 2 to the core's north edge, banks 1 and 2 take pairs B and C from the south
-edge of row 1 to the north edge, and bank 3 takes pairs B and C from the core's
-south edge to the south edge of row 1. A cell belongs to a bank when it is one of
-the bank's flops or macros, or when everything it drives belongs to the bank, so
-the write queue's load logic, the read selection and the register-enable clock
-gates go with their registers. Every other cell is kept out of the four
-rectangles, and row 2 of pair A stays open to the read mux and the egress data
-path. The regions hold for global placement only, so that repair, clock and hold
-buffers later go where they are needed. Without them (run ``run4``) each bank's
-write queue spread along every channel, and bank 3's reached from the south edge
-to the north-east corner.
-
 Each row segment bounded by macros, in the channels and the gaps, needs a tap cell
 of its own, because a well does not continue across a macro and each cell must lie
 within 30 um of a tap.

@@ -55,22 +55,13 @@ export SCAN_CHAINS = 16
 export SCAN_SKIP = *sync_stage*
 
 # placement
-# Each staging bank's registers and the logic that feeds only them are held to the rectangle of the bank's own
-# macros during global placement, and the regions are released before the scan chains are stitched.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bank_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bank_regions_release.tcl
-# With the default second timing reweighting at overflow 0.2, whose buffers belong to no region, the placer's top
-# level tripled its wirelength in the 40 iterations after the banks had converged. The nets are reweighted once, at
-# overflow 0.64.
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # The standard cells fill about a third of the area that the macros leave, so density alone spreads them, and
 # global routing judges congestion.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-# The bank regions leave the channels fuller than elsewhere, and a few cells need more than 100 rows to find a site.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export SKIP_LAST_GASP = 1
 # report_checks -from a port that gates a clock does not end here (scan_en on the clock gates)
 export SKIP_REPORT_METRICS = 1
