@@ -26,6 +26,10 @@ run3          routed       8f4562a         -186.6    -18.7      -291.9      0   
 run4-place    placement    af345eb         -47.1     -5.29      not run     n/a   not run   40,948    103,048    run4
 run4-cts      clock tree   af345eb         -99.6     -0.91      +4.6        n/a   not run   42,631    117,865    run4
 run4-grt      global rt.   af345eb         -595.5    -177.4     -363.2      0     not run   42,842    118,968    run4
+coverage-m2   bench        b4c37fd         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
+mutants-m2    bench        3abf179         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
+run4-regions  placement    af345eb         +0.2      0          not run     n/a   not run   41,065    104,551    run5
+run4-grt-ra   global rt.   af345eb         -75.6     -5.03      -39.1       0     not run   42,842    118,968    run5
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

@@ -1,0 +1,124 @@
+Run run5: go-back-N RTL and resistance-aware global routing
+===========================================================
+
+The RTL with go-back-N (commit b4c37fd) taken from synthesis towards routing in a
+clean clone, with the build folder empty at the start (``make synth floorplan
+place``, then ``make cts`` and ``make global-route``, each at 10 threads). The
+flow of commit 3b02dd5 differs from run4's in one setting: global routing assigns
+layers with the nets' resistance in view (``ENABLE_RESISTANCE_AWARE``). The trials
+below on run4's databases decided it. Bank regions for global placement were
+tried as well and withdrawn.
+
+Trials on run4's databases
+--------------------------
+
+Run4's global-route database missed setup by 595.5 ps and hold by 363.2 ps at the
+slow corner (run4 record). Two paths were traced on it, each with placement and
+global-route parasitics in one session (``estimate_parasitics``, scratch script,
+4 threads).
+
+The worst hold path captures at ``u_writeout.g_bank[1].u_bank.entry_data[2446]``.
+Its clock arrives at 718.1 ps with placement parasitics and at 1,149.1 ps with
+global-route parasitics. All but one stage of its clock path agree within 16 ps.
+The exception is the last net before the leaf buffer::
+
+   stage                                   placement   global route
+   wire29762/Y (BUFx16f), load             33.5 fF     87.7 fF
+   clkbuf_leaf_53__091876_/Y (BUFx8)       76.7 ps     463.4 ps
+
+``wire29762`` is a buffer that the tree's repair put on a long clock net, and the
+12 leaf buffers behind it spread over the channels with the flops of their
+register-enable gate, so the routed net is two and a half times its estimate.
+
+The worst setup path on global-route parasitics runs from
+``u_writeout.u_arbiter.input_data[185]`` to the write data of a bank 3 macro
+(``wd_in[57]``) and arrives at 2,090.9 ps, where the worst path to that pin with
+placement parasitics arrives at 1,418.5 ps and meets setup. Two nets of the path
+carry 58.0 and 78.2 fF on global-route parasitics, about 330 and 450 um of wire,
+and the stages that they feed take 418.2 and 685.8 ps. They run from the arbiter's
+registers, west of the macro array at about y = 236 um, to bank 3's registers and
+macros south of y = 134 um, and to the other banks' write queues on the way.
+
+Over all clock nets, global routing put 96 of 178 mm of clock guides on M2 and
+M3, where the flow estimates clock wire on M5. For 120 flops of banks 1 and 3 and
+the arbiter, the mean clock arrival was 707 ps with the M5 estimate, 762 ps with
+an M3 estimate and 734 ps on global-route parasitics, so the clock layer alone
+does not explain the misses. The long signal and clock nets do.
+
+Resistance-aware global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing was run again on copies of run4's tree database (``do-5_1_grt``,
+scratch folders, 5 threads each, side by side), once with resistance-aware layer
+assignment and once with that and a clock layer range of M4 to M7
+(``set_routing_layers -clock``) in the stage's first hook. Both took 55 minutes
+and 21 extra iterations and ended with no overflow and 1,731,137 um of wire. The
+two databases were identical to the byte, so the clock range had no effect; why
+was not traced. The resistance-aware routes moved wire from M2 to M5 up to M7:
+
+=====  ================  ================
+layer  run4 usage        resistance-aware
+=====  ================  ================
+M2     28.5%             27.1%
+M3     40.4%             38.1%
+M4     23.6%             22.2%
+M5     33.7%             30.3%
+M6     22.2%             22.9%
+M7     19.3%             24.2%
+=====  ================  ================
+
+On global-route parasitics (both corners, ``func``, the same script as run4's)::
+
+   run4:              slow: setup WNS -595.5 TNS -177386.2 hold WNS -363.2 TNS -56625.7
+   resistance-aware:  slow: setup WNS  -75.6 TNS   -5031.5 hold WNS  -30.0 TNS    -42.7
+                      fast: setup WNS  141.2 TNS       0.0 hold WNS  -39.1 TNS   -195.4
+
+The routes now keep close to the placement estimate (-99.6 ps and met hold after
+the tree's repair), and the flow takes the setting.
+
+Bank regions
+~~~~~~~~~~~~
+
+Global placement was also tried with each staging bank's flops, its clock gates
+and every cell whose fanout ends only in that bank held to a rectangle around the
+bank's own macros (a region and group for each bank, released before the scan
+chains, with the bank's macros in its group because a region's placer sees only
+its own cells). Each rectangle took about 7,050 cells. Every trial started from a
+floorplan database at 4 to 10 threads:
+
+==========================  ==============  ===========================================  ==================
+global placement            floorplan       placer                                       after placement
+==========================  ==============  ===========================================  ==================
+timing-driven               run4            reverted to overflow 0.19 after a            +0.2 ps, 291
+                                            divergence                                   endpoints to repair
+timing-driven               run5            wirelength 1.29 to 3.09 m in the 40          5,902 slew misses,
+                                            iterations after the banks converged         legalization failed
+rough (overflow 0.2), then  run5            converged; the incremental pass found        -712.3 ps,
+incremental                                 every cell placed and did nothing            legalization failed
+not timing-driven           run5            reverted to overflow 0.13                    -138.7 ps,
+                                                                                         legalization failed
+timing-driven, virtual      run5            converged (1.10 m)                           -1,023.6 ps,
+resizer                                                                                  legalization failed
+timing-driven, one          run5            reverted to overflow 0.23                    repair at -112.6 ps
+reweighting                                                                              on 4,493 endpoints,
+                                                                                         stopped
+==========================  ==============  ===========================================  ==================
+
+Run4 without regions stood at -55.7 ps on 787 endpoints at the same point of its
+repair. Legalization failed on 4 to 37 cells, bank flops and repair buffers in
+the pin channels. By the placer's source a region's placer treats every site in
+its rectangle as usable, the macro keep-outs included, and two of the failing
+buffers sat at x = 161.2 and 161.3 um, inside the keep-out of channel B. In the
+first trial (run4's floorplan) each bank's write queue did move into its own
+rectangle:
+
+================================  =======================  =======================
+bank 3 ``entry_data`` (2,560)     run4                     first trial
+================================  =======================  =======================
+x (um)                            138.5 to 201.4           145.8 to 201.6
+y (um)                            54.1 to 320.1            79.2 to 130.8
+================================  =======================  =======================
+
+With this placer's region support the result depended on where the divergence
+check happened to revert, so the regions were withdrawn (commit 3b02dd5) and
+global placement is run4's again.
