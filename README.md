@@ -18,11 +18,13 @@ cyan and pink, egress brown; clock repeaters and gates black; macros dark grey).
 Figures from the runs named (records in `runs/`), on the commit given. The design is not signed off. Run `run3`
 takes the placed database of `run2` through the clock tree and routing to GDS with the flow of commits 4331a11 to
 bd4c9e3 and the RTL of commit 8f4562a. Run `run4` takes the frozen RTL (commit af345eb) from synthesis through the
-clock tree and global routing with the flow of commit 4123bda; it has not been routed in detail.
+clock tree and global routing with the flow of commit 4123bda; it has not been routed in detail, and run
+`run4-grt-ra` is its tree database routed globally again with resistance-aware layers. Run `run5` takes the RTL
+with go-back-N (commit b4c37fd) from synthesis with the flow of commit 3b02dd5 in a clean clone.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF (run3); global-route parasitics, `func`: setup -595.5 ps (TNS -177.4 ns), hold -363.2 ps at SS and -349.6 ps at FF (run4) | run3; run4 | bd4c9e3; 4123bda |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF (run3); global-route parasitics, `func`: setup -595.5 ps (TNS -177.4 ns), hold -363.2 ps at SS and -349.6 ps at FF (run4), and with resistance-aware layers setup -75.6 ps (TNS -5.0 ns), hold -30.0 ps at SS and -39.1 ps at FF (run4-grt-ra) | run3; run4; run4-grt-ra | bd4c9e3; 4123bda; e5167a2 |
 | core_clk insertion delay | at most 350 ps | 863 ps SS, 614 ps FF (routed, SPEF); 985 ps SS, 712 ps FF (tree, placement parasitics) | run3; run4 | bd4c9e3; 4123bda |
 | core_clk skew | at most 80 ps | 410 ps SS, 326 ps FF (routed, SPEF); 436 ps SS, 323 ps FF (tree) | run3; run4 | bd4c9e3; 4123bda |
 | regional gate clock pins | within 25 ps at SS and FF | 128 ps SS, 108 ps FF (routed, SPEF); 105 ps SS, 110 ps FF with the tree builder's clone of the bank 2 gate (tree) | run3; run4 | bd4c9e3; 4123bda |
@@ -57,10 +59,11 @@ review's row M2.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
-- Full-size RTL with every unit, frozen at commit af345eb. The self-checking testbench (written from the
-  specification) passes its eleven original runs; on those runs both mutant bars were met (26 of 30, 17 of 20
-  control, commit af345eb) and line and branch coverage were 99.2% and 99.1% (commit 87f8e5a). Coverage and
-  mutants run in CI.
+- Full-size RTL with every unit, frozen at commit af345eb, with one change since (go-back-N, commit b4c37fd). The
+  self-checking testbench (written from the specification) passes all twelve runs, among them `models`, which
+  drives the protocol models' counterexamples (design review, rows M1 to M5) against their fixed rules. Line and
+  branch coverage are 99.2% and 99.1% (commit b4c37fd), and the mutation check catches 26 of 30 and 17 of 20
+  control mutants (run `mutants-m2`, commit 3abf179). Coverage and mutants run in CI.
 - Reference model (`model/reference.py`) and generated cases (`tests/cases/`); Murphi models of the protocol and
   the control pipeline (`make model`).
 - Constraints for `func` and `shift`; synthesis with clock gates for register enables, arrays mapped one
@@ -74,7 +77,7 @@ Closed:
   `run3` the scan shift passes through all 16 chains and the SLVT share is 6.1%; on run `run4`'s placed netlist
   the scan shift and the four-state simulation pass.
 
-Open (listed in `signoff/pending`, figures in the records of runs `run3` and `run4`):
+Open (listed in `signoff/pending`, figures in the records of runs `run3`, `run4` and `run5`):
 - Run `run3` is the one routed layout. It has 10 router markers left (9 `Rect Only` on M5 of three trunk nets,
   whose wide rule also covered M5, and one M4 spacing marker at a control macro pin), and its timing is not
   met. Every `signoff run` group has been measured on it, in one full run and two `--only` runs: setup and
@@ -89,25 +92,26 @@ Open (listed in `signoff/pending`, figures in the records of runs `run3` and `ru
   of them in the constraint audit.
 - Run `run4` (the frozen RTL, flow of commit 4123bda) reached global routing with no overflow, but its timing
   on global-route parasitics is -595.5 ps setup and -363.2 ps hold at the slow corner, against -99.6 ps and
-  met hold on placement parasitics after the tree. The bank registers spread along every channel between the
-  macro columns instead of their own bank's channel (design review B5), so the bank write data and bank trees
-  run up to 200 um on thin layers. It was not routed in detail. The changes for the next pass are in its
-  record.
+  met hold on placement parasitics after the tree. Its long nets ran on M2 to M4. Routed globally again from
+  the same tree database with resistance-aware layer assignment (run `run4-grt-ra`), it misses setup by 75.6 ps
+  and hold by 39.1 ps, and the flow now takes that setting. Bank regions for global placement were tried six
+  times and withdrawn: this placer's region support diverged or left the channels over full (record
+  `runs/run5.rst`).
+- Run `run5` (RTL with go-back-N, flow of commit 3b02dd5, clean clone) was placed at -27.9 ps setup (slow
+  corner, ideal clocks) and its clock tree was being built when these figures were taken; it has not been
+  routed.
 - The clock tree misses every clock target (insertion 985 ps, skew 436 ps, gate spread 105 ps at the slow
   corner on run `run4`'s tree; 6 of 16 SRAM leads in range). The tree builder cloned the bank 2 gate; the gates now stay firm through it, and a scratch tree stage made no clone. Run
   `run4`'s tree repaired all hold in both modes on placement parasitics, where run `run3`'s left 11,791
   endpoints.
-- The bench run `models` drives the counterexamples of the protocol models (design review, rows M1 to M5)
-  against their fixed rules. Rows M1, M3, M4 and M5 pass. Row M2 fails, because the RTL keeps the old drop rule
-  instead of go-back-N, and an RTL change for it needs the `errors` case, the specification's row for cause 4
-  and the reference model to change with it. While a bench run fails, sign-off cannot run the mutant, coverage
-  and gate-level groups, so CI reports them open, and their last figures are those above.
 - In shift, the flow's timer sees only one clock edge at the 19,218 clock pins behind clock gates, since OpenSTA
   disables an ICG's rising arc once `scan_en` = 1 fixes its conditions. The project's unclocked-endpoint check
   lifts `scan_en` in shift (`FREE_PORTS`) and passes in both modes (run `run3` routed, run `run4` tree); the
   sign-off's own timing of the gates stands.
-- `make signoff` from a clean checkout has not been run: the flow takes about 5 hours and the sign-off run 3.5
-  more at this size, longer than one working session here.
+- `make signoff` from a clean checkout has not been run to its end: the flow takes about 5 hours and the
+  sign-off run 3.5 more at this size, longer than one working session here. Run `run5` is the first part of it
+  (a clean clone, stage by stage). `make signoff` now passes `--record`, so its full run writes
+  `runs/signoff.csv`.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
 
 ## Tools
