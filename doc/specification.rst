@@ -11,7 +11,7 @@ passed, and writes each passed block to the DMA engine as one AXI4 burst of eigh
 reported on a 64-bit completion link.
 
 The design is one flat level, ``hyrax_rxdp``, in ASAP7 with a 941 ps core clock
-(1.0625 GHz). It is planned at about 97,000 cells (section Floorplan, Cell count)
+(1.0625 GHz). It is planned at about 101,000 cells (section Floorplan, Cell count)
 and holds 19 SRAM macros. The ports, the packet, sideband and record formats, the
 registers, and what is seen at the ports when requests meet or a domain is reset
 are given in the interface specification (Hyrax-RXDP interface). This document
@@ -713,8 +713,10 @@ TRACKER_ENTRIES    cells     area um2    run
 
 Area includes the macros. 24 entries come nearest the architecture plan's 50,000
 cells, so the design uses 24, though no allowed value comes near the plan. With
-the clock gates of section Clocking the design synthesizes to 96,661 cells at 24
-entries (run ``run1``), and the planned size is about 97,000 cells.
+the clock gates of section Clocking the design synthesized to 96,661 cells at 24
+entries (run ``run1``). With arrays mapped one register per element (run
+``run4``, 98,703 cells) and go-back-N (run ``run5``, 100,743 cells) the planned
+size is about 101,000 cells.
 
 The plan counted about 13,700 ``core_clk`` flops, and synthesis gives 23,025.
 Most of the difference lies in the four bank regions, which hold 12,688 flops

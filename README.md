@@ -37,7 +37,7 @@ with go-back-N (commit b4c37fd) from synthesis with the flow of commit 3b02dd5 i
 | output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | mutants-land, test=latency | 8f4562a |
 | mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, all twelve runs | mutants-m2 | 3abf179 |
-| planned size | about 50,000 cells (the specification now plans about 97,000) | 98,703 cells at synthesis (run4); 98,289 at synthesis, 102,683 placed, 123,259 routed (run2, run3) | run4; run2, run3 | 4123bda; 8f4562a |
+| planned size | about 50,000 cells (the specification now plans about 101,000) | 100,743 cells at synthesis, 105,479 placed (run5); 98,703 at synthesis (run4); 123,259 routed (run3) | run5; run4; run3 | 3b02dd5; 4123bda; bd4c9e3 |
 | utilization at floorplan | 52% | 52.3% | run2 | 8f4562a |
 
 The die outline that 52% utilization gave is 223.722 um (east-west) by 355.860 um (north-south), 79,614 um2, with
@@ -129,8 +129,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 global placement, `signoff run --early` on the placed database and `flow/scripts/check_floorplan.py`. On this
-machine, from a fresh clone of commit dfdc4a1 with an empty HOME, `.ci/run` passed in 20 minutes (1,180 s); its
-bench, mutant and coverage checks end open, since the `models` run fails.
+machine, from a fresh clone of commit 3b02dd5 with an empty HOME, `.ci/run` passed in 24.6 minutes (1,476 s)
+while a 10-thread flow run shared the machine; its bench, mutant and coverage checks pass.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make synth`, `make gating`, `make floorplan`,
 `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`,
