@@ -122,3 +122,46 @@ y (um)                            54.1 to 320.1            79.2 to 130.8
 With this placer's region support the result depended on where the divergence
 check happened to revert, so the regions were withdrawn (commit 3b02dd5) and
 global placement is run4's again.
+
+Clock budget on run4's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run4's tree database was timed one corner a session, with the flow's M5 clock
+wire estimate and with the platform's clock wire estimate that the clock check
+uses (scratch scripts, 3 threads). The platform estimate reproduced run4's clock
+figures (984.5 / 711.8 ps insertion, 436.1 / 322.8 ps skew). The latest sink of
+each group splits as follows at the slow corner with the M5 estimate (ps):
+
+====================  ====  =====  ======  =========  ====  ===========  ====  =====  ====  =====
+sink                  root  trunk  branch  pad, gate  gate  tree, pad    en.   tree   leaf  total
+====================  ====  =====  ======  =========  ====  ===========  ====  =====  ====  =====
+bank 0 write queue    43    124    68      111        55    60 + 83      24    93     62    722
+bank 3 write queue    43    124    128+74  0          68    67 + 56      24    119    91    793
+arbiter               43    124    118     n/a        n/a   206 + 183    n/a   n/a    77    750
+integrity pipeline    43    124    113     62         47    146 + 132    n/a   n/a    68    735
+port register         43    124    118     n/a        n/a   124 + 82     24    127    108   749
+====================  ====  =====  ======  =========  ====  ===========  ====  =====  ====  =====
+
+(root: port to the clock mux output; branch: the branch's repeaters, with a
+repair buffer for bank 3; pad: delay stages; en.: the register-enable gate.)
+
+- The tree holds 868 delay stages of about 27 ps: 11 ahead of the regional gates,
+  828 in the trees and 29 on the SRAM clocks. Every flop path has at least two,
+  153 ps on average, most where no enable gate and its tree add depth (ungated
+  191 ps, integrity 196 ps).
+- The tree builder's clone of the bank 2 gate drives 15 flops without a tree,
+  whose clocks arrive at 548 ps (platform estimate), hundreds of ps ahead of the
+  rest. Without those 15 flops the skew is 275 ps at the slow corner. The gates now stay firm
+  through the tree builder.
+- The five gates sit 24 to 169 um from the taps that the script set, further than
+  legalization moved any cell (18.1 um); what moved them was not traced.
+- The two estimates differ by 169 ps on the latest sink and by 49 ps on the gate
+  spread.
+
+From buffered chains timed in the same session (best 0.42 to 0.51 ps/um on M5 to
+M7 at the slow corner, BUFx24 no better), the root mux, about 345 um to the
+farthest leaf, two gates and one tree level give an estimated floor of 300 to 330
+ps at the slow corner. The 350 ps target therefore leaves little room for delay
+stages: the next tree has to balance by building the gated and ungated branches
+to equal depth, with taps at their flops' centres and shallow trees under the
+enable gates, instead of padding the early ones.
