@@ -30,6 +30,8 @@ coverage-m2   bench        b4c37fd         n/a       n/a        n/a         n/a 
 mutants-m2    bench        3abf179         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
 run4-regions  placement    af345eb         +0.2      0          not run     n/a   not run   41,065    104,551    run5
 run4-grt-ra   global rt.   af345eb         -75.6     -5.03      -39.1       0     not run   42,842    118,968    run5
+run5-place    placement    b4c37fd         -27.9     -2.26      not run     n/a   not run   41,101    105,479    run5
+run5-cts      clock tree   b4c37fd         -183.4    -3.53      -2.1        n/a   not run   42,732    119,654    run5
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

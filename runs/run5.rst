@@ -9,6 +9,55 @@ layers with the nets' resistance in view (``ENABLE_RESISTANCE_AWARE``). The tria
 below on run4's databases decided it. Bank regions for global placement were
 tried as well and withdrawn.
 
+Synthesis and placement
+-----------------------
+
+Synthesis gave 100,743 cells (run4: 98,703), and the gating check 67.7% of the
+``core_clk`` flops (15,820 of 23,362) and 16 of 16 staging macros behind a
+regional gate. Global placement took 9.9 minutes. Placement repair found 1,137
+failing endpoints and left::
+
+   slow: setup WNS -27.9 ps, TNS -2264.8 ps
+   fast: setup WNS 195.4 ps, TNS 0.0 ps
+
+with 105,479 cells (run4: -47.1 ps, 103,048 cells). The four-state simulation
+(8 control outputs known from 40 ns into reset) and the scan shift (16 chains of
+at most 1,465 flops, 1,593 shift cycles) pass on the placed netlist.
+
+Clock tree
+----------
+
+The tree stage took 89 minutes and the ``shift`` hold session about 7 more. The
+regional gates stayed firm, and the tree builder made no clone of them. Setup
+repair left 190 of 1,661 failing endpoints at -112.2 ps, hold repair then
+inserted 5,247 buffers, and the
+``shift`` session 1,878 more with ``scan_clk`` delayed 23 stages into the mgmt
+clock mux (``shift`` hold -146.2 to +21.6 ps at the slow corner, -93.0 to +8.0
+ps at the fast one). On placement parasitics (both corners, ``func``)::
+
+   slow: setup WNS -183.4 TNS -3529.6 hold WNS 16.6 TNS 0.0
+   fast: setup WNS  75.6 TNS    0.0 hold WNS -2.1 TNS -11.2
+
+The worst setup endpoint is again the ``ENA`` pin of the W output register's
+gate (``_171182_``): ``dma_wready`` arrives 470 ps after the port registers'
+mean clock (640.3 ps), while the gate's own clock pin sits at 328.0 ps, at the
+top of its tree. Two hold buffers on the input take 75 ps of it. The next
+misses are ``ing_tready`` from ``ing_tkeep`` (-112.6 ps, five hold buffers on
+the input) and two arbiter and egress flops (-72.8 ps).
+
+=========================================  ===================  ===================
+clock figure (``make clock-figures``)      run4                 run5
+=========================================  ===================  ===================
+insertion, slow / fast                     984.5 / 711.8 ps     950.7 / 709.6 ps
+skew, slow / fast                          436.1 / 322.8 ps     281.8 / 285.8 ps
+gate clock pin spread, slow / fast         104.8 / 110.0 ps     80.9 / 70.7 ps
+staging SRAM leads in 20 to 40 ps          6 / 6 of 16          2 / 3 of 16
+=========================================  ===================  ===================
+
+Bank 3's macros lead their flops by 59 to 71 ps and banks 0 and 2 by -4 to 15
+ps at the slow corner. ``make vt-share`` gave 8.5% SLVT of 119,654 cells, and
+``make unclocked`` passed in both modes.
+
 Trials on run4's databases
 --------------------------
 
