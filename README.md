@@ -25,12 +25,12 @@ with go-back-N (commit b4c37fd) from synthesis with the flow of commit 3b02dd5 i
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF (run3); global-route parasitics, `func`: setup -595.5 ps (TNS -177.4 ns), hold -363.2 ps at SS and -349.6 ps at FF (run4), and with resistance-aware layers setup -75.6 ps (TNS -5.0 ns), hold -30.0 ps at SS and -39.1 ps at FF (run4-grt-ra) | run3; run4; run4-grt-ra | bd4c9e3; 4123bda; e5167a2 |
-| core_clk insertion delay | at most 350 ps | 863 ps SS, 614 ps FF (routed, SPEF); 985 ps SS, 712 ps FF (tree, placement parasitics) | run3; run4 | bd4c9e3; 4123bda |
-| core_clk skew | at most 80 ps | 410 ps SS, 326 ps FF (routed, SPEF); 436 ps SS, 323 ps FF (tree) | run3; run4 | bd4c9e3; 4123bda |
-| regional gate clock pins | within 25 ps at SS and FF | 128 ps SS, 108 ps FF (routed, SPEF); 105 ps SS, 110 ps FF with the tree builder's clone of the bank 2 gate (tree) | run3; run4 | bd4c9e3; 4123bda |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 0 of 16 staging macros in range at SS, 4 at FF (routed, SPEF); 6 of 16 at SS and FF (tree) | run3; run4 | bd4c9e3; 4123bda |
-| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,360), 16 of 16 | run4 (synthesis) | 4123bda |
-| SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed); 9.0% of 117,865 (tree) | run3; run4 | bd4c9e3; 4123bda |
+| core_clk insertion delay | at most 350 ps | 863 ps SS, 614 ps FF (routed, SPEF); 950.7 ps SS, 709.6 ps FF (tree, placement parasitics) | run3; run5 | bd4c9e3; 3b02dd5 |
+| core_clk skew | at most 80 ps | 410 ps SS, 326 ps FF (routed, SPEF); 281.8 ps SS, 285.8 ps FF (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
+| regional gate clock pins | within 25 ps at SS and FF | 128 ps SS, 108 ps FF (routed, SPEF); 80.9 ps SS, 70.7 ps FF (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 0 of 16 staging macros in range at SS, 4 at FF (routed, SPEF); 2 of 16 at SS, 3 at FF (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
+| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,362), 16 of 16 | run5 (synthesis) | 3b02dd5 |
+| SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed); 8.5% of 119,654 (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
 | static IR drop | at most 3% per rail | sign-off's `ir` group passes (2 of 2 items); 1.62% (11.3 mV) with sources at the chip's M8 crossings and the workload's 143.7 mW (`make ir-chip-feed`) | run3 | bd4c9e3 |
 | line and branch coverage | at least 90% each | 99.2% lines (1,530 of 1,542), 99.1% branches (640 of 646), all twelve runs | coverage | b4c37fd |
 | input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
@@ -98,12 +98,14 @@ Open (listed in `signoff/pending`, figures in the records of runs `run3`, `run4`
   times and withdrawn: this placer's region support diverged or left the channels over full (record
   `runs/run5.rst`).
 - Run `run5` (RTL with go-back-N, flow of commit 3b02dd5, clean clone) was placed at -27.9 ps setup (slow
-  corner, ideal clocks) and its clock tree was being built when these figures were taken; it has not been
-  routed.
-- The clock tree misses every clock target (insertion 985 ps, skew 436 ps, gate spread 105 ps at the slow
-  corner on run `run4`'s tree; 6 of 16 SRAM leads in range). The tree builder cloned the bank 2 gate; the gates now stay firm through it, and a scratch tree stage made no clone. Run
-  `run4`'s tree repaired all hold in both modes on placement parasitics, where run `run3`'s left 11,791
-  endpoints.
+  corner, ideal clocks); after its tree, setup is -183.4 ps at the slow corner, most of it at the W output
+  register gate's enable, which `dma_wready` drives, and hold -2.1 ps at the fast corner, on placement
+  parasitics. Its global routing was running when these figures were taken; it has not been routed in detail.
+- The clock tree misses every clock target (insertion 950.7 ps, skew 281.8 ps, gate spread 80.9 ps at the slow
+  corner on run `run5`'s tree; 2 of 16 SRAM leads in range). The tree builder made no clone of a regional gate
+  there; on run `run4`'s tree the 15 flops behind such a clone alone raised the skew from 275 to 436 ps. A study of run `run4`'s tree (run5 record) found 868 delay
+  stages, 153 ps on the average flop path, and estimates a floor of 300 to 330 ps for the present architecture,
+  so the next tree has to balance by depth rather than by padding.
 - In shift, the flow's timer sees only one clock edge at the 19,218 clock pins behind clock gates, since OpenSTA
   disables an ICG's rising arc once `scan_en` = 1 fixes its conditions. The project's unclocked-endpoint check
   lifts `scan_en` in shift (`FREE_PORTS`) and passes in both modes (run `run3` routed, run `run4` tree); the
