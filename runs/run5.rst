@@ -214,3 +214,26 @@ ps at the slow corner. The 350 ps target therefore leaves little room for delay
 stages: the next tree has to balance by building the gated and ungated branches
 to equal depth, with taps at their flops' centres and shallow trees under the
 enable gates, instead of padding the early ones.
+
+Global route
+------------
+
+Global routing started from the tree database at 20:08 (``make global-route``,
+10 threads). Pin access took 619 seconds. The scan enable tree (477 leaf and 24
+branch buffers and a root for 23,579 pins) and the electrical repair with the
+mode pins free (257 slew and 1 capacitance violations, 536 buffers) came first.
+Global routing needed more than run4's 21 extra iterations to clear its
+overflow. At the 29th it disabled the trunk's wide rule on one net::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_2_clk
+
+and began a second round of extra iterations. The stage was stopped in the third
+iteration of that round, after 94 minutes, because the working session ended;
+the tree database stays, and the next session starts with ``make
+global-route``. Why this placement routes with more congestion than run4's was
+not analysed: run4's and the resistance-aware trial both cleared their overflow
+in 21 iterations from run4's placement.
+
+The layout picture of the tree database (``runs/pictures/run5_tree.png``, cells
+by unit, clock cells black) shows the banks' registers again along all the
+channels, as in run4.

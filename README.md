@@ -100,7 +100,8 @@ Open (listed in `signoff/pending`, figures in the records of runs `run3`, `run4`
 - Run `run5` (RTL with go-back-N, flow of commit 3b02dd5, clean clone) was placed at -27.9 ps setup (slow
   corner, ideal clocks); after its tree, setup is -183.4 ps at the slow corner, most of it at the W output
   register gate's enable, which `dma_wready` drives, and hold -2.1 ps at the fast corner, on placement
-  parasitics. Its global routing was running when these figures were taken; it has not been routed in detail.
+  parasitics. Its global routing needed more than 30 extra iterations, dropped the trunk's wide rule on one
+  net and was stopped in a second round when the working session ended; it has not been routed.
 - The clock tree misses every clock target (insertion 950.7 ps, skew 281.8 ps, gate spread 80.9 ps at the slow
   corner on run `run5`'s tree; 2 of 16 SRAM leads in range). The tree builder made no clone of a regional gate
   there; on run `run4`'s tree the 15 flops behind such a clone alone raised the skew from 275 to 436 ps. A study of run `run4`'s tree (run5 record) found 868 delay
