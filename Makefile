@@ -130,12 +130,12 @@ ir-chip-feed: $(RESULTS)/6_final.gds
 	openroad -exit -no_init -python flow/scripts/chip_feed.py $(RESULTS)/6_final.odb $(RESULTS)/chip_feed.toml
 	signoff run signoff/hyrax_rxdp_chip_feed.toml -j $(NUM_CORES) -D flow=$(RESULTS) --only power,ir --out $(WORK)/signoff/chip_feed
 
-# the whole sign-off, recorded in runs/signoff.csv, and the project's own checks on the final layout, each run even
-# when another fails
+# the whole sign-off, recorded in runs/signoff.csv, and the project's own checks on the final layout with the finish's
+# extracted parasitics, each run even when another fails
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D flow=$(RESULTS) --record --out $(WORK)/signoff/full || status=1; \
-	$(MAKE) -k clock-figures vt-share unclocked scan-shift four-state ir-chip-feed || status=1; \
+	$(MAKE) -k clock-figures vt-share unclocked scan-shift four-state ir-chip-feed CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 include flow/checks.mk
