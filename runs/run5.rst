@@ -230,9 +230,19 @@ overflow. At the 29th it disabled the trunk's wide rule on one net::
 and began a second round of extra iterations. The stage was stopped in the third
 iteration of that round, after 94 minutes, because the working session ended;
 the tree database stays, and the next session starts with ``make
-global-route``. Why this placement routes with more congestion than run4's was
-not analysed: run4's and the resistance-aware trial both cleared their overflow
-in 21 iterations from run4's placement.
+global-route``.
+
+The overflow sits in one place in both runs. At the fifth extra iteration, 800
+gcells overflowed in run5 against 326 in run4, nearly all of them in the
+horizontal direction and between x = 120 and 180 um, over channel B (151.9 to
+161.9 um) and the macro column west of it, over the whole height of the macro
+array (``congestion-5.rpt``). Channel B holds the pins of bank 1's macros and,
+in the south, those of bank 3's west pair. The placer put 53% of bank 1's
+3,172 flops and 39% of bank 3's between x = 140 and 160 um (run4: 57% and 33%),
+so the nets between these registers and the macros of the other channels cross
+the macro columns on the few horizontal tracks above them. This is the design
+review's finding B5, which the withdrawn region trials were meant to cure
+(flops counted by x on the placed databases of both runs).
 
 The layout picture of the tree database (``runs/pictures/run5_tree.png``, cells
 by unit, clock cells black) shows the banks' registers again along all the
