@@ -105,6 +105,13 @@ utl::info FLW 952 "electrical repair with scan_en and scan_mode free done"
 detailed_placement
 check_placement
 
+# Global routing capacity
+# The platform keeps 25% of every layer's tracks back from global routing. With it, run6's global routing ended
+# after two rounds of 30 extra iterations (87 minutes) with 5 gcells still over capacity, all in the horizontal
+# layers over channel B, and stopped (GRT-0116, whose warning GRT-0704 advises a smaller adjustment), while the
+# layers were 30.5% used overall. The detailed router takes the last crowding.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+
 # No repair after global routing. With the first tree's skew, hold repair on global-route parasitics fixed about
 # 25 of 7,028 endpoints a minute, so the routed ECO repairs instead, on extracted parasitics.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
