@@ -22,12 +22,6 @@ techmap -map $::env(LATCH_MAP_FILE)
 # register enables become clock gates
 # ASAP7 has no enable flop, so each held register bit costs two cells of feedback mux. A kit ICG per enable group
 # replaces them. SE is tied low here and joined to scan_en after the floorplan, with the scan swap.
-# Port registers keep their enables as logic and hang on the ungated branch, as the clock plan has them: a gate's
-# enable from a port arrives at the port budget, while the gate's clock pin sits at the top of its own tree. The W
-# output register's gate, enabled from dma_wready, was the worst setup endpoint after the tree in run5 and run6
-# (-183.4 and -99.6 ps). Registers that drive an output port or take an input port directly are left out.
-# Their enables become feedback muxes before the gates are made.
-dffunmap -ce-only o:* %ci1 i:* %co1 %u {t:$_*DFF*E*} %i
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # flops and logic
