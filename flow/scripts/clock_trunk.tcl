@@ -4,10 +4,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Clock wires are estimated with the platform's clock wire model, which the clock check uses too. The M5 estimate
-# that the flow used before put the latest flop of a trial tree about 200 ps earlier than the check did, so the tree was
-# balanced on one picture and judged on another; on run3's routed layout the platform model had come within 5 ps of
-# the extracted insertion delay at the slow corner (run6 record).
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's average layer.
+set_wire_rc -clock -layer M5
 
 proc clock_point {block x y} {
   set dbu [$block getDbUnitsPerMicron]

@@ -15,8 +15,9 @@ set_propagated_clock [all_clocks]
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-# as in clock_trunk.tcl: the platform's clock wire model
 source $::env(PLATFORM_DIR)/setRC.tcl
+# as in clock_trunk.tcl: clock wires on M5
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
