@@ -1,0 +1,196 @@
+Run run6: the first full pass of the go-back-N RTL
+==================================================
+
+``make signoff`` in a clean clone of commit 9741d5c (RTL b4c37fd, the flow of
+commit 3b02dd5 with the ``make signoff`` change of ee1b1f1), with the build
+folder empty at the start. The stages ran as ``make synth`` (8 threads), ``make
+place`` (12 threads) and then ``make signoff NUM_CORES=11``, which built the rest
+and ran the sign-off. The machine was new, so nothing of run5's build was left.
+
+Synthesis, placement and tree
+-----------------------------
+
+Every figure up to the tree equals run5's: 100,743 cells at synthesis, placement
+at -27.9 ps (TNS -2,264.8 ps) at the slow corner and +195.4 ps at the fast one,
+and the same tree (21 trunk repeaters, 124 ``core_clk`` trees balanced with 794
+delay repeaters, gate clock pins at 288.6 to 331.6 ps on the flow's estimate).
+Repair after the tree again stopped at -99.6 ps on the W output register gate's
+enable (``_171182_/ENA``), and hold repair inserted 5,247 buffers in ``func`` and
+1,878 in ``shift``. The stages took 2 minutes (synthesis), 1 (floorplan), 7
+(placement) and 35 (tree), against about 25 and 89 minutes for the same stages in
+run5's session.
+
+Tree trials on this placement
+-----------------------------
+
+The tree stage was run without its repair on copies of the placed database
+(scratch driver that sources the flow's two clock scripts around
+``clock_tree_synthesis``, 4 threads each, about 15 minutes each), and each tree
+was measured with ``make clock-figures`` on placement parasitics (the check's own
+clock wire model):
+
+==========================  ===============  ===============  ==============  ==========  ===========
+trial                       insertion SS/FF  skew SS/FF       gate spread     SRAM leads  delay
+                                                              SS/FF           SS/FF       repeaters
+==========================  ===============  ===============  ==============  ==========  ===========
+flow as run6 (M5 estimate)  988.2 / 722.1    282.0 / 286.2    80.8 / 70.7     2 / 3       794
+gate copies (M5)            935.3 / 680.5    199.9 / 227.9    80.9 / 70.8     4 / 3       2,979
+gate copies, ungated split  995.3 / 725.8    214.2 / 242.7    65.9 / 75.6     4 / 4       3,779
+W gate copies only (M5)     988.2 / 722.1    282.0 / 286.2    80.8 / 70.7     2 / 3       904
+flow, platform estimate     972.4 / 710.2    201.5 / 220.7    34.0 / 40.7     9 / 2       1,110
+gate copies, platform       1,049.0 / 719.1  157.8 / 161.6    34.0 / 40.9     8 / 6       5,003
+==========================  ===============  ===============  ==============  ==========  ===========
+
+- Gate copies: every register-enable gate with more than 64 sinks, or with sinks
+  spread over more than 36 um, was copied once per location cluster of its sinks
+  (543 copies of 118 gates), each copy driving its own cluster.
+- Ungated split: the ungated sinks were split at the median of the longer side,
+  twice, and each quarter got its own branch and tap.
+- W gate copies only: the copies were made only for gates whose enable a data
+  input port reaches (31 copies, 27 of them of the W output register's gate).
+  Without repair that gate's enable, now one net to 28 gates along the west edge,
+  arrived at 2.6 ns, so the trial says nothing about the gate's setup; it was
+  not pursued.
+- Platform estimate: the flow's two clock scripts used the platform's clock wire
+  model, which the check uses, instead of an M5 estimate. On the flow's own M5
+  estimate the first trial's latest flop came out about 200 ps earlier than on
+  the check's model, so the tree had been balanced on one picture and judged on
+  another. Balanced on the check's model the skew fell by 80 ps, the gate spread
+  by 47 ps and 9 of 16 SRAM leads came into range at the slow corner.
+
+Before balancing, the latest trees were the banks' write queue gates (529 flops
+each, clock pins at 380 to 460 ps, their own trees 200 to 270 ps deep over the
+channels), the ungated tree (4,172 flops, 519 to 568 ps) and the integrity
+pipeline's flops (486 to 550 ps); every flop sat between 357.5 and 731.3 ps on the
+M5 estimate. Copies shortened the gates' own trees (each copy's flops within
+about 7 ps), but the regional trees that reach the copies got deeper, and
+balancing 667 trees to the latest took up to 5,003 delay repeaters. The flow
+took the platform model (commit bf3f6cf) and left the copies out, for their
+repeater count in channels that already congest global routing. Once run6 was
+routed, its extracted tree (below) showed the M5 estimate to be the nearer one,
+and the platform model was taken back out (commit ba0edab).
+
+Global routing, first attempt
+-----------------------------
+
+Global routing (``do-5_1_grt``, 11 threads) ran two rounds of 30 extra
+iterations. In the first, at the 29th iteration, it disabled the trunk's wide rule
+on ``clock_trunk_2_clk`` (GRT-0273) and began again; in the second the
+overflowing gcells fell from 148 (5th iteration) to 99, 22 and 19 (20th), and it
+stopped after 87 minutes with 5 gcells over capacity::
+
+   M2  27.57%  1 / 0 / 1      M4  24.48%  1 / 0 / 2      M6  25.93%  1 / 0 / 2
+   Total 30.48%, max H / max V / total overflow 3 / 0 / 5, 1,892,508 um
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow was horizontal, where run5's had been (channel B and the macro
+column west of it). The platform keeps 25% of each layer's tracks back from global
+routing; the hook before global routing now sets 15% (commit dcacf62, taken into
+this clone as 6cc7f52), and the stage was run again from the same tree database.
+
+Global routing, second attempt, and detailed routing
+----------------------------------------------------
+
+With 15% of the tracks kept back, global routing (18 minutes, pin access
+included) cleared its overflow in 12 extra iterations, with no change to the
+trunk's wide rule: 24.45% of the capacity used, 1,688,660 um of guides (against
+1,892,508 um at 25%), no antenna violation. Timing was not measured on its
+parasitics. Detailed routing (47 minutes, 11 threads, peak 24.6 GB) went from
+58,301 violations after the first iteration to 13,221 after the second and 1
+from the 27th iteration on, and stopped at the 30th as bounded: one M4 spacing
+marker at a pin of the parked-identity macro
+(``u_control.u_block_tracker.u_parked.u_macro``, net ``identity_rdata[0]``), as
+in run3. Antenna repair found nothing. 1,454,094 um of wire and 1,547,970 vias.
+
+The ECO stage measured the routed database (extracted parasitics, both corners,
+``func``, the flow's session)::
+
+   before slow: setup WNS -120.3 ps, TNS -13117.6 ps, hold WNS -8.7 ps
+   before fast: setup WNS 129.9 ps, TNS 0.0 ps, hold WNS -23.5 ps
+
+and left them, since ``ECO_REPAIR`` is 0. The finish wrote the GDS: 120,692
+standard cells, 42,928 um2 of cells and macros without fill.
+
+Against run3's routed layout (-186.6 ps setup, -291.9 ps hold at the slow
+corner, the same session's figures) the hold misses nearly vanished. The tree
+(every tree balanced instead of the regions' means), the hold repair and the
+global routing (resistance-aware) all differ between the two passes; which of
+them made the difference was not traced.
+
+The ECO repair session was then tried twice by hand on copies of this routed
+database (``ECO_STEP=repair``, ``ECO_REPAIR=1``, scratch folder, 4 threads),
+with two changes to ``eco.tcl`` that were not kept:
+
+- setup repair without buffering or gate cloning (sizing, pin and threshold
+  voltage swaps only): hold repair inserted 2 buffers (RSZ-0064, not all hold
+  checks within the 8 ps margin), and setup repair stopped at once with
+  RSZ-0074 (no global route tree for net ``_042066_``), as on run3;
+- placement estimates and then the extracted SPEF read again after
+  ``global_route -start_incremental``: the same 2 buffers and the same
+  RSZ-0074.
+
+Once incremental global routing is started, the resizer estimates every net that
+it looks at from global route trees, and a routed database read back has none.
+The ECO stage keeps measuring only.
+
+Clock tree on the routed layout
+-------------------------------
+
+``make clock-figures`` with the finish's SPEF (``6_final.spef``), ``make
+vt-share`` and ``make unclocked`` on the final database:
+
+=============================================  =========  =========  ==========
+figure                                         slow       fast       target
+=============================================  =========  =========  ==========
+insertion from ``core_clk``, max               711.9 ps   468.6 ps   350 ps
+skew over 23,362 ``core_clk`` flops            205.8 ps   125.8 ps   80 ps
+spread of the five gate clock pins             41.9 ps    22.5 ps    25 ps
+staging SRAM leads within 20 to 40 ps          10 of 16   13 of 16   16 of 16
+SLVT share of 120,692 standard cells           8.5%                  25%
+=============================================  =========  =========  ==========
+
+The gate clock pins arrive at 217.1 ps (bank 3) to 259.1 ps (integrity) at the
+slow corner, and the regions' flop means at 580.1 ps (ungated) to 642.9 ps
+(bank 1). The same tree read 988.2 ps of insertion on the check's placement
+estimate (the trial without repair) and about 785 ps on the flow's M5 estimate,
+so the routed clock is faster than both estimates, and nearer the M5 one: the
+resistance-aware global routing put the long clock nets on the upper layers.
+The unclocked check passes in ``func`` and ``shift``. The scan shift passes on
+the routed netlist (16 chains of at most 1,465 flops, 1,593 shift cycles), and
+the four-state simulation passes (8 control outputs known from 40 ns into reset
+to 400 ns after release).
+
+The routed layout (``runs/pictures/run6_routed.png``, cells by unit, clock cells
+black) shows each bank's registers along every macro channel again (design
+review B5), and the flow's congestion picture of the finish
+(``final_congestion.webp.png`` in the build's reports, not committed) puts the
+highest use in the two corridors between the macro rows and in channel B.
+
+Runs run7 and run8: tree stage of two flow changes
+--------------------------------------------------
+
+Two copies of this clone took the next flow changes from run6's placed database
+(run7) and from synthesis (run8), at 4 threads each beside run6's routing:
+
+- run7, commit bf3f6cf (the platform's clock wire model in the flow's clock
+  scripts): its tree equals the trial "flow, platform estimate" above (1,110
+  delay repeaters). Its setup repair started at -142.2 ps on the W output
+  register gate's enable and stood there (TNS -7.6 ns) after 1,590 iterations,
+  when it was stopped to give run6's detailed routing the cores.
+- run8, commit d9c784d: synthesis left port registers off the clock gates (their
+  enables as feedback muxes), as the clock plan hangs port registers on the
+  ungated branch; 101,470 cells, 121 clock gates, gating coverage unchanged at
+  67.7%, and ``signoff run --early`` passed on its placement (5 groups). Placement
+  gave -39.6 ps (TNS -16.8 ns). After the tree, setup repair ended at -153.7 ps
+  (TNS -12.1 ns) on ``u_writeout.u_egress.dma_wdata[104]``: ``dma_wready`` now
+  selects 514 feedback muxes along the west edge, and its buffer tree costs more
+  than the gate's early clock pin did. Hold repair was stopped with setup known.
+  The change was reverted (commit d6490bf); the W output register keeps its gate.
+
+The gate's miss therefore stays: with the enable arriving at the port budget
+(470 ps after the port registers' mean clock in run5) and 514 flops to reach,
+neither a gate at the top of its tree nor a mux select tree fits the 941 ps
+period at the slow corner. What would fit needs a change to the egress path,
+such as a register stage between ``dma_wready`` and the W output register
+(a skid buffer), which is an RTL change and has not been made.
