@@ -32,9 +32,13 @@ run4-regions  placement    af345eb         +0.2      0          not run     n/a 
 run4-grt-ra   global rt.   af345eb         -75.6     -5.03      -39.1       0     not run   42,842    118,968    run5
 run5-place    placement    b4c37fd         -27.9     -2.26      not run     n/a   not run   41,101    105,479    run5
 run5-cts      clock tree   b4c37fd         -183.4    -3.53      -2.1        n/a   not run   42,732    119,654    run5
+run6          routed       b4c37fd         -147.3    -13.78     -17.7       0     1         42,928    120,692    run6
+run8-cts      clock tree   b4c37fd         -153.7    -12.1      not run     n/a   not run   n/a       n/a        run6
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
 decided something are recorded in latency. From the clock tree on, timing has
 propagated clocks, hold is over both corners, and the RTL column names the RTL
-that the layout was made from.
+that the layout was made from. Run6's routed row is the sign-off's timing (``signoff run``, extracted
+parasitics, worst hold over both corners in ``func``) and the router's markers; run8-cts is its tree's setup
+repair alone (ungated port registers, commit d9c784d, reverted).

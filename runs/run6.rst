@@ -167,6 +167,77 @@ review B5), and the flow's congestion picture of the finish
 (``final_congestion.webp.png`` in the build's reports, not committed) puts the
 highest use in the two corridors between the macro rows and in channel B.
 
+Sign-off
+--------
+
+``make signoff`` then ran the whole ``signoff run`` with ``--record`` (``-j 11``,
+63 minutes, the constraint audit 60 of them) on the final layout, with the
+pending list of the clone's commit, and the project's checks after it. The
+tool's last line::
+
+   SIGNOFF FAIL hyrax_rxdp (not signed off): 22 passed; failed: gatesim, drc,
+   slack, electrical, record; open: routing, clocks; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+Passing: lock, size, structure, placement, design, bench, crossings, coverage,
+equiv, grid, parasitics, corners, lvs, power, macros, mutants, ir, rtl (7 of 7,
+the arrays now paired by name), exceptions, constrained, sdc and goals. The
+failing items, as printed (shortened)::
+
+   fail pending/*: nothing fails under the pending row hyrax_rxdp:gatesim (and the
+        rows for removal, output hold, capacitance, port buffers, M5.W.3 and record)
+   fail setup/func/SS: -0.14725 ns, dma_wready to _171182_/ENA; 839 of 49385
+        endpoints miss, by 13.78 ns in all                               [open]
+   fail hold/func/SS: -0.008655 ns, u_writeout.u_arbiter.input_lanes[7] to
+        u_writeout.g_bank[0].u_bank.entry_lanes[23]; 10 of 49331          [open]
+   fail hold/func/FF: -0.017696 ns, u_writeout.u_arbiter.input_data[64] to bank 0
+        macro 0 wd_in[64]; 95 of 49331                                    [open]
+   fail hold/shift/SS: -0.077479 ns, reg_wdata[26] to
+        u_reg_port.held_wdata[26]; 62 of 49383                            [open]
+   fail slew/func/SS: 520 pins over; worst u_writeout.g_bank[3].u_bank.
+        entry_data[1548]/SI 0.6569 ns (at most 0.32)                      [open]
+   fail rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer multiple
+        of its minimum width' at (163.80, 126.48), (163.89, 126.48), (55.76, 156.24)
+        and 3 more
+   fail rules/Metal_Spacing/M4: 1, u_control.u_block_tracker.u_parked.u_macro and
+        identity_rdata[0] at 75.020 198.744 um                            [open]
+   fail port_skew/func/SS/core_clk: 0.1014 ns (at most 0.04705),
+        u_writeout.u_egress.dma_wdata[147]/CLK at 0.473, mean 0.5744; 531 of 1396
+        port registers over                                               [open]
+   fail slew/func/TT: 110.3 ps (at most 60), u_writeout.g_bank[2].u_bank.
+        entry_data[57]/CLK; 2 of 23452 pins over                          [open]
+
+``gatesim`` passed every other item: the gate-level bench runs on this netlist,
+and ``record`` wrote its 17 figures to ``runs/signoff.csv`` (setup slack
+-0.147 ns, hold slack -0.077 ns, 146.45 mW, 1,454,090 um of wire, bench input
+0.9851 and output 0.931 beats a cycle, 13 cycles of latency). The pending list
+now drops the rows that nothing fails under, and the M6.W.3 markers have their
+own row. The same DRC deck ran on 166 of the die's 828 windows.
+
+What the next pass does about each class:
+
+- setup: the worst path of each group at SS in ``func`` is the W output
+  register gate's enable (-147.2 ps), ``ing_tkeep[43]`` into ``ing_tready``
+  (-123.7 ps), bank 3's ``head_select[1]`` into a bank 3 macro (-66.5 ps) and
+  ``ing_tuser[33]`` into the ingress ``beat_words`` (-66.3 ps). The gate needs a
+  change to the egress path, since neither the gate nor a mux select tree fits
+  (run8 below); the two ingress paths start at input ports and were not traced
+  further; bank 3's path runs from its head select register to a south macro,
+  with bank 3's registers spread along all channels (design review B5);
+- hold: 10 to 95 endpoints in ``func`` within 18 ps and the register port's
+  ``reg_wdata`` inputs in ``shift``; a hold repair after global routing on
+  global-route parasitics, since the routed ECO's repair cannot run (RSZ-0074);
+- slew: electrical repair once more after global routing, on the scan chain
+  wires and the long nets that the detailed routes made;
+- clock figures and port skew: the W output register's flops sit 101 ps ahead of
+  the port registers' mean behind their gate, and each bank's registers lie
+  along all channels (design review B5);
+- DRC: the trunk's rule with an odd width factor, or spacing alone, on M6; the
+  M4 marker at the parked-identity macro pin, by a routing blockage or pin
+  access setting there;
+- gating, Vt, IR, LVS, antenna: pass (the kit has no antenna rules in sign-off;
+  the router's antenna repair found nothing).
+
 Runs run7 and run8: tree stage of two flow changes
 --------------------------------------------------
 

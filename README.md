@@ -7,11 +7,12 @@ each passed block to the DMA engine as one AXI4 burst of eight 64-byte beats. Fa
 on a completion link. The block is one flat level, `hyrax_rxdp`, in ASAP7 at 1.0625 GHz (941 ps), with 19 SRAM
 macros, taken from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-<img src="runs/pictures/routed_small.png" alt="routed layout of run run3: staging macros east, control and integrity logic west" width="179">
+<img src="runs/pictures/run6_routed_small.png" alt="routed layout of run run6: staging macros east, control and integrity logic west" width="180">
 
-Routed layout of run `run3` (cells coloured by unit: integrity orange, control green, banks 0 to 3 blue, violet,
-cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). Larger pictures are in
-`runs/pictures/routed.png` and, drawn from the GDS, `runs/pictures/routed_gds.png`.
+Routed layout of run `run6` (cells coloured by unit: integrity orange, control green, banks 0 to 3 blue, violet,
+cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). A larger picture is in
+`runs/pictures/run6_routed.png`; run `run3`'s are `runs/pictures/routed.png` and, drawn from the GDS,
+`runs/pictures/routed_gds.png`.
 
 ## Targets
 
@@ -20,24 +21,29 @@ takes the placed database of `run2` through the clock tree and routing to GDS wi
 bd4c9e3 and the RTL of commit 8f4562a. Run `run4` takes the frozen RTL (commit af345eb) from synthesis through the
 clock tree and global routing with the flow of commit 4123bda; it has not been routed in detail, and run
 `run4-grt-ra` is its tree database routed globally again with resistance-aware layers. Run `run5` takes the RTL
-with go-back-N (commit b4c37fd) from synthesis with the flow of commit 3b02dd5 in a clean clone.
+with go-back-N (commit b4c37fd) from synthesis with the flow of commit 3b02dd5 in a clean clone. Run `run6` is the first
+routed layout of that RTL, built in a clean clone of commit 9741d5c with an empty build folder (`make synth`,
+`make place`, then `make signoff NUM_CORES=11`). Its first global routing stopped on 5 overflowing gcells; the
+global-route capacity setting of commit dcacf62 was taken into the clone, and `make signoff` then went on from
+the tree database through routing, GDS, the whole `signoff run` with `--record` (which wrote
+`runs/signoff.csv`) and the project's checks, all within one working session (record `runs/run6.rst`).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; routed, extracted, flow session, `func`: setup -186.6 ps (TNS -18.7 ns) at SS, hold -291.9 ps at SS and -238.8 ps at FF (run3); global-route parasitics, `func`: setup -595.5 ps (TNS -177.4 ns), hold -363.2 ps at SS and -349.6 ps at FF (run4), and with resistance-aware layers setup -75.6 ps (TNS -5.0 ns), hold -30.0 ps at SS and -39.1 ps at FF (run4-grt-ra) | run3; run4; run4-grt-ra | bd4c9e3; 4123bda; e5167a2 |
-| core_clk insertion delay | at most 350 ps | 863 ps SS, 614 ps FF (routed, SPEF); 950.7 ps SS, 709.6 ps FF (tree, placement parasitics) | run3; run5 | bd4c9e3; 3b02dd5 |
-| core_clk skew | at most 80 ps | 410 ps SS, 326 ps FF (routed, SPEF); 281.8 ps SS, 285.8 ps FF (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
-| regional gate clock pins | within 25 ps at SS and FF | 128 ps SS, 108 ps FF (routed, SPEF); 80.9 ps SS, 70.7 ps FF (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 0 of 16 staging macros in range at SS, 4 at FF (routed, SPEF); 2 of 16 at SS, 3 at FF (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
-| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,362), 16 of 16 | run5 (synthesis) | 3b02dd5 |
-| SLVT share | at most 25% of cells | 6.1% of 123,259 cells (routed); 8.5% of 119,654 (tree) | run3; run5 | bd4c9e3; 3b02dd5 |
-| static IR drop | at most 3% per rail | sign-off's `ir` group passes (2 of 2 items); 1.62% (11.3 mV) with sources at the chip's M8 crossings and the workload's 143.7 mW (`make ir-chip-feed`) | run3 | bd4c9e3 |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not signed off; sign-off's timing on run6's routed layout: setup -147.3 ps at `func`/SS (`dma_wready` to the W output register gate's enable, 839 endpoints, TNS -13.78 ns); hold -8.7 ps at `func`/SS, -17.7 ps at `func`/FF, -77.5 ps at `shift`/SS (`reg_wdata` into the register port's held data) | run6 | 9741d5c + dcacf62 |
+| core_clk insertion delay | at most 350 ps | 711.9 ps SS, 468.6 ps FF (routed, SPEF) | run6 | 9741d5c + dcacf62 |
+| core_clk skew | at most 80 ps | 205.8 ps SS, 125.8 ps FF (routed, SPEF) | run6 | 9741d5c + dcacf62 |
+| regional gate clock pins | within 25 ps at SS and FF | 41.9 ps SS, 22.5 ps FF (routed, SPEF) | run6 | 9741d5c + dcacf62 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 10 of 16 staging macros in range at SS, 13 of 16 at FF (routed, SPEF) | run6 | 9741d5c + dcacf62 |
+| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 67.7% (15,820 of 23,362), 16 of 16 | run6 (synthesis) | 9741d5c |
+| SLVT share | at most 25% of cells | 8.5% of 120,692 cells (routed) | run6 | 9741d5c + dcacf62 |
+| static IR drop | at most 3% per rail | sign-off's `ir` group passes (2 of 2 items); 1.23% (8.6 mV) with sources at the chip's M8 crossings and the workload's 146.5 mW (`make ir-chip-feed`) | run6 | 9741d5c + dcacf62 |
 | line and branch coverage | at least 90% each | 99.2% lines (1,530 of 1,542), 99.1% branches (640 of 646), all twelve runs | coverage | b4c37fd |
-| input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.985 | mutants-land, test=workload | 8f4562a |
-| output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | mutants-land, test=workload | 8f4562a |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | mutants-land, test=latency | 8f4562a |
+| input throughput (`bench_in_beats_per_cycle`) | at least 0.75 | 0.9851 | run6 (sign-off's bench, `runs/signoff.csv`) | 9741d5c |
+| output throughput (`bench_out_beats_per_cycle`) | at least 0.75 | 0.931 | run6 (sign-off's bench, `runs/signoff.csv`) | 9741d5c |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 13 | run6 (sign-off's bench, `runs/signoff.csv`) | 9741d5c |
 | mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20, all twelve runs | mutants-m2 | 3abf179 |
-| planned size | about 50,000 cells (the specification now plans about 101,000) | 100,743 cells at synthesis, 105,479 placed (run5); 98,703 at synthesis (run4); 123,259 routed (run3) | run5; run4; run3 | 3b02dd5; 4123bda; bd4c9e3 |
+| planned size | about 50,000 cells (the specification now plans about 101,000) | 100,743 cells at synthesis, 120,692 routed | run6 | 9741d5c + dcacf62 |
 | utilization at floorplan | 52% | 52.3% | run2 | 8f4562a |
 
 The die outline that 52% utilization gave is 223.722 um (east-west) by 355.860 um (north-south), 79,614 um2, with
@@ -73,48 +79,39 @@ Closed:
   and electrical repair before global routing; global and detailed routing; the ECO stage; fill and GDS (`make
   final`).
 - The project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), each
-  seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`). On the routed layout of run
-  `run3` the scan shift passes through all 16 chains and the SLVT share is 6.1%; on run `run4`'s placed netlist
-  the scan shift and the four-state simulation pass.
+  seen to fail on a bad input (`runs/clock_checks.rst`, `runs/gate_sims.rst`). On run `run6`'s routed layout the
+  scan shift passes through all 16 chains, the four-state simulation and the unclocked check in both modes pass,
+  the SLVT share is 8.5%, and the drop with the chip's feed points is 1.23%.
+- `make signoff` from a clean clone, run to its end on run `run6` (with the one restart above), and its record
+  `runs/signoff.csv`, which the tool wrote.
+- Run `run6`: the RTL with go-back-N routed to GDS (1 router marker). In its `signoff run` LVS, equivalence,
+  `rtl`, IR, power, coverage, mutants, the bench and gate-level simulation pass (the last on every item but the
+  pending row that it made stale).
 
-Open (listed in `signoff/pending`, figures in the records of runs `run3`, `run4` and `run5`):
-- Run `run3` is the one routed layout. It has 10 router markers left (9 `Rect Only` on M5 of three trunk nets,
-  whose wide rule also covered M5, and one M4 spacing marker at a control macro pin), and its timing is not
-  met. Every `signoff run` group has been measured on it, in one full run and two `--only` runs: setup and
-  hold fail in both modes (setup -186.6 ps, hold -291.9 ps at func/SS), electrical fails (slew on the scan
-  enable tree and unrepaired nets, unbuffered `scan_out` ports), `clocks` fails on port skew, shift skew and
-  clock slew, `routing` on the router's 10 markers, DRC on one M5 width rule on a trunk net, and `rtl` on 6,455
-  registers that it could not pair by name, since synthesis widened the RTL's arrays. LVS, IR, equivalence,
-  gate-level simulation, mutants, coverage, crossings, power, the constraint audit and the rest pass. Synthesis
-  now keeps one register per array element, and `rtl` passes (7 of 8 items, the eighth the pending row it
-  removed) with run `run4`'s synthesized netlist standing in for the final one. `goals` passes when the bench
-  runs with it; `record` needs a full run with `--record`. A full run takes about 3.5 hours at 11 threads, 2.9
-  of them in the constraint audit.
-- Run `run4` (the frozen RTL, flow of commit 4123bda) reached global routing with no overflow, but its timing
-  on global-route parasitics is -595.5 ps setup and -363.2 ps hold at the slow corner, against -99.6 ps and
-  met hold on placement parasitics after the tree. Its long nets ran on M2 to M4. Routed globally again from
-  the same tree database with resistance-aware layer assignment (run `run4-grt-ra`), it misses setup by 75.6 ps
-  and hold by 39.1 ps, and the flow now takes that setting. Bank regions for global placement were tried six
-  times and withdrawn: this placer's region support diverged or left the channels over full (record
-  `runs/run5.rst`).
-- Run `run5` (RTL with go-back-N, flow of commit 3b02dd5, clean clone) was placed at -27.9 ps setup (slow
-  corner, ideal clocks); after its tree, setup is -183.4 ps at the slow corner, most of it at the W output
-  register gate's enable, which `dma_wready` drives, and hold -2.1 ps at the fast corner, on placement
-  parasitics. Its global routing needed more than 30 extra iterations, dropped the trunk's wide rule on one
-  net and was stopped in a second round when the working session ended; it has not been routed.
-- The clock tree misses every clock target (insertion 950.7 ps, skew 281.8 ps, gate spread 80.9 ps at the slow
-  corner on run `run5`'s tree; 2 of 16 SRAM leads in range). The tree builder made no clone of a regional gate
-  there; on run `run4`'s tree the 15 flops behind such a clone alone raised the skew from 275 to 436 ps. A study of run `run4`'s tree (run5 record) found 868 delay
-  stages, 153 ps on the average flop path, and estimates a floor of 300 to 330 ps for the present architecture,
-  so the next tree has to balance by depth rather than by padding.
+Open (listed in `signoff/pending`, figures in the records of runs `run3` to `run6`):
+- Timing on run `run6`'s routed layout: setup -147.3 ps at `func`/SS (839 endpoints), worst at the W output
+  register gate's enable from `dma_wready`, then `ing_tkeep` into `ing_tready` (-123.7 ps) and two paths near
+  -66 ps (bank 3 into its macros, `ing_tuser` into the ingress), hold -8.7 to -17.7 ps in `func` and -77.5 ps
+  in `shift` (input hold of `reg_wdata` into the register port). The gate's enable arrives at the port budget
+  while its clock pin sits at the top of its 514-flop tree; taking the port registers off the gates (run `run8`)
+  made it worse (-153.7 ps after the tree) and was reverted. What fits needs an RTL change to the egress path,
+  which has not been made. The ECO stage measures only: its repair session stops with RSZ-0074 on a routed
+  database read back, in every form tried (run6 record).
+- Every clock target but the gate spread at FF: on run `run6`'s routed layout the insertion is 711.9 ps and the
+  skew 205.8 ps at SS, the gates spread by 41.9 ps, and 10 of 16 SRAM leads lie in range. The trees of three
+  flows (run3's; run4's, which runs run5 and run6 rebuilt; run6's trials with gate copies and with the check's
+  wire model) have missed the insertion and skew targets. Each bank's registers lie along every macro channel (design review B5), so the
+  write queue trees run 100 to 300 um; bank regions for the placer were tried six times and withdrawn
+  (run5 record).
+- DRC: 6 markers of rule M6.W.3 (an M6 wire in the vertical direction at an even multiple of the minimum width)
+  on the trunk, whose wide rule doubles M6 and M7; the router's one M4 spacing marker at a control macro pin.
 - In shift, the flow's timer sees only one clock edge at the 19,218 clock pins behind clock gates, since OpenSTA
   disables an ICG's rising arc once `scan_en` = 1 fixes its conditions. The project's unclocked-endpoint check
-  lifts `scan_en` in shift (`FREE_PORTS`) and passes in both modes (run `run3` routed, run `run4` tree); the
-  sign-off's own timing of the gates stands.
-- `make signoff` from a clean checkout has not been run to its end: the flow takes about 5 hours and the
-  sign-off run 3.5 more at this size, longer than one working session here. Run `run5` is the first part of it
-  (a clean clone, stage by stage). `make signoff` now passes `--record`, so its full run writes
-  `runs/signoff.csv`.
+  lifts `scan_en` in shift (`FREE_PORTS`) and passes in both modes; the sign-off's own timing of the gates
+  stands.
+- Global routing congests over channel B and the macro column west of it: at the platform's 25% track
+  reserve run6's first global routing stopped on 5 overflowing gcells after 87 minutes; at 15% it converged in
+  12 extra iterations (commit dcacf62).
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
 
 ## Tools
