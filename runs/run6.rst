@@ -214,6 +214,28 @@ and ``record`` wrote its 17 figures to ``runs/signoff.csv`` (setup slack
 now drops the rows that nothing fails under, and the M6.W.3 markers have their
 own row. The same DRC deck ran on 166 of the die's 828 windows.
 
+The worst paths of the sign-off's reports (slack in ns, start, end)::
+
+   func/SS setup    -0.1472  dma_wready                          _171182_ (clock gating check)
+                    -0.1237  ing_tkeep[43]                       u_integrity.ingress.ing_tready
+                    -0.0665  u_writeout.g_bank[3].u_bank.head_select[1]
+                                                                 bank 3 macro 2 (u_sram.u_macro)
+                    -0.0663  ing_tuser[33]                       u_integrity.ingress.beat_words[0]
+   shift/SS setup   +4.7942  scan_lockup                         u_reg_port.held_addr[3]
+   func/FF hold     -0.0177  u_writeout.u_arbiter.input_data[64] bank 0 macro 0 (wd_in[64])
+                    -0.0133  u_writeout.u_arbiter.input_lanes[7] u_writeout.g_bank[0].u_bank.entry_lanes[23]
+   shift/SS hold    -0.0775  reg_wdata[26]                       u_reg_port.held_wdata[26]
+                    -0.0687  reg_addr[3]                         u_reg_port.held_addr[3]
+
+After the sign-off run ``make signoff`` ran the project's checks on the final
+layout with the finish's SPEF: ``clock-figures`` failed at both corners (9 and 5
+of 20 targets missed, figures in the table above), and ``vt-share``,
+``unclocked`` (both modes), ``scan-shift``, ``four-state`` and ``ir-chip-feed``
+(1.23%, 8.6 mV, at 146.5 mW; power and IR pass) passed. ``make signoff`` ended
+with exit status 1, for the sign-off's FAIL and the clock figures. The flow,
+RTL and Makefile of the clone equal those of the commit that records this run,
+whose later flow commits were both reverted.
+
 What the next pass does about each class:
 
 - setup: the worst path of each group at SS in ``func`` is the W output
