@@ -100,9 +100,13 @@ Open (listed in `signoff/pending`, figures in the records of runs `run3` to `run
 - Every clock target but the gate spread at FF: on run `run6`'s routed layout the insertion is 711.9 ps and the
   skew 205.8 ps at SS, the gates spread by 41.9 ps, and 10 of 16 SRAM leads lie in range. The trees of three
   flows (run3's; run4's, which runs run5 and run6 rebuilt; run6's trials with gate copies and with the check's
-  wire model) have missed the insertion and skew targets. Each bank's registers lie along every macro channel (design review B5), so the
-  write queue trees run 100 to 300 um; bank regions for the placer were tried six times and withdrawn
-  (run5 record).
+  wire model) have missed the insertion and skew targets. Each bank's registers lie along every macro channel
+  (design review B5), so the write queue trees run 100 to 300 um; bank regions for the placer were tried six
+  times and withdrawn (run5 record).
+- The sign-off's `electrical` and `clocks` groups on run `run6`: 520 pins over the 320 ps slew limit at SS
+  (worst 656.9 ps, scan chain wires and long nets, with no electrical repair after global routing); port skew
+  101.4 ps at SS against 47.05 ps, the W output register's flops 101 ps ahead of the port registers' mean behind
+  their gate; clock slew of 110.3 ps at TT on 2 clock pins.
 - DRC: 6 markers of rule M6.W.3 (an M6 wire in the vertical direction at an even multiple of the minimum width)
   on the trunk, whose wide rule doubles M6 and M7; the router's one M4 spacing marker at a control macro pin.
 - In shift, the flow's timer sees only one clock edge at the 19,218 clock pins behind clock gates, since OpenSTA
