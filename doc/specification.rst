@@ -686,8 +686,16 @@ leaves 443 ps at SS for the path and the registers' setup. The W channel
 therefore has two output registers of 512 data bits, a strobe and a last flag,
 used in turn, and ``dma_wready`` reaches only a few flops: the two full flags, the
 register that selects which of the two the port shows, ``dma_wvalid`` and the
-registered stall flag. A beat is loaded into the register at the fill pointer
-when that register is empty, so every load enable comes from registers. The port
+registered stall flag. The register at the fill pointer takes the output of the
+capture read mux in every cycle while it is empty, and the beat counts once the
+send decision marks the register full; a full register is never loaded. Its load
+enable therefore comes from the fill pointer and the full flag alone, and the
+send decision reaches only the flags, the pointers and the few strobe, last and
+queue pair bits. The read mux selects with eight one-hot copies of the bank
+number, one for each 64-bit slice of the beat, which advance with the beat count.
+On run ``run9``'s routed layout the binary bank number drove all 512 mux bits
+through four buffer levels (270 ps) and missed setup by 52.7 ps at the W
+registers; a select copy drives 64 mux bits. The port
 shows the register at the show pointer through a two-way mux whose select is a
 register, and the pointer moves only when the shown beat is accepted, so a beat
 is never changed or overwritten while it waits (second review, case S4). The two

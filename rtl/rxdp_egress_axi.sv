@@ -80,6 +80,14 @@ module rxdp_egress_axi #(
   logic [1:0]                   w_full_next;
   logic                         w_show_next;
 
+  // The capture mux select: copies of the bank number in one-hot form, one for each 64-bit slice of the beat, so
+  // that no select net reaches all 512 mux bits (run9: the binary select crossed four buffer levels, 270 ps, and
+  // missed setup by 52.7 ps at w_data[59]). keep holds the copies apart in synthesis.
+  localparam int SELECT_COPIES = 8;
+  localparam int SLICE_WIDTH = 512 / SELECT_COPIES;
+  (* keep *) logic [SELECT_COPIES-1:0][3:0] bank_select;
+  logic [511:0]                 beat_data;
+
   logic [OUTSTANDING_DEPTH-1:0][6:0]    fifo_slot;
   logic [OUTSTANDING_DEPTH-1:0][7:0]    fifo_qp;
   logic [OUTSTANDING_DEPTH-1:0][6:0]    fifo_block;
@@ -118,6 +126,25 @@ module rxdp_egress_axi #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SELECT_COPIES; k++) begin
+      if (reset) begin
+        bank_select[k] <= 4'b0001;
+      end else if (drop || send) begin
+        bank_select[k] <= {bank_select[k][2:0], bank_select[k][3]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 512; b++) begin
+      beat_data[b] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        beat_data[b] = beat_data[b] | (capture_data[k][b] & bank_select[b / SLICE_WIDTH][k]);
+      end
+    end
+  end
+
   // W output registers. A beat is loaded into the register at w_fill when that register is empty, and the port
   // shows the register at w_show. Load enables and the read mux select come from registers only; dma_wready
   // reaches the two full flags, w_show, dma_wvalid and write_stalled. A shown beat stays until it is accepted.
@@ -146,11 +173,21 @@ module rxdp_egress_axi #(
     end
   end
 
+  // The data register at the fill pointer takes the selected capture register in every cycle while it is empty, so
+  // its load enable comes from the pointer and the flag alone; a beat counts only once send marks the register full,
+  // and a full register is never loaded.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!w_full[i] && w_fill == 1'(i)) begin
+        w_data[i] <= beat_data;
+      end
+    end
+  end
+
   // A waiting beat's strobes follow its queue pair's error bit until the port shows it, and stay fixed from then on.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (send && w_fill == 1'(i)) begin
-        w_data[i] <= capture_data[bank];
         w_qp[i] <= head_qp;
         w_strobe[i] <= !qp_error_map[head_qp];
       end else if (w_show != 1'(i)) begin
@@ -292,6 +329,10 @@ module rxdp_egress_axi #(
         else $error("W valid differs from the shown register's flag");
       assert (!(send && w_full[w_fill]))
         else $error("W register loaded while full");
+      for (int k = 0; k < SELECT_COPIES; k++) begin
+        assert (bank_select[k] == 4'(1) << bank)
+          else $error("capture mux select copy differs from the bank number");
+      end
     end
   end
 
