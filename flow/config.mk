@@ -95,6 +95,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # eco
-# The first full pass measures the routed database without repairing it: its tree leaves thousands of hold
-# endpoints, far beyond a bounded ECO round.
-export ECO_REPAIR = 0
+# The routed database is repaired: run9's routed layout left 207 setup endpoints, 100 hold endpoints at FF and 136
+# slew pins at SS, within a bounded round (on run6's database the repair took hold to +23.3 and +8.0 ps and the
+# slew pins from 520 to 41 before its reroute).
+export ECO_REPAIR = 1

@@ -118,12 +118,24 @@ remove_fillers
 estimate_parasitics -global_routing
 read_spef $spef_file
 
+# shift hold at the register port's inputs
+# In shift scan_clk reaches the mgmt_clk flops through the delay line that shift_hold.tcl sizes on placement
+# estimates. On run9's routed layout they sat 175 ps after the mean clock arrival that the shift SDC's input
+# delays count from, and the register inputs missed hold into the held fields by 114.6 ps at SS and 36.1 ps at FF
+# (reg_wdata[17] into held_wdata[17]), while in func the same paths met it. This session times func alone, so the
+# register inputs get a second minimum input delay 175 ps before the mgmt_clk mean here, for repair only: the
+# written SDC keeps 0. These inputs have a 10 ns period and 4000 ps of input delay in both modes, so the added
+# delay costs no setup.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival mgmt_clk] -min -175 -add_delay \
+  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+
 # repair
 # Each round is bounded, so that the reroute stays incremental. Hold goes last, so that setup repair does not undo
 # it.
 repair_design -verbose
 repair_timing -setup -repair_tns 10 -max_iterations 300 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
 
 # legalize new and resized cells
 set locked {}
