@@ -35,7 +35,8 @@ First review
      - The sideband offset is a 7-bit block number and a 7-bit 8-byte word within
        the 520-byte interval, and the opcode has 2 bits.
      - ``+test=ordering`` (messages of 1, 3, 7 and 9 blocks back to back on one
-       queue pair), and the message model
+       queue pair). The message model has no ONLY packets and one message for each
+       stream, so it does not reach this case.
    * - O2
      - The 12-bit beat offset wraps after 4,096 beats, which is 63 phase periods
        of 65 beats and one beat more. The wrap lands 64 bytes into block 504.
@@ -100,7 +101,10 @@ First review
      - O2 seen from the limits: a queue pair fails once its stream passes 256 KiB.
      - serious
      - As O1 and O2.
-     - as O2
+     - as O1 and O2. No bench run carries one queue pair's stream past 256 KiB
+       without an error. The longest such stream is 192 blocks (about 98 KiB), and
+       ``+test=stalls`` passes 256 KiB on one queue pair only across 64 error
+       responses and ``QP_PSN`` writes.
    * - L4
      - A register write moves a queue pair's base page at t+30 while a packet of
        that queue pair read the context at t. The packet's commit at t+70 writes
@@ -132,8 +136,10 @@ First review
      - The supply pins are wide M7 straps, which the chip's M8 crosses and lands
        on at every crossing. M5 is denser over the staging array. The drop is also
        analysed with sources only at the M7 by M8 crossings at the chip's pitch.
-     - sign-off IR check, and the project's IR run with those sources (both not
-       yet run)
+     - the sign-off IR check and ``make ir-chip-feed`` on the routed layout of run
+       ``run9`` at 154.4 mW. The drop is 0.78% on VDD and 0.74% on VSS with the
+       sign-off's feed, and 1.24% and 1.18% with sources only at the chip's M8
+       crossings.
    * - B2
      - ``dma_wready`` falls during a read burst. Stopping grants in the same cycle
        misses timing by 30 to 60 ps over 380 um, and a skid buffer of three or
@@ -142,8 +148,10 @@ First review
      - A registered copy of ``dma_wready`` stops the grants one cycle later, and
        beats already read wait in their banks' capture registers, one beat a bank.
        S4 adds the unregistered input's control of the W registers' flags.
-     - ``+test=stalls`` (random ``dma_wready``), and timing of the grant and
-       gate-enable paths after the clock tree (not yet run)
+     - ``+test=stalls`` (random ``dma_wready``). The sign-off of run ``run9`` timed
+       the routed layout and missed setup by 52.7 ps from the bank select into the W
+       registers. Its record does not give the slack of the grant and gate-enable
+       paths.
    * - B3
      - The ungated flop count left out the 513-flop read-return register. Coverage
        is then 60.8% at 32 entries and under 60% from 35 entries.
@@ -159,16 +167,18 @@ First review
      - moderate
      - SRAM clocks come from the level above the bank's leaf buffers, 30 +- 10 ps
        ahead, inside the skew budget.
-     - clock figures script: insertion, skew and SRAM lead at SS and FF (not yet
-       run)
+     - ``make clock-figures`` on the routed layout of run ``run9``. Only 6 of the 16
+       staging SRAM leads at SS and 8 at FF fall within 20 to 40 ps, so the fix is
+       not yet met.
    * - B5
      - Bank 3's gate was placed between pairs B and C, which abut back to back
        with no room between them.
      - moderate
      - Bank 3's gate sits in the south end of channel C, and its gated clock
        crosses to channel B over the macros on M5 to M7.
-     - placed layout picture. The floorplan check does not test the gate's place,
-       and the gates are not yet fixed at their taps.
+     - No test or check. The clock tree script puts bank 3's gate on its tap at the
+       south end of channel C, but no check reads a gate's place on the layout. Run
+       ``run5`` found the five gates 24 to 169 um from their taps.
 
 Second review
 -------------
@@ -232,8 +242,9 @@ Second review
        ``dma_wvalid``. A register is loaded only when empty, and the registered
        stall flag stops grants. The path is budgeted from the 470 ps input delay.
      - ``+test=stalls`` (``dma_wready`` falling in mid-burst, for single cycles and
-       long runs, checking that each beat leaves once and in order), and timing of
-       the path after the clock tree (not yet run)
+       long runs, with each beat checked to leave once and in order). The sign-off
+       of run ``run9`` records only the worst setup path (-52.7 ps, from the bank
+       select into the W registers), so this path's slack is not known.
    * - S5
      - The synchronous reset does not reach the integrity pipeline, whose gate is
        closed during reset because its enable comes from registers that are being
@@ -241,8 +252,10 @@ Second review
      - serious
      - The synchronized reset is ORed into each regional gate enable, and it lasts
        at least 4 cycles.
-     - ``+test=core_reset`` (a reset in mid-traffic). The four-state simulation in
-       which no control output is unknown after reset is not yet run.
+     - ``+test=core_reset`` (a reset in mid-traffic), and the four-state simulation
+       (``make four-state``) on the routed layout of run ``run9``, in which all
+       eight control outputs are known from 40 ns into reset. It checks the outputs,
+       not the integrity pipeline's registers.
    * - S6
      - A ``mgmt_clk`` reset during a register write changes the held address and
        data while the core side copies them, or restarts the handshake while the
@@ -285,7 +298,8 @@ reordered beat and no deadlock, and gave five cases (P).
      - The flow buffers the select. On the routed layout of run ``run9`` the worst
        write data output, ``dma_wdata[43]`` from the show pointer, has 33.0 ps of
        slack at SS, so the pointer is not copied.
-     - sign-off ``slack`` on run ``run9`` (``dma_wdata`` and ``dma_wstrb`` endpoints)
+     - sign-off ``slack`` on run ``run9``, which gives 33.0 ps at ``dma_wdata[43]``.
+       The slack of ``dma_wstrb`` and ``dma_wlast`` is not recorded.
    * - P2
      - Packets ahead of the probed one in the ingress queue now wait inside the
        latency window: one-beat packets of other queue pairs, then the probed
@@ -295,8 +309,9 @@ reordered beat and no deadlock, and gave five cases (P).
      - The specification counts latency with no other traffic (section Pipeline),
        and packets ahead in the queue are other traffic, so the limit holds. The
        limit is not met under such traffic, and the specification says so.
-     - ``+test=latency`` (no other traffic); the cases with packets ahead were run
-       as a probe and are not in the bench
+     - ``+test=latency`` (no other traffic). No bench run places packets ahead of
+       the probe in the ingress queue. The figures with packets ahead come from one
+       probe outside the bench, and no run record holds them.
    * - P3
      - The port registers and the queue add about 1,875 ungated flops. Coverage is
        61.4% at 24 entries (run ``run9``) and, at 78 ungated flops an entry, falls
@@ -317,7 +332,10 @@ reordered beat and no deadlock, and gave five cases (P).
        move still gets one beat with strobes.
      - minor
      - The interface states the cycle before the first show as the sampling point.
-     - the bench's strobe check (its margin covers the cycle)
+     - No test checks the sampling point. ``+test=stalls`` releases an error
+       response at each beat of a burst with a ``dma_wready`` cut at each position,
+       but the bench judges a beat shown within 16 cycles of the error record only
+       by the rule that strobes do not return within a burst.
 
 Found by the bench
 ------------------
@@ -341,7 +359,8 @@ Found by the bench
      - Write-out's lookup wins the block tracker's first macro, and a verified
        block waits in its tracker entry until its write is made. Write-out looks
        up one block at a time, at most once in six cycles, so the writes are not
-       starved. The figure is 13 cycles from commit 4b797a6 on.
+       starved. The figure was 13 cycles from commit 4b797a6 on, and is 14 since
+       the ingress queue added a port register cycle.
      - ``+test=latency`` (seven probes, among them a full-size packet)
 
 Found by the protocol models
@@ -412,9 +431,9 @@ and M5 first and M2 last.
      - A W read also waits for a merge in progress on its block. The bank's write
        queue is served in order including merges, and a read may use the idle
        port cycle of a merge of another block.
-     - fix checked in the model; the bench run ``models`` passes on the RTL, though
-       admission spaced the merging packets 2 to 6 cycles apart, so the case does
-       not show that a read was granted inside a merge
+     - fix checked in the model. The bench run ``models`` passes on the RTL, but it
+       was not shown to grant a read inside a merge, so the RTL's wait for a merge
+       in progress is not tested.
    * - M5
      - With 4 slots, 2 tracker entries, 1 parking place and a worst packet of 2
        blocks, B parks a block and A's out-of-order packet holds 2 slots. One slot
@@ -422,9 +441,10 @@ and M5 first and M2 last.
      - serious
      - Slots must number at least the tracker entries plus the parking places plus
        the blocks of the worst packet.
-     - holds at full size (128 >= 40 + 64 + 9 at the largest allowed tracker); the
-       bench run ``models`` fills the parking places and the tracker at full size,
-       and the ingress stall clears once the DMA port resumes
+     - holds at full size (128 >= 40 + 64 + 9 at the largest allowed tracker). The
+       bench run ``models`` fills the 64 parking places and holds 18 of the 24
+       tracker entries while ``dma_awready`` is low, and the run drains once the DMA
+       port resumes.
 
 Known weaknesses of the control unit
 ------------------------------------
@@ -482,16 +502,20 @@ The first review did not check four items and left them to the specification.
        asserted before ``scan_mode`` falls and held until the functional clocks
        have run four cycles, which makes a clock mux glitch harmless
        (specification, section Scan).
-     - scan shift simulation ending with that sequence, followed by a packet (not
-       yet run)
+     - No test. The scan shift simulation (``make scan-shift``) passes on run
+       ``run9`` but only shifts the chains. It does not leave scan mode and sends no
+       packet after it.
    * - chains across the two functional domains
      - The ``mgmt_clk`` flops form the tail of one chain, which crosses once, from
        the late ``core_clk`` tree into the early ``mgmt_clk`` tree behind a
        lockup latch, which holds the last ``core_clk`` bit for half a
        ``scan_clk`` cycle. The synchronizer stages stay out of the chains.
-     - scan shift simulation through all chains, and shift-mode timing (not yet
-       run)
+     - the scan shift simulation through all 16 chains (``make scan-shift``), which
+       passes on the routed layout of run ``run9``. Shift-mode timing in that sign-
+       off misses hold at SS by 114.6 ps, the worst from ``reg_wdata[17]``, and its
+       record does not give the slack of the crossing behind the lockup latch.
    * - PSN compare at the 2^24 wrap
      - The distance is (psn - expected) mod 2^24, and the expected PSN advances
        modulo 2^24. The window of eight and the bitmap work across the wrap.
-     - ``+test=ordering`` (PSN wrap with disorder)
+     - ``+test=ordering`` (PSN wrap with disorder) and ``+test=errors`` (a distance
+       of 8 across the wrap, and distances of 2^24 - 8 and 2^24 - 9).

@@ -290,7 +290,7 @@ packet of it in flight and no verified block of it left in the tracker. A
 waits until all of them have left. Either write is made only if the queue pair is
 still settled in that cycle, and otherwise the wait starts again. The protocol
 models found a counterexample to waiting only for the blocks queued or issued at
-the write's arrival, and the rule is open (design review, section Found by the
+the write's arrival, which gave the rule above (design review, section Found by the
 protocol models, row M1). Ingress is not stalled for it, and a register write to a
 queue pair that receives without pause can wait long. The ``QP_PSN`` write sets E
 and the state, clears B, the cause and R, purges the queue pair without a record, and
@@ -346,8 +346,8 @@ cycle. A split beat's read-merge-write does not lengthen it. The merge of beat m
 issued no later than the block's last item, while the read of beat m is granted m
 cycles after that of beat 0, and a read waits only for writes of its block in the
 same bank. The protocol models found a counterexample to that wait for a merge in
-progress, and the rule is open (design review, section Found by the protocol
-models, row M4).
+progress, which gave the wait for a merge in progress (design review, section
+Found by the protocol models, row M4).
 
 The bench's latency run (``test=latency``) measures 13 cycles for the packets that
 need no flush and 14 for a full-size packet whose last beat leaves a residue, so
@@ -412,7 +412,8 @@ in which lanes outside the item's mask keep their stored value. Writes to one ba
 are served in order, and a read of a block's beat is granted only after all writes
 of that block in the same bank have left the bank's write queue. The protocol
 models found a counterexample to this rule for a read against a merge in progress,
-and the rule is open (design review, section Found by the protocol models, row M4).
+so a read also waits for a merge in progress on its block (design review, section
+Found by the protocol models, row M4).
 
 Block tracker
 ~~~~~~~~~~~~~
@@ -1021,7 +1022,7 @@ paths at the slow corner miss by 28 to 30 ps:
 * the guard checker's block number to the tracker's split flag,
 * bank 3's write queue head to its macro pins.
 
-Setup repair after the clock tree, hold repair and routing are not yet run.
+Run ``run1`` ended at placement.
 
 Power grid
 ----------
@@ -1056,8 +1057,8 @@ adds 4 mW for each ``fakeram_256x128`` and 1.5 mW for each smaller macro, 68.5 m
 for the 19 macros. The sign-off check feeds the grid over all M7 pins. A second
 run of the project feeds it only at the M7 by M8 crossings at the chip's strap
 pitch given in the integration notes, which is how the chip supplies it. Both
-runs take the routed layout, and their figures (per rail, in mV and %) are not yet
-run.
+runs take the routed layout. On run ``run9`` at 154.4 mW the sign-off's feed gives
+0.78% on VDD and 0.74% on VSS, and the chip's feed 1.24% and 1.18%.
 
 
 Protocol models

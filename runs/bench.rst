@@ -245,7 +245,7 @@ The cycle in which a queue pair's error bit is set is not visible at the ports,
 so a beat first shown within 16 cycles of the queue pair's error record is
 judged only by the rule that strobes never return within a burst. The mutants
 were not run again.
-=======
+
 Admission reserve
 -----------------
 
