@@ -337,6 +337,62 @@ reordered beat and no deadlock, and gave five cases (P).
        but the bench judges a beat shown within 16 cycles of the error record only
        by the rule that strobes do not return within a burst.
 
+Review of the egress select change
+----------------------------------
+
+The one-hot select copies and the W register that loads while empty (specification,
+section The DMA write-ready path) came after run ``run9``'s routed layout, so the
+changed module was reviewed again against the requirements and that section alone.
+A k-induction model set the changed module against the earlier data registers and
+proved, for every input sequence with resets in any cycle, that a full W register
+holds the earlier design's beat, that the W outputs hold while stalled, and that
+every select copy equals the bank number. Thirty simulations of 20,000 cycles ran
+both modules side by side with back-pressure, discards and resets. No beat was
+lost, repeated, reordered or changed, and four minor cases remain (E).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``dma_wstrb`` is unknown after reset until the first beat enters W register
+       0, since ``w_strobe`` and ``w_qp`` have no reset. This predates the change.
+     - minor
+     - Resetting ``w_strobe`` with ``w_last`` would fix it. It is not made in
+       release 1.0, and ``dma_wstrb`` is qualified by ``dma_wvalid``.
+     - No test. The four-state simulation treats ``dma_wstrb`` as data.
+   * - E2
+     - Synthesis keeps the 32 copy flops apart only because each copy rotates its
+       own value. A shared next state (a decode of the bank number) lets it merge
+       them to 4, ``keep`` on the wire notwithstanding, and the timing fix would be
+       lost without a warning.
+     - minor
+     - The specification states the rule and the flop count.
+     - The synthesized netlist of run ``run10`` holds 32 ``bank_select`` flops,
+       counted once. No check in ``make`` counts them.
+   * - E3
+     - A copy upset to zero or several hot bits corrupts one 64-bit slice of every
+       later beat until the next core reset. The binary select could not leave its
+       range.
+     - minor
+     - None in the RTL. Leaving scan asserts both resets (specification, section
+       Scan), which clears the copies after scan test.
+     - No test.
+   * - E4
+     - Two terms are invisible at the ports: ``w_fill`` in the load enable, and
+       ``drop`` in the copies' advance, since a discarded block drops 8 beats, a
+       multiple of the 4 banks. Their mutants survive every top-level test.
+     - minor
+     - Both stay. The first saves data toggles, and the second keeps the copies
+       equal to the beat count, which an assertion checks.
+     - The review's k-induction model showed both equivalent at the ports. The
+       model is not in the repository.
+
 Found by the bench
 ------------------
 

@@ -691,9 +691,13 @@ registered stall flag. The register at the fill pointer takes the output of the
 capture read mux in every cycle while it is empty, and the beat counts once the
 send decision marks the register full; a full register is never loaded. Its load
 enable therefore comes from the fill pointer and the full flag alone, and the
-send decision reaches only the flags, the pointers and the few strobe, last and
-queue pair bits. The read mux selects with eight one-hot copies of the bank
-number, one for each 64-bit slice of the beat, which advance with the beat count.
+send decision reaches only the flags, the pointers, the beat count, the select
+copies and the few strobe, last and queue pair bits. The read mux selects with
+eight one-hot copies of the bank number, one for each 64-bit slice of the beat,
+which advance with the beat count. Synthesis keeps the 32 copy flops apart only
+because each copy's next state is a rotation of its own value. A shared next
+state would let it merge them into one, and the synthesized netlist must hold 32
+``bank_select`` flops.
 On run ``run9``'s routed layout the binary bank number drove all 512 mux bits
 through four buffer levels (270 ps) and missed setup by 52.7 ps at the W
 registers; a select copy drives 64 mux bits. The port
@@ -715,8 +719,8 @@ register was loaded under an enable that ``dma_wready`` drove, which synthesis
 turned into a clock gate whose clock pin sat at the top of its own 514-flop tree,
 and it missed setup by 147.3 ps at that gate's enable and port skew by 101.4 ps
 against 47.05 ps on the routed layout of run ``run6``. The read mux select comes
-from the registered pointer, and the mux and the 380 um read-return path start
-from registers.
+from the select copies, and the mux and the 380 um read-return path start from
+registers.
 
 Scan
 ~~~~
