@@ -182,7 +182,39 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $drc_file {*}$route_args -verbose 1
+# The router can stop at the first pin without an access point on a net that the ECO did not touch (DRT-1231, run9:
+# u_writeout.g_bank[1].u_bank.entry_data[1063]/D). That net loses its wires too, and the reroute starts again.
+set restarts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_file {*}$route_args -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr restarts] > 8} {
+    error $message
+  }
+  set separator [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 at $pin_name, whose cell is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "DRT-1231 at $pin_name, whose net [$net getName] has no wires left to remove"
+  }
+  odb::dbWire_destroy $wire
+  utl::info FLW 948 "reroute restarted without the wires of [$net getName] (DRT-1231 at $pin_name)"
+}
+set report [open $report_file a]
+puts $report "reroute: $restarts restarts after DRT-1231"
+close $report
 if {![design_is_routed -verbose]} {
   utl::error FLW 946 "nets left unrouted by the ECO's reroute"
 }
