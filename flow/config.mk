@@ -95,7 +95,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # eco
-# The routed database is repaired: run9's routed layout left 207 setup endpoints, 100 hold endpoints at FF and 136
-# slew pins at SS, within a bounded round (on run6's database the repair took hold to +23.3 and +8.0 ps and the
-# slew pins from 520 to 41 before its reroute).
-export ECO_REPAIR = 1
+# The repair runs only when asked for. On run9's database it met hold (+8.0 ps with 704 buffers, the register
+# inputs' shift margin included) and took setup from -52.7 to -6.6 ps before the reroute, but the reroute stopped at
+# DRT-1231 on a pin of an untouched net, and again on another after its restart, each time some 20 minutes into the
+# route, which a release run can't wait for.
+export ECO_REPAIR = 0
