@@ -8,10 +8,10 @@ register port, scan and the slow clocks on its north edge. Its ports and their
 timing budgets are given in the interface specification (Hyrax-RXDP interface),
 and its floorplan and clock plan in the specification (Hyrax-RXDP specification).
 
-Every figure below names the run that made it. Run ``run9`` is the block's latest
-routed layout (record Run run9: port registers off the gates, SLVT clock cells,
-repair on global routes), and run ``run6`` the one before it. The block is not
-signed off (section Not signed off).
+Every figure below names the run that made it. Run ``run10`` is the block's latest
+routed layout and release 1.0 (record Run run10: release 1.0, egress select
+copies, control macro gap, scan enable repair), and run ``run9`` the one before
+it. The block is not signed off (section Not signed off).
 
 
 Clocks
@@ -32,7 +32,7 @@ Clock root pin and trunk latency
 The root is the ``core_clk`` pin on the west edge, at y = 183.12 um (its row in
 section Pin table), between the ingress and the write-data pins. The scan clock
 mux sits at the pin (specification, section Trunk and taps). The figures below
-are run9's, from the latency report that ``make views`` writes beside the Liberty
+are run10's, from the latency report that ``make views`` writes beside the Liberty
 views: an ideal edge at the ``core_clk`` pin with no driving cell, the routed
 layout's extracted parasitics, late arrivals without derates or uncertainty, each
 corner in a session of its own, which are the conditions of the Liberty views.
@@ -40,23 +40,25 @@ corner in a session of its own, which are the conditions of the Liberty views.
 =========================================  =======  =======  =======
 from the ``core_clk`` pin to (ps)          SS       TT       FF
 =========================================  =======  =======  =======
-integrity gate clock pin                   251.4    195.9    166.1
-bank 0 gate clock pin                      225.5    172.6    144.1
-bank 1 gate clock pin                      234.1    181.0    152.5
-bank 2 gate clock pin                      245.9    191.2    161.9
-bank 3 gate clock pin                      208.3    165.1    142.7
-ingress port registers, mean of 627        506.5    393.1    331.5
-DMA port registers, mean of 1,110          510.2    395.8    333.3
-completion link port registers, mean       511.1    394.5    330.4
+integrity gate clock pin                   247.6    191.8    161.8
+bank 0 gate clock pin                      225.9    171.8    142.4
+bank 1 gate clock pin                      234.2    180.4    151.3
+bank 2 gate clock pin                      243.6    188.5    158.9
+bank 3 gate clock pin                      210.7    166.4    143.3
+ingress port registers, mean of 627        506.8    391.0    328.0
+DMA port registers, mean of 1,110          504.9    389.4    326.3
+completion link port registers, mean       511.8    394.9    330.6
 of 136
-mean of 25,796 flop and SRAM clock pins    528.8    409.9    346.0
-latest flop or SRAM clock pin              617.3    482.6    410.9
+mean of 25,828 flop and SRAM clock pins    533.1    412.4    347.3
+latest flop or SRAM clock pin              624.3    489.6    416.8
 =========================================  =======  =======  =======
 
 The project's clock figures check, which adds the input buffer at the pin and the
 5% derate, gives the insertion and skew of section Insertion and skew. The port
 registers of each interface spread by 10.9 ps (ingress), 26.2 ps (DMA) and 45.7
-ps (completion link) at SS in run9, each within 5% of the period of its mean.
+ps (completion link) at SS in run9, each within 5% of the period of its mean. The
+views' report of run10 gives spreads of 17.5, 21.8 and 21.2 ps at SS without
+derates.
 
 ``mgmt_clk`` (10 ns) is asynchronous to ``core_clk`` and is used only by the
 register port. ``scan_clk`` (10 ns) is used only in scan shift, where
@@ -74,23 +76,24 @@ five gate clock pins within 25 ps of each other
 within 5% of the period, 47.05 ps, of their mean (section Timing at the boundary).
 The port budgets count from that mean.
 
-Run9 misses these targets:
+Run10 misses these targets:
 
-===========================================  ========  ========  ========
-figure (run9, routed, extracted parasitics)  SS        FF        target
-===========================================  ========  ========  ========
-gate clock pins, latest                      269.7 ps  176.7 ps  130 ps
-insertion from ``core_clk``, max             653.9 ps  433.7 ps  350 ps
-skew over 25,777 ``core_clk`` flops          139.6 ps  96.6 ps   80 ps
-spread of the five gate clock pins           45.3 ps   24.6 ps   25 ps
-===========================================  ========  ========  ========
+============================================  ========  ========  ========
+figure (run10, routed, extracted parasitics)  SS        FF        target
+============================================  ========  ========  ========
+gate clock pins, latest                       265.6 ps  172.1 ps  130 ps
+insertion from ``core_clk``, max              661.2 ps  439.8 ps  350 ps
+skew over 25,809 ``core_clk`` flops           151.8 ps  104.0 ps  80 ps
+spread of the five gate clock pins            38.8 ps   20.4 ps   25 ps
+============================================  ========  ========  ========
 
 These are the project's clock figures check, with the input buffer at the pin and
-the 5% derate. The sign-off's port register skew passes at every corner in run9
-(run6: 101.4 ps at SS, with the W output register's flops behind their own gate).
-The block of run9 therefore does not match a chip trunk balanced to 350 ps: its
-clock arrives about 300 ps later at SS, and the figures of the tables above, not
-the plan's, describe it.
+the 5% derate. The sign-off's port register skew fails in run10 at SS (61.1 ps)
+and TT (51.0 ps) on two port registers, both the first flop of a scan chain, whose
+``scan_in`` port makes it a port register; the functional port registers meet it
+(run9 passed at every corner). The block of run10 therefore does not match a chip
+trunk balanced to 350 ps: its clock arrives about 300 ps later at SS, and the
+figures of the tables above, not the plan's, describe it.
 
 
 Port budgets
@@ -356,24 +359,24 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 Fed only at the chip's M8 crossings, at the phase above, with the workload's
-154.4 mW, run9's routed layout drops 1.24% (8.65 mV) of the 0.7 V supply on VDD
-and 1.18% (8.24 mV) on VSS, both worst at the block tracker macros near x = 83.4
-um, y = 188 to 209 um (record of run9, section Project checks on the routed
+154.5 mW, run10's routed layout drops 1.18% (8.29 mV) of the 0.7 V supply on VDD
+and 1.14% (7.95 mV) on VSS, both worst at the block tracker macros near x = 83.4
+um, y = 186 to 209 um (record of run10, section Project checks on the routed
 layout). The sign-off's own analysis, which feeds the grid over all M7 pins and so
-reads less, passes both rails with 0.78% on VDD and 0.74% on VSS (run9). Run6
-dropped 1.23% at 146.5 mW.
+reads less, passes both rails with 0.77% on VDD and 0.86% on VSS (run10). Run9
+dropped 1.24% at 154.4 mW.
 
-The block so takes 1.24 points of the 5% total, 41% of its own 3% share. Drops of
+The block so takes 1.18 points of the 5% total, 39% of its own 3% share. Drops of
 the levels add: at a cell the drop is the chip grid's, from the bumps to the
 crossing, plus the block's from there, so with the chip's grid at its 2% the
-block's cells see up to 3.24% in run9. The figure rests on the assumed macro
+block's cells see up to 3.18% in run10. The figure rests on the assumed macro
 powers above, since the macros have a typical view only, and is an estimate.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run9's sign-off (its power group) measured 154.4 mW (run6: 146.45 mW) for the bench's workload run
-on the routed layout, at the typical corner in ``func`` with ``core_clk`` at
+Run10's sign-off (its power group) measured 154.5 mW (run9: 154.4 mW) for the
+bench's workload run on the routed layout, at the typical corner in ``func`` with ``core_clk`` at
 941 ps. The activity comes from a simulation without cell delays, so glitch power
 is left out, and the macros' part is only what their views and the assumed figures
 above state; the figure is an estimate.
@@ -398,8 +401,12 @@ Hand-off views
 --------------
 
 The Makefile builds all views from a clean checkout and the installed tools:
-``make views`` writes them from the final layout into ``build/orfs/views``. The
-target is new, and no run has made the views with it yet.
+``make views`` writes them from the final layout into ``build/orfs/views``, and
+``make signoff`` runs it. In run10 the views of release 1.0 were written so, and
+``make liberty-check`` compared each Liberty view with flat timing of the routed
+netlist and its SPEF at the same corner: 4,262 arcs a corner (1,398 setup, 1,396
+hold, 1,468 clock to output) agree within 2 ps at SS, TT and FF, with outputs
+unloaded.
 
 =================  =========================================================================
 view               content
@@ -428,9 +435,9 @@ the run).
 Not signed off
 --------------
 
-The sign-off's last word on run9 is ``SIGNOFF FAIL`` (record of run9, section
-Sign-off). The open items below are the rows of the sign-off's pending list and
-of the project overview (Hyrax-RXDP, section Closed and open):
+The sign-off's last word on run10, release 1.0, is ``SIGNOFF FAIL`` (record of
+run10, section Sign-off). The open items below are the rows of the sign-off's
+pending list and of the project overview (Hyrax-RXDP, section Closed and open):
 
 .. list-table::
    :header-rows: 1
@@ -440,43 +447,47 @@ of the project overview (Hyrax-RXDP, section Closed and open):
      - figure
      - run
    * - setup
-     - -52.7 ps at ``func``/SS, 207 of 54,218 endpoints, TNS -2.44 ns; the egress
-       bank select through the four-way capture mux into the W registers
-     - run9
+     - -56.9 ps at ``func``/SS, 302 of 54,282 endpoints, TNS -4.84 ns; bank 3's
+       write queue head pointer through the head mux into its macros' write data
+     - run10
    * - hold
-     - -1.3 ps at ``func``/TT and -17.5 ps at FF (1 and 100 endpoints);
-       -114.6 ps at ``shift``/SS (the ``reg_wdata`` inputs into the register
-       port's held data)
-     - run9
+     - ``func`` -24.7 ps at SS (scan chain heads), -9.5 ps at TT and -29.7 ps at
+       FF (153 endpoints, arbiter into bank 0); ``shift`` -99.6 ps at SS (the
+       register port's inputs into its held data)
+     - run10
    * - slew
-     - 136 pins over 320 ps at SS (3 at TT, 1 at FF), worst 425 ps on a scan input
-     - run9
+     - 88 pins over 320 ps at SS (20 at TT, 37 at FF), worst 445 ps on a scan input
+     - run10
+   * - port buffers
+     - ``scan_in[8]`` meets its chain's first flop with no buffer
+     - run10
+   * - port register skew
+     - 61.1 ps at SS and 51.0 ps at TT against 47.05 ps, on 2 of 1,886 port
+       registers, both the first flop of a scan chain
+     - run10
    * - clock insertion
-     - 653.9 ps at SS, 433.7 ps at FF, against 350 ps
-     - run9
+     - 661.2 ps at SS, 439.8 ps at FF, against 350 ps
+     - run10
    * - clock skew
-     - 139.6 ps at SS, 96.6 ps at FF, against 80 ps
-     - run9
+     - 151.8 ps at SS, 104.0 ps at FF, against 80 ps
+     - run10
    * - gate clock pins
-     - spread 45.3 ps at SS against 25 ps (24.6 ps at FF meets it)
-     - run9
+     - spread 38.8 ps at SS against 25 ps (20.4 ps at FF meets it)
+     - run10
    * - SRAM clock lead
-     - 6 of 16 staging macros within 20 to 40 ps at SS, 8 of 16 at FF
-     - run9
+     - 4 of 16 staging macros within 20 to 40 ps at SS, 10 of 16 at FF
+     - run10
    * - clock slew
-     - 72.9 ps against 60 ps at TT on 1 clock pin (port skew passes)
-     - run9
-   * - routing
-     - one M4 spacing marker at a pin of the block tracker's identity macro
-     - run9
+     - 90.8 ps against 60 ps at TT on 3 clock pins
+     - run10
    * - cell count
-     - 108,969 cells at synthesis (128,497 routed), about twice the plan's
+     - 109,263 cells at synthesis (129,134 routed), about twice the plan's
        50,000; the locked limits name 100,000
-     - run9
+     - run10
    * - mutants
      - five mutants survive within the bars (28 of 30 and 17 of 20 caught),
        each with its reasoning in the bench record
-     - mutants-adm
+     - run10
 
 In shift the flow's timer sees only one clock edge at the clock pins behind clock
 gates, since ``scan_en`` fixes the gates' conditions; the project's unclocked check

@@ -805,8 +805,8 @@ cells, so the design uses 24, though no allowed value comes near the plan. With
 the clock gates of section Clocking the design synthesized to 96,661 cells at 24
 entries (run ``run1``). With arrays mapped one register per element (run
 ``run4``, 98,703 cells), go-back-N (run ``run5``, 100,743 cells) and the ingress
-queue with the W register pair (run ``run9``, 108,969 cells) the planned size is
-about 109,000 cells.
+queue with the W register pair (run ``run9``, 108,969 cells) and the egress select
+copies (run ``run10``, 109,263 cells) the planned size is about 109,000 cells.
 
 The plan counted about 13,700 ``core_clk`` flops, and synthesis gives 23,025.
 Most of the difference lies in the four bank regions, which hold 12,688 flops

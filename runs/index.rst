@@ -40,6 +40,11 @@ run9-place    placement    d02c878         -8.0      -0.87      not run     n/a 
 run9-cts      clock tree   d02c878         -0.2      -2.04      +8.0        n/a   not run   n/a       n/a        run9
 run9-grt      global rt.   d02c878         +0.2      0          +8.2        0     not run   n/a       n/a        run9
 run9          routed       d02c878         -52.7     -2.44      -17.5       0     1         44,229    128,497    run9
+run10-synth   synthesis    78a5bcf         n/a       n/a        n/a         n/a   n/a       n/a       109,263    run10
+run10-place   placement    78a5bcf         +1.9      0          not run     n/a   not run   n/a       n/a        run10
+run10-cts     clock tree   78a5bcf         -27.6     -2.07      +8.0        n/a   not run   n/a       n/a        run10
+run10-grt     global rt.   78a5bcf         +0.2      0          +8.0        0     not run   n/a       n/a        run10
+run10         routed       78a5bcf         -56.9     -4.84      -29.7       0     0         44,341    129,134    run10
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
