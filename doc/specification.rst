@@ -733,7 +733,9 @@ held open through its test enable, which is ``scan_en``. In capture the gates
 follow their functional enables.
 
 Flops are replaced by scan flops after the floorplan and stitched into 16 chains
-by location after global placement. The reset synchronizer stages are the only
+by location after global placement. Each ``scan_in`` pin drives its chain through
+a buffer placed at the pin, since the flow buffers the ports before the chains
+exist. The reset synchronizer stages are the only
 flops outside the chains. The ``mgmt_clk`` domain's flops form the tail of one
 chain, after its ``core_clk`` flops and next to its ``scan_out`` pin. In shift
 both domains run on ``scan_clk``, but the ``mgmt_clk`` tree is much shorter than

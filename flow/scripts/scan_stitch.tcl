@@ -131,15 +131,32 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+proc place_at_pin {block inst port} {
+  # at the core edge next to the pin; legalised with the rest of the design
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
 
+  # An input buffer at the pin, as every other input port has. The ports get their buffers before the chains
+  # exist, so without it a scan input meets its first flop directly (run10: scan_in[8], sign-off port_buffers).
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $port connect $net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  place_at_pin $block $buffer $port
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $net
   set net [link_flops $block $net $members]
 
   if {$chain == 0 && [llength $mgmt_members]} {
@@ -171,13 +188,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # An output buffer at the pin, as every other output port has, so that the port's load and budget meet a
   # buffer and not the chain-end gate (legalised with the rest of the design).
-  set box [$port getBBox]
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_at_pin $block $buffer $port
   [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block "scan_out_$chain"]
   [$buffer findITerm Y] connect $net

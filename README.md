@@ -75,8 +75,8 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
   run9's database, with a margin for the register inputs' shift hold, but its reroute stopped twice at DRT-1231,
   so `ECO_REPAIR` is 0 and the release is unrepaired.
 - Scan at the ports: `scan_in[8]` meets a flop with no buffer, and two chain heads break the port register skew.
-  A buffer at each `scan_in` pin at stitching gives all 16 inputs a buffer on a global placement of a copy; it is
-  not in 1.0. The chain heads still need to be flops near the port registers' mean clock.
+  After 1.0 the stitching puts a buffer at each `scan_in` pin, which gives all 16 inputs a buffer on a global
+  placement; no routed run has taken it yet. The chain heads still need to be flops near the port registers' mean clock.
 - Every clock target except the gate spread at FF: insertion 661.2 ps against 350 ps, skew 151.8 ps against
   80 ps, clock slew 90.8 ps on 3 pins. Three tree flows have missed them. The specification's stage budget shows
   where: the trees below the regional gates, since each bank's registers lie along all the macro channels (design
