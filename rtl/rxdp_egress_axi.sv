@@ -82,7 +82,8 @@ module rxdp_egress_axi #(
 
   // The capture mux select: copies of the bank number in one-hot form, one for each 64-bit slice of the beat, so
   // that no select net reaches all 512 mux bits (run9: the binary select crossed four buffer levels, 270 ps, and
-  // missed setup by 52.7 ps at w_data[59]). keep holds the copies apart in synthesis.
+  // missed setup by 52.7 ps at w_data[59]). Synthesis keeps the copies apart because each rotates its own value;
+  // keep lands on the wire, and with a shared next state the flops would still merge.
   localparam int SELECT_COPIES = 8;
   localparam int SLICE_WIDTH = 512 / SELECT_COPIES;
   (* keep *) logic [SELECT_COPIES-1:0][3:0] bank_select;
