@@ -100,7 +100,7 @@ The test command, which `.ci/run` calls:
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
 floorplan check. From a fresh clone of commit 35581fe with an empty HOME, `.ci/run` passed in 15 minutes while a
-flow run shared the machine.
+flow run shared the machine, and from one of ad6f32a (after the release) in 16 minutes.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record`, the project's
 own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), the hand-off views
