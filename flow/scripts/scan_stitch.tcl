@@ -97,20 +97,82 @@ foreach inst [$block getInsts] {
 set total [expr {[llength $core_flops] + [llength $mgmt_flops]}]
 utl::report "scan: [llength $core_flops] core_clk and [llength $mgmt_flops] mgmt_clk flops in $chain_count chains"
 
+# Chain heads. A chain's first flop captures scan_in, so sign-off counts it among the port registers, whose clock
+# arrivals must lie within 5% of the period of their mean. A head inside a bank sits behind two levels of gating and
+# missed by 14 ps (run10: chain 12's head u_writeout.g_bank[0].u_bank.entry_data[2263], 61.1 ps from the mean at
+# SS). Each chain therefore starts at an ungated core_clk flop, on the trunk's free branches as the port registers
+# are, the nearest one to its scan_in pin still free; the rest of the chain follows as before.
+set ::scan_gated_nets [dict create]
+proc ungated {inst} {
+  # a flop whose clock net no clock gate drives, decided once for each net
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $::scan_gated_nets $name]} {
+    set gated 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gated [string match ICG* [[[$iterm getInst] getMaster] getName]]
+      }
+    }
+    dict set ::scan_gated_nets $name $gated
+  }
+  return [expr {![dict get $::scan_gated_nets $name]}]
+}
+set free_flops {}
+foreach flop $core_flops {
+  if {[ungated [lindex $flop 2]]} {
+    lappend free_flops [lindex $flop 2]
+  }
+}
+set heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $free_flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 950 "scan: no ungated core_clk flop left for the head of chain $chain"
+  }
+  set head [lindex $free_flops $best]
+  set free_flops [lreplace $free_flops $best $best]
+  lappend heads $head
+  utl::report "scan: chain $chain starts at [$head getName], [format %.1f [expr {$best_distance / 1000.0}]] um from scan_in\[$chain\]"
+}
+set taken [dict create]
+foreach head $heads {
+  dict set taken [$head getName] 1
+}
+set rest {}
+foreach flop $core_flops {
+  if {![dict exists $taken [[lindex $flop 2] getName]]} {
+    lappend rest $flop
+  }
+}
+set core_flops $rest
+
 # Chains are strips of equal count from west to east. Each runs south along the west half of its strip and back
 # north along the east half, so that both ends are near the north edge with the scan ports.
 set core_flops [lsort -integer -index 0 [lsort -integer -index 1 $core_flops]]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set size [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+  set size [expr {$total / $chain_count + ($chain < $total % $chain_count) - 1}]
   if {$chain == 0} {
     set size [expr {$size - [llength $mgmt_flops]}]
   }
   set strip [lrange $core_flops $start [expr {$start + $size - 1}]]
   incr start $size
   set half [expr {$size / 2}]
-  set members {}
+  set members [list [lindex $heads $chain]]
   foreach flop [concat [order_by_tree [lrange $strip 0 [expr {$half - 1}]] south] \
                        [order_by_tree [lrange $strip $half end] north]] {
     lappend members [lindex $flop 2]
