@@ -95,8 +95,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # eco
-# The repair runs only when asked for. On run9's database it met hold (+8.0 ps with 704 buffers, the register
-# inputs' shift margin included) and took setup from -52.7 to -6.6 ps before the reroute, but the reroute stopped at
-# DRT-1231 on a pin of an untouched net, and again on another after its restart, each time some 20 minutes into the
-# route, which a release run can't wait for.
-export ECO_REPAIR = 0
+# On run9's database the repair met hold (+8.0 ps with 704 buffers, the register inputs' shift margin included) and
+# took setup from -52.7 to -6.6 ps before the reroute. The incremental reroute stopped at DRT-1231 on pins of
+# untouched nets, twice in a row; eco.tcl now routes the whole design again from the guides after such a stop.
+export ECO_REPAIR = 1

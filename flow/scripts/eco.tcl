@@ -182,8 +182,11 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The router can stop at the first pin without an access point on a net that the ECO did not touch (DRT-1231, run9:
-# u_writeout.g_bank[1].u_bank.entry_data[1063]/D). That net loses its wires too, and the reroute starts again.
+# The router can stop at a pin without an access point on a net that the ECO did not touch (DRT-1231). On run9's
+# database it did so twice in a row, on u_writeout.g_bank[1].u_bank.entry_data[1063]/D and, with that net's wires
+# removed, on u_writeout.g_bank[0].u_bank.entry_data[1655]/SE, at about 20 minutes a pass. After the first stop
+# every signal net therefore loses its wires, and the whole design is routed again in detail from the guides that
+# global routing left in the database, as the first detailed routing was.
 set restarts 0
 while 1 {
   utl::teeStringBegin
@@ -192,28 +195,24 @@ while 1 {
   if {!$failed} {
     break
   }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr restarts] > 8} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr restarts] > 1} {
     error $message
   }
-  set separator [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 at $pin_name, whose cell is not in the database"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    error "DRT-1231 at $pin_name, whose net [$net getName] has no wires left to remove"
-  }
-  odb::dbWire_destroy $wire
-  utl::info FLW 948 "reroute restarted without the wires of [$net getName] (DRT-1231 at $pin_name)"
+  utl::info FLW 948 "reroute restarted from the guides, without the wires of all $cleared routed nets (DRT-1231 at $pin_name)"
 }
 set report [open $report_file a]
-puts $report "reroute: $restarts restarts after DRT-1231"
+puts $report "reroute: [expr {$restarts ? "restarted from the guides after DRT-1231" : "incremental"}]"
 close $report
 if {![design_is_routed -verbose]} {
   utl::error FLW 946 "nets left unrouted by the ECO's reroute"
