@@ -36,7 +36,14 @@ proc extract {spef_file} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef_file
-  read_spef $spef_file
+  read_spef_corners $spef_file
+}
+
+proc read_spef_corners {spef_file} {
+  # one read for each corner: a single read left fast-corner hold some 6 ps off sign-off's in other flows
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
 }
 
 if {$step eq "measure"} {
@@ -116,7 +123,7 @@ set markers_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 # extracted parasitics then replace the estimate for every net that repair leaves alone.
 remove_fillers
 estimate_parasitics -global_routing
-read_spef $spef_file
+read_spef_corners $spef_file
 
 # shift hold at the register port's inputs
 # In shift scan_clk reaches the mgmt_clk flops through the delay line that shift_hold.tcl sizes on placement
