@@ -735,7 +735,11 @@ follow their functional enables.
 Flops are replaced by scan flops after the floorplan and stitched into 16 chains
 by location after global placement. Each ``scan_in`` pin drives its chain through
 a buffer placed at the pin, since the flow buffers the ports before the chains
-exist. The reset synchronizer stages are the only
+exist. A chain's first flop captures ``scan_in`` and is therefore held to the port
+register rule of section Clocks and modes (within 5% of the period of the mean clock
+arrival), so each chain starts at the ungated ``core_clk`` flop nearest its pin,
+on the trunk's free branches as the functional port registers are. The reset
+synchronizer stages are the only
 flops outside the chains. The ``mgmt_clk`` domain's flops form the tail of one
 chain, after its ``core_clk`` flops and next to its ``scan_out`` pin. In shift
 both domains run on ``scan_clk``, but the ``mgmt_clk`` tree is much shorter than
