@@ -138,10 +138,11 @@ set_input_delay {*}[at_mean_arrival mgmt_clk] -min -175 -add_delay \
   [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 
 # repair
-# Each round is bounded, so that the reroute stays incremental. Hold goes last, so that setup repair does not undo
-# it.
+# Hold goes last, so that setup repair does not undo it. Setup repair works on every violating endpoint: with 10%
+# of them (-repair_tns 10) run10's database kept 15 endpoints down to -6.7 ps, the worst of them outside the set
+# repaired.
 repair_design -verbose
-repair_timing -setup -repair_tns 10 -max_iterations 300 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
 
 # legalize new and resized cells
