@@ -139,8 +139,7 @@ set_input_delay {*}[at_mean_arrival mgmt_clk] -min -175 -add_delay \
 
 # repair
 # Hold goes last, so that setup repair does not undo it. Setup repair works on every violating endpoint: with 10%
-# of them (-repair_tns 10) run10's database kept 15 endpoints down to -6.7 ps, the worst of them outside the set
-# repaired.
+# of them (-repair_tns 10) run10's database kept 15 endpoints, down to -6.7 ps.
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
