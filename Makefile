@@ -36,7 +36,7 @@ GLOBAL_PLACE_INPUTS = $(SETTINGS)/placement.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS = $(SETTINGS)/clock.mk flow/constraints/func.sdc flow/constraints/shift.sdc flow/scripts/clock_trunk.tcl \
 	flow/scripts/clock_finish.tcl flow/scripts/shift_hold.tcl
 
-.PHONY: synth floorplan global-place place cts global-route route eco final early check-floorplan pin-table gating bench mutants coverage model ir-chip-feed views signoff ci clean
+.PHONY: synth floorplan global-place place cts global-route route eco final early check-floorplan pin-table gating bench mutants coverage model proofs ir-chip-feed views signoff ci clean
 
 # flow stages, each restarted when its own inputs change
 synth: $(RESULTS)/1_synth.odb
@@ -143,6 +143,20 @@ coverage: | build
 model:
 	$(MAKE) -C model
 
+# proofs behind two surviving mutants, each run again on a copy of its module with one term changed, which must fail
+FORMAL = build/formal
+proofs: | build
+	mkdir -p $(FORMAL)
+	sed 's/ | enqueue_next | reading;/ | enqueue_next;/' rtl/rxdp_bank_arbiter.sv > $(FORMAL)/rxdp_bank_arbiter_variant.sv
+	! cmp -s rtl/rxdp_bank_arbiter.sv $(FORMAL)/rxdp_bank_arbiter_variant.sv
+	sed "/end else if (pop) begin/,/end else begin/ s/reload_valid\[entry\] <= 1'b0;/reload_valid[entry] <= updated_valid[entry];/" \
+		rtl/rxdp_qp_context.sv > $(FORMAL)/rxdp_qp_context_variant.sv
+	! cmp -s rtl/rxdp_qp_context.sv $(FORMAL)/rxdp_qp_context_variant.sv
+	cd tests/formal && sby -f -d ../../$(FORMAL)/bank_gate_proof bank_gate.sby proof
+	cd tests/formal && sby -f -d ../../$(FORMAL)/bank_gate_variant bank_gate.sby variant
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reload_state_proof reload_state.sby proof
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reload_state_variant reload_state.sby variant
+
 # The second configuration feeds the grid at the chip's M8 crossings alone, for the project's own drop figure.
 ir-chip-feed: $(RESULTS)/6_final.gds
 	openroad -exit -no_init -python flow/scripts/chip_feed.py $(RESULTS)/6_final.odb $(RESULTS)/chip_feed.toml
@@ -174,7 +188,7 @@ include tests/gate_sims.mk
 # CI keeps its quicker placement in a folder of its own, apart from the full flow's.
 CI_WORK ?= build/ci
 ci:
-	$(MAKE) WORK=$(CI_WORK) QUICK_PLACE=1 mutants coverage synth gating floorplan check-pins global-place early \
+	$(MAKE) WORK=$(CI_WORK) QUICK_PLACE=1 mutants coverage proofs synth gating floorplan check-pins global-place early \
 		check-floorplan
 
 clean:

@@ -295,9 +295,10 @@ of simulation together. The bench figures are unchanged (0.9851 and 0.931 beats
 a cycle, 14 cycles of latency). Coverage gave 99.2% of lines (1,577 of 1,589)
 and 99.1% of branches (659 of 665).
 
-The five survivors left are answered by the reasons below. They are arguments
-from the RTL and the mutant runs' start. The sign-off's own proof did not decide
-any of them.
+The five survivors left were answered at this point by the reasons below. They
+are arguments from the RTL and the mutant runs' start. The sign-off's own proof
+did not decide any of them. Section Survivors gives the answers that replace
+them.
 
 ===================================================  =========================================================
 mutant                                               why no test of the specification catches it
@@ -342,3 +343,192 @@ inverted on a pop                                    state and clears its valid 
 The new phases take the reserve of 13, the nine slots of a worst packet and the
 128 slots from the specification. A change to any of them needs the same change
 in the generator's constants. The phases use queue pairs 0xE0 to 0xE9.
+
+Survivors
+---------
+
+The five survivors of run ``mutants-adm`` were taken up again against the
+specification. None of them can be caught by a test of it, for the reasons
+below. Mutant 30 is now reached by the ``mgmt_reset`` run, mutants 21 and 103 are
+proved harmless by ``make proofs`` (files in ``tests/formal``), and mutants 92 and
+99 rest on a reason from the RTL and the mutant runs' start.
+
+======  ===============================================  ==========================================
+mutant  change                                           answer
+======  ===============================================  ==========================================
+21      bank 3 gate's test pin inverted                  proof ``bank_gate``, power alone changes
+30      a write cancelled in its write step passes one   reached by ``mgmt_reset``, changes only the
+        cycle through the data step                      cycle in which a waiting DMA error is taken
+92, 99  ``entry_merge`` never loaded (banks 0 and 3)     flag read by no run, and from the all-ones
+                                                         start the stored words stay the same
+103     entry 3's ``reload_state`` inverted on a pop     proof ``reload_state``
+======  ===============================================  ==========================================
+
+Bank 3's clock gate
+~~~~~~~~~~~~~~~~~~~
+
+With ``scan_en`` low, mutant 21 holds bank 3's gate open, so the bank's registers
+and macros see every edge. The sign-off does not let a bench reach inside the
+design, so the gated clock cannot be watched, and the change shows only in
+power. The proof ``bank_gate`` takes ``rxdp_bank_arbiter`` with every input free,
+from the first edge of a core reset on, and shows for each bank that:
+
+* an enqueue, a release, a capture or a macro access comes only in a cycle in
+  which the bank's clock enable is high,
+* the enable is high in each cycle after a cycle of core reset,
+* a capture or a merged write comes only in the cycle after a macro access.
+
+The bank's registers load only on an enqueue, a release, a capture or a reset,
+and its macros write only with ``ce`` high. An edge that the gate would have
+blocked therefore changes nothing in the bank but the macros' read data, which
+the kit's model makes unknown, and by the third property the next access replaces
+that data before it is used. The first edge of a core reset may reach the
+mutant's bank alone. By the second property both banks are reset from the next
+edge on, while the arbiter is itself held in reset. With ``scan_en`` high the two
+gates change roles and the same argument holds. The bank side of the argument is
+read from ``rxdp_staging_bank.sv`` and is not proved. On a copy of the arbiter
+whose enable lacks the term that holds the gate for the read capture, the proof
+fails::
+
+   summary:   failed assertion bank_gate_check._witness_.assert_431 at bank_gate_check.sv:83.9-83.42 step 3
+
+Cancel in the write step
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``mgmt_reset`` run now ends with 24 trials. In each, a ``QP_PSN`` write to
+queue pair 0x58 waits for the held error response of a fresh queue pair (0x80 to
+0x97). A mgmt reset starts on the next ``mgmt_clk`` edge through the new bench
+command ``RN``, which lets the following lines go on during the reset, and the
+response is released 8 to 31 cycles later. The write may have been cancelled or
+made, so it is made again, and the other queue pair's error record, both contexts
+and the error map are checked. A probe on a copy of the RTL outside the
+repository saw the cancel fall as follows:
+
+==========  =======================================================================
+release     cancel of the write
+==========  =======================================================================
+8 to 18     none, the write was made before the cancel
+19          in the write step, with the DMA error waiting
+20          in the data step
+21          in the read step
+22, 23      in the wait for the snapshot, with the DMA error waiting
+24 to 31    in the wait for the snapshot, before the response is released
+==========  =======================================================================
+
+Line 178 of ``rxdp_qp_access.sv`` is therefore reached. Mutant 30 passes the run.
+In the trial at 19 its only change at the ports is that the waiting DMA error is
+taken one cycle later, so ``dma_bready`` rises a cycle later. The specification
+fixes neither cycle. ``dma_bready`` is low while the error that a response would
+raise cannot be taken (interface specification, section Write responses), and a
+mutant's engine in its extra data step cannot take it. No later access sees the
+word that the data step loads, because every job loads its word again before its
+write. A copy of ``rxdp_qp_access`` outside the repository in which a cancel in
+the write step keeps the engine in that step fails the run::
+
+   ERROR cycle 15570: no progress on any port for 3002 cycles (ingress idle, DMA idle), outputs missing
+   ERROR cycle 15570: missing error record of qp 8b cause 6 psn 000041
+
+The ``mgmt_reset`` run grew from 5,808 to 26,690 cycles (0.14 to 0.69 s). The
+sweep depends on cycle timing. A change of more than about ten cycles in the
+register port or in the access engine's steps moves the write step out of it.
+
+The merge flag of a queued write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``entry_merge`` is read only as ``candidate_merge``, for a write that waits in the
+bank's queue behind another one. A probe on the twelve runs found no such wait,
+since every write that enters a queue is served in the next cycle from the input
+register, which carries its own merge flag. The mutants' flag keeps its power-on
+value and no run reads it. From the mutant runs' all-ones start a waiting plain
+write would be made as a read-merge-write, which stores the same word. A full
+write takes every lane from the queue, and the first part of a split beat, whose
+other lanes the merge keeps instead of writing zero, is completed by the second
+part before its block can pass. Only the bank's timing would change, and the
+admission counts queue entries, so a slower queue cannot overflow.
+
+Both mutants also pass all twelve runs from a zero start
+(``+verilator+rand+reset+0``), in which a waiting merge would lose its stored
+lanes. That is a gap of the bench. A write waits in a bank queue only when two
+writes reach one bank in consecutive cycles or a write arrives during a merge, and
+none of the twelve runs brings that about. A case that does would catch a flag
+stuck at zero, but not these two mutants, since their runs start at all ones. No
+such case exists yet.
+
+Entry 3's reload state
+~~~~~~~~~~~~~~~~~~~~~~
+
+The proof ``reload_state`` binds a checker into ``rxdp_qp_context`` that keeps the
+mutant's copy of ``reload_state`` beside the RTL's, with any value in entry 3
+after a pop. With every input free (the context RAM's read data as well) and from
+any state in which the two copies agree, it proves that each entry whose
+``reload_valid`` is set holds the same state in both, so ``head_reload_state``
+agrees whenever ``head_reload_valid`` is set. The reorder tracker reads
+``head_reload_state`` only under ``reload_now``, which requires
+``head_reload_valid``. The module's own assertions are left out of the proof, so
+it assumes nothing of its surroundings. On a copy of the module in which a pop
+keeps entry 3's valid flag, the proof fails::
+
+   summary:   failed assertion rxdp_qp_context._witness_.assert_832 at reload_state_check.sv:56.9-56.55 step 1
+
+A QP_PSN write that never completes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A case run outside the bench hangs on the unmutated RTL. Queue pair 0x71 writes
+one block whose write response is held back and is an error, and queue pair 0x70
+writes two blocks behind it. A ``QP_PSN`` write to 0x70 then waits for all three
+to leave (case commands ``BE`` and ``BH`` on the block of 0x71, the two messages,
+``RA`` of the write, ``C 100``, ``BR`` and ``RJ``). The released response is
+accepted, but the access engine, still waiting, cannot take the error, so
+``dma_bready`` stays low and the responses of 0x70 are never accepted::
+
+   trace 1193: response 2 accepted
+   ERROR cycle 61199: register access to 1380 not acknowledged after 60005 cycles
+
+The specification requires that DMA error responses are taken while a register
+write waits, since the blocks it waits for may need them to leave (section
+Register writes to a queue pair), and error records are never lost (interface
+specification, section Completion link). In the RTL the
+engine takes a DMA error only in its idle step (``dma_err_ready`` in
+``rxdp_qp_access.sv``), and its wait for the snapshot has no way out for one.
+
+The same rule applies a DMA error of the written queue pair's own block after the
+write, where the specification lets the write clear it (interface specification,
+section Requests that meet). In a second case outside the bench, queue pair 0x70
+writes one block whose response is held back and is an error, and a ``QP_PSN``
+write to 0x70 (PSN 0x000300) waits for it. The released response is accepted
+while the write waits, and after the write the queue pair is put in error again::
+
+   trace 963: response 2 accepted
+   ERROR cycle 989: unexpected error record 5c06000300000000 (qp 70 cause 6 psn 000300)
+
+The reference model expects no record there. The RTL is not changed here. Neither
+case is in the bench, because a failing run stops the mutation check.
+
+Results
+~~~~~~~
+
+Run ``mutants-ws`` (``signoff run signoff/hyrax_rxdp.toml -j 4 --only
+lock,design,bench,mutants``, with the extended ``mgmt_reset`` run) drew the same
+33 and 22 mutants under the same numbers, and the same five survived:
+
+==============  =======  =====  ======  ========  ==========  =====
+run             draw     drawn  caught  survived  equivalent  bar
+==============  =======  =====  ======  ========  ==========  =====
+mutants-adm     all      33     28      2         3           26/30
+mutants-adm     control  22     17      3         2           14/20
+mutants-ws      all      33     28      2         3           26/30
+mutants-ws      control  22     17      3         2           14/20
+==============  =======  =====  ======  ========  ==========  =====
+
+``make bench NUM_CORES=4`` gives design 14 of 14 and bench 17 of 17, and every
+run passes. The figures are unchanged (0.9851 and 0.931 beats a cycle, 14 cycles
+of latency, workload 9,389 cycles), and the twelve runs took 9.7 s of simulation
+together. ``make coverage NUM_CORES=4`` gives 99.626% of lines (1,597 of 1,603,
+before 1,591) and 99.552% of branches (667 of 670, before 664). The cancels of
+``rxdp_qp_access`` in its read, data and write steps are now reached. A register
+request withdrawn in ``rxdp_reg_file`` (line 113) and two branches of the reorder
+tracker (lines 643 and 649) are still not reached. ``make proofs`` passes both
+proofs and sees both variants fail, in about 10 s.
+
+Not checked: the bank side of the argument for mutant 21, and either failing case
+on any RTL but this one.

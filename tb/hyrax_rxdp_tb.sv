@@ -1239,6 +1239,11 @@ module hyrax_rxdp_tb;
         core_reset(int'(field[0]));
       end else if (command == "RM") begin
         mgmt_reset(int'(field[0]));
+      end else if (command == "RN") begin
+        @(posedge mgmt_clk);
+        fork
+          mgmt_reset(int'(field[0]));
+        join_none
       end else if (command == "M") begin
         if (field[0] == 1) begin
           in_first = -1;

@@ -33,6 +33,7 @@ numbers are hexadecimal.
                                       0 to 7), once a burst, count times before the next Q
     BE addr / BH addr / BR            error response, hold and release of a burst's response
     RC cycles / RM cycles             core reset with the engine models, mgmt reset
+    RN cycles                         mgmt reset from the next mgmt_clk edge, while later lines go on
     L addr                            latency probe on the next packet (0: any block)
     M mode phase                      throughput window: 1 opens, 0 prints the figures, 2 prints the phase's
                                       rates, 3 also fails below 0.75 beats a cycle
@@ -695,6 +696,31 @@ def case_mgmt_reset():
     case.dma()
     case.quiet()
     case.check_contexts([0x51, 0x52])
+
+    case.note("mgmt reset across the last steps of a QP_PSN write, with a DMA error of another queue pair waiting")
+    # The write waits for the held error response of another queue pair. Releasing it one cycle later in each trial
+    # moves the end of that wait across the cancel, so that the cancel meets each step from the wait to the write.
+    target = case.open(0x58, 0x000400, 0x3200)
+    for trial, delay in enumerate(range(8, 32)):
+        qp = 0x80 + trial
+        other = case.open(qp, 0x000040, 0x3400 + 0x10 * trial)
+        case.quiet(16)
+        held = case.model.destination(qp, 0)
+        case.dma_error(held)
+        case.emit("BH", held)
+        case.send_all(other.message(1))
+        case.emit("C", 60)
+        value = (0x000500 + trial) | ref.ACTIVE << 24
+        case.reg_write_background(ref.REG_QP_PSN + 8 * target.qp, value)
+        case.emit("C", 60)
+        case.emit("RN", 2)
+        case.emit("C", delay)
+        case.emit("BR")
+        case.quiet(32)
+        # the write may have been cancelled or made
+        case.reg_write(ref.REG_QP_PSN + 8 * target.qp, value)
+    case.check_contexts([target.qp] + list(range(0x80, 0x98)))
+    case.check_error_map()
     return case
 
 

@@ -82,12 +82,14 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
   where: the trees below the regional gates, since each bank's registers lie along all the macro channels (design
   review B5).
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
-- Five mutants survive with reasoning but no proof (21, 30, 92, 99, 103).
+- Five mutants survive (21, 30, 92, 99, 103). No test of the specification catches them: 21 and 103 are proved
+  harmless (`make proofs`), 30 is reached by the bench and changes only an unfixed cycle, and 92 and 99 rest on a
+  reason from the RTL (`runs/bench.rst`, section Survivors).
 
 ## Tools
 
 The project needs, on PATH: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenSTA (`sta`), Verilator, and the ASAP7
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang` and SymbiYosys (`sby`, for `make proofs`), OpenSTA (`sta`), Verilator, and the ASAP7
 platform of OpenROAD-flow-scripts. The scan shift and four-state simulations need Icarus Verilog (`iverilog`,
 version 13), and `make model` needs `rumur` (Debian package).
 
@@ -108,7 +110,8 @@ own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip
 liberty-check`), each even when another fails. Single stages: `make synth`, `floorplan`, `global-place`, `place`,
 `cts`, `global-route`, `route`, `eco`, `final`. The ECO stage measures the routed layout and repairs it only with
 `ECO_REPAIR=1`. Other targets: `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
-`check-pins`, `pin-table` (the integration notes' pin table, from a placed database) and `model`. Builds go to
+`check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
+SymbiYosys proofs behind two surviving mutants, in `tests/formal`). Builds go to
 `build/`, which is created as a plain folder when absent. `NUM_CORES` (default 4) pins the thread count.
 
 ## Layout of the repository
@@ -118,7 +121,7 @@ liberty-check`), each even when another fails. Single stages: `make synth`, `flo
 | `rtl/` | the RTL, one module per file; `hyrax_rxdp.sv` is the top |
 | `models/` | behavioural model of `fakeram7_128x64` |
 | `tb/` | the top-level testbench |
-| `tests/` | generated bench cases and their generator, scan and four-state simulations |
+| `tests/` | generated bench cases and their generator, scan and four-state simulations, formal proofs |
 | `model/` | reference model and Murphi protocol models |
 | `flow/` | constraints, pin order, ORFS configuration, hook scripts, views and checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
