@@ -162,64 +162,41 @@ foreach inst $locked {
 }
 check_placement
 
-# The incremental global route removes the wires of the nets that it reroutes. Any other net whose pins changed
-# loses its wires here, so that no wire is left on a moved pin.
+# nets changed by the ECO
 set touched 0
-set stale 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stale
+  if {![$net isSpecial]} {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      incr touched
     }
-    incr touched
   }
 }
-utl::info FLW 942 "$touched nets changed by the ECO, $stale of them still wired before the reroute"
+utl::info FLW 942 "$touched nets changed by the ECO"
 
 # reroute
+# An incremental reroute stopped at DRT-1231 (a pin without an access point) on a net that the ECO had not touched
+# in each of three trials, some 20 minutes in: twice on run9's database (entry_data[1063]/D of bank 1, then, with
+# that net's wires removed, entry_data[1655]/SE of bank 0) and once on run10's (capture_data[473]/SE of bank 2).
+# Every signal net therefore loses its wires, and the whole design is routed again in detail from the guides that
+# global routing left in the database, as in the first detailed routing.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 948 "reroute from the guides, without the wires of all $cleared routed nets"
 set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The router can stop at a pin without an access point on a net that the ECO did not touch (DRT-1231). On run9's
-# database it did so twice in a row, on u_writeout.g_bank[1].u_bank.entry_data[1063]/D and, with that net's wires
-# removed, on u_writeout.g_bank[0].u_bank.entry_data[1655]/SE, at about 20 minutes a pass. After the first stop
-# every signal net therefore loses its wires, and the whole design is routed again in detail from the guides that
-# global routing left in the database, as the first detailed routing was.
-set restarts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_file {*}$route_args -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr restarts] > 1} {
-    error $message
-  }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  utl::info FLW 948 "reroute restarted from the guides, without the wires of all $cleared routed nets (DRT-1231 at $pin_name)"
-}
+detailed_route -output_drc $drc_file {*}$route_args -verbose 1
 set report [open $report_file a]
-puts $report "reroute: [expr {$restarts ? "restarted from the guides after DRT-1231" : "incremental"}]"
+puts $report "reroute: $touched nets changed by the ECO, the whole design routed again from the guides"
 close $report
 if {![design_is_routed -verbose]} {
   utl::error FLW 946 "nets left unrouted by the ECO's reroute"
