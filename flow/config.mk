@@ -96,6 +96,6 @@ export DETAILED_ROUTE_END_ITERATION = 30
 
 # eco
 # On run9's database the repair met hold (+8.0 ps with 704 buffers, the register inputs' shift margin included) and
-# took setup from -52.7 to -6.6 ps before the reroute. The incremental reroute stopped at DRT-1231 on pins of
-# untouched nets, twice in a row; eco.tcl now routes the whole design again from the guides after such a stop.
+# took setup from -52.7 to -6.6 ps before the reroute. An incremental reroute stopped at DRT-1231 on pins of
+# untouched nets in three trials, so eco.tcl routes the whole design again from the guides.
 export ECO_REPAIR = 1
