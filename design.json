@@ -81,7 +81,7 @@
       "+test=purge",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=registers",
+      "+test=registers,register_wait_error,register_own_error",
       "+test=ordering",
       "+test=parking",
       "+test=window",

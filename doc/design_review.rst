@@ -418,6 +418,36 @@ Found by the bench
        starved. The figure was 13 cycles from commit 4b797a6 on, and is 14 since
        the ingress queue added a port register cycle.
      - ``+test=latency`` (seven probes, among them a full-size packet)
+   * - T2
+     - Queue pair 0x71's block gets an error response, held back, and queue pair
+       0x70's two blocks are issued behind it. A ``QP_PSN`` write to 0x70 waits for
+       all three. The error response is accepted, but the register access engine
+       took a DMA error only while idle, so ``dma_bready`` stayed low, the
+       responses of 0x70 were never accepted and the write never completed. A
+       ``QP_PSN`` write that waits for a packet of its own queue pair hangs in the
+       same way once the packet's blocks are issued.
+     - serious
+     - The engine also takes a DMA error while a register write waits (for its
+       queue pair to settle or for its set of blocks). The error runs as a job of
+       its own, and the write goes back to the step it left with its set of blocks
+       kept. A write withdrawn by a mgmt reset meanwhile is not resumed.
+       ``dma_err_ready`` is still a decode of the engine's step register and
+       ``init_done``, which no port reaches, and ``dma_bready`` stays a register.
+     - ``+test=registers,register_wait_error,register_own_error``, case
+       ``register_wait_error`` (the write behind another queue pair's error
+       response, and a ``QP_PSN`` and a ``QP_RING`` write that each wait for a
+       paused packet of their queue pair while such a response is released)
+   * - T3
+     - Queue pair 0x70's own block gets an error response while a ``QP_PSN`` write
+       to 0x70 waits for it. The error waited until the write was made, and then
+       put the queue pair back in error with a new record, although the write may
+       clear it (interface specification, section Requests that meet).
+     - moderate
+     - As T2. The error is applied before the write, which clears it and its
+       record unless the record is already presented.
+     - ``+test=registers,register_wait_error,register_own_error``, case
+       ``register_own_error`` (the context, the error map and later traffic of
+       0x70 after the write)
 
 Found by the protocol models
 ----------------------------

@@ -297,7 +297,9 @@ and the state, clears B, the cause and R, purges the queue pair without a record
 clears its error map bit and its pending error and resend records. A packet is in flight from
 its first beat until its last item has been processed by control. DMA error
 responses are taken while a register write waits, since the blocks it waits for
-may need them to leave.
+may need them to leave. Each such error is applied to its queue pair at once, ahead
+of the write, and the write then goes on waiting for the same set of blocks. An
+error response accepted after the wait has ended is applied after the write.
 
 
 Pipeline

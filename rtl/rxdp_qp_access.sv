@@ -64,11 +64,15 @@ module rxdp_qp_access (
   logic         settled;
   logic [63:0]  base;
   logic         already_error;
+  logic         waiting;
+  logic         resume;
+  logic         resume_drain;
 
   assign register_job = (kind != KIND_DMA_ERROR);
   assign cancel = register_job && !ctx_req;
   assign settled = !prefetch_in_flight && !(current_active && (current_qp == job_qp)) && !verify_pending;
   assign snapshot_left = snapshot & outstanding_slots;
+  assign waiting = (step == SETTLE) || (step == DRAIN);
 
   // the packet in flight holds the newest copy of its queue pair
   assign base = (current_active && (current_qp == job_qp)) ? current_word : word;
@@ -76,7 +80,9 @@ module rxdp_qp_access (
   assign base_parked_valid = base[37];
   assign base_parked_slot = base[44:38];
 
-  assign dma_err_ready = (step == IDLE) && init_done;
+  // A register write that waits takes DMA errors, since the blocks it waits for may need them to leave. The error
+  // runs as a job of its own, and the write then goes back to the step it left with its snapshot kept.
+  assign dma_err_ready = ((step == IDLE) || waiting) && init_done;
   assign read_req = (step == READ) && !cancel;
   assign gen_kind = kind;
   assign gen_req = (step == WRITE) && !cancel && (register_job ? settled : !already_error);
@@ -111,6 +117,7 @@ module rxdp_qp_access (
       job_qp <= '0;
       word <= '0;
       snapshot <= '0;
+      resume <= 1'b0;
       ctx_done <= 1'b0;
       ctx_rdata <= '0;
     end else begin
@@ -137,7 +144,13 @@ module rxdp_qp_access (
           end
         end
         SETTLE: begin
-          if (cancel) begin
+          if (dma_err_valid) begin
+            kind <= KIND_DMA_ERROR;
+            job_qp <= dma_err_qp;
+            resume <= 1'b1;
+            resume_drain <= 1'b0;
+            step <= READ;
+          end else if (cancel) begin
             step <= IDLE;
           end else if (settled) begin
             snapshot <= (kind == KIND_PSN_WRITE) ? outstanding_slots : '0;
@@ -146,7 +159,13 @@ module rxdp_qp_access (
         end
         DRAIN: begin
           snapshot <= snapshot_left;
-          if (cancel) begin
+          if (dma_err_valid) begin
+            kind <= KIND_DMA_ERROR;
+            job_qp <= dma_err_qp;
+            resume <= 1'b1;
+            resume_drain <= 1'b1;
+            step <= READ;
+          end else if (cancel) begin
             step <= IDLE;
           end else if (!settled) begin
             step <= SETTLE;
@@ -179,11 +198,14 @@ module rxdp_qp_access (
             step <= IDLE;
           end else if (register_job && !settled) begin
             step <= SETTLE;
-          end else if (!register_job && already_error) begin
-            step <= IDLE;
+          end else if (!register_job && (already_error || gen_gnt)) begin
+            // the register file holds ctx_qp for as long as ctx_req is high
+            kind <= field ? KIND_RING_WRITE : KIND_PSN_WRITE;
+            job_qp <= ctx_qp;
+            step <= !resume ? IDLE : (resume_drain ? DRAIN : SETTLE);
           end else if (gen_gnt) begin
-            ctx_done <= register_job;
-            step <= register_job ? DONE : IDLE;
+            ctx_done <= 1'b1;
+            step <= DONE;
           end
         end
         DONE: begin
@@ -195,6 +217,11 @@ module rxdp_qp_access (
           step <= IDLE;
         end
       endcase
+
+      // a write withdrawn during the error job is not resumed
+      if (!ctx_req) begin
+        resume <= 1'b0;
+      end
     end
   end
 

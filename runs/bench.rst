@@ -473,13 +473,14 @@ keeps entry 3's valid flag, the proof fails::
 A QP_PSN write that never completes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A case run outside the bench hangs on the unmutated RTL. Queue pair 0x71 writes
-one block whose write response is held back and is an error, and queue pair 0x70
-writes two blocks behind it. A ``QP_PSN`` write to 0x70 then waits for all three
-to leave (case commands ``BE`` and ``BH`` on the block of 0x71, the two messages,
-``RA`` of the write, ``C 100``, ``BR`` and ``RJ``). The released response is
-accepted, but the access engine, still waiting, cannot take the error, so
-``dma_bready`` stays low and the responses of 0x70 are never accepted::
+The case ``register_wait_error`` hung on the RTL before the change below. Queue
+pair 0x71 writes one block whose write response is held back and is an error, and
+queue pair 0x70 writes two blocks behind it. A ``QP_PSN`` write to 0x70 then waits
+for all three to leave (case commands ``BE`` and ``BH`` on the block of 0x71, the
+two messages, ``RA`` of the write, ``C 100``, ``BR`` and ``RJ``). The released
+response was accepted, but the access engine, still waiting, could not take the
+error, so ``dma_bready`` stayed low and the responses of 0x70 were never
+accepted::
 
    trace 1193: response 2 accepted
    ERROR cycle 61199: register access to 1380 not acknowledged after 60005 cycles
@@ -487,22 +488,63 @@ accepted, but the access engine, still waiting, cannot take the error, so
 The specification requires that DMA error responses are taken while a register
 write waits, since the blocks it waits for may need them to leave (section
 Register writes to a queue pair), and error records are never lost (interface
-specification, section Completion link). In the RTL the
-engine takes a DMA error only in its idle step (``dma_err_ready`` in
-``rxdp_qp_access.sv``), and its wait for the snapshot has no way out for one.
+specification, section Completion link). The engine took a DMA error only in its
+idle step (``dma_err_ready`` in ``rxdp_qp_access.sv``), and its wait for the
+snapshot had no way out for one.
 
-The same rule applies a DMA error of the written queue pair's own block after the
+The same fault applied a DMA error of the written queue pair's own block after the
 write, where the specification lets the write clear it (interface specification,
-section Requests that meet). In a second case outside the bench, queue pair 0x70
+section Requests that meet). In the case ``register_own_error``, queue pair 0x70
 writes one block whose response is held back and is an error, and a ``QP_PSN``
-write to 0x70 (PSN 0x000300) waits for it. The released response is accepted
-while the write waits, and after the write the queue pair is put in error again::
+write to 0x70 (PSN 0x000300) waits for it. The released response was accepted
+while the write waited, and after the write the queue pair was put in error
+again, where the reference model expects no record::
 
    trace 963: response 2 accepted
    ERROR cycle 989: unexpected error record 5c06000300000000 (qp 70 cause 6 psn 000300)
 
-The reference model expects no record there. The RTL is not changed here. Neither
-case is in the bench, because a failing run stops the mutation check.
+The engine now also takes a DMA error in its settle and drain steps, where a
+register write waits. The error runs as a job of its own through the read, data
+and write steps, and the write then returns to the step it left with its snapshot
+kept, so it still waits for the same blocks. A write that a mgmt reset withdraws
+meanwhile is not resumed. ``dma_err_ready`` is still a decode of the step register
+and ``init_done``. Synthesized alone, the module keeps the step as a one-hot state
+machine, and ``dma_err_ready`` is the OR of three state flops ANDed with
+``init_done`` in three gate levels, where it was one AND before. ``dma_bready`` is
+still a register, so no port path is added. The specification's
+section Register writes to a queue pair now gives the order. The bench allows
+twelve runs, so the two cases follow the registers case in one run, each after a
+core reset (``+test=registers,register_wait_error,register_own_error``). The wait
+case also releases another queue pair's error response while a ``QP_PSN`` write
+and then a ``QP_RING`` write wait for a paused packet of their own queue pair. On
+the old RTL the ``QP_PSN`` part alone hung as well (``register access to 1390 not
+acknowledged``), and the ``QP_RING`` part passed, since a ring write waits for no
+block. It is there for the resume of a ring write. Run ``mutants-fix`` (``make
+mutants NUM_CORES=4`` on the changed RTL):
+
+==============  =======  =====  ======  ========  ==========  =====
+run             draw     drawn  caught  survived  equivalent  bar
+==============  =======  =====  ======  ========  ==========  =====
+mutants-ws      all      33     28      2         3           26/30
+mutants-ws      control  22     17      3         2           14/20
+mutants-fix     all      33     29      1         3           26/30
+mutants-fix     control  22     17      3         2           14/20
+==============  =======  =====  ======  ========  ==========  =====
+
+Survivors 21, 92, 99 and 103 remain. Mutant 30 of the earlier draws is no longer
+drawn. The edit moved that draw from the cancel in the write step to the cancel in
+the data step (now mutant 31), which ``mgmt_reset`` catches. The old mutant was not
+run on the changed RTL. ``make bench NUM_CORES=4`` gives design 14 of 14 and bench
+17 of 17 with the figures unchanged (0.9851 and 0.931 beats a cycle, 14 cycles of
+latency, workload 9,389 cycles). The registers run grew from 132,641 to 142,089
+cycles. ``make coverage NUM_CORES=4`` gives 99.630% of lines (1,614 of 1,620) and
+99.558% of branches (675 of 678), with the same three points unreached, and
+``make proofs`` passes. ``make model`` did not run, because rumur is not installed.
+The pipeline model applies a DMA error apart from any waiting register write, so
+it does not reach the engine's steps in any case. The release sweep of
+``mgmt_reset`` was not probed again. With the change the DMA error is taken during
+the wait, so the table in section Cancel in the write step describes the RTL
+before it.
 
 Results
 ~~~~~~~
@@ -530,5 +572,4 @@ request withdrawn in ``rxdp_reg_file`` (line 113) and two branches of the reorde
 tracker (lines 643 and 649) are still not reached. ``make proofs`` passes both
 proofs and sees both variants fail, in about 10 s.
 
-Not checked: the bank side of the argument for mutant 21, and either failing case
-on any RTL but this one.
+Not checked: the bank side of the argument for mutant 21.

@@ -86,6 +86,7 @@ module hyrax_rxdp_tb;
   string test_name = "";
   longint cycle = 0;
   longint watchdog = 1000000;
+  longint case_start = 0;
   int failures = 0;
   int bursts_checked = 0;
   int records_checked = 0;
@@ -1065,6 +1066,8 @@ module hyrax_rxdp_tb;
     logic probe_next;
     logic [63:0] probe_next_address;
     int count;
+    int start;
+    string case_names [$];
 
     probe_next = 1'b0;
     probe_next_address = '0;
@@ -1073,14 +1076,15 @@ module hyrax_rxdp_tb;
       failures = failures + 1;
       finish_run();
     end
-    path = {"tests/cases/", test_name, ".txt"};
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      $display("ERROR: cannot read %s", path);
-      failures = failures + 1;
-      finish_run();
+
+    // case names, separated by commas
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        case_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     end
-    $display("run %s: core_clk period %0.3f ns, case %s", test_name, period_ns, path);
 
     // power-on reset of both domains, with a falling edge so that the synchronizers see it
     #0.1;
@@ -1097,207 +1101,224 @@ module hyrax_rxdp_tb;
     core_held = 1'b0;
     core_checks = 1'b1;
 
-    while ($fgets(line, fd) != 0) begin
-      if (line.len() < 2 || line.substr(0, 1) == "//")
-        continue;
-      count = $sscanf(line, "%s %h %h %h %h %h %h %h", command, field[0], field[1], field[2], field[3], field[4],
-                      field[5], header);
-      if (command == "X") begin
-        break;
-      end else if (command == "T") begin
-        watchdog = longint'(field[0]);
-      end else if (command == "B") begin
-        interval_key[int'(field[0])] = field[1][31:0];
-        interval_pi[int'(field[0])] = field[2];
-      end else if (command == "P") begin
-        packet.tuser = field[0][47:0];
-        packet.header_length = field[1][15:0];
-        packet.payload_length = field[2][15:0];
-        packet.first_interval = field[3][31:0];
-        packet.icrc = field[4][31:0];
-        packet.gap = field[5][31:0];
-        packet.header = header;
-        packet.probe = probe_next;
-        packet.probe_address = probe_next_address;
-        probe_next = 1'b0;
-        ingress_queue.push_back(packet);
-      end else if (command == "L") begin
-        probe_next = 1'b1;
-        probe_next_address = field[0];
-      end else if (command == "W") begin
-        write_t entry;
-        entry.address = field[0];
-        entry.key = field[1][31:0];
-        entry.qp = field[2][7:0];
-        entry.block = field[3][6:0];
-        entry.kind = field[4][1:0];
-        entry.written = 1'b0;
-        entry.full = 1'b0;
-        entry.recorded = 1'b0;
-        writes.push_back(entry);
-      end else if (command == "E") begin
-        record_t entry;
-        entry.kind = field[0][1:0];
-        entry.qp = field[1][7:0];
-        entry.cause = field[2][2:0];
-        entry.psn = field[3][23:0];
-        entry.alt = field[4][23:0];
-        entry.optional = field[5][1:0];
-        entry.matched = 1'b0;
-        records.push_back(entry);
-      end else if (command == "D") begin
-        demotion_t entry;
-        entry.qp = field[0][7:0];
-        entry.count = int'(field[1]);
-        demotions.push_back(entry);
-        apply_demotions();
-      end else if (command == "RW") begin
-        register_start(1'b1, field[0][15:0], field[1][31:0]);
-        register_wait();
-      end else if (command == "RA") begin
-        register_start(1'b1, field[0][15:0], field[1][31:0]);
-      end else if (command == "RJ") begin
-        register_wait();
-      end else if (command == "RP") begin
-        if (!request_busy())
-          fail($sformatf("register write to %h completed while it had to wait", request_address));
-      end else if (command == "RR") begin
-        register_start(1'b0, field[0][15:0], '0);
-        register_wait();
-        if (request_cancelled)
-          fail($sformatf("register read of %h was cancelled", field[0][15:0]));
-        else if ((request_result & field[2][31:0]) != field[1][31:0] && (request_result & field[2][31:0]) != field[3][31:0])
-          fail($sformatf("register %h read %h, expected %h (or %h) under mask %h", field[0][15:0], request_result,
-                         field[1][31:0], field[3][31:0], field[2][31:0]));
-      end else if (command == "Q") begin
-        wait_quiet(int'(field[0]));
-      end else if (command == "C") begin
-        repeat (int'(field[0])) @(posedge core_clk);
-      end else if (command == "WP") begin
-        while (packets_started < int'(field[0]))
-          @(posedge core_clk);
-      end else if (command == "WB") begin
-        while (beats_accepted < int'(field[0]))
-          @(posedge core_clk);
-      end else if (command == "WM") begin
-        // the variant with ingress inside a packet stops earlier in the burst, since the reset that follows comes
-        // two edges later. A line without the field keeps the previous line's field[0], so the text is tested.
-        if (line.len() > 3 && line.substr(0, 2) == "WM " && field[0] != 0) begin
+    foreach (case_names[n]) begin
+      path = {"tests/cases/", case_names[n], ".txt"};
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        $display("ERROR: cannot read %s", path);
+        failures = failures + 1;
+        finish_run();
+      end
+      $display("run %s: core_clk period %0.3f ns, case %s", test_name, period_ns, path);
+
+      // each later case starts from a core reset, and its watchdog counts from there
+      if (n > 0) begin
+        core_reset(12);
+        case_start = cycle;
+      end
+
+      while ($fgets(line, fd) != 0) begin
+        if (line.len() < 2 || line.substr(0, 1) == "//")
+          continue;
+        count = $sscanf(line, "%s %h %h %h %h %h %h %h", command, field[0], field[1], field[2], field[3], field[4],
+                        field[5], header);
+        if (command == "X") begin
+          break;
+        end else if (command == "T") begin
+          watchdog = case_start + longint'(field[0]);
+        end else if (command == "B") begin
+          interval_key[int'(field[0])] = field[1][31:0];
+          interval_pi[int'(field[0])] = field[2];
+        end else if (command == "P") begin
+          packet.tuser = field[0][47:0];
+          packet.header_length = field[1][15:0];
+          packet.payload_length = field[2][15:0];
+          packet.first_interval = field[3][31:0];
+          packet.icrc = field[4][31:0];
+          packet.gap = field[5][31:0];
+          packet.header = header;
+          packet.probe = probe_next;
+          packet.probe_address = probe_next_address;
+          probe_next = 1'b0;
+          ingress_queue.push_back(packet);
+        end else if (command == "L") begin
+          probe_next = 1'b1;
+          probe_next_address = field[0];
+        end else if (command == "W") begin
+          write_t entry;
+          entry.address = field[0];
+          entry.key = field[1][31:0];
+          entry.qp = field[2][7:0];
+          entry.block = field[3][6:0];
+          entry.kind = field[4][1:0];
+          entry.written = 1'b0;
+          entry.full = 1'b0;
+          entry.recorded = 1'b0;
+          writes.push_back(entry);
+        end else if (command == "E") begin
+          record_t entry;
+          entry.kind = field[0][1:0];
+          entry.qp = field[1][7:0];
+          entry.cause = field[2][2:0];
+          entry.psn = field[3][23:0];
+          entry.alt = field[4][23:0];
+          entry.optional = field[5][1:0];
+          entry.matched = 1'b0;
+          records.push_back(entry);
+        end else if (command == "D") begin
+          demotion_t entry;
+          entry.qp = field[0][7:0];
+          entry.count = int'(field[1]);
+          demotions.push_back(entry);
+          apply_demotions();
+        end else if (command == "RW") begin
+          register_start(1'b1, field[0][15:0], field[1][31:0]);
+          register_wait();
+        end else if (command == "RA") begin
+          register_start(1'b1, field[0][15:0], field[1][31:0]);
+        end else if (command == "RJ") begin
+          register_wait();
+        end else if (command == "RP") begin
+          if (!request_busy())
+            fail($sformatf("register write to %h completed while it had to wait", request_address));
+        end else if (command == "RR") begin
+          register_start(1'b0, field[0][15:0], '0);
+          register_wait();
+          if (request_cancelled)
+            fail($sformatf("register read of %h was cancelled", field[0][15:0]));
+          else if ((request_result & field[2][31:0]) != field[1][31:0] && (request_result & field[2][31:0]) != field[3][31:0])
+            fail($sformatf("register %h read %h, expected %h (or %h) under mask %h", field[0][15:0], request_result,
+                           field[1][31:0], field[3][31:0], field[2][31:0]));
+        end else if (command == "Q") begin
+          wait_quiet(int'(field[0]));
+        end else if (command == "C") begin
+          repeat (int'(field[0])) @(posedge core_clk);
+        end else if (command == "WP") begin
+          while (packets_started < int'(field[0]))
+            @(posedge core_clk);
+        end else if (command == "WB") begin
+          while (beats_accepted < int'(field[0]))
+            @(posedge core_clk);
+        end else if (command == "WM") begin
+          // the variant with ingress inside a packet stops earlier in the burst, since the reset that follows comes
+          // two edges later. A line without the field keeps the previous line's field[0], so the text is tested.
+          if (line.len() > 3 && line.substr(0, 2) == "WM " && field[0] != 0) begin
+            do
+              @(posedge core_clk);
+            while (!(w_beat >= 1 && w_beat <= 4 && dma_wvalid && packet_active && packet_beat > 0));
+          end else begin
+            do
+              @(posedge core_clk);
+            while (!(w_beat >= 2 && w_beat <= 6 && dma_wvalid));
+          end
+        end else if (command == "WQ") begin
+          int target;
+          target = w_bursts + int'(field[0]);
           do
             @(posedge core_clk);
-          while (!(w_beat >= 1 && w_beat <= 4 && dma_wvalid && packet_active && packet_beat > 0));
-        end else begin
-          do
+          while (!(w_bursts >= target && w_beat == int'(field[1]) && dma_wvalid));
+        end else if (command == "IO") begin
+          ingress_open = 1'b0;
+        end else if (command == "WO") begin
+          while (!ingress_open)
             @(posedge core_clk);
-          while (!(w_beat >= 2 && w_beat <= 6 && dma_wvalid));
-        end
-      end else if (command == "WQ") begin
-        int target;
-        target = w_bursts + int'(field[0]);
-        do
+        end else if (command == "IG") begin
+          gap_period = int'(field[0]);
+          gap_low = int'(field[1]);
+          gap_chance = int'(field[2]);
+        end else if (command == "WG") begin
+          ready_period = int'(field[0]);
+          ready_low = int'(field[1]);
+        end else if (command == "WD") begin
+          cuts_left = int'(field[0]);
+          cut_position = int'(field[1]);
+          cut_length = int'(field[2]);
+        end else if (command == "HB") begin
+          check_held(int'(field[0]));
+        end else if (command == "S") begin
+          stop_at = int'(field[0]);
+        end else if (command == "R") begin
+          stop_at = -1;
+        end else if (command == "DMA") begin
+          aw_mode = int'(field[0]);
+          w_mode = int'(field[1]);
+          b_delay = int'(field[2]);
+          cpl_mode = int'(field[3]);
+        end else if (command == "WS") begin
+          wready_drops = int'(field[0]);
+        end else if (command == "BE") begin
+          error_addresses.push_back(field[0]);
+        end else if (command == "BH") begin
+          hold_addresses.push_back(field[0]);
+        end else if (command == "BR") begin
+          release_held = 1'b1;
           @(posedge core_clk);
-        while (!(w_bursts >= target && w_beat == int'(field[1]) && dma_wvalid));
-      end else if (command == "IO") begin
-        ingress_open = 1'b0;
-      end else if (command == "WO") begin
-        while (!ingress_open)
           @(posedge core_clk);
-      end else if (command == "IG") begin
-        gap_period = int'(field[0]);
-        gap_low = int'(field[1]);
-        gap_chance = int'(field[2]);
-      end else if (command == "WG") begin
-        ready_period = int'(field[0]);
-        ready_low = int'(field[1]);
-      end else if (command == "WD") begin
-        cuts_left = int'(field[0]);
-        cut_position = int'(field[1]);
-        cut_length = int'(field[2]);
-      end else if (command == "HB") begin
-        check_held(int'(field[0]));
-      end else if (command == "S") begin
-        stop_at = int'(field[0]);
-      end else if (command == "R") begin
-        stop_at = -1;
-      end else if (command == "DMA") begin
-        aw_mode = int'(field[0]);
-        w_mode = int'(field[1]);
-        b_delay = int'(field[2]);
-        cpl_mode = int'(field[3]);
-      end else if (command == "WS") begin
-        wready_drops = int'(field[0]);
-      end else if (command == "BE") begin
-        error_addresses.push_back(field[0]);
-      end else if (command == "BH") begin
-        hold_addresses.push_back(field[0]);
-      end else if (command == "BR") begin
-        release_held = 1'b1;
-        @(posedge core_clk);
-        @(posedge core_clk);
-        release_held = 1'b0;
-      end else if (command == "RC") begin
-        core_reset(int'(field[0]));
-      end else if (command == "RM") begin
-        mgmt_reset(int'(field[0]));
-      end else if (command == "RN") begin
-        @(posedge mgmt_clk);
-        fork
+          release_held = 1'b0;
+        end else if (command == "RC") begin
+          core_reset(int'(field[0]));
+        end else if (command == "RM") begin
           mgmt_reset(int'(field[0]));
-        join_none
-      end else if (command == "M") begin
-        if (field[0] == 1) begin
-          in_first = -1;
-          in_count = 0;
-          out_first = -1;
-          out_count = 0;
-          window_cycles = 0;
-          window_ready = 0;
-          measuring = 1'b1;
-        end else if (field[0] == 2 || field[0] == 3) begin
-          real in_rate;
-          real out_rate;
-          measuring = 1'b0;
-          in_rate = (in_count == 0) ? 0.0 : real'(in_count) / real'(in_last - in_first + 1);
-          out_rate = (out_count == 0) ? 0.0 : real'(out_count) / real'(out_last - out_first + 1);
-          $display("throughput of phase %0d: %0d ingress beats in %0d cycles (%0.4f a cycle), %0d write beats in %0d cycles (%0.4f a cycle), dma_wready high in %0d of %0d cycles",
-                   field[1], in_count, in_last - in_first + 1, in_rate, out_count, out_last - out_first + 1, out_rate,
-                   window_ready, window_cycles);
-          if (in_count == 0 || out_count == 0)
-            fail($sformatf("throughput window of phase %0d saw no ingress or no write beats", field[1]));
-          if (field[0] == 3 && (in_rate < RATE_LIMIT || out_rate < RATE_LIMIT))
-            fail($sformatf("phase %0d at full rate moved %0.4f beats a cycle in and %0.4f out, below %0.2f",
-                           field[1], in_rate, out_rate, RATE_LIMIT));
+        end else if (command == "RN") begin
+          @(posedge mgmt_clk);
+          fork
+            mgmt_reset(int'(field[0]));
+          join_none
+        end else if (command == "M") begin
+          if (field[0] == 1) begin
+            in_first = -1;
+            in_count = 0;
+            out_first = -1;
+            out_count = 0;
+            window_cycles = 0;
+            window_ready = 0;
+            measuring = 1'b1;
+          end else if (field[0] == 2 || field[0] == 3) begin
+            real in_rate;
+            real out_rate;
+            measuring = 1'b0;
+            in_rate = (in_count == 0) ? 0.0 : real'(in_count) / real'(in_last - in_first + 1);
+            out_rate = (out_count == 0) ? 0.0 : real'(out_count) / real'(out_last - out_first + 1);
+            $display("throughput of phase %0d: %0d ingress beats in %0d cycles (%0.4f a cycle), %0d write beats in %0d cycles (%0.4f a cycle), dma_wready high in %0d of %0d cycles",
+                     field[1], in_count, in_last - in_first + 1, in_rate, out_count, out_last - out_first + 1, out_rate,
+                     window_ready, window_cycles);
+            if (in_count == 0 || out_count == 0)
+              fail($sformatf("throughput window of phase %0d saw no ingress or no write beats", field[1]));
+            if (field[0] == 3 && (in_rate < RATE_LIMIT || out_rate < RATE_LIMIT))
+              fail($sformatf("phase %0d at full rate moved %0.4f beats a cycle in and %0.4f out, below %0.2f",
+                             field[1], in_rate, out_rate, RATE_LIMIT));
+          end else begin
+            real in_rate;
+            real out_rate;
+            measuring = 1'b0;
+            in_rate = (in_count == 0) ? 0.0 : real'(in_count) / real'(in_last - in_first + 1);
+            out_rate = (out_count == 0) ? 0.0 : real'(out_count) / real'(out_last - out_first + 1);
+            $display("throughput: %0d ingress beats in %0d cycles, %0d write beats in %0d cycles", in_count,
+                     in_last - in_first + 1, out_count, out_last - out_first + 1);
+            $display("FIGURE in_beats_per_cycle %0.4f", in_rate);
+            $display("FIGURE out_beats_per_cycle %0.4f", out_rate);
+            if (in_rate < RATE_LIMIT || out_rate < RATE_LIMIT)
+              $display("NOTE: throughput below the %0.2f beats per cycle required", RATE_LIMIT);
+          end
+        end else if (command == "F") begin
+          if (latency_probes == 0) begin
+            fail("no latency probe completed");
+          end else begin
+            $display("FIGURE latency_cycles %0d", latency_worst);
+            if (latency_worst > LATENCY_LIMIT)
+              $display("NOTE: latency %0d cycles exceeds the %0d allowed", latency_worst, LATENCY_LIMIT);
+          end
         end else begin
-          real in_rate;
-          real out_rate;
-          measuring = 1'b0;
-          in_rate = (in_count == 0) ? 0.0 : real'(in_count) / real'(in_last - in_first + 1);
-          out_rate = (out_count == 0) ? 0.0 : real'(out_count) / real'(out_last - out_first + 1);
-          $display("throughput: %0d ingress beats in %0d cycles, %0d write beats in %0d cycles", in_count,
-                   in_last - in_first + 1, out_count, out_last - out_first + 1);
-          $display("FIGURE in_beats_per_cycle %0.4f", in_rate);
-          $display("FIGURE out_beats_per_cycle %0.4f", out_rate);
-          if (in_rate < RATE_LIMIT || out_rate < RATE_LIMIT)
-            $display("NOTE: throughput below the %0.2f beats per cycle required", RATE_LIMIT);
+          fail($sformatf("unknown case command: %s", line));
         end
-      end else if (command == "F") begin
-        if (latency_probes == 0) begin
-          fail("no latency probe completed");
-        end else begin
-          $display("FIGURE latency_cycles %0d", latency_worst);
-          if (latency_worst > LATENCY_LIMIT)
-            $display("NOTE: latency %0d cycles exceeds the %0d allowed", latency_worst, LATENCY_LIMIT);
+        if (probe_armed && cycle - probe_start > 1000) begin
+          fail($sformatf("no W beat for the latency probe of %h", probe_address));
+          probe_armed = 1'b0;
         end
-      end else begin
-        fail($sformatf("unknown case command: %s", line));
       end
-      if (probe_armed && cycle - probe_start > 1000) begin
-        fail($sformatf("no W beat for the latency probe of %h", probe_address));
-        probe_armed = 1'b0;
-      end
+      $fclose(fd);
+      wait_quiet(200);
     end
-    $fclose(fd);
-    wait_quiet(200);
     finish_run();
   end
 

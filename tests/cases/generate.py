@@ -4,7 +4,9 @@
 Usage: python3 tests/cases/generate.py [--check]
 
 Each case is a command script that hyrax_rxdp_tb reads line by line.  All
-numbers are hexadecimal.
+numbers are hexadecimal.  A run may name several cases (+test=a,b), which the
+testbench takes in order with a core reset before each later one, and each
+case's watchdog counts from its own start.
 
     B index key pi                    payload interval: data pattern key and the 8 PI bytes
     P tuser hlen len t0 icrc gap hdr  packet: header length, payload length, interval of its
@@ -880,6 +882,118 @@ def case_registers():
     return case
 
 
+def case_register_wait_error():
+    case = Case("register_wait_error", 22, 100000)
+    case.setup()
+    a = case.open(0x70, 0x100, 0x2000)
+    b = case.open(0x71, 0x200, 0x2100)
+    case.quiet(32)
+
+    case.note("a QP_PSN write waits for two blocks queued behind another queue pair's held error response")
+    held = case.model.destination(0x71, 0)
+    case.dma_error(held)
+    case.emit("BH", held)
+    case.send_all(b.message(1))
+    case.emit("C", 60)
+    case.uncertain = True
+    case.send_all(a.message(2))
+    case.emit("C", 100)
+    case.reg_write_background(ref.REG_QP_PSN + 8 * 0x70, 0x000300 | ref.ACTIVE << 24)
+    case.emit("C", 100)
+    case.emit("RP")
+    case.emit("BR")
+    case.emit("RJ")
+    case.uncertain = False
+    case.quiet()
+    case.check_contexts([0x70, 0x71])
+    case.check_error_map()
+
+    case.note("the error response is released while the write still waits for a packet of its own queue pair")
+    c = case.open(0x72, 0x400, 0x2200)
+    d = case.open(0x73, 0x500, 0x2300)
+    case.quiet(16)
+    held = case.model.destination(0x73, 0)
+    case.dma_error(held)
+    case.emit("BH", held)
+    case.send_all(d.message(1))
+    case.emit("C", 60)
+    plans = c.message(7)
+    assert len(plans) == 1
+    case.send(plans[0])
+    case.emit("S", case.beats - 20)
+    case.emit("WB", case.beats - 20)
+    case.reg_write_background(ref.REG_QP_PSN + 8 * 0x72, 0x000600 | ref.ACTIVE << 24)
+    case.emit("C", 100)
+    case.emit("BR")
+    case.emit("C", 100)
+    case.emit("RP")
+    case.emit("R")
+    case.emit("RJ")
+    c.psn = 0x000600
+    case.send_all(c.message(2))
+    case.quiet()
+    case.check_contexts([0x72, 0x73])
+    case.check_error_map()
+
+    case.note("the same for a QP_RING write")
+    e = case.open(0x74, 0x700, 0x2400)
+    f = case.open(0x75, 0x800, 0x2500)
+    case.quiet(16)
+    held = case.model.destination(0x75, 0)
+    case.dma_error(held)
+    case.emit("BH", held)
+    case.send_all(f.message(1))
+    case.emit("C", 60)
+    plans = e.message(7)
+    assert len(plans) == 1
+    case.send(plans[0])
+    case.emit("S", case.beats - 20)
+    case.emit("WB", case.beats - 20)
+    case.reg_write_background(ref.REG_QP_RING + 8 * 0x74, 0x2480)
+    case.emit("C", 100)
+    case.emit("BR")
+    case.emit("C", 100)
+    case.emit("RP")
+    case.emit("R")
+    case.emit("RJ")
+    case.send_all(e.message(2))
+    case.quiet()
+    case.check_contexts([0x74, 0x75])
+    case.check_error_map()
+    return case
+
+
+def case_register_own_error():
+    case = Case("register_own_error", 23, 100000)
+    case.setup()
+    a = case.open(0x70, 0x100, 0x2000)
+    case.quiet(32)
+
+    case.note("a QP_PSN write waits for the held error response of its own queue pair's block, which it clears")
+    held = case.model.destination(0x70, 0)
+    case.dma_error(held)
+    case.emit("BH", held)
+    # the error record may leave before the write clears it
+    case.uncertain = True
+    case.send_all(a.message(1))
+    case.emit("C", 100)
+    case.reg_write_background(ref.REG_QP_PSN + 8 * 0x70, 0x000300 | ref.ACTIVE << 24)
+    case.emit("C", 100)
+    case.emit("RP")
+    case.emit("BR")
+    case.emit("RJ")
+    case.uncertain = False
+    case.quiet()
+    case.check_contexts([0x70])
+    case.check_error_map()
+    a.psn = 0x000300
+    case.send_all(a.message(2))
+    case.quiet()
+    case.check_contexts([0x70])
+    case.check_error_map()
+    return case
+
+
 def case_ordering():
     case = Case("ordering", 18, 60000)
     case.setup()
@@ -1320,7 +1434,8 @@ def admission_phases(case):
 
 
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
-         case_registers, case_ordering, case_parking, case_window, case_stalls]
+         case_registers, case_register_wait_error, case_register_own_error, case_ordering, case_parking,
+         case_window, case_stalls]
 
 
 def main():
@@ -1330,7 +1445,7 @@ def main():
     for make in CASES:
         case = make()
         size = case.save(args.check)
-        print(f"{case.name:12s} {case.sent_packets:4d} packets {case.sent_beats:6d} beats {size:8d} bytes")
+        print(f"{case.name:20s} {case.sent_packets:4d} packets {case.sent_beats:6d} beats {size:8d} bytes")
 
 
 if __name__ == "__main__":
