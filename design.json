@@ -81,7 +81,7 @@
       "+test=purge",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=registers,register_wait_error,register_own_error",
+      "+test=registers,register_wait_error,register_own_error,register_error_run_0,register_error_run_4,register_error_run_8,register_error_run_12",
       "+test=ordering",
       "+test=parking",
       "+test=window",

@@ -429,8 +429,8 @@ Found by the bench
      - serious
      - The engine also takes a DMA error while a register write waits (for its
        queue pair to settle or for its set of blocks). The error runs as a job of
-       its own, and the write goes back to the step it left with its set of blocks
-       kept. A write withdrawn by a mgmt reset meanwhile is not resumed.
+       its own, and the write then starts its wait again (row T4). A write
+       withdrawn by a mgmt reset meanwhile is not resumed.
        ``dma_err_ready`` is still a decode of the engine's step register and
        ``init_done``, which no port reaches, and ``dma_bready`` stays a register.
      - ``+test=registers,register_wait_error,register_own_error``, case
@@ -448,6 +448,28 @@ Found by the bench
      - ``+test=registers,register_wait_error,register_own_error``, case
        ``register_own_error`` (the context, the error map and later traffic of
        0x70 after the write)
+   * - T4
+     - With the fix of row T2 as first made, a write went back to its drain step
+       with its old set of blocks after each error. Eight error responses taken
+       back to back while a ``QP_PSN`` write to 0x30 drains left the settle check
+       unread, and a packet of 0x30 arrived and had its block issued meanwhile.
+       The write was then made, and acknowledged, while that block was issued,
+       which is the hazard of row M1.
+     - serious
+     - A write that took an error always returns to its settle step and takes a
+       new set of blocks. The flag that chose the drain step, the only control
+       register of the engine without a reset, is removed.
+     - ``+test=registers,...``, cases ``register_error_run_0`` to
+       ``register_error_run_12`` (the packet released 0, 4, 8 and 12 cycles after
+       the errors; the write must still wait while the block's response is held)
+   * - T5
+     - The set of blocks was narrowed only in the drain step, so a slot freed and
+       reused during a long error job stayed in it, and the write waited for an
+       unrelated block.
+     - minor
+     - Removed with row T4, since the write takes a new set after every error.
+     - not reached by the bench; a formal cover on the engine alone, run
+       outside the repository, reaches it
 
 Found by the protocol models
 ----------------------------

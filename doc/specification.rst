@@ -298,8 +298,10 @@ clears its error map bit and its pending error and resend records. A packet is i
 its first beat until its last item has been processed by control. DMA error
 responses are taken while a register write waits, since the blocks it waits for
 may need them to leave. Each such error is applied to its queue pair at once, ahead
-of the write, and the write then goes on waiting for the same set of blocks. An
-error response accepted after the wait has ended is applied after the write.
+of the write, and the write then starts its wait again: it waits for its queue pair
+to settle and takes a new set of blocks, since a packet of the queue pair can arrive
+and have its block issued while errors are taken back to back. An error response
+accepted after the wait has ended is applied after the write.
 
 
 Pipeline
@@ -1159,6 +1161,18 @@ commit   change                                                            reaso
 =======  ================================================================  ==================================
 b4c37fd  go-back-N after a drop (section Packet sequence and commit)       the bench run ``models`` failed on
                                                                            the design review's row M2
+d02c878  W output register pair, ingress queue behind plain port           run6's setup misses at
+         registers (sections Stalls and The DMA write-ready path)          ``dma_wready``, ``ing_tready`` and
+                                                                           ``ing_tuser`` (-147.3, -123.7 and
+                                                                           -66.3 ps)
+78a5bcf  one-hot bank select copies per 64-bit slice, and a W register     run9's setup miss ``beat_count[0]``
+         that loads while empty (section The DMA write-ready path)         to ``w_data[59]`` (-52.7 ps)
+d0edd6e  the access engine takes DMA errors while a register write waits   bench cases ``register_wait_error``
+         (section Register writes to a queue pair)                         (a hang) and
+                                                                           ``register_own_error``
+this     a register write settles again after each DMA error it takes      bench cases ``register_error_run``
+                                                                           (a write made while its queue
+                                                                           pair's block was issued)
 =======  ================================================================  ==================================
 
 

@@ -66,7 +66,6 @@ module rxdp_qp_access (
   logic         already_error;
   logic         waiting;
   logic         resume;
-  logic         resume_drain;
 
   assign register_job = (kind != KIND_DMA_ERROR);
   assign cancel = register_job && !ctx_req;
@@ -81,7 +80,8 @@ module rxdp_qp_access (
   assign base_parked_slot = base[44:38];
 
   // A register write that waits takes DMA errors, since the blocks it waits for may need them to leave. The error
-  // runs as a job of its own, and the write then goes back to the step it left with its snapshot kept.
+  // runs as a job of its own, and the write then settles again and takes a new set of blocks: a packet of its queue
+  // pair can arrive and have its block issued while errors run back to back.
   assign dma_err_ready = ((step == IDLE) || waiting) && init_done;
   assign read_req = (step == READ) && !cancel;
   assign gen_kind = kind;
@@ -148,7 +148,6 @@ module rxdp_qp_access (
             kind <= KIND_DMA_ERROR;
             job_qp <= dma_err_qp;
             resume <= 1'b1;
-            resume_drain <= 1'b0;
             step <= READ;
           end else if (cancel) begin
             step <= IDLE;
@@ -163,7 +162,6 @@ module rxdp_qp_access (
             kind <= KIND_DMA_ERROR;
             job_qp <= dma_err_qp;
             resume <= 1'b1;
-            resume_drain <= 1'b1;
             step <= READ;
           end else if (cancel) begin
             step <= IDLE;
@@ -202,7 +200,7 @@ module rxdp_qp_access (
             // the register file holds ctx_qp for as long as ctx_req is high
             kind <= field ? KIND_RING_WRITE : KIND_PSN_WRITE;
             job_qp <= ctx_qp;
-            step <= !resume ? IDLE : (resume_drain ? DRAIN : SETTLE);
+            step <= resume ? SETTLE : IDLE;
           end else if (gen_gnt) begin
             ctx_done <= 1'b1;
             step <= DONE;

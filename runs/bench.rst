@@ -546,6 +546,25 @@ it does not reach the engine's steps in any case. The release sweep of
 the wait, so the table in section Cancel in the write step describes the RTL
 before it.
 
+A review of the change found that a write which returned to its drain step kept
+its old set of blocks while nothing watched its own queue pair. In the cases
+``register_error_run_0`` to ``register_error_run_12``, eight queue pairs' error
+responses are taken back to back while a ``QP_PSN`` write to 0x30 drains, and a
+packet of 0x30 arrives 0, 4, 8 or 12 cycles after their release with its own
+response held. The write must still wait then, but on the RTL of commit d0edd6e
+it was made while the block was issued, in all four cases::
+
+   ERROR cycle 144726: register write to 1180 completed while it had to wait
+
+A write that took an error now returns to its settle step and takes a new set of
+blocks (design review, row T4), and the flag that chose the drain step is gone.
+The four cases follow the other two in the registers run. Run ``mutants-t4``
+(``make mutants NUM_CORES=4`` on that RTL) caught 29 of 30 and 17 of 20, with the
+same survivors 21, 92, 99 and 103. ``make bench NUM_CORES=4`` passes 17 of 17 with
+the figures unchanged, ``make coverage NUM_CORES=4`` gives 99.629% of lines (1,612
+of 1,618) and 99.556% of branches (673 of 676), with the same points unreached,
+and ``make proofs`` passes.
+
 Results
 ~~~~~~~
 

@@ -994,6 +994,47 @@ def case_register_own_error():
     return case
 
 
+def case_register_error_run(delay):
+    case = Case(f"register_error_run_{delay}", 36, 150000)
+    case.setup()
+    target = case.open(0x30, 0x100, 0x2000)
+    others = [case.open(0x31 + n, 0x200 + 0x100 * n, 0x2100 + 0x100 * n) for n in range(8)]
+    case.quiet(32)
+
+    case.note("a QP_PSN write waits behind eight error responses, taken back to back, while a packet of its own "
+              "queue pair arrives")
+    first = case.model.destination(others[0].qp, others[0].interval)
+    for stream in others:
+        case.dma_error(case.model.destination(stream.qp, stream.interval))
+    case.emit("BH", first)
+    for stream in others:
+        case.send_all(stream.message(1))
+    case.emit("C", 150)
+    plans = target.message(1)
+    assert len(plans) == 1
+    own = case.model.destination(0x30, 0)
+    mark = len(case.lines)
+    case.send(plans[0])
+    # the packet's beats go in after the errors are released
+    line = case.lines.pop(next(i for i in range(mark, len(case.lines)) if case.lines[i].startswith("P ")))
+    case.reg_write_background(ref.REG_QP_PSN + 8 * 0x30, 0x000300 | ref.ACTIVE << 24)
+    case.emit("C", 100)
+    case.emit("RP")
+    case.emit("BH", own)
+    case.emit("BR")
+    case.emit("C", delay)
+    case.lines.append(line)
+    case.emit("C", 300)
+    # the write must still wait while the packet's block is issued
+    case.emit("RP")
+    case.emit("BR")
+    case.emit("RJ")
+    case.quiet()
+    case.check_contexts([0x30] + [stream.qp for stream in others])
+    case.check_error_map()
+    return case
+
+
 def case_ordering():
     case = Case("ordering", 18, 60000)
     case.setup()
@@ -1434,7 +1475,9 @@ def admission_phases(case):
 
 
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
-         case_registers, case_register_wait_error, case_register_own_error, case_ordering, case_parking,
+         case_registers, case_register_wait_error, case_register_own_error,
+         *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
+         case_ordering, case_parking,
          case_window, case_stalls]
 
 
