@@ -1170,7 +1170,7 @@ d02c878  W output register pair, ingress queue behind plain port           run6'
 d0edd6e  the access engine takes DMA errors while a register write waits   bench cases ``register_wait_error``
          (section Register writes to a queue pair)                         (a hang) and
                                                                            ``register_own_error``
-this     a register write settles again after each DMA error it takes      bench cases ``register_error_run``
+a899c28  a register write settles again after each DMA error it takes      bench cases ``register_error_run``
                                                                            (a write made while its queue
                                                                            pair's block was issued)
 =======  ================================================================  ==================================

@@ -47,7 +47,7 @@ run10-grt     global rt.   78a5bcf         +0.2      0          +8.0        0   
 run10         routed       78a5bcf         -56.9     -4.84      -29.7       0     0         44,341    129,134    run10
 mutants-ws    bench        78a5bcf         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
 mutants-fix   bench        d0edd6e         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
-mutants-t4    bench        this            n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
+mutants-t4    bench        a899c28         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
