@@ -436,7 +436,13 @@ Not signed off
 --------------
 
 The sign-off's last word on run10, release 1.0, is ``SIGNOFF FAIL`` (record of
-run10, section Sign-off). The open items below are the rows of the sign-off's
+run10, section Sign-off). The figures in this document describe that release. The
+later run11, not a release, repaired the routed layout in its ECO stage: setup
+-18.5 ps at SS, hold met in ``func``, -23.5 ps in ``shift`` at FF, 28 slew pins at
+SS, port register skew and port buffers met, and the same clock target misses
+(record of run11, section Sign-off). Since then the register access engine also
+takes DMA errors while a register write waits (specification, section Register
+writes to a queue pair), which no layout holds yet. The open items below are the rows of the sign-off's
 pending list and of the project overview (Hyrax-RXDP, section Closed and open):
 
 .. list-table::

@@ -48,6 +48,10 @@ run10         routed       78a5bcf         -56.9     -4.84      -29.7       0   
 mutants-ws    bench        78a5bcf         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
 mutants-fix   bench        d0edd6e         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
 mutants-t4    bench        a899c28         n/a       n/a        n/a         n/a   n/a       n/a       n/a        bench
+run11-place   placement    78a5bcf         +1.9      0          not run     n/a   not run   n/a       n/a        run11
+run11-cts     clock tree   78a5bcf         -1.7      -0.002     +8.0        n/a   not run   n/a       n/a        run11
+run11-grt     global rt.   78a5bcf         +0.05     0          +8.0        0     not run   n/a       n/a        run11
+run11         routed       78a5bcf         -18.5     -0.26      -23.5       0     0         n/a       129,595    run11
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
