@@ -34,7 +34,7 @@ SYNTH_INPUTS = $(RTL) flow/constraints/func.sdc $(SETTINGS)/libraries.mk $(SETTI
 FLOORPLAN_INPUTS = $(SETTINGS)/floorplan.mk $(SETTINGS)/scan.mk flow/pin_order.txt $(addprefix flow/scripts/,floorplan_outline.tcl place_pins.tcl scan_swap.tcl place_macros.tcl pdn.tcl pdn_check.tcl)
 GLOBAL_PLACE_INPUTS = $(SETTINGS)/placement.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS = $(SETTINGS)/clock.mk flow/constraints/func.sdc flow/constraints/shift.sdc flow/scripts/clock_trunk.tcl \
-	flow/scripts/clock_finish.tcl flow/scripts/shift_hold.tcl
+	flow/scripts/clock_finish.tcl flow/scripts/shift_hold.tcl flow/scripts/shift_liberty.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route eco final early check-floorplan pin-table gating bench mutants coverage model proofs ir-chip-feed views signoff ci clean
 

@@ -5,8 +5,15 @@
 # synchronizer, -378 ps on reg_rdata, -93 ps removal at the reset synchronizers). This session reads the tree
 # database with the shift SDC alone, repairs hold at both corners and writes the database back. Setup in shift has a
 # 10 ns period and is not repaired here.
+#
+# The session reads the SEQ libraries without the clock gates' arc condition (shift_liberty.tcl): with it, OpenSTA
+# left every register behind a clock gate without a clock in shift, so the balance below counted the ungated flops
+# alone and the repair missed hold into gated registers (run11: -23.5 ps at FF into u_reg_file.access_addr on the
+# routed layout, where the flow had timed none of those paths in shift).
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
+source [file join [file dirname [info script]] shift_liberty.tcl]
+shift_liberty [file join $::env(OBJECTS_DIR) shift_liberty]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
