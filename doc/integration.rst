@@ -495,10 +495,12 @@ pending list and of the project overview (Hyrax-RXDP, section Closed and open):
        each with its reasoning in the bench record
      - run10
 
-In shift the flow's timer sees only one clock edge at the clock pins behind clock
-gates, since ``scan_en`` fixes the gates' conditions; the project's unclocked check
-lifts ``scan_en`` and passes in both modes (run6), and the sign-off's own timing
-of the gates stands (project overview, section Closed and open).
+With the kit's libraries the timer passes no clock through a clock gate in shift,
+because ``scan_en`` fixes the condition of the gate's clock arc. The flow's shift
+sessions (the hold repair after the tree and the ECO stage's shift session) and the
+hand-off views therefore read copies of the SEQ libraries without that condition,
+as the sign-off's timing does. The project's unclocked check lifts ``scan_en`` and
+passes in both modes (run6).
 
 
 Pin table

@@ -99,3 +99,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # took setup from -52.7 to -6.6 ps before the reroute. An incremental reroute stopped at DRT-1231 on pins of
 # untouched nets in three trials, so eco.tcl routes the whole design again from the guides.
 export ECO_REPAIR = 1
+# Run11's repair met setup at +0.2 ps on its parasitics, and the full reroute took 50 endpoints back to -18.5 ps:
+# the repair keeps a setup margin over the reroute's change. Hold in shift is repaired on global-route estimates
+# with ECO_SHIFT_HOLD_MARGIN ps over HOLD_SLACK_MARGIN. On run11's database a margin of 10 ps put 2,924 shift
+# endpoints inside it, against 72 below zero.
+export ECO_SETUP_MARGIN = 20
+export ECO_SHIFT_HOLD_MARGIN = 4

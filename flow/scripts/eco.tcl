@@ -1,18 +1,30 @@
 # timing ECO on the routed database
-# extract_parasitics drops the router's patches from the database in memory, so the stage runs in two sessions. The
-# first writes the database, then extracts and measures. The second reads the database and the first's SPEF, and
-# repairs and reroutes when the first found a violation.
+# The stage runs in five sessions (ECO_STEP), since extract_parasitics drops the router's patches from the database
+# in memory and one session reads one SDC:
+#   measure        writes the database, extracts it and measures func;
+#   measure_shift  measures hold in shift on that extraction;
+#   repair         in func on the extraction: repairs slew, capacitance, setup with a margin and hold,
+#                  legalizes and routes the changed nets globally;
+#   shift          repairs hold in shift on global-route parasitics, legalizes, routes the whole design again in
+#                  detail from the guides, and extracts it;
+#   after          measures func and shift on the new extraction.
+# repair, shift and after run only when a measure session found a violation.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] shift_liberty.tcl]
 set step $::env(ECO_STEP)
-set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
-set flag_file $::env(RESULTS_DIR)/5_4_eco.violations
-set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
+if {$step in {measure_shift shift}} {
+  # the SEQ libraries without the clock gates' arc condition, as in shift_hold.tcl
+  shift_liberty [file join $::env(OBJECTS_DIR) shift_liberty]
+}
+set ::report_file $::env(REPORTS_DIR)/5_4_eco.rpt
+set ::flag_file $::env(RESULTS_DIR)/5_4_eco.violations
+set ::spef_file $::env(RESULTS_DIR)/5_4_eco.spef
 
-proc violations {label report_file} {
+proc violations {label report_file {checks {setup max hold min}}} {
   set report [open $report_file a]
   foreach corner $::env(CORNERS) {
     set line "$label $corner:"
-    foreach {check min_max} {setup max hold min} {
+    foreach {check min_max} $checks {
       sta::redirect_string_begin
       report_checks -path_delay $min_max -corner $corner -slack_max 0 -group_path_count 1000000 \
         -endpoint_path_count 1 -format end
@@ -24,6 +36,10 @@ proc violations {label report_file} {
     set line [string trimright $line ";"]
     puts $report $line
     utl::info FLW 940 $line
+  }
+  if {[llength $checks] < 4} {
+    close $report
+    return
   }
   set line [format "%s: %d pins over their slew limit, %d over their capacitance limit" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -44,6 +60,63 @@ proc read_spef_corners {spef_file} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef_file
   }
+}
+
+# func: the SDC that the measure session wrote with the routed tree's mean arrivals
+proc load_func {odb} {
+  load_design $odb 5_route.sdc
+}
+
+# shift: the shift SDC alone, read over the routed tree
+proc load_shift {odb} {
+  set none $::env(RESULTS_DIR)/5_4_eco_none.sdc
+  close [open $none w]
+  load_design $odb [file tail $none]
+  set ::clock_tree_built 1
+  source $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc read_flag {} {
+  set flag [open $::flag_file]
+  set violations [string trim [read $flag]]
+  close $flag
+  return $violations
+}
+
+proc write_flag {violations} {
+  set flag [open $::flag_file w]
+  puts $flag $violations
+  close $flag
+}
+
+# Each cell's master, so that only new and resized cells move in legalization.
+proc cell_masters {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# legalize new and resized cells, the others locked, and route the changed nets globally
+proc legalize {block cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
 
 if {$step eq "measure"} {
@@ -67,21 +140,23 @@ if {$step eq "measure"} {
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
-  extract $spef_file
-  file delete $report_file
-  violations before $report_file
-  set violations [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+  extract $::spef_file
+  file delete $::report_file
+  violations before $::report_file
+  write_flag [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-  set flag [open $flag_file w]
-  puts $flag $violations
-  close $flag
   exit
 }
 
-set flag [open $flag_file]
-set violations [string trim [read $flag]]
-close $flag
-if {$violations == 0} {
+if {$step eq "measure_shift"} {
+  load_shift 5_route.odb
+  read_spef_corners $::spef_file
+  violations "before shift" $::report_file {hold min}
+  write_flag [expr {[read_flag] || [sta::worst_slack -min] < 0}]
+  exit
+}
+
+if {[read_flag] == 0} {
   utl::info FLW 941 "no timing violations on the routed database, no ECO"
   exit
 }
@@ -90,130 +165,126 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
-load_design 5_route.odb 5_route.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
+if {$step eq "repair"} {
+  load_func 5_route.odb
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  set cells [cell_masters $block]
+  set markers [$block findMarkerCategory DRC]
+  set file [open $::env(RESULTS_DIR)/5_4_eco.markers w]
+  puts $file [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+  close $file
 
-# Each cell's master and each net's pins are noted first, so that only new and resized cells move and only the
-# nets whose pins changed or moved lose their wires.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+  remove_fillers
+
+  # parasitics for repair
+  # On a routed database repair_timing builds its buffer trees from the global routes, and a session without them
+  # stops with RSZ-0074. Estimating from global routing loads the guides that the routed database keeps, and the
+  # extracted parasitics then replace the estimate for every net that repair leaves alone.
+  estimate_parasitics -global_routing
+  read_spef_corners $::spef_file
+
+  # shift hold at the register port's inputs
+  # In shift scan_clk reaches the mgmt_clk flops through the delay line that shift_hold.tcl sizes on placement
+  # estimates. On run9's routed layout they sat 175 ps after the mean clock arrival that the shift SDC's input
+  # delays count from, and the register inputs missed hold into the held fields by 114.6 ps at SS and 36.1 ps at FF
+  # (reg_wdata[17] into held_wdata[17]), while in func the same paths met it. This session times func alone, so the
+  # register inputs get a second minimum input delay 175 ps before the mgmt_clk mean here, for repair only: the
+  # written SDC keeps 0. These inputs have a 10 ns period and 4000 ps of input delay in both modes, so the added
+  # delay costs no setup. The shift session below repairs the rest of shift's hold.
+  source /opt/signoff/sdc.tcl
+  set_input_delay {*}[at_mean_arrival mgmt_clk] -min -175 -add_delay \
+    [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+
+  # repair
+  # The setup margin stands for the full reroute: on run11 the repair met setup at +0.2 ps on its parasitics, and
+  # the new wires took 50 endpoints back to -18.5 ps. A slew margin of 20% stopped repair_design with RSZ-0074 on a
+  # net that it had just buffered (run11's database), so slew is repaired to the limit. Hold goes last, so that setup repair does
+  # not undo it. Setup repair works on every violating endpoint: with 10% of them (-repair_tns 10) run10's database
+  # kept 15 endpoints, down to -6.7 ps.
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 1000 -skip_last_gasp \
+    -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
+  violations "repair func, on global-route estimates for changed nets" $::report_file
+  legalize $block $cells
+  write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+  exit
+}
+
+if {$step eq "shift"} {
+  load_shift 5_4_eco_repair.odb
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  set cells [cell_masters $block]
+
+  # hold in shift
+  # The extraction no longer matches the nets that the repair session changed, so this session estimates every net
+  # from its global route, and repairs with ECO_SHIFT_HOLD_MARGIN ps over the flow's hold margin for the difference.
+  # Setup in shift has a 10 ns period.
+  estimate_parasitics -global_routing
+  violations "shift, on global-route estimates" $::report_file {hold min}
+  set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_SHIFT_HOLD_MARGIN)}]
+  if {[sta::worst_slack -min] < $margin} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -verbose
+    legalize $block $cells
+    violations "shift repaired, on global-route estimates" $::report_file {hold min}
   }
-  return [lsort $pins]
-}
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [[$inst getMaster] getName]
-}
-set before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_pins $net]
-  }
-}
-set markers [$block findMarkerCategory DRC]
-set markers_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 
-# parasitics for repair
-# On a routed database repair_timing builds its buffer trees from the global routes, and a session without them
-# stops with RSZ-0074. Estimating from global routing loads the guides that the routed database keeps, and the
-# extracted parasitics then replace the estimate for every net that repair leaves alone.
-remove_fillers
-estimate_parasitics -global_routing
-read_spef_corners $spef_file
-
-# shift hold at the register port's inputs
-# In shift scan_clk reaches the mgmt_clk flops through the delay line that shift_hold.tcl sizes on placement
-# estimates. On run9's routed layout they sat 175 ps after the mean clock arrival that the shift SDC's input
-# delays count from, and the register inputs missed hold into the held fields by 114.6 ps at SS and 36.1 ps at FF
-# (reg_wdata[17] into held_wdata[17]), while in func the same paths met it. This session times func alone, so the
-# register inputs get a second minimum input delay 175 ps before the mgmt_clk mean here, for repair only: the
-# written SDC keeps 0. These inputs have a 10 ns period and 4000 ps of input delay in both modes, so the added
-# delay costs no setup.
-source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival mgmt_clk] -min -175 -add_delay \
-  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-
-# repair
-# Hold goes last, so that setup repair does not undo it. Setup repair works on every violating endpoint: with 10%
-# of them (-repair_tns 10) run10's database kept 15 endpoints, down to -6.7 ps.
-repair_design -verbose
-repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
-
-# legalize new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# nets changed by the ECO
-set touched 0
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      incr touched
+  # reroute
+  # An incremental reroute stopped at DRT-1231 (a pin without an access point) on a net that the ECO had not touched
+  # in each of three trials, some 20 minutes in: twice on run9's database (entry_data[1063]/D of bank 1, then, with
+  # that net's wires removed, entry_data[1655]/SE of bank 0) and once on run10's (capture_data[473]/SE of bank 2).
+  # Every signal net therefore loses its wires, and the whole design is routed again in detail from the guides that
+  # global routing left in the database, as in the first detailed routing.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-}
-utl::info FLW 942 "$touched nets changed by the ECO"
-
-# reroute
-# An incremental reroute stopped at DRT-1231 (a pin without an access point) on a net that the ECO had not touched
-# in each of three trials, some 20 minutes in: twice on run9's database (entry_data[1063]/D of bank 1, then, with
-# that net's wires removed, entry_data[1655]/SE of bank 0) and once on run10's (capture_data[473]/SE of bank 2).
-# Every signal net therefore loses its wires, and the whole design is routed again in detail from the guides that
-# global routing left in the database, as in the first detailed routing.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  utl::info FLW 948 "reroute from the guides, without the wires of all $cleared routed nets"
+  set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $drc_file {*}$route_args -verbose 1
+  set report [open $::report_file a]
+  puts $report "reroute: the whole design routed again from the guides"
+  close $report
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 946 "nets left unrouted by the ECO's reroute"
   }
-}
-utl::info FLW 948 "reroute from the guides, without the wires of all $cleared routed nets"
-set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $drc_file {*}$route_args -verbose 1
-set report [open $report_file a]
-puts $report "reroute: $touched nets changed by the ECO, the whole design routed again from the guides"
-close $report
-if {![design_is_routed -verbose]} {
-  utl::error FLW 946 "nets left unrouted by the ECO's reroute"
-}
-set drc [open $drc_file]
-set markers_after [regexp -all -line {^violation type:} [read $drc]]
-close $drc
-set report [open $report_file a]
-puts $report "after: $markers_after routing markers, against $markers_before on the routed database"
-close $report
-if {$markers_after > $markers_before} {
-  utl::error FLW 947 "the ECO's reroute left $markers_after routing markers, against $markers_before before it"
+  set drc [open $drc_file]
+  set markers_after [regexp -all -line {^violation type:} [read $drc]]
+  close $drc
+  set file [open $::env(RESULTS_DIR)/5_4_eco.markers]
+  set markers_before [string trim [read $file]]
+  close $file
+  set report [open $::report_file a]
+  puts $report "after: $markers_after routing markers, against $markers_before on the routed database"
+  close $report
+  if {$markers_after > $markers_before} {
+    utl::error FLW 947 "the ECO's reroute left $markers_after routing markers, against $markers_before before it"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/5_route.odb
+
+  extract $::spef_file
+  violations "after shift" $::report_file {hold min}
+  exit
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(RESULTS_DIR)/5_route.odb
+if {$step eq "after"} {
+  load_func 5_route.odb
+  read_spef_corners $::spef_file
+  violations after $::report_file
+  exit
+}
 
-extract $spef_file
-violations after $report_file
+utl::error FLW 966 "unknown ECO_STEP $step"
