@@ -226,7 +226,14 @@ if {$step eq "shift"} {
   violations "shift, on global-route estimates" $::report_file {hold min}
   set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_SHIFT_HOLD_MARGIN)}]
   if {[sta::worst_slack -min] < $margin} {
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -verbose
+    # At a 10 ps margin on run11's database the repair reached the buffer limit (RSZ-0060) after 1,405 buffers, which
+    # stopped the session. The buffers placed up to the limit stay, and the stop is reported.
+    if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose} message]} {
+      utl::warn FLW 967 "shift hold repair stopped: $message"
+      set report [open $::report_file a]
+      puts $report "shift hold repair stopped: $message"
+      close $report
+    }
     legalize $block $cells
     violations "shift repaired, on global-route estimates" $::report_file {hold min}
   }
