@@ -134,7 +134,7 @@ in place, the ``stalls``, ``core_reset`` and ``mgmt_reset`` runs were extended
 with port patterns and resets at chosen points. The bench keeps its twelve runs.
 The testbench gained these case commands:
 
-==========================  ========================================================
+==========================  ===============================================================
 command                     effect
 ==========================  ===============================================================
 ``IG period low chance``    ``ing_tvalid`` low for ``low`` cycles of each period, or at
@@ -401,32 +401,53 @@ queue pair 0x58 waits for the held error response of a fresh queue pair (0x80 to
 command ``RN``, which lets the following lines go on during the reset, and the
 response is released 8 to 31 cycles later. The write may have been cancelled or
 made, so it is made again, and the other queue pair's error record, both contexts
-and the error map are checked. A probe on a copy of the RTL outside the
-repository saw the cancel fall as follows:
+and the error map are checked. A probe on a copy of ``rxdp_qp_access`` outside
+the repository saw the cancel fall as follows on the RTL in which the engine takes
+DMA errors while a write waits (section A QP_PSN write that never completes):
 
 ==========  =======================================================================
 release     cancel of the write
 ==========  =======================================================================
-8 to 18     none, the write was made before the cancel
-19          in the write step, with the DMA error waiting
-20          in the data step
-21          in the read step
-22, 23      in the wait for the snapshot, with the DMA error waiting
+8 to 14     none, the DMA error was taken in the wait for the snapshot and the
+            write was made before the cancel
+15          in the write step, after the error job
+16          in the data step, after the error job
+17          in the read step, after the error job
+18          in the wait for the snapshot, after the error job
+19          in the settle step, after the error job
+20          in the error job's write step, and the write is not resumed
+21          in the error job's data step, and the write is not resumed
+22          in the error job's read step, and the write is not resumed
+23          in the wait for the snapshot, in the cycle in which the DMA error is
+            taken, and the write is not resumed
 24 to 31    in the wait for the snapshot, before the response is released
 ==========  =======================================================================
 
-Line 178 of ``rxdp_qp_access.sv`` is therefore reached. Mutant 30 passes the run.
-In the trial at 19 its only change at the ports is that the waiting DMA error is
-taken one cycle later, so ``dma_bready`` rises a cycle later. The specification
-fixes neither cycle. ``dma_bready`` is low while the error that a response would
-raise cannot be taken (interface specification, section Write responses), and a
-mutant's engine in its extra data step cannot take it. No later access sees the
-word that the data step loads, because every job loads its word again before its
-write. A copy of ``rxdp_qp_access`` outside the repository in which a cancel in
-the write step keeps the engine in that step fails the run::
+The cancel in the write step (line 195 of ``rxdp_qp_access.sv``) is therefore
+still reached, and the sweep now also meets each step of the error job. On the
+RTL before that change the probe saw the write made up to a release of 18, the
+cancel in the write step at 19 with the DMA error waiting, in the data step at 20,
+in the read step at 21, and in the wait for the snapshot from 22 on, with the
+error waiting at 22 and 23.
+
+On that RTL mutant 30 passed the run. In the trial at 19 its only change at the
+ports was that the waiting DMA error was taken one cycle later, so ``dma_bready``
+rose a cycle later. The specification fixes neither cycle. ``dma_bready`` is low
+while the error that a response would raise cannot be taken (interface
+specification, section Write responses), and a mutant's engine in its extra data
+step could not take it. No later access sees the word that the data step loads,
+because every job loads its word again before its write. A copy of
+``rxdp_qp_access`` outside the repository in which a cancel in the write step
+keeps the engine in that step failed the run::
 
    ERROR cycle 15570: no progress on any port for 3002 cycles (ingress idle, DMA idle), outputs missing
    ERROR cycle 15570: missing error record of qp 8b cause 6 psn 000041
+
+The same change passes the run on the current RTL. The DMA error has already been
+taken when the cancel meets the write step (release 15), and the engine, held in
+that step, makes the write once the sweep requests it again. Since that request
+carries the same queue pair and value, the result is the same. A register read
+between the reset and the repeated write would expose the held step.
 
 The ``mgmt_reset`` run grew from 5,808 to 26,690 cycles (0.14 to 0.69 s). The
 sweep depends on cycle timing. A change of more than about ten cycles in the
@@ -447,12 +468,73 @@ part before its block can pass. Only the bank's timing would change, and the
 admission counts queue entries, so a slower queue cannot overflow.
 
 Both mutants also pass all twelve runs from a zero start
-(``+verilator+rand+reset+0``), in which a waiting merge would lose its stored
-lanes. That is a gap of the bench. A write waits in a bank queue only when two
-writes reach one bank in consecutive cycles or a write arrives during a merge, and
-none of the twelve runs brings that about. A case that does would catch a flag
-stuck at zero, but not these two mutants, since their runs start at all ones. No
-such case exists yet.
+(``+verilator+rand+reset+0``). The runs do bring two writes to one bank in
+consecutive cycles, and writes that arrive during a merge. A probe on a copy of
+``rxdp_bank_arbiter`` outside the repository counted 224 such pairs over the
+twelve runs (131 in bank 3 of ``models``), 9 writes that arrived during a merge's
+read and 119 merges that waited a cycle in a queue. Each of them was still served
+from the input register in the cycle after it arrived, and none from a queue
+entry.
+
+The case ``merge_queue`` brings the wait about on purpose, and follows
+``ordering`` in its run (``+test=ordering,merge_queue``). For each of the eight
+split beats, one queue pair receives its LAST packet first, so that the last item
+of its FIRST packet merges the beat's low lanes. The LAST packet of a second queue
+pair follows at once, and its first beat merges the high lanes of a beat in the
+same bank. That merge reaches the bank during the first one's read-merge-write
+and waits in the queue. The 16 pairs run with every channel ready and again with
+``dma_wready`` low at random, and six short LAST packets then merge into bank 3
+two cycles apart behind an out-of-order merge. The bench checks the stored data
+of every block as in the other runs. The probe on ``merge_queue`` alone:
+
+====  ===========  ============  ===========  =================  ==========
+bank  writes       writes        writes that  merges served      writes
+      after a      during a      entered the  from the input     served from
+      write        merge read    queue        register after     an entry
+                                              a wait
+====  ===========  ============  ===========  =================  ==========
+0     6            4             39           4                  0
+1     6            4             40           4                  0
+2     6            4             38           4                  0
+3     6            7             44           7                  0
+====  ===========  ============  ===========  =================  ==========
+
+A write is served from a queue entry only when the bank is still busy in the
+cycle after the entry was loaded. A merge holds the bank for two cycles, and a
+read goes ahead of a plain write at most once, so this needs more writes close
+together, such as merges arriving at t, t+1, t+3 and t+4. A search of every
+state of one bank's choice logic (a model of the per-bank block of
+``rxdp_bank_arbiter``, with reads free) finds such a write only if an item can
+follow the single data item of another packet in the next cycle. The ingress
+never allows that. A one-beat packet with data takes the idle cycle that the
+ingress gives short packets, in a two-beat packet the beat after its item holds
+only the PI or the ICRC, and the items of longer packets go to the banks in turn.
+With that cycle kept, 254 states (666 with reads) are reachable and none serves a
+write from an entry. ``entry_merge`` is therefore never read under traffic of the
+specification, and the answer to mutants 92 and 99 in section Survivors stands.
+It rests on the search and on the ingress rule above, not on a proof of the RTL.
+
+Copies of the bank modules outside the repository, run from a zero start and from
+all ones:
+
+=========================================================  =======================================
+change                                                     result
+=========================================================  =======================================
+``entry_merge`` loaded as zero (``rxdp_staging_bank``)     ``merge_queue`` and all twelve runs pass
+``candidate_merge`` tied to zero (``rxdp_bank_arbiter``)   ``merge_queue`` and ``ordering`` pass
+merge flag of a queued write taken from the input          ``merge_queue`` fails, and so do
+register tied to zero (``rxdp_bank_arbiter``)              ``errors``, ``models``, ``ordering``,
+                                                           ``parking``, ``window`` and ``workload``
+=========================================================  =======================================
+
+The last copy fails ``merge_queue`` on the first pair, from either start::
+
+   ERROR cycle 3441: burst to 0000001280300c00 matches none of 1 expected writes: beat 4 data differs from qp 21 block 6 address 0000001280300c00 key 0c40a05e: lanes 7..0 0000000000000000, expected 17b9f6b09357145b
+
+The ``ordering`` run grew from 16,637 to 33,066 cycles. ``make bench
+NUM_CORES=4`` gives design 14 of 14 and bench 17 of 17 with the figures unchanged
+(0.9851 and 0.931 beats a cycle, 14 cycles of latency, workload 9,389 cycles),
+and the twelve runs took 10.2 s of simulation together.
 
 Entry 3's reload state
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -542,9 +624,8 @@ cycles. ``make coverage NUM_CORES=4`` gives 99.630% of lines (1,614 of 1,620) an
 ``make proofs`` passes. ``make model`` did not run, because rumur is not installed.
 The pipeline model applies a DMA error apart from any waiting register write, so
 it does not reach the engine's steps in any case. The release sweep of
-``mgmt_reset`` was not probed again. With the change the DMA error is taken during
-the wait, so the table in section Cancel in the write step describes the RTL
-before it.
+``mgmt_reset`` was probed again on the changed RTL, and section Cancel in the
+write step gives its table.
 
 A review of the change found that a write which returned to its drain step kept
 its old set of blocks while nothing watched its own queue pair. In the cases

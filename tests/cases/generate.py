@@ -1116,6 +1116,63 @@ def case_ordering():
     return case
 
 
+def split_mtu(beat, lane):
+    """First packet size of a 3-block message whose boundary falls before a lane of a beat of block 2."""
+    return 2 * ref.INTERVAL + 8 * (8 * beat + lane)
+
+
+def case_merge_queue():
+    case = Case("merge_queue", 24, 60000)
+    case.setup()
+    rng = case.rng
+
+    # queue pair a receives its LAST packet first, so the last item of its FIRST packet merges the low lanes of
+    # the split beat. The LAST packet of queue pair b follows that item directly, and the three words of its first
+    # beat merge the high lanes of a beat in the same bank, so that merge reaches the bank during a's
+    # read-merge-write and waits in its queue
+    def pairs(first_qp, low_lanes):
+        plans = []
+        for beat, lanes in enumerate(low_lanes):
+            a = case.open(first_qp + 2 * beat, rng.randrange(1 << 24), 0x0200 + 0x10 * beat, block=(9 * beat) % 128)
+            b = case.open(first_qp + 2 * beat + 1, rng.randrange(1 << 24), 0x0300 + 0x10 * beat,
+                          block=(9 * beat + 4) % 128)
+            own = a.message(3, mtu=split_mtu(beat, lanes))
+            other = b.message(3, mtu=split_mtu((beat + 4) % 8, 5))
+            assert len(own) == 2 and len(other) == 2
+            plans += [other[0], own[1], own[0], other[1]]
+        return plans
+
+    case.quiet(32)
+    case.note("a merge behind the read-merge-write of each split beat, every channel ready")
+    case.send_all(pairs(0x20, [1, 2, 3, 4, 5, 6, 7, 3]))
+    case.quiet()
+    case.check_contexts(range(0x20, 0x30))
+
+    case.note("the same with dma_wready low at random, so that bank reads fall among the merges")
+    case.dma(w=30)
+    case.send_all(pairs(0x30, [7, 6, 5, 4, 3, 2, 1, 5]))
+    case.quiet()
+    case.dma()
+    case.check_contexts(range(0x30, 0x40))
+
+    case.note("merges into bank 3 two cycles apart: short LAST packets behind an out-of-order merge in beat 7")
+    # each short LAST packet carries lanes 6 and 7 and the PI, so its one data item is a merge and its second
+    # beat holds the ICRC alone
+    lead = case.open(0x40, 0x000100, 0x0400, block=20)
+    tails = [case.open(0x41 + n, 0x000200 * (n + 1), 0x0500 + 0x10 * n, block=(7 * n + 30) % 128) for n in range(6)]
+    case.quiet(32)
+    own = lead.message(3, mtu=split_mtu(7, 4))
+    shorts = [t.message(3, mtu=split_mtu(7, 6)) for t in tails]
+    assert all(len(s) == 2 and len(s[1].packet.payload) == 24 for s in shorts)
+    case.send_all([s[0] for s in shorts] + [own[1]])
+    case.quiet()
+    case.send_all([own[0]] + [s[1] for s in shorts])
+    case.quiet()
+    case.check_contexts(range(0x40, 0x47))
+    case.check_error_map()
+    return case
+
+
 def case_parking():
     case = Case("parking", 19, 80000)
     case.setup()
@@ -1477,7 +1534,7 @@ def admission_phases(case):
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
          case_registers, case_register_wait_error, case_register_own_error,
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
-         case_ordering, case_parking,
+         case_ordering, case_merge_queue, case_parking,
          case_window, case_stalls]
 
 
