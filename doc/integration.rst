@@ -437,13 +437,12 @@ Not signed off
 
 The sign-off's last word on run10, release 1.0, is ``SIGNOFF FAIL`` (record of
 run10, section Sign-off). The figures in this document describe that release. The
-later run11, not a release, repaired the routed layout in its ECO stage: setup
--18.5 ps at SS, hold met in ``func``, -23.5 ps in ``shift`` at FF, 28 slew pins at
-SS, port register skew and port buffers met, and the same clock target misses
-(record of run11, section Sign-off). Since then the register access engine also
-takes DMA errors while a register write waits (specification, section Register
-writes to a queue pair), which no layout holds yet. The open items below are the rows of the sign-off's
-pending list and of the project overview (Hyrax-RXDP, section Closed and open):
+later run12, not a release, is the first layout with the register access engine
+that takes DMA errors while a register write waits (specification, section
+Register writes to a queue pair), and its sign-off also ends ``SIGNOFF FAIL``
+(record of run12, section Sign-off). The open items below are the rows of the
+sign-off's pending list and of the project overview (Hyrax-RXDP, section Closed and
+open), from run12:
 
 .. list-table::
    :header-rows: 1
@@ -453,47 +452,38 @@ pending list and of the project overview (Hyrax-RXDP, section Closed and open):
      - figure
      - run
    * - setup
-     - -56.9 ps at ``func``/SS, 302 of 54,282 endpoints, TNS -4.84 ns; bank 3's
-       write queue head pointer through the head mux into its macros' write data
-     - run10
+     - -42.6 ps at ``func``/SS, 6 of 54,284 endpoints, TNS -0.08 ns;
+       ``dma_bvalid`` into the ``dma_bready`` register
+     - run12
    * - hold
-     - ``func`` -24.7 ps at SS (scan chain heads), -9.5 ps at TT and -29.7 ps at
-       FF (153 endpoints, arbiter into bank 0); ``shift`` -99.6 ps at SS (the
-       register port's inputs into its held data)
-     - run10
-   * - slew
-     - 88 pins over 320 ps at SS (20 at TT, 37 at FF), worst 445 ps on a scan input
-     - run10
-   * - port buffers
-     - ``scan_in[8]`` meets its chain's first flop with no buffer
-     - run10
-   * - port register skew
-     - 61.1 ps at SS and 51.0 ps at TT against 47.05 ps, on 2 of 1,886 port
-       registers, both the first flop of a scan chain
-     - run10
+     - -0.02 ps at FF in ``func`` and ``shift`` on one endpoint (arbiter into a
+       bank 1 macro's write data); met elsewhere
+     - run12
    * - clock insertion
-     - 661.2 ps at SS, 439.8 ps at FF, against 350 ps
-     - run10
+     - 631.9 ps at SS, 420.2 ps at FF, against 350 ps
+     - run12
    * - clock skew
-     - 151.8 ps at SS, 104.0 ps at FF, against 80 ps
-     - run10
+     - 134.5 ps at SS, 94.5 ps at FF, against 80 ps
+     - run12
    * - gate clock pins
-     - spread 38.8 ps at SS against 25 ps (20.4 ps at FF meets it)
-     - run10
+     - spread 42.0 ps at SS against 25 ps (22.3 ps at FF meets it)
+     - run12
    * - SRAM clock lead
-     - 4 of 16 staging macros within 20 to 40 ps at SS, 10 of 16 at FF
-     - run10
+     - 6 of 16 staging macros within 20 to 40 ps at SS, 5 of 16 at FF
+     - run12
    * - clock slew
-     - 90.8 ps against 60 ps at TT on 3 clock pins
-     - run10
+     - 116.0 ps against 60 ps at TT on 3 clock pins
+     - run12
    * - cell count
-     - 109,263 cells at synthesis (129,134 routed), about twice the plan's
+     - 109,296 cells at synthesis (128,110 routed), about twice the plan's
        50,000; the locked limits name 100,000
-     - run10
+     - run12
    * - mutants
-     - five mutants survive within the bars (28 of 30 and 17 of 20 caught),
-       each with its reasoning in the bench record
-     - run10
+     - four mutants survive within the bars (29 of 30 and 17 of 20 caught),
+       each with its reasoning or proof in the bench record
+     - run12
+
+Slew, port register skew and port buffers, open on release 1.0, pass on run12.
 
 With the kit's libraries the timer passes no clock through a clock gate in shift,
 because ``scan_en`` fixes the condition of the gate's clock arc. The flow's shift

@@ -52,6 +52,10 @@ run11-place   placement    78a5bcf         +1.9      0          not run     n/a 
 run11-cts     clock tree   78a5bcf         -1.7      -0.002     +8.0        n/a   not run   n/a       n/a        run11
 run11-grt     global rt.   78a5bcf         +0.05     0          +8.0        0     not run   n/a       n/a        run11
 run11         routed       78a5bcf         -18.5     -0.26      -23.5       0     0         n/a       129,595    run11
+run12-place   placement    a899c28         +0.4      0          not run     n/a   not run   n/a       n/a        run12
+run12-cts     clock tree   a899c28         -27.3     -0.027     +8.0        n/a   not run   n/a       n/a        run12
+run12-grt     global rt.   a899c28         +0.12     0          +8.0        0     not run   n/a       n/a        run12
+run12         routed       a899c28         -42.6     -0.08      -0.02       0     0         n/a       128,110    run12
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

@@ -7,46 +7,46 @@ each passed block to the DMA engine as one AXI4 burst of eight 64-byte beats. Fa
 on a completion link. The block is one flat level, `hyrax_rxdp`, in ASAP7 at 1.0625 GHz (941 ps), with 19 SRAM
 macros, taken from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-<img src="runs/pictures/run11_routed_small.png" alt="routed layout of run run11: staging macros east, control and integrity logic west" width="180">
+<img src="runs/pictures/run12_routed_small.png" alt="routed layout of run run12: staging macros east, control and integrity logic west" width="180">
 
-Routed layout of run `run11` (cells coloured by unit: integrity orange, control green, banks 0 to 3
+Routed layout of run `run12` (cells coloured by unit: integrity orange, control green, banks 0 to 3
 blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
-`runs/pictures/run11_routed.png`, and the tree database's is `runs/pictures/run11_tree.png`.
+`runs/pictures/run12_routed.png`, and the tree database's is `runs/pictures/run12_tree.png`.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`) is the routed layout of run `run10`. The latest
-routed layout is run `run11` (after the release, not a release), whose sign-off ends `SIGNOFF FAIL hyrax_rxdp (not
-signed off): 25 passed; failed: electrical; open: slack, clocks`. `electrical` failed only because its port
-buffer row had gone stale; with the list updated, `signoff run --only electrical,slack` on the same layout reads
-`open`. What fails is listed under Open and in `signoff/pending`.
+routed layout is run `run12` (after the release, not a release), whose sign-off ends `SIGNOFF FAIL hyrax_rxdp (not
+signed off): 25 passed; failed: electrical; open: slack, clocks`. `electrical` failed only because its slew row
+had gone stale (no pin is over its slew limit any more); the row is removed. What fails is listed under Open and
+in `signoff/pending`.
 
 ## Targets
 
-Run `run11` is `make signoff NUM_CORES=10` in a fresh clone of commit b549fd1 with an empty build folder, brought
-to commit 21f2c90 before its ECO stage; the commits between change only the ECO stage, the bench and documents, so
-its figures stand for commit 21f2c90 (record `runs/run11.rst`). The access engine changes after it (d0edd6e,
-a899c28) have not been through layout. Figures of other runs name their run; the records are in `runs/`.
+Run `run12` is `make signoff NUM_CORES=10` in a fresh clone of commit e1fc316 with an empty build folder, brought
+forward before each stage that later commits change (the tree's shift session, the ECO stage, the sign-off's
+bench), so its figures stand for commit 80fccb2 (record `runs/run12.rst`). It is the first layout with the access
+engine's changes (d0edd6e, a899c28). Figures of other runs name their run; the records are in `runs/`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup -18.5 ps at `func`/SS (50 endpoints, TNS -0.26 ns), bank 3's write queue head into its macros' write data; hold met in `func` at SS, TT and FF, -23.5 ps in `shift`/FF (register port into register file) | run11 | 21f2c90 |
-| core_clk insertion delay | at most 350 ps | 651.5 ps SS, 440.6 ps FF (routed, SPEF) | run11 | 21f2c90 |
-| core_clk skew | at most 80 ps | 130.3 ps SS, 106.4 ps FF (routed, SPEF) | run11 | 21f2c90 |
-| regional gate clock pins | within 25 ps at SS and FF | 41.7 ps SS, 22.0 ps FF | run11 | 21f2c90 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 8 of 16 staging macros in range at SS, 10 of 16 at FF | run11 | 21f2c90 |
-| port register skew (sign-off `clocks`) | within 5% of the period (47.05 ps) | met | run11 | 21f2c90 |
-| clock slew (sign-off `clocks`) | at most 60 ps | 100.1 ps at TT on 3 pins | run11 | 21f2c90 |
-| slew (sign-off `electrical`) | at most 320 ps | 28 pins over at SS (worst 328.8 ps), 17 at TT, 31 at FF (worst 333.6 ps) | run11 | 21f2c90 |
-| port buffers (sign-off `electrical`) | a buffer at every port | met | run11 | 21f2c90 |
-| DRC and routing | no marker | no DRC marker in the 166 windows checked, no router marker | run11 | 21f2c90 |
-| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,811), 16 of 16 | CI synthesis | 763fe5b |
-| SLVT share | at most 25% of cells | 12.6% of 129,595 cells (routed) | run11 | 21f2c90 |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup -42.6 ps at `func`/SS (6 endpoints, TNS -0.08 ns), `dma_bvalid` into the `dma_bready` register through a hold buffer of the ECO's shift repair; hold -0.02 ps at FF in `func` and `shift` on one endpoint, met elsewhere | run12 | 80fccb2 |
+| core_clk insertion delay | at most 350 ps | 631.9 ps SS, 420.2 ps FF (routed, SPEF) | run12 | 80fccb2 |
+| core_clk skew | at most 80 ps | 134.5 ps SS, 94.5 ps FF (routed, SPEF) | run12 | 80fccb2 |
+| regional gate clock pins | within 25 ps at SS and FF | 42.0 ps SS, 22.3 ps FF | run12 | 80fccb2 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 6 of 16 staging macros in range at SS, 5 of 16 at FF | run12 | 80fccb2 |
+| port register skew (sign-off `clocks`) | within 5% of the period (47.05 ps) | met | run12 | 80fccb2 |
+| clock slew (sign-off `clocks`) | at most 60 ps | 116.0 ps at TT on 3 pins | run12 | 80fccb2 |
+| slew (sign-off `electrical`) | at most 320 ps | met (no pin over at SS, TT or FF) | run12 | 80fccb2 |
+| port buffers (sign-off `electrical`) | a buffer at every port | met | run12 | 80fccb2 |
+| DRC and routing | no marker | no DRC marker in the 166 windows checked, no router marker | run12 | 80fccb2 |
+| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,810), 16 of 16 | CI synthesis | 80fccb2 |
+| SLVT share | at most 25% of cells | 12.2% of 128,110 cells (routed) | run12 | 80fccb2 |
 | static IR drop | at most 3% per rail | sign-off's `ir` group passes (0.77% VDD, 0.80% VSS); 1.19% VDD and 1.14% VSS at 154.3 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run11 | 21f2c90 |
-| die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um) | CI floorplan | 763fe5b |
-| line and branch coverage | at least 90% each | 99.6% lines (1,612 of 1,618), 99.6% branches (673 of 676) | `make coverage` | a899c28 |
-| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 | `make bench` | a899c28 |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | `make bench` | a899c28 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% (29 of 30), 85.0% (17 of 20) | run mutants-t4 | a899c28 |
-| planned size | about 50,000 cells (the specification now plans about 109,000) | 109,263 cells at synthesis, 129,595 routed (run11); 107,849 at synthesis of the head (CI) | run11 | 21f2c90 |
+| die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um) | CI floorplan | 80fccb2 |
+| line and branch coverage | at least 90% each | 99.6% lines (1,612 of 1,618), 99.6% branches (673 of 676) | run12 sign-off | 80fccb2 |
+| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 | run12 sign-off | 80fccb2 |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | run12 sign-off | 80fccb2 |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% (29 of 30), 85.0% (17 of 20) | run12 sign-off | 80fccb2 |
+| planned size | about 50,000 cells (the specification now plans about 109,000) | 109,296 cells at synthesis, 128,110 routed | run12 | 80fccb2 |
 
 ## Closed and open
 
@@ -58,29 +58,28 @@ Closed:
   the egress select copies (78a5bcf) and the access engine's DMA errors during register writes (d0edd6e,
   a899c28). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
 - The flow from synthesis to GDS in the fixed outline, with the project's trunk, regional trees and SLVT clock
-  cells, repair after global routing, and the ECO stage, which repairs and routes the design again; the hand-off
-  views (`make views`) and the check of the Liberty views against flat timing (4,262 arcs a corner within 2 ps at
-  SS, TT and FF on run11).
-- On run11's routed layout: the sign-off's DRC, LVS, equivalence, `rtl`, gate-level simulation, IR, power,
-  crossings, routing, the constraint audit and 25 groups in all pass; `func` hold, port skew and port buffers now
-  pass. The project's checks on it: scan shift through all 16 chains, the four-state simulation and the unclocked
-  check in both modes pass, the SLVT share is 12.6%, and the drop with the chip's feed points is 1.19%.
+  cells, repair after global routing, shift sessions that time the registers behind clock gates, and the ECO
+  stage, which repairs in `func` with a setup margin and in `shift`, and routes the design again; the hand-off
+  views (`make views`) and the check of the Liberty views against flat timing.
+- On run12's routed layout: the sign-off's DRC, LVS, equivalence, `rtl`, gate-level simulation, bench, mutants,
+  coverage, IR, power, crossings, routing, the constraint audit and 25 groups in all pass. Slew, port skew and
+  port buffers pass, and hold misses on one endpoint only. The project's checks on it: scan shift through all 16
+  chains, the four-state simulation and the unclocked check in both modes pass, and the SLVT share is 12.2%.
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
-- Setup: -18.5 ps at `func`/SS on 50 endpoints, from bank 3's write queue head pointer through the head mux into
-  its macros' write data (run11). The ECO stage now repairs and routes the whole design again from the guides
-  (the incremental reroute stopped at DRT-1231 in three trials); its repair met setup, and the reroute moved 50
-  endpoints back below zero. A second round was not run. Head pointer copies were tried at placement only.
-- Hold: -23.5 ps in `shift` at FF (31 endpoints, register port into register file), and slew on 28 pins at SS
-  (worst 328.8 ps), both left after the ECO's reroute.
-- Every clock target except the gate spread at FF: insertion 651.5 ps against 350 ps, skew 130.3 ps against
-  80 ps, SRAM leads, clock slew 100.1 ps on 3 pins. Three tree flows have missed them. The specification's stage
+- Setup: -42.6 ps at `func`/SS on 6 endpoints, `dma_bvalid` into the `dma_bready` register (run12). The ECO's
+  shift session put a 32 ps hold buffer on that input, since it sees only the 10 ns setup of `shift`; a shift
+  repair that leaves such paths alone was not run. Bank 3's head pointer miss of run11 is gone.
+- Hold: -0.02 ps at FF in both modes on one endpoint (arbiter into a bank 1 macro), left by the reroute.
+- Every clock target except the gate spread at FF: insertion 631.9 ps against 350 ps, skew 134.5 ps against
+  80 ps, SRAM leads, clock slew 116.0 ps on 3 pins. Three tree flows have missed them. The specification's stage
   budget shows where: the trees below the regional gates, since each bank's registers lie along all the macro
-  channels (design review B5).
-- The access engine changes (design review T2 to T5) are in the head's RTL but not in any layout.
+  channels (design review B5). A buffer among the far sinks of the slow leaf nets stopped the ECO's repair in
+  four forms and is not in the flow.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
 - Four mutants survive (21, 92, 99, 103). No test of the specification catches them: 21 and 103 are proved
-  harmless (`make proofs`), and 92 and 99 rest on a reason from the RTL (`runs/bench.rst`, section Survivors).
+  harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search of the bank's
+  choice logic finds never read under traffic of the specification (`runs/bench.rst`).
 
 ## Tools
 
@@ -97,15 +96,15 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit 763fe5b with an empty HOME, `.ci/run` passed in 14 minutes while a
+floorplan check. From a fresh clone of commit 80fccb2 with an empty HOME, `.ci/run` passed in 17 minutes while a
 flow run shared the machine.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record`, the project's
 own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), the hand-off views
 (`make views`, into `build/orfs/views`) and the check of the Liberty views against flat timing (`make
 liberty-check`), each even when another fails. Single stages: `make synth`, `floorplan`, `global-place`, `place`,
-`cts`, `global-route`, `route`, `eco`, `final`. The ECO stage measures the routed layout and, with `ECO_REPAIR=1`
-(the setting), repairs it and routes it again. Other targets: `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
+`cts`, `global-route`, `route`, `eco`, `final`. The ECO stage measures the routed layout in both modes and, with
+`ECO_REPAIR=1` (the setting), repairs it and routes it again. Other targets: `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
 `check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
 SymbiYosys proofs behind two surviving mutants, in `tests/formal`). Builds go to
 `build/`, which is created as a plain folder when absent. `NUM_CORES` (default 4) pins the thread count.
