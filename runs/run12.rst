@@ -184,7 +184,15 @@ SLVT share of the cells                          12.6%           12.2%          
 
 The scan shift simulation passes through all 16 chains (1,618 flops at most,
 1,746 shift cycles), the four-state simulation passes, and the unclocked check
-passes in both modes. CHECKS_PLACEHOLDER
+passes in both modes.Fed only at the chip's M8 crossings (``make ir-chip-feed``),
+the drop is 1.18% on VDD and 1.25% on VSS at 153.9 mW. The views were written and
+each Liberty view matched flat timing within 2 ps on 4,262 arcs at SS, TT and FF.
+``make signoff`` ran from 12:59 to 18:24, the ECO's first seven minutes twice, and
+ended with status 2, from the sign-off's FAIL and the clock figures.
+
+With the pending list updated to this run, ``signoff run --only
+electrical,slack,clocks`` on the same layout reads ``electrical`` PASS and
+``slack`` OPEN; its ``clocks`` group had not ended when this record was written.
 
 Not run or not checked
 ----------------------

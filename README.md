@@ -40,7 +40,7 @@ engine's changes (d0edd6e, a899c28). Figures of other runs name their run; the r
 | DRC and routing | no marker | no DRC marker in the 166 windows checked, no router marker | run12 | 80fccb2 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,810), 16 of 16 | CI synthesis | 80fccb2 |
 | SLVT share | at most 25% of cells | 12.2% of 128,110 cells (routed) | run12 | 80fccb2 |
-| static IR drop | at most 3% per rail | sign-off's `ir` group passes (0.77% VDD, 0.80% VSS); 1.19% VDD and 1.14% VSS at 154.3 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run11 | 21f2c90 |
+| static IR drop | at most 3% per rail | sign-off's `ir` group passes (0.76% VDD, 1.13% VSS); 1.18% VDD and 1.25% VSS at 153.9 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run12 | 80fccb2 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um) | CI floorplan | 80fccb2 |
 | line and branch coverage | at least 90% each | 99.6% lines (1,612 of 1,618), 99.6% branches (673 of 676) | run12 sign-off | 80fccb2 |
 | input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 | run12 sign-off | 80fccb2 |
@@ -64,7 +64,8 @@ Closed:
 - On run12's routed layout: the sign-off's DRC, LVS, equivalence, `rtl`, gate-level simulation, bench, mutants,
   coverage, IR, power, crossings, routing, the constraint audit and 25 groups in all pass. Slew, port skew and
   port buffers pass, and hold misses on one endpoint only. The project's checks on it: scan shift through all 16
-  chains, the four-state simulation and the unclocked check in both modes pass, and the SLVT share is 12.2%.
+  chains, the four-state simulation and the unclocked check in both modes pass, the SLVT share is 12.2%, and the
+  drop with the chip's feed points is 1.25%.
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
 - Setup: -42.6 ps at `func`/SS on 6 endpoints, `dma_bvalid` into the `dma_bready` register (run12). The ECO's
