@@ -105,3 +105,7 @@ export ECO_REPAIR = 1
 # endpoints inside it, against 72 below zero.
 export ECO_SETUP_MARGIN = 20
 export ECO_SHIFT_HOLD_MARGIN = 4
+# The shift hold repair leaves alone the nets on paths whose func setup slack at the slow corner is below
+# ECO_SHIFT_GUARD ps after the func repair: the setup margin, and room for one hold buffer (BUFx2, 25 to 32 ps at
+# the slow corner on run12's database).
+export ECO_SHIFT_GUARD = 50

@@ -4,9 +4,9 @@
 #   measure        writes the database, extracts it and measures func;
 #   measure_shift  measures hold in shift on that extraction;
 #   repair         in func on the extraction: repairs slew, capacitance, setup with a margin and hold,
-#                  legalizes and routes the changed nets globally;
-#   shift          repairs hold in shift on global-route parasitics, legalizes, routes the whole design again in
-#                  detail from the guides, and extracts it;
+#                  legalizes, routes the changed nets globally, and lists the nets on paths near a func setup miss;
+#   shift          repairs hold in shift on global-route parasitics, those nets left alone, legalizes, routes the
+#                  whole design again in detail from the guides, and extracts it;
 #   after          measures func and shift on the new extraction.
 # repair, shift and after run only when a measure session found a violation.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -75,6 +75,71 @@ proc load_shift {odb} {
   set ::clock_tree_built 1
   source $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# nets on func setup paths that the shift session leaves alone
+# The shift session times shift alone, whose setup has a 10 ns period, so its hold buffers can go on a port path that
+# misses func setup: on run12's database one went on dma_bvalid (32 ps), which took the path from -6.4 ps after the
+# func repair to -32.5 ps after the reroute. The func session writes every net on the worst path to each endpoint
+# whose setup slack at the slow corner is below the guard, and the shift session marks them dont_touch.
+set ::func_critical_file $::env(RESULTS_DIR)/5_4_eco_func_critical.txt
+# the database net of a timing pin: an instance pin's through the database, a port's by its name
+proc pin_db_net {block pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && $iterm ne ""} {
+    return [$iterm getNet]
+  }
+  set bterm [$block findBTerm [get_full_name $pin]]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 971 "func setup guard: no database pin for [get_full_name $pin]"
+  }
+  return [$bterm getNet]
+}
+
+proc write_func_critical {guard file_name} {
+  set block [ord::get_db_block]
+  set nets {}
+  set endpoints 0
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $guard -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
+    incr endpoints
+    foreach pin [[$end path] pins] {
+      set net [pin_db_net $block $pin]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set file [open $file_name w]
+  foreach net [dict keys $nets] {
+    puts $file $net
+  }
+  close $file
+  set line [format "func setup guard: %d nets on the paths to %d endpoints with slack below %s ps at the slow corner" \
+    [dict size $nets] $endpoints $guard]
+  set report [open $::report_file a]
+  puts $report $line
+  close $report
+  utl::info FLW 968 $line
+}
+
+# the listed nets, from the database, by their exact names
+proc read_func_critical {block file_name} {
+  set file [open $file_name]
+  set text [string trim [read $file]]
+  close $file
+  set nets {}
+  if {$text eq ""} {
+    return $nets
+  }
+  foreach name [split $text "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 969 "func setup guard: net $name is not in the database"
+    }
+    lappend nets $net
+  }
+  return $nets
 }
 
 proc read_flag {} {
@@ -209,6 +274,7 @@ if {$step eq "repair"} {
   violations "repair func, on global-route estimates for changed nets" $::report_file
   legalize $block $cells
   write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+  write_func_critical $::env(ECO_SHIFT_GUARD) $::func_critical_file
   exit
 }
 
@@ -225,6 +291,11 @@ if {$step eq "shift"} {
   estimate_parasitics -global_routing
   violations "shift, on global-route estimates" $::report_file {hold min}
   set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_SHIFT_HOLD_MARGIN)}]
+  set guarded [read_func_critical $block $::func_critical_file]
+  foreach net $guarded {
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 970 "func setup guard: [llength $guarded] nets dont_touch for the shift hold repair"
   if {[sta::worst_slack -min] < $margin} {
     # At a 10 ps margin on run11's database the repair reached the buffer limit (RSZ-0060) after 1,405 buffers, which
     # stopped the session. The buffers placed up to the limit stay, and the stop is reported.
@@ -236,6 +307,9 @@ if {$step eq "shift"} {
     }
     legalize $block $cells
     violations "shift repaired, on global-route estimates" $::report_file {hold min}
+  }
+  foreach net $guarded {
+    $net setDoNotTouch 0
   }
 
   # reroute
