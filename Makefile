@@ -144,7 +144,8 @@ coverage: | build
 model:
 	$(MAKE) -C model
 
-# proofs behind two surviving mutants, each run again on a copy of its module with one term changed, which must fail
+# proofs behind two surviving mutants, and of the write response ready's form against its definition; each is run again
+# on a copy of its module with one term changed, which must fail
 FORMAL = build/formal
 proofs: | build
 	mkdir -p $(FORMAL)
@@ -157,6 +158,10 @@ proofs: | build
 	cd tests/formal && sby -f -d ../../$(FORMAL)/bank_gate_variant bank_gate.sby variant
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reload_state_proof reload_state.sby proof
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reload_state_variant reload_state.sby variant
+	sed "s/(count != COUNT_WIDTH'(1))/(count != '0)/" rtl/rxdp_response_ready.sv > $(FORMAL)/rxdp_response_ready_variant.sv
+	! cmp -s rtl/rxdp_response_ready.sv $(FORMAL)/rxdp_response_ready_variant.sv
+	cd tests/formal && sby -f -d ../../$(FORMAL)/response_ready_proof response_ready.sby proof
+	cd tests/formal && sby -f -d ../../$(FORMAL)/response_ready_variant response_ready.sby variant
 
 # The second configuration feeds the grid at the chip's M8 crossings alone, for the project's own drop figure.
 ir-chip-feed: $(RESULTS)/6_final.gds

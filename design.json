@@ -27,6 +27,7 @@
     "rtl/rxdp_staging_bank.sv",
     "rtl/rxdp_bank_arbiter.sv",
     "rtl/rxdp_write_scheduler.sv",
+    "rtl/rxdp_response_ready.sv",
     "rtl/rxdp_egress_axi.sv",
     "rtl/rxdp_completion_link.sv",
     "rtl/rxdp_writeout.sv",

@@ -726,6 +726,19 @@ against 47.05 ps on the routed layout of run ``run6``. The read mux select comes
 from the select copies, and the mux and the 380 um read-return path start from
 registers.
 
+``dma_bvalid`` and ``dma_bresp`` arrive 470 ps after the same mean clock. The
+``dma_bready`` register's next value is high when the core is initialised, the
+count of outstanding writes after the cycle (count, plus an issue, less an accepted
+response) is not zero, no DMA error is raised or waiting, and the completion link
+has room for the record that the response makes. Written so, ``dma_bvalid``
+passed the count's adder on its way to the register: 12 cells on run ``run12``,
+which missed setup there by 27.3 ps after the tree and by 6.4 ps after the ECO's
+repair. The next value is now formed from registers for each value of the
+acceptance (``dma_bvalid`` and ``dma_bready``), which then picks one of the two
+(``rxdp_response_ready``), and ``dma_bresp`` takes one gate more. The form is
+proved equal to the definition for every input value (``make proofs``), and the
+egress asserts the two equal in every simulated cycle.
+
 Scan
 ~~~~
 

@@ -97,6 +97,7 @@ module rxdp_egress_axi #(
   logic [POINTER_WIDTH-1:0]             fifo_tail;
   logic [COUNT_WIDTH-1:0]               fifo_count;
   logic [COUNT_WIDTH-1:0]               fifo_count_next;
+  logic                                 bready_next;
 
   logic                         response_accept;
   logic [7:0]                   response_qp;
@@ -270,13 +271,28 @@ module rxdp_egress_axi #(
   assign record_tag = fifo_tag[fifo_head];
   assign error_next = (response_accept && response_error) || (dma_err_valid && !dma_err_ready);
 
+  // dma_bready's next value, init_done && fifo_count_next != 0 && !error_next && record_space > record_valid,
+  // formed so that dma_bvalid and dma_bresp pass only a few gates on their way to the register
+  rxdp_response_ready #(.COUNT_WIDTH(COUNT_WIDTH)) u_response_ready (
+    .init_done     (init_done),
+    .bvalid        (dma_bvalid),
+    .bready        (dma_bready),
+    .bresp         (dma_bresp),
+    .count         (fifo_count),
+    .issue_valid   (issue_valid),
+    .head_qp_error (qp_error_map[response_qp]),
+    .error_waiting (dma_err_valid && !dma_err_ready),
+    .record_space  (record_space),
+    .ready_next    (bready_next)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       dma_err_valid <= 1'b0;
       dma_bready <= 1'b0;
     end else begin
       dma_err_valid <= error_next;
-      dma_bready <= init_done && fifo_count_next != '0 && !error_next && (record_space > 2'(record_valid));
+      dma_bready <= bready_next;
     end
   end
 
@@ -320,6 +336,8 @@ module rxdp_egress_axi #(
     if (!reset) begin
       assert (!(response_accept && fifo_count == '0))
         else $error("write response with no outstanding write");
+      assert (bready_next == (init_done && fifo_count_next != '0 && !error_next && (record_space > 2'(record_valid))))
+        else $error("write response ready differs from its definition");
       assert (!(issue_load && (dma_awvalid || fifo_count == COUNT_WIDTH'(OUTSTANDING_DEPTH))))
         else $error("block issued while the AW register or the FIFO is full");
       assert (!(|(capture & captured & ~beat_taken)))
