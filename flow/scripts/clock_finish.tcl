@@ -125,6 +125,70 @@ proc pad_tree {block root tag count} {
   insert_delay $block [$net getName] $tag $count
 }
 
+# far sinks
+# The tree builder leaves a few flops on a branch net beside the leaf buffers that the branch drives, up to 100 um
+# from the branch's driver. Run12's tree had four such flops more than 40 um out (g_bank[2] entry_merge[3] at 93 um,
+# g_bank[3] entry_data[92] at 100 um), and on its routed layout three clock pins broke the clock slew limit at TT
+# (116 ps against 60). Each such flop moves to the nearest leaf buffer on its branch within 20 um, and so sits one
+# stage lower, as its siblings do. This runs ahead of the balance, which then counts the moved flops.
+proc is_flop_master {master} {
+  return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+}
+set far_limit [expr {40 * $dbu}]
+set near_limit [expr {20 * $dbu}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set leaves {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {[is_flop_master [[$inst getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    }
+  }
+  if {$driver eq "" || ![llength $leaves] || ![llength $flops]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set best ""
+    set best_distance $near_limit
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set output [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $output
+    incr moved
+    utl::info FLW 972 [format "far clock sink %s: from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+      [$driver getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+}
+utl::info FLW 973 "$moved far clock sinks moved to a leaf buffer of their branch"
+
 # gate balance
 # The five branches have equal stage counts but not equal wire, so the early gates get delay repeaters on their tap
 # net, ahead of the gate, until every gate clock pin is within reach of the latest.
