@@ -400,10 +400,12 @@ queue pair 0x58 waits for the held error response of a fresh queue pair (0x80 to
 0x97). A mgmt reset starts on the next ``mgmt_clk`` edge through the new bench
 command ``RN``, which lets the following lines go on during the reset, and the
 response is released 8 to 31 cycles later. The write may have been cancelled or
-made, so it is made again, and the other queue pair's error record, both contexts
-and the error map are checked. A probe on a copy of ``rxdp_qp_access`` outside
-the repository saw the cancel fall as follows on the RTL in which the engine takes
-DMA errors while a write waits (section A QP_PSN write that never completes):
+made, so the ``QP_PSN`` of 0x58 is read with either value accepted, the other queue
+pair's ``QP_PSN`` is read, and the write is made again. The other queue pair's
+error record, both contexts and the error map are checked at the end of the sweep.
+A probe on a copy of ``rxdp_qp_access`` outside the repository saw the cancel fall
+as follows on the RTL in which the engine takes DMA errors while a write waits
+(section A QP_PSN write that never completes):
 
 ==========  =======================================================================
 release     cancel of the write
@@ -443,15 +445,32 @@ keeps the engine in that step failed the run::
    ERROR cycle 15570: no progress on any port for 3002 cycles (ingress idle, DMA idle), outputs missing
    ERROR cycle 15570: missing error record of qp 8b cause 6 psn 000041
 
-The same change passes the run on the current RTL. The DMA error has already been
-taken when the cancel meets the write step (release 15), and the engine, held in
-that step, makes the write once the sweep requests it again. Since that request
-carries the same queue pair and value, the result is the same. A register read
-between the reset and the repeated write would expose the held step.
+On the current RTL the same change passed the run while each trial ended with the
+repeated write alone. The DMA error has already been taken when the cancel meets
+the write step (release 15), and the engine, held in that step, made the write
+once the sweep requested it again. Since that request carried the same queue pair
+and value, the result was the same. The copy still passes that case (26,690
+cycles, ``BENCH PASS``).
 
-The ``mgmt_reset`` run grew from 5,808 to 26,690 cycles (0.14 to 0.69 s). The
-sweep depends on cycle timing. A change of more than about ten cycles in the
-register port or in the access engine's steps moves the write step out of it.
+The reads after the reset now catch the held step. The held engine takes the read
+of 0x58 as its write, with the read's zero data, and acknowledges it with the data
+of the previous context read. Each trial reads the other queue pair's error context
+last, so that data matches neither legal value of 0x58, and the run fails in the
+trial at 15::
+
+   ERROR cycle 11560: register 12c0 read 1a000041, expected 01000507 (or 01000506) under mask ffffffff
+
+A read of 0x58 alone is not enough. The previous trial's read leaves its old value
+on the read data, which the read accepts, and the repeated write then replaces the
+zero context. A probe of the extended run on the current RTL saw the cancel fall at
+the same releases as in the table above. ``make bench NUM_CORES=4`` passes 17 of 17
+with the figures unchanged.
+
+The ``mgmt_reset`` run grew from 5,808 to 26,690 cycles (0.14 to 0.69 s), and with
+the reads to 30,760 cycles (1.1 s, on a machine shared with two layout runs, where
+the previous case took 0.9 s). The sweep depends on cycle timing. A change of more
+than about ten cycles in the register port or in the access engine's steps moves
+the write step out of it.
 
 The merge flag of a queued write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

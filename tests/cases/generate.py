@@ -712,15 +712,20 @@ def case_mgmt_reset():
         case.emit("BH", held)
         case.send_all(other.message(1))
         case.emit("C", 60)
+        address = ref.REG_QP_PSN + 8 * target.qp
+        before = case.model.read_register(address)
         value = (0x000500 + trial) | ref.ACTIVE << 24
-        case.reg_write_background(ref.REG_QP_PSN + 8 * target.qp, value)
+        case.reg_write_background(address, value)
         case.emit("C", 60)
         case.emit("RN", 2)
         case.emit("C", delay)
         case.emit("BR")
         case.quiet(32)
-        # the write may have been cancelled or made
-        case.reg_write(ref.REG_QP_PSN + 8 * target.qp, value)
+        # The write may have been cancelled or made. An engine left in its write step acknowledges the next read
+        # with the data of the one before, so each trial reads the target first and ends on the other's error context.
+        case.reg_read(address, alt=before)
+        case.reg_read(ref.REG_QP_PSN + 8 * qp)
+        case.reg_write(address, value)
     case.check_contexts([target.qp] + list(range(0x80, 0x98)))
     case.check_error_map()
     return case
