@@ -437,12 +437,12 @@ Not signed off
 
 The sign-off's last word on run10, release 1.0, is ``SIGNOFF FAIL`` (record of
 run10, section Sign-off). The figures in this document describe that release. The
-later run12, not a release, is the first layout with the register access engine
-that takes DMA errors while a register write waits (specification, section
-Register writes to a queue pair), and its sign-off also ends ``SIGNOFF FAIL``
-(record of run12, section Sign-off). The open items below are the rows of the
-sign-off's pending list and of the project overview (Hyrax-RXDP, section Closed and
-open), from run12:
+later run13, not a release, is run12's layout with the register access engine that
+takes DMA errors while a register write waits (specification, section Register
+writes to a queue pair), taken again from the ECO stage, and its sign-off also ends
+``SIGNOFF FAIL`` (record of run13, section Sign-off). The open items below are the
+rows of the sign-off's pending list and of the project overview (Hyrax-RXDP,
+section Closed and open), from run13:
 
 .. list-table::
    :header-rows: 1
@@ -452,38 +452,34 @@ open), from run12:
      - figure
      - run
    * - setup
-     - -42.6 ps at ``func``/SS, 6 of 54,284 endpoints, TNS -0.08 ns;
-       ``dma_bvalid`` into the ``dma_bready`` register
-     - run12
-   * - hold
-     - -0.02 ps at FF in ``func`` and ``shift`` on one endpoint (arbiter into a
-       bank 1 macro's write data); met elsewhere
-     - run12
+     - -12.4 ps at ``func``/SS on 1 of 54,284 endpoints, ``dma_bvalid`` into
+       the ``dma_bready`` register
+     - run13
    * - clock insertion
-     - 631.9 ps at SS, 420.2 ps at FF, against 350 ps
-     - run12
+     - 632.0 ps at SS, 418.3 ps at FF, against 350 ps
+     - run13
    * - clock skew
-     - 134.5 ps at SS, 94.5 ps at FF, against 80 ps
-     - run12
+     - 134.6 ps at SS, 92.6 ps at FF, against 80 ps
+     - run13
    * - gate clock pins
      - spread 42.0 ps at SS against 25 ps (22.3 ps at FF meets it)
-     - run12
+     - run13
    * - SRAM clock lead
      - 6 of 16 staging macros within 20 to 40 ps at SS, 5 of 16 at FF
-     - run12
+     - run13
    * - clock slew
-     - 116.0 ps against 60 ps at TT on 3 clock pins
-     - run12
+     - 116.7 ps against 60 ps at TT on 2 clock pins
+     - run13
    * - cell count
-     - 109,296 cells at synthesis (128,110 routed), about twice the plan's
-       50,000; the locked limits name 100,000
-     - run12
+     - 109,277 cells at the sign-off's synthesis (128,110 routed), about twice
+       the plan's 50,000; the locked limits name 100,000
+     - run13
    * - mutants
      - four mutants survive within the bars (29 of 30 and 17 of 20 caught),
        each with its reasoning or proof in the bench record
-     - run12
+     - run13
 
-Slew, port register skew and port buffers, open on release 1.0, pass on run12.
+Slew, port register skew, port buffers and hold, open on release 1.0, pass on run13.
 
 With the kit's libraries the timer passes no clock through a clock gate in shift,
 because ``scan_en`` fixes the condition of the gate's clock arc. The flow's shift

@@ -56,6 +56,10 @@ run12-place   placement    a899c28         +0.4      0          not run     n/a 
 run12-cts     clock tree   a899c28         -27.3     -0.027     +8.0        n/a   not run   n/a       n/a        run12
 run12-grt     global rt.   a899c28         +0.12     0          +8.0        0     not run   n/a       n/a        run12
 run12         routed       a899c28         -42.6     -0.08      -0.02       0     0         n/a       128,110    run12
+run13         routed       a899c28         -12.4     -0.012     +0.14       0     0         n/a       128,110    run13
+run14-place   placement    96245ab         -2.2      -0.024     not run     n/a   not run   n/a       n/a        run14
+run14-cts     clock tree   96245ab         +0.12     0          +8.0        n/a   not run   n/a       n/a        run14
+run14-grt     global rt.   96245ab         +0.15     0          +8.1        0     not run   n/a       n/a        run14
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
@@ -63,4 +67,5 @@ decided something are recorded in latency. From the clock tree on, timing has
 propagated clocks, hold is over both corners, and the RTL column names the RTL
 that the layout was made from. Run6's routed row is the sign-off's timing (``signoff run``, extracted
 parasitics, worst hold over both corners in ``func``) and the router's markers; run8-cts is its tree's setup
-repair alone (ungated port registers, commit d9c784d, reverted).
+repair alone (ungated port registers, commit d9c784d, reverted). Run13 is run12's layout from the ECO stage on, with the
+ECO of commit 72a5c47.

@@ -7,46 +7,49 @@ each passed block to the DMA engine as one AXI4 burst of eight 64-byte beats. Fa
 on a completion link. The block is one flat level, `hyrax_rxdp`, in ASAP7 at 1.0625 GHz (941 ps), with 19 SRAM
 macros, taken from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-<img src="runs/pictures/run12_routed_small.png" alt="routed layout of run run12: staging macros east, control and integrity logic west" width="180">
+<img src="runs/pictures/run13_routed_small.png" alt="routed layout of run run13: staging macros east, control and integrity logic west" width="180">
 
-Routed layout of run `run12` (cells coloured by unit: integrity orange, control green, banks 0 to 3
+Routed layout of run `run13` (cells coloured by unit: integrity orange, control green, banks 0 to 3
 blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
-`runs/pictures/run12_routed.png`, and the tree database's is `runs/pictures/run12_tree.png`.
+`runs/pictures/run13_routed.png`. Run13 keeps run12's tree, whose picture is `runs/pictures/run12_tree.png`.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`) is the routed layout of run `run10`. The latest
-routed layout is run `run12` (after the release, not a release), whose sign-off ends `SIGNOFF FAIL hyrax_rxdp (not
-signed off): 25 passed; failed: electrical; open: slack, clocks`. `electrical` failed only because its slew row
-had gone stale (no pin is over its slew limit any more); the row is removed. What fails is listed under Open and
-in `signoff/pending`.
+routed layout is run `run13` (after the release, not a release), whose sign-off ends `SIGNOFF FAIL hyrax_rxdp (not
+signed off): 26 passed; failed: slack; open: clocks`. `slack` failed on a stale row as well as on its one setup
+miss: hold now meets everywhere, and the hold row is removed. What fails is listed under Open and in
+`signoff/pending`.
 
 ## Targets
 
-Run `run12` is `make signoff NUM_CORES=10` in a fresh clone of commit e1fc316 with an empty build folder, brought
-forward before each stage that later commits change (the tree's shift session, the ECO stage, the sign-off's
-bench), so its figures stand for commit 80fccb2 (record `runs/run12.rst`). It is the first layout with the access
-engine's changes (d0edd6e, a899c28). Figures of other runs name their run; the records are in `runs/`.
+Run `run13` is run12's layout taken again from the ECO stage: `make signoff NUM_CORES=8` in a copy of run12's clone
+and build folder, brought to commit 72a5c47, whose only flow change is the ECO stage (record `runs/run13.rst`).
+Run12 was `make signoff` from a fresh clone with an empty build folder, and its stages before the ECO stand for
+commit 80fccb2 (record `runs/run12.rst`). Run13's figures therefore stand for commit 72a5c47. The head's RTL change
+of the `dma_bready` path (96245ab) and the tree stage's far-sink move (79f857a) are on no routed layout yet: run14
+carries them and reached global routing (`runs/run14.rst`). Figures of other runs name their run; the records are
+in `runs/`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup -42.6 ps at `func`/SS (6 endpoints, TNS -0.08 ns), `dma_bvalid` into the `dma_bready` register through a hold buffer of the ECO's shift repair; hold -0.02 ps at FF in `func` and `shift` on one endpoint, met elsewhere | run12 | 80fccb2 |
-| core_clk insertion delay | at most 350 ps | 631.9 ps SS, 420.2 ps FF (routed, SPEF) | run12 | 80fccb2 |
-| core_clk skew | at most 80 ps | 134.5 ps SS, 94.5 ps FF (routed, SPEF) | run12 | 80fccb2 |
-| regional gate clock pins | within 25 ps at SS and FF | 42.0 ps SS, 22.3 ps FF | run12 | 80fccb2 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 6 of 16 staging macros in range at SS, 5 of 16 at FF | run12 | 80fccb2 |
-| port register skew (sign-off `clocks`) | within 5% of the period (47.05 ps) | met | run12 | 80fccb2 |
-| clock slew (sign-off `clocks`) | at most 60 ps | 116.0 ps at TT on 3 pins | run12 | 80fccb2 |
-| slew (sign-off `electrical`) | at most 320 ps | met (no pin over at SS, TT or FF) | run12 | 80fccb2 |
-| port buffers (sign-off `electrical`) | a buffer at every port | met | run12 | 80fccb2 |
-| DRC and routing | no marker | no DRC marker in the 166 windows checked, no router marker | run12 | 80fccb2 |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup -12.4 ps at `func`/SS on 1 endpoint, `dma_bvalid` into the `dma_bready` register; hold met in both modes at every corner (+0.14 ps) | run13 | 72a5c47 |
+| core_clk insertion delay | at most 350 ps | 632.0 ps SS, 418.3 ps FF (routed, SPEF) | run13 | 72a5c47 |
+| core_clk skew | at most 80 ps | 134.6 ps SS, 92.6 ps FF (routed, SPEF) | run13 | 72a5c47 |
+| regional gate clock pins | within 25 ps at SS and FF | 42.0 ps SS, 22.3 ps FF | run13 | 72a5c47 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 6 of 16 staging macros in range at SS, 5 of 16 at FF | run13 | 72a5c47 |
+| port register skew (sign-off `clocks`) | within 5% of the period (47.05 ps) | met | run13 | 72a5c47 |
+| clock slew (sign-off `clocks`) | at most 60 ps | 116.7 ps at TT on 2 pins | run13 | 72a5c47 |
+| slew (sign-off `electrical`) | at most 320 ps | met (no pin over at SS, TT or FF) | run13 | 72a5c47 |
+| port buffers (sign-off `electrical`) | a buffer at every port | met | run13 | 72a5c47 |
+| DRC and routing | no marker | no DRC marker in the 166 windows checked, no router marker | run13 | 72a5c47 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,810), 16 of 16 | CI synthesis | 80fccb2 |
-| SLVT share | at most 25% of cells | 12.2% of 128,110 cells (routed) | run12 | 80fccb2 |
-| static IR drop | at most 3% per rail | sign-off's `ir` group passes (0.76% VDD, 1.13% VSS); 1.18% VDD and 1.25% VSS at 153.9 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run12 | 80fccb2 |
+| SLVT share | at most 25% of cells | 12.2% of 128,110 cells (routed) | run13 | 72a5c47 |
+| static IR drop | at most 3% per rail | sign-off's `ir` group passes (0.76% VDD, 1.12% VSS); 1.18% VDD and 1.24% VSS at 153.9 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run13 | 72a5c47 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um) | CI floorplan | 80fccb2 |
-| line and branch coverage | at least 90% each | 99.6% lines (1,612 of 1,618), 99.6% branches (673 of 676) | run12 sign-off | 80fccb2 |
-| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 | run12 sign-off | 80fccb2 |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | run12 sign-off | 80fccb2 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% (29 of 30), 85.0% (17 of 20) | run12 sign-off | 80fccb2 |
-| planned size | about 50,000 cells (the specification now plans about 109,000) | 109,296 cells at synthesis, 128,110 routed | run12 | 80fccb2 |
+| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (`make coverage` on the head's RTL passes) | run13 sign-off | 72a5c47 |
+| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 (the same on the head's RTL) | run13 sign-off | 72a5c47 |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | run13 sign-off | 72a5c47 |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% (29 of 30), 85.0% (17 of 20); the head's RTL passes `make mutants` with the same four survivors | run13 sign-off | 72a5c47 |
+| planned size | about 50,000 cells (the specification now plans about 109,000) | 109,277 cells at the sign-off's synthesis, 128,110 routed; 107,674 at the flow's synthesis of the head's RTL (run14) | run13, run14 | 72a5c47, 79f857a |
 
 ## Closed and open
 
@@ -55,32 +58,38 @@ Closed:
   integration notes with the pin table, in `doc/`.
 - Full-size RTL, frozen at commit af345eb, with five changes since, each for a report line: go-back-N (b4c37fd),
   the port change (d02c878: two W output registers used in turn and an ingress queue behind plain port registers),
-  the egress select copies (78a5bcf) and the access engine's DMA errors during register writes (d0edd6e,
-  a899c28). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
+  the egress select copies (78a5bcf), the access engine's DMA errors during register writes (d0edd6e,
+  a899c28) and the write response ready formed without the count's adder (96245ab, same function, proved by
+  `make proofs`). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
 - The flow from synthesis to GDS in the fixed outline, with the project's trunk, regional trees and SLVT clock
   cells, repair after global routing, shift sessions that time the registers behind clock gates, and the ECO
-  stage, which repairs in `func` with a setup margin and in `shift`, and routes the design again; the hand-off
+  stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, and
+  routes the design again; the hand-off
   views (`make views`) and the check of the Liberty views against flat timing.
-- On run12's routed layout: the sign-off's DRC, LVS, equivalence, `rtl`, gate-level simulation, bench, mutants,
-  coverage, IR, power, crossings, routing, the constraint audit and 25 groups in all pass. Slew, port skew and
-  port buffers pass, and hold misses on one endpoint only. The project's checks on it: scan shift through all 16
-  chains, the four-state simulation and the unclocked check in both modes pass, the SLVT share is 12.2%, and the
-  drop with the chip's feed points is 1.25%.
+- On run13's routed layout: the sign-off's DRC, LVS, equivalence, `rtl`, gate-level simulation, bench, mutants,
+  coverage, IR, power, electrical, crossings, routing, the constraint audit and 26 groups in all pass. Hold meets
+  in both modes at every corner; slew, port skew and port buffers pass. The project's checks on it: scan shift
+  through all 16 chains, the four-state simulation and the unclocked check in both modes pass, the SLVT share is
+  12.2%, and the drop with the chip's feed points is 1.24%.
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
-- Setup: -42.6 ps at `func`/SS on 6 endpoints, `dma_bvalid` into the `dma_bready` register (run12). The ECO's
-  shift session put a 32 ps hold buffer on that input, since it sees only the 10 ns setup of `shift`; a shift
-  repair that leaves such paths alone was not run. Bank 3's head pointer miss of run11 is gone.
-- Hold: -0.02 ps at FF in both modes on one endpoint (arbiter into a bank 1 macro), left by the reroute.
-- Every clock target except the gate spread at FF: insertion 631.9 ps against 350 ps, skew 134.5 ps against
-  80 ps, SRAM leads, clock slew 116.0 ps on 3 pins. Three tree flows have missed them. The specification's stage
-  budget shows where: the trees below the regional gates, since each bank's registers lie along all the macro
-  channels (design review B5). A buffer among the far sinks of the slow leaf nets stopped the ECO's repair in
-  four forms and is not in the flow.
+- Setup: -12.4 ps at `func`/SS on 1 endpoint, `dma_bvalid` into the `dma_bready` register (run13). Its next value
+  passed the outstanding-write count's adder, which the ECO could not shorten past -6.4 ps. The head's RTL forms
+  it without the adder (96245ab); on run14's tree and global routes that path meets and every endpoint meets
+  setup, but no routed layout carries it yet.
+- Every clock target except the gate spread at FF: insertion 632.0 ps against 350 ps, skew 134.6 ps against
+  80 ps, SRAM leads, clock slew 116.7 ps on 2 pins. Three tree flows have missed insertion and skew. The
+  specification's stage budget shows where: the trees below the regional gates, since each bank's registers lie
+  along all the macro channels (design review B5). The slew pins are flops that the tree builder left on branch
+  nets far from their drivers; the tree stage now moves such flops to the leaf buffer beside them (79f857a, in
+  run14, not yet routed).
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
-- Four mutants survive (21, 92, 99, 103). No test of the specification catches them: 21 and 103 are proved
-  harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search of the bank's
-  choice logic finds never read under traffic of the specification (`runs/bench.rst`).
+- Four mutants survive (21, 92, 99, 103 on run13's RTL; the head's RTL numbers the first 22). No test of the
+  specification catches them: 21 and 103 are proved harmless (`make proofs`); 92 and 99 change a queued write's
+  stored merge flag, which a search of the bank's choice logic finds never read under traffic of the
+  specification (`runs/bench.rst`).
+- Run14 (the head's RTL and flow from an empty build folder) reached detailed routing; its ECO and sign-off were
+  not run.
 
 ## Tools
 
@@ -107,7 +116,7 @@ liberty-check`), each even when another fails. Single stages: `make synth`, `flo
 `cts`, `global-route`, `route`, `eco`, `final`. The ECO stage measures the routed layout in both modes and, with
 `ECO_REPAIR=1` (the setting), repairs it and routes it again. Other targets: `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
 `check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
-SymbiYosys proofs behind two surviving mutants, in `tests/formal`). Builds go to
+SymbiYosys proofs behind two surviving mutants and of the write response ready's form, in `tests/formal`). Builds go to
 `build/`, which is created as a plain folder when absent. `NUM_CORES` (default 4) pins the thread count.
 
 ## Layout of the repository
