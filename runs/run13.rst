@@ -92,12 +92,17 @@ Scan shift passes through all 16 chains (1,618 flops at most, 1,746 shift
 cycles), the four-state simulation passes, and the unclocked check passes in both
 modes. Fed only at the chip's M8 crossings (``make ir-chip-feed``), the drop is
 1.18% on VDD and 1.24% on VSS at 153.9 mW. The mutant draw of this RTL leaves
-survivors 21, 92, 99 and 103, as in run12. ``make signoff`` ran from 19:37 to
-about 23:20.
+survivors 21, 92, 99 and 103, as in run12. The views were written, and each
+Liberty view matched flat timing within 2 ps on 4,262 arcs at SS, TT and FF.
+``make signoff`` ran from 19:37 to 23:21 and ended with status 2, from the
+sign-off's FAIL and the clock figures.
+
+With the pending list updated to this run, ``signoff run --only
+electrical,slack`` on the same layout reads ``electrical`` PASS and ``slack``
+OPEN. The ``clocks`` group was not run again.
 
 Not run or not checked
 ----------------------
 
-The views' Liberty check was still running when this record was written. The
-RTL change of the ``dma_bready`` path and the tree stage's far-sink move
+The RTL change of the ``dma_bready`` path and the tree stage's far-sink move
 (79f857a) were not on this layout; run14 carries both.

@@ -106,8 +106,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit 80fccb2 with an empty HOME, `.ci/run` passed in 17 minutes while a
-flow run shared the machine.
+floorplan check. From a fresh clone of commit 0136178 with an empty HOME, `.ci/run` passed in 19 minutes while
+two flow runs shared the machine.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record`, the project's
 own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), the hand-off views
