@@ -1,11 +1,12 @@
-Run run14: the write response path and the tree's far sinks (to global routing)
-===============================================================================
+Run run14: the write response path and the tree's far sinks (to the ECO's measurement)
+=====================================================================================
 
 Run14 is ``make signoff NUM_CORES=8`` in a fresh clone of commit 79f857a with an
 empty build folder, started at 19:42. It carries the RTL change of the
 ``dma_bready`` path (96245ab), the ECO's guard of the ``func`` critical nets
 (72a5c47) and the tree stage's far-sink move (79f857a). The session ended during
-its detailed routing, so this record covers the stages up to global routing.
+its ECO stage, so this record covers the stages up to detailed routing and the
+ECO's measurement.
 
 Synthesis to global routing
 ---------------------------
@@ -39,9 +40,33 @@ session's repair, hold in ``shift`` read -128.4 ps at SS and -97.7 ps at FF, and
 the session needed 2,248 buffers. Why ``shift`` needs 775 more buffers than in run12
 was not traced. Global routing ended with no overflow.
 
+Detailed routing took 65 minutes (peak 24.1 GB) and left no marker. The ECO's
+measurement on the extracted layout (``5_4_eco.rpt``):
+
+.. code-block:: text
+
+   before slow: setup WNS -94.9 ps, TNS -4224.2 ps, 280 endpoints; hold WNS 13.1 ps, TNS 0.0 ps, 0 endpoints
+   before fast: setup WNS 182.8 ps, TNS 0.0 ps, 0 endpoints; hold WNS -13.9 ps, TNS -133.8 ps, 42 endpoints
+   before: 127 pins over their slew limit, 0 over their capacitance limit
+   before shift fast: hold WNS -13.9 ps, TNS -133.8 ps, 42 endpoints
+
+Run12 measured -49.1 ps on 193 endpoints at this point. The worst endpoint is a
+bank 2 macro's write data input (``g_macro[0]`` ``wd_in[58]``). The paths were not
+read. The repair session, unlike run12's, met its 20 ps setup margin on every
+endpoint (288 cells resized, 78 buffers) and hold at 8 ps with 163 buffers:
+
+.. code-block:: text
+
+   repair func, on global-route estimates for changed nets slow: setup WNS 20.0 ps, TNS 0.0 ps, 0 endpoints; hold WNS 30.6 ps, TNS 0.0 ps, 0 endpoints
+   repair func, on global-route estimates for changed nets fast: setup WNS 182.8 ps, TNS 0.0 ps, 0 endpoints; hold WNS 8.0 ps, TNS 0.0 ps, 0 endpoints
+   repair func, on global-route estimates for changed nets: 0 pins over their slew limit, 0 over their capacitance limit
+   func setup guard: 5505 nets on the paths to 1050 endpoints with slack below 50 ps at the slow corner
+
+The shift session and its full reroute were running when the session ended.
+
 Not run
 -------
 
-Detailed routing, the ECO stage and the sign-off had not finished when the session
-ended, and the run was stopped. Its stages up to global routing are kept in its
-build folder.
+The ECO stage's shift session and reroute and the sign-off had not finished when the
+session ended, and the run was stopped. Its stages up to the routed and filled
+database are kept in its build folder.

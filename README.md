@@ -26,7 +26,7 @@ and build folder, brought to commit 72a5c47, whose only flow change is the ECO s
 Run12 was `make signoff` from a fresh clone with an empty build folder, and its stages before the ECO stand for
 commit 80fccb2 (record `runs/run12.rst`). Run13's figures therefore stand for commit 72a5c47. The head's RTL change
 of the `dma_bready` path (96245ab) and the tree stage's far-sink move (79f857a) are on no routed layout yet: run14
-carries them and reached global routing (`runs/run14.rst`). Figures of other runs name their run; the records are
+carries them and was stopped in its ECO stage (`runs/run14.rst`). Figures of other runs name their run; the records are
 in `runs/`.
 
 | target | limit | measured | run | commit |
@@ -88,8 +88,10 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
   specification catches them: 21 and 103 are proved harmless (`make proofs`); 92 and 99 change a queued write's
   stored merge flag, which a search of the bank's choice logic finds never read under traffic of the
   specification (`runs/bench.rst`).
-- Run14 (the head's RTL and flow from an empty build folder) reached detailed routing; its ECO and sign-off were
-  not run.
+- Run14 (the head's RTL and flow from an empty build folder) routed with no marker, and its ECO measured setup
+  at -94.9 ps on 280 endpoints (worst a bank 2 macro's write data) before repair; the ECO's `func` repair met its
+  20 ps setup margin on every endpoint. Its shift session, reroute and sign-off had not finished when the
+  session ended.
 
 ## Tools
 
