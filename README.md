@@ -25,8 +25,8 @@ Run `run13` is run12's layout taken again from the ECO stage: `make signoff NUM_
 and build folder, brought to commit 72a5c47, whose only flow change is the ECO stage (record `runs/run13.rst`).
 Run12 was `make signoff` from a fresh clone with an empty build folder, and its stages before the ECO stand for
 commit 80fccb2 (record `runs/run12.rst`). Run13's figures therefore stand for commit 72a5c47. The head's RTL change
-of the `dma_bready` path (96245ab) and the tree stage's far-sink move (79f857a) are on no routed layout yet: run14
-carries them and was stopped in its ECO stage (`runs/run14.rst`). Figures of other runs name their run; the records are
+of the `dma_bready` path (96245ab) and the tree stage's far-sink move (79f857a) have no sign-off yet: run14 carries
+them, was routed, and was stopped in its ECO stage (`runs/run14.rst`). Figures of other runs name their run; the records are
 in `runs/`.
 
 | target | limit | measured | run | commit |
@@ -76,13 +76,13 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
 - Setup: -12.4 ps at `func`/SS on 1 endpoint, `dma_bvalid` into the `dma_bready` register (run13). Its next value
   passed the outstanding-write count's adder, which the ECO could not shorten past -6.4 ps. The head's RTL forms
   it without the adder (96245ab); on run14's tree and global routes that path meets and every endpoint meets
-  setup, but no routed layout carries it yet.
+  setup, but run14 has no sign-off yet.
 - Every clock target except the gate spread at FF: insertion 632.0 ps against 350 ps, skew 134.6 ps against
   80 ps, SRAM leads, clock slew 116.7 ps on 2 pins. Three tree flows have missed insertion and skew. The
   specification's stage budget shows where: the trees below the regional gates, since each bank's registers lie
   along all the macro channels (design review B5). The slew pins are flops that the tree builder left on branch
   nets far from their drivers; the tree stage now moves such flops to the leaf buffer beside them (79f857a, in
-  run14, not yet routed).
+  run14, which has no sign-off yet).
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
 - Four mutants survive (21, 92, 99, 103 on run13's RTL; the head's RTL numbers the first 22). No test of the
   specification catches them: 21 and 103 are proved harmless (`make proofs`); 92 and 99 change a queued write's
