@@ -3,7 +3,7 @@ CHECK_SDC ?= $(RESULTS)/6_final.sdc
 CHECK_SPEF ?=
 CHECK_REPORTS = $(WORK)/checks
 
-.PHONY: clock-figures vt-share unclocked check-pins liberty-check
+.PHONY: clock-figures clock-stages vt-share unclocked check-pins liberty-check
 
 # Liberty files of one corner, as the flow lists them
 check_libraries = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
@@ -20,6 +20,14 @@ clock-figures:
 	$(call clock_figures,slow,SLOW) || status=1; \
 	$(call clock_figures,fast,FAST) || status=1; \
 	exit $$status
+
+# core_clk arrival at each stage of the tree by region, at SS (flow/scripts/clock_stages.tcl); a report for the
+# specification's stage budget, on CHECK_ODB with CHECK_SPEF or the flow's placement estimate
+clock-stages:
+	@mkdir -p $(CHECK_REPORTS)
+	DATABASE=$(CHECK_ODB) SDC=$(CHECK_SDC) SPEF="$(CHECK_SPEF)" LIB_FILES="$(call check_libraries,SLOW)" \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT=$(CHECK_REPORTS)/clock_stages_slow.rpt \
+		openroad -exit -no_init flow/scripts/clock_stages.tcl
 
 vt-share:
 	@mkdir -p $(CHECK_REPORTS)
