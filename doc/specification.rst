@@ -602,6 +602,38 @@ against 669.3 to 721.9 ps on the same estimate, before routing). The stages that
 remain over budget are the regional and leaf trees, whose length follows the
 placement of each bank's registers.
 
+``make clock-stages`` (``flow/scripts/clock_stages.tcl``) gives each stage by
+region. On the tree database of run ``run15`` (SS, the flow's placement estimate
+with clock wires on M5, means over each bank's 3,157 flops below register-enable
+gates):
+
+=====================================================  ===========  ================
+stage                                                  budget (ps)  run15 tree (ps)
+=====================================================  ===========  ================
+root clock mux (AO22x2, RVT)                           in trunk     43.7
+trunk to the gate clock pins                           130          253.3 to 293.4
+regional gate                                          40           30 to 50
+regional tree to the register-enable gates             50           82 to 131
+register-enable gate                                   25           about 20
+leaf tree to the flops (five levels)                   105          153 to 157
+latest flop clock pin                                  350          651 to 671
+=====================================================  ===========  ================
+
+The trunk alone takes 253 ps to bank 3's gate, which has no delay repeater: seven
+stages (the mux, the root repeater, two trunk and three branch repeaters, SLVT
+``BUFx12f``) at 23 to 48 ps each over 60 to 96 um of estimated M5. Of the 350 ps,
+the trunk leaves about 100 for every stage below the gates, against 180 in the
+budget, and the stages below the gates take 330 to 370 ps. The budget stages that
+hold insertion are therefore the trunk (twice its budget) and the leaf trees (one
+and a half times theirs). A bank's write queue entry gate clocks 529 flops that
+the placement spreads over 58 to 110 um by 250 to 330 um, so its leaf tree has five
+levels and its flops spread by up to 123 ps, which sets the skew. A trial that
+copied each register-enable gate once for each 60 um cluster of its flops (565
+copies of 68 gates, on run15's placement, not kept) raised the balanced tree means
+from 569.9 to 626.1 ps to 615.8 to 665.9 ps with 2,789 delay repeaters instead of
+649, because the regional trees then reach 692 gates, and the tree's repair stopped
+at -128.9 ps on a clock gate enable; its record is that of run ``run15``.
+
 The figures are measured by the project's clock script
 (``flow/scripts/clock_figures.tcl``) at SS and FF, each corner in a session of its
 own. As the reference documents advise, the clock arrivals at the five gates and
