@@ -109,3 +109,8 @@ export ECO_SHIFT_HOLD_MARGIN = 4
 # ECO_SHIFT_GUARD ps after the func repair: the setup margin, and room for one hold buffer (BUFx2, 25 to 32 ps at
 # the slow corner on run12's database).
 export ECO_SHIFT_GUARD = 50
+# Slew margin (%) of the repair session's repair_design, for the reroute (eco.tcl).
+export ECO_SLEW_MARGIN = 10
+# Hold margin (ps) of the func repair: run15's reroute took one endpoint from +8.0 ps (the flow's HOLD_SLACK_MARGIN)
+# to -0.3 ps at FF.
+export ECO_HOLD_MARGIN = 12

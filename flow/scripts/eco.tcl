@@ -264,13 +264,26 @@ if {$step eq "repair"} {
   # repair
   # The setup margin stands for the full reroute: on run11 the repair met setup at +0.2 ps on its parasitics, and
   # the new wires took 50 endpoints back to -18.5 ps. A slew margin of 20% stopped repair_design with RSZ-0074 on a
-  # net that it had just buffered (run11's database), so slew is repaired to the limit. Hold goes last, so that setup repair does
+  # net that it had just buffered (run11's database); the margin is now 10% with the limit as a fallback. Hold goes last, so that setup repair does
   # not undo it. Setup repair works on every violating endpoint: with 10% of them (-repair_tns 10) run10's database
   # kept 15 endpoints, down to -6.7 ps.
-  repair_design -verbose
+  # Setup repair removes no buffer. On run15's database it removed one (place29095, BUFx2, 27 loads), whose loads
+  # joined place29096's net (BUFx5, now 78 loads over 17 x 23 um). The merged net has no global route of its own,
+  # so the repair judged it on an estimate that met the slew limit, and after the reroute its loads saw up to 519 ps
+  # against 320 (68 of the 111 slew pins after the reroute; another net of 78 loads held 16 more).
+  # Slew is repaired with a 10% margin for the reroute: on run15's database a net of 78 loads that the repair left
+  # alone (place26025) came back at 331 ps on 16 pins after it. If repair_design stops with the margin (a 20% margin
+  # stopped it with RSZ-0074 on run11's database), the buffers placed so far stay and it runs again to the limit.
+  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose} message]} {
+    utl::warn FLW 974 "slew repair with a $::env(ECO_SLEW_MARGIN)% margin stopped: $message"
+    set report [open $::report_file a]
+    puts $report "slew repair with a $::env(ECO_SLEW_MARGIN)% margin stopped, repaired to the limit: $message"
+    close $report
+    repair_design -verbose
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 1000 -skip_last_gasp \
-    -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
+    -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
   violations "repair func, on global-route estimates for changed nets" $::report_file
   legalize $block $cells
   write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
