@@ -112,3 +112,31 @@ design review B4 asks. The repair session took setup to its 20 ps margin:
    func setup guard: 5505 nets on the paths to 1050 endpoints with slack below 50 ps at the slow corner
    shift, on global-route estimates fast: hold WNS 8.1 ps, TNS 0.0 ps, 0 endpoints
    shift repaired, on global-route estimates fast: hold WNS 12.0 ps, TNS 0.0 ps, 0 endpoints
+
+The reroute took 48 minutes at 12 threads and left no marker, but moved the
+layout away from what the repair had judged on global-route estimates:
+
+.. code-block:: text
+
+   after: 0 routing markers, against 0 on the routed database
+   after shift slow: hold WNS 18.4 ps, TNS 0.0 ps, 0 endpoints
+   after shift fast: hold WNS -0.3 ps, TNS -0.3 ps, 1 endpoints
+   after slow: setup WNS -27.9 ps, TNS -530.2 ps, 42 endpoints; hold WNS 30.7 ps, TNS 0.0 ps, 0 endpoints
+   after fast: setup WNS 171.1 ps, TNS 0.0 ps, 0 endpoints; hold WNS -0.3 ps, TNS -0.3 ps, 1 endpoints
+   after: 111 pins over their slew limit, 0 over their capacitance limit
+
+Read on the new database and its SPEF at SS: 41 of the 42 setup misses are staging
+macro write data inputs (17 on bank 0's ``g_macro[1]``, 17 on bank 2's
+``g_macro[2]``, 7 in bank 1), and one is ``u_reg_file.core_rdata[10]``. Of the slew
+pins, 68 hang on one net, ``net29033`` (``place29096``, ``BUFx5``, 78 loads over
+17 x 23 um, up to 519 ps against 320), and 16 on ``net25962`` (``place26025``, 78
+loads, 331 ps); the rest are single pins. On the measured database ``net29033``
+had 51 loads and a ``BUFx2`` (``place29095``) drove 27 more; the setup repair
+removed that buffer (``RSZ-0059 Removed 1 buffers``) and put its loads on the
+``BUFx5``. The merged net had no global route of its own, so the repair judged
+it on an estimate that met the limit. ``net25962`` was left as it was, and came
+back 11 ps over the limit after the reroute. Commit 2f41c23 therefore keeps every
+buffer in the setup repair (``-skip_buffer_removal``), repairs slew 10% under the
+limit in the ECO (``ECO_SLEW_MARGIN``, with the limit as a fallback), and repairs
+``func`` hold to 12 ps (``ECO_HOLD_MARGIN``). Run ``run16`` takes this run's
+routed database through the changed ECO stage.
