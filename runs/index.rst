@@ -60,6 +60,9 @@ run13         routed       a899c28         -12.4     -0.012     +0.14       0   
 run14-place   placement    96245ab         -2.2      -0.024     not run     n/a   not run   n/a       n/a        run14
 run14-cts     clock tree   96245ab         +0.12     0          +8.0        n/a   not run   n/a       n/a        run14
 run14-grt     global rt.   96245ab         +0.15     0          +8.1        0     not run   n/a       n/a        run14
+run15-cts     clock tree   96245ab         +0.12     0          +8.0        n/a   not run   n/a       n/a        run15
+run15-grt     global rt.   96245ab         +0.15     0          +8.1        0     not run   n/a       n/a        run15
+run15         routed       96245ab         -27.9     -0.530     -0.3        0     0         n/a       n/a        run15
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

@@ -140,3 +140,48 @@ buffer in the setup repair (``-skip_buffer_removal``), repairs slew 10% under th
 limit in the ECO (``ECO_SLEW_MARGIN``, with the limit as a fallback), and repairs
 ``func`` hold to 12 ps (``ECO_HOLD_MARGIN``). Run ``run16`` takes this run's
 routed database through the changed ECO stage.
+
+Sign-off
+--------
+
+The finish wrote the GDS, and ``signoff run`` (``-j 12``) began at 04:51. It was
+stopped at 05:55, 20 groups in, because the machine's memory was needed by run16's
+reroute beside it (25.9 GB) and the sign-off's own sessions held another 16 GB.
+The groups it finished:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 83 s
+   PASS  placement    4 of 4 items passed, 86 s
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  bench        17 of 17 items passed, 102 s
+   PASS  coverage     5 of 5 items passed, 182 s
+   PASS  crossings    8 of 8 items passed, 216 s
+   PASS  equiv        6 of 6 items passed, 358 s
+   PASS  grid         7 of 7 items passed, 494 s
+   PASS  gatesim      24 of 24 items passed, 528 s
+   PASS  lvs          7 of 7 items passed, 620 s
+   PASS  mutants      2 of 2 items passed, 629 s
+   PASS  macros       15 of 15 items passed, 930 s
+   PASS  power        5 of 5 items passed, 944 s
+   PASS  parasitics   3 of 3 items passed, 1014 s
+   FAIL  electrical   7 of 13 items passed, 1014 s
+           fail slew/func/SS: 99 pins over; worst _115900_/B1 0.5194 ns (at most 0.32), _114941_/A1 0.5191 ns (at most 0.32)
+   PASS  corners      11 of 11 items passed, 1022 s
+   FAIL  slack        42 of 45 items passed, 1024 s
+           fail hold/func/FF: -0.000285 ns (at least 0), u_writeout.u_arbiter.input_data[47]$_DFF_P_/QN to u_writeout.g_bank[2].u_bank.entry_data[1071]$_DFFE_PP_/D; 1 of 54230 endpoints miss, by 0.000285 ns in all
+           fail hold/shift/FF: -0.000285 ns (at least 0), (the same endpoint); 1 of 54282 endpoints miss
+           fail setup/func/SS: -0.027856 ns (at least 0), u_writeout.g_bank[2].u_bank.head_select[2]$_SDFF_PP0_/QN to u_writeout.g_bank[2].u_bank.g_macro[2].u_sram.u_macro/wd_in[71]; 42 of 54284 endpoints miss, by 0.5302 ns in all
+   PASS  drc          3 of 3 items passed, 1252 s
+   PASS  ir           2 of 2 items passed, 1342 s
+   PASS  rtl          7 of 7 items passed, 1925 s
+
+The slew lines at TT and FF and in ``shift`` name the same pins (75 at TT, 87 at
+FF). The ``mutants`` group's survivors are 22 (all), 92, 99 and 103 (control), as
+in ``make mutants`` on this RTL. The ``clocks``, ``routing``, ``sdc`` and other
+groups did not finish, the project's checks (clock figures, SLVT share, unclocked,
+scan shift, four-state, chip-feed drop) and the views were not run, and the run has
+no verdict line. Run16 carries the same layout to its own sign-off.
+
+The layout picture of the tree database is ``runs/pictures/run15_tree.png``.
