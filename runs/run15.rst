@@ -185,3 +185,20 @@ scan shift, four-state, chip-feed drop) and the views were not run, and the run 
 no verdict line. Run16 carries the same layout to its own sign-off.
 
 The layout picture of the tree database is ``runs/pictures/run15_tree.png``.
+
+After the sign-off was stopped, ``make -k clock-figures vt-share NUM_CORES=2
+CHECK_SPEF=.../6_final.spef`` ran on this run's final database and SPEF:
+
+==============================================  ===============  ===============  ======
+clock figure (routed, SPEF), SS / FF            run13            run15            target
+==============================================  ===============  ===============  ======
+insertion from ``core_clk``, max                 632.0 / 418.3    643.5 / 426.2    350
+skew over the ``core_clk`` flops                 134.6 / 92.6     134.5 / 93.8     80
+spread of the five gate clock pins               42.0 / 22.3      40.4 / 20.6      25
+staging SRAM leads within 20 to 40 ps            6 / 5 of 16      10 / 8 of 16     16
+==============================================  ===============  ===============  ======
+
+The leads outside the range are 44.9 to 57.6 ps at SS (``g_macro[0]`` and
+``g_macro[1]`` of banks 0 to 2) and 40.4 to 53.2 ps at FF. The SLVT share is 11.6%
+of 129,433 standard cells (``PASS vt share``). The unclocked check, the scan shift
+and four-state simulations and the chip-feed drop were not run on this layout.

@@ -23,23 +23,23 @@ it had not finished when these figures were written. What fails is listed under 
 
 ## Targets
 
-Run15's figures stand for commit b8322e3 (RTL of 96245ab, flow of 79f857a). Its `make signoff` did not reach the
-project's own checks, so the clock figures, the SLVT share and the chip-feed drop come from run `run13` (commit
-72a5c47, run12's layout, record `runs/run13.rst`), whose tree and routing differ from run15's only by the far-sink
-move. Figures of other runs name their run; the records are in `runs/`.
+Run15's figures stand for commit b8322e3 (RTL of 96245ab, flow of 79f857a). Its `make signoff` was stopped in
+the sign-off; the clock figures and the SLVT share were then made on its final database and SPEF by `make
+clock-figures vt-share`. The clock slew and the chip-feed drop come from run `run13` (commit 72a5c47, run12's
+layout, record `runs/run13.rst`). Figures of other runs name their run; the records are in `runs/`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup -27.9 ps at `func`/SS on 42 endpoints (41 staging macro write data inputs); hold -0.3 ps at FF on 1 endpoint in both modes | run15 | b8322e3 |
-| core_clk insertion delay | at most 350 ps | 632.0 ps SS, 418.3 ps FF (routed, SPEF); run15's tree: latest flop 671.3 ps SS on the placement estimate | run13, run15 | 72a5c47, b8322e3 |
-| core_clk skew | at most 80 ps | 134.6 ps SS, 92.6 ps FF (routed, SPEF) | run13 | 72a5c47 |
-| regional gate clock pins | within 25 ps at SS and FF | 42.0 ps SS, 22.3 ps FF | run13 | 72a5c47 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 6 of 16 staging macros in range at SS, 5 of 16 at FF | run13 | 72a5c47 |
+| core_clk insertion delay | at most 350 ps | 643.5 ps SS, 426.2 ps FF (routed, SPEF) | run15 | b8322e3 |
+| core_clk skew | at most 80 ps | 134.5 ps SS, 93.8 ps FF (routed, SPEF) | run15 | b8322e3 |
+| regional gate clock pins | within 25 ps at SS and FF | 40.4 ps SS, 20.6 ps FF | run15 | b8322e3 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 10 of 16 staging macros in range at SS, 8 of 16 at FF | run15 | b8322e3 |
 | port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | port skew met, clock slew 116.7 ps at TT on 2 pins (run15's `clocks` group did not finish) | run13 | 72a5c47 |
 | slew (sign-off `electrical`) | at most 320 ps | 99 pins over at SS, 75 at TT, 87 at FF (worst 519.4 ps, 68 of them on one net that the ECO's setup repair merged) | run15 | b8322e3 |
 | DRC, LVS, equivalence (sign-off) | pass | pass (`drc`, `lvs`, `equiv`) | run15 | b8322e3 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,810), 16 of 16 | CI synthesis | 80fccb2 |
-| SLVT share | at most 25% of cells | 12.2% of 128,110 cells (routed) | run13 | 72a5c47 |
+| SLVT share | at most 25% of cells | 11.6% of 129,433 cells (routed) | run15 | b8322e3 |
 | static IR drop | at most 3% per rail | sign-off's `ir` group passes; 1.18% VDD and 1.24% VSS at 153.9 mW with sources at the chip's M8 crossings (`make ir-chip-feed`, run13) | run15, run13 | b8322e3, 72a5c47 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um) | CI floorplan | 80fccb2 |
 | line and branch coverage | at least 90% each | sign-off's `coverage` group passes (99.6% lines and branches in run13) | run15 | b8322e3 |
@@ -73,8 +73,8 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
   macro write data paths behind them missed setup by up to 27.9 ps. One hold endpoint at FF came back 0.3 ps under
   zero from the func repair's 8 ps margin. Commit 2f41c23 keeps every buffer in the ECO's setup repair, repairs
   slew 10% under the limit and func hold to 12 ps; run16 carries it.
-- Every clock target except the gate spread at FF: insertion 632.0 ps against 350 ps, skew 134.6 ps against
-  80 ps, SRAM leads, clock slew (run13). Four tree attempts have missed insertion and skew; the last, a clock gate
+- Every clock target except the gate spread at FF: insertion 643.5 ps against 350 ps, skew 134.5 ps against
+  80 ps, gate spread 40.4 ps at SS, SRAM leads (10 and 8 of 16, run15); clock slew (run13). Four tree attempts have missed insertion and skew; the last, a clock gate
   copy for each cluster of a gate's flops (run15's trial), raised the balanced tree means by about 40 ps. The
   specification's stage budget, read on run15's tree (`make clock-stages`), shows where: the trunk takes 253 ps to
   the gates against 130, and the leaf trees below the register-enable gates about 155 ps against 105, since each
