@@ -99,8 +99,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit b8322e3 with an empty HOME, `.ci/run` passed in 17 minutes on a
-15-core machine while run15 ran beside it.
+floorplan check. From a fresh clone of commit fe55b39 with an empty HOME, `.ci/run` passed in 21 minutes on a
+15-core machine while run16 routed beside it.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record`, the project's
 own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), the hand-off views
