@@ -63,6 +63,7 @@ run14-grt     global rt.   96245ab         +0.15     0          +8.1        0   
 run15-cts     clock tree   96245ab         +0.12     0          +8.0        n/a   not run   n/a       n/a        run15
 run15-grt     global rt.   96245ab         +0.15     0          +8.1        0     not run   n/a       n/a        run15
 run15         routed       96245ab         -27.9     -0.530     -0.3        0     0         n/a       n/a        run15
+run16         routed       96245ab         -29.3     -0.343     +7.7        0     0         n/a       129,930    run16
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that

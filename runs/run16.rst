@@ -53,3 +53,59 @@ margin on estimates. The cause lies in the RTL's one select register per bank fo
 the egress has, would end each tree beside its macro. That change was not made.
 
 The layout picture is ``runs/pictures/run16_routed.png``.
+
+Sign-off and the project's checks
+---------------------------------
+
+``make signoff`` was stopped once the finish had written the GDS (06:59), and its
+two parts were started side by side to save time: ``signoff run
+signoff/hyrax_rxdp.toml -j 14 -D flow=build/orfs/results/asap7/hyrax_rxdp/base
+--record --out build/orfs/signoff/full``, and ``make -k clock-figures vt-share
+unclocked scan-shift four-state ir-chip-feed NUM_CORES=2 CHECK_SPEF=...6_final.spef``.
+The views and their Liberty check were not made. The sign-off's groups, as they
+ended:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  bench        17 of 17 items passed, 98 s
+   PASS  coverage     5 of 5 items passed, 175 s
+   PASS  grid         7 of 7 items passed, 189 s
+   PASS  crossings    8 of 8 items passed, 204 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  mutants      2 of 2 items passed, 349 s
+   PASS  gatesim      24 of 24 items passed, 443 s
+   PASS  power        5 of 5 items passed, 770 s
+   PASS  lvs          7 of 7 items passed, 865 s
+   PASS  macros       15 of 15 items passed, 875 s
+   PASS  electrical   13 of 13 items passed, 947 s
+   PASS  parasitics   3 of 3 items passed, 952 s
+   PASS  corners      11 of 11 items passed, 961 s
+   OPEN  slack        44 of 45 items passed, 961 s
+           fail setup/func/SS: -0.029254 ns (at least 0), u_writeout.g_bank[2].u_bank.head_select[4]$_SDFF_PP0_/QN to u_writeout.g_bank[2].u_bank.g_macro[0].u_sram.u_macro/wd_in[59]; 30 of 54284 endpoints miss, by 0.3433 ns in all
+   PASS  drc          3 of 3 items passed, 1000 s
+   PASS  ir           2 of 2 items passed, 1075 s
+
+``slack`` is open rather than failed because run16's clone carried the pending
+list of commit 2f41c23, whose setup row named run13's miss; its hold rows all
+pass. The project's checks on the final SPEF:
+
+==============================================  ===============  ===============  ======
+clock figure (routed, SPEF), SS / FF            run15            run16            target
+==============================================  ===============  ===============  ======
+insertion from ``core_clk``, max                 643.5 / 426.2    645.7 / 427.3    350
+skew over the ``core_clk`` flops                 134.5 / 93.8     137.3 / 95.6     80
+spread of the five gate clock pins               40.4 / 20.6      41.6 / 21.7      25
+staging SRAM leads within 20 to 40 ps            10 / 8 of 16     10 / 5 of 16     16
+==============================================  ===============  ===============  ======
+
+The leads outside the range are 46.6 to 54.8 ps at SS and 40.4 to 50.6 ps at FF.
+``PASS vt share: SLVT 11.6% of 129930 standard cells``; the unclocked check passes
+in both modes; ``scan shift PASS: 16 chains of 1618 flops at most, 1746 shift
+cycles``; ``four-state PASS: 8 control outputs known from 40 ns into reset to 400
+ns after release``. Fed only at the chip's M8 crossings (``make ir-chip-feed``),
+the drop is 1.18% (8.29 mV) on VDD and 1.14% (8.00 mV) on VSS at 154.2 mW, worst at
+the block tracker macros.

@@ -7,46 +7,46 @@ each passed block to the DMA engine as one AXI4 burst of eight 64-byte beats. Fa
 on a completion link. The block is one flat level, `hyrax_rxdp`, in ASAP7 at 1.0625 GHz (941 ps), with 19 SRAM
 macros, taken from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-<img src="runs/pictures/run13_routed_small.png" alt="routed layout of run run13: staging macros east, control and integrity logic west" width="180">
+<img src="runs/pictures/run16_routed_small.png" alt="routed layout of run run16: staging macros east, control and integrity logic west" width="180">
 
-Routed layout of run `run13` (cells coloured by unit: integrity orange, control green, banks 0 to 3
+Routed layout of run `run16` (cells coloured by unit: integrity orange, control green, banks 0 to 3
 blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
-`runs/pictures/run13_routed.png`. The tree of run `run15`, the head's RTL and flow, is `runs/pictures/run15_tree.png`.
+`runs/pictures/run16_routed.png`, and its tree, run15's, is `runs/pictures/run15_tree.png`.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`) is the routed layout of run `run10`. The latest
-routed layout is run `run15` (`make signoff NUM_CORES=12` from a fresh clone of b8322e3 with an empty build folder,
-record `runs/run15.rst`). Its sign-off failed `slack` (setup -27.9 ps at `func`/SS on 42 endpoints, hold -0.3 ps at
-FF on one) and `electrical` (99 slew pins at SS), all after the ECO stage's full reroute; the sign-off was stopped
-after 20 groups, with 18 passing, to leave memory to run16's reroute. The causes are traced in the record, and
-commit 2f41c23 changes the ECO stage for them. Run `run16` takes run15's routed database through that ECO stage;
-it had not finished when these figures were written. What fails is listed under Open and in `signoff/pending`.
+routed layout is run `run16`: run15's layout (`make signoff` from a fresh clone of b8322e3 with an empty build
+folder, record `runs/run15.rst`) taken again from the ECO stage at commit 2f41c23 (record `runs/run16.rst`).
+Its sign-off had not reached its last line when these figures were written: of the groups that had ended,
+`slack` stays open on its setup row and every other group passes. What fails is listed under Open and in
+`signoff/pending`.
 
 ## Targets
 
-Run15's figures stand for commit b8322e3 (RTL of 96245ab, flow of 79f857a). Its `make signoff` was stopped in
-the sign-off; the clock figures and the SLVT share were then made on its final database and SPEF by `make
-clock-figures vt-share`. The clock slew and the chip-feed drop come from run `run13` (commit 72a5c47, run12's
-layout, record `runs/run13.rst`). Figures of other runs name their run; the records are in `runs/`.
+Run16's figures stand for commit 2f41c23: its stages before the ECO are run15's, from b8322e3, and the commits
+between change only the ECO stage, the records and a report script. Its sign-off ran as `signoff run -j 14
+--record` and the project's checks as `make -k clock-figures vt-share unclocked scan-shift four-state
+ir-chip-feed` on the final SPEF, side by side, in place of `make signoff`'s serial order; the views were not made.
+Figures of other runs name their run; the records are in `runs/`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup -27.9 ps at `func`/SS on 42 endpoints (41 staging macro write data inputs); hold -0.3 ps at FF on 1 endpoint in both modes | run15 | b8322e3 |
-| core_clk insertion delay | at most 350 ps | 643.5 ps SS, 426.2 ps FF (routed, SPEF) | run15 | b8322e3 |
-| core_clk skew | at most 80 ps | 134.5 ps SS, 93.8 ps FF (routed, SPEF) | run15 | b8322e3 |
-| regional gate clock pins | within 25 ps at SS and FF | 40.4 ps SS, 20.6 ps FF | run15 | b8322e3 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 10 of 16 staging macros in range at SS, 8 of 16 at FF | run15 | b8322e3 |
-| port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | port skew met, clock slew 116.7 ps at TT on 2 pins (run15's `clocks` group did not finish) | run13 | 72a5c47 |
-| slew (sign-off `electrical`) | at most 320 ps | 99 pins over at SS, 75 at TT, 87 at FF (worst 519.4 ps, 68 of them on one net that the ECO's setup repair merged) | run15 | b8322e3 |
-| DRC, LVS, equivalence (sign-off) | pass | pass (`drc`, `lvs`, `equiv`) | run15 | b8322e3 |
+| setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup -29.3 ps at `func`/SS on 30 endpoints (28 staging macro write data inputs); hold met in both modes at every corner | run16 | 2f41c23 |
+| core_clk insertion delay | at most 350 ps | 645.7 ps SS, 427.3 ps FF (routed, SPEF) | run16 | 2f41c23 |
+| core_clk skew | at most 80 ps | 137.3 ps SS, 95.6 ps FF (routed, SPEF) | run16 | 2f41c23 |
+| regional gate clock pins | within 25 ps at SS and FF | 41.6 ps SS, 21.7 ps FF | run16 | 2f41c23 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | 10 of 16 staging macros in range at SS, 5 of 16 at FF | run16 | 2f41c23 |
+| port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | port skew met, clock slew 116.7 ps at TT on 2 pins (run16's `clocks` group had not ended) | run13 | 72a5c47 |
+| slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | met | run16 | 2f41c23 |
+| DRC, LVS, equivalence (sign-off) | pass | pass (`drc`, `lvs`, `equiv`) | run16 | 2f41c23 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,810), 16 of 16 | CI synthesis | 80fccb2 |
-| SLVT share | at most 25% of cells | 11.6% of 129,433 cells (routed) | run15 | b8322e3 |
-| static IR drop | at most 3% per rail | sign-off's `ir` group passes; 1.18% VDD and 1.24% VSS at 153.9 mW with sources at the chip's M8 crossings (`make ir-chip-feed`, run13) | run15, run13 | b8322e3, 72a5c47 |
+| SLVT share | at most 25% of cells | 11.6% of 129,930 cells (routed) | run16 | 2f41c23 |
+| static IR drop | at most 3% per rail | sign-off's `ir` group passes; 1.18% VDD and 1.14% VSS at 154.2 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run16 | 2f41c23 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um) | CI floorplan | 80fccb2 |
-| line and branch coverage | at least 90% each | sign-off's `coverage` group passes (99.6% lines and branches in run13) | run15 | b8322e3 |
-| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 (run13; run15's `bench` group passes) | run13, run15 | 72a5c47, b8322e3 |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 (run13; run15's `bench` group passes) | run13, run15 | 72a5c47, b8322e3 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | sign-off's `mutants` group passes, with the four survivors listed under Open | run15 | b8322e3 |
-| planned size | about 50,000 cells (the specification now plans about 109,000) | 107,674 cells at the flow's synthesis (run15) | run15 | b8322e3 |
+| line and branch coverage | at least 90% each | sign-off's `coverage` group passes (99.6% lines and branches in run13) | run16 | 2f41c23 |
+| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 (run13; run16's `bench` group passes) | run13, run16 | 72a5c47, 2f41c23 |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 (run13; run16's `bench` group passes) | run13, run16 | 72a5c47, 2f41c23 |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | sign-off's `mutants` group passes, with the four survivors listed under Open | run16 | 2f41c23 |
+| planned size | about 50,000 cells (the specification now plans about 109,000) | 107,674 cells at the flow's synthesis, 129,930 routed | run15, run16 | b8322e3, 2f41c23 |
 
 ## Closed and open
 
@@ -63,22 +63,26 @@ Closed:
   stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, and
   routes the design again; the hand-off views (`make views`) and the check of the Liberty views against flat
   timing.
-- On run15's routed layout (the head's RTL, from an empty build folder): the sign-off's `drc`, `lvs`, `equiv`,
-  `rtl`, `gatesim`, `bench`, `mutants`, `coverage`, `ir`, `power`, `crossings`, `macros`, `grid`, `corners` and
-  `parasitics` groups pass. The `dma_bready` path of run13's one setup miss meets.
+- On run16's routed layout (the head's RTL; run15's stages from an empty build folder, then the changed ECO):
+  the sign-off's `drc`, `lvs`, `equiv`, `gatesim`, `bench`, `mutants`, `coverage`, `ir`, `power`, `electrical`,
+  `crossings`, `macros`, `grid`, `corners`, `parasitics`, `structure`, `placement`, `design` and `size` groups pass. Hold meets in both modes at every corner, and no pin is over its slew or capacitance limit. The
+  project's checks: scan shift through all 16 chains, the four-state simulation and the unclocked check in both
+  modes pass, the SLVT share is 11.6%, and the drop with the chip's feed points is 1.18%.
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
-- Setup, hold and slew after the ECO's reroute (run15): the ECO's setup repair removed a buffer and put its 27
-  loads on a net of 51 judged on an estimate; after the reroute those 78 loads saw up to 519 ps of slew, and the
-  macro write data paths behind them missed setup by up to 27.9 ps. One hold endpoint at FF came back 0.3 ps under
-  zero from the func repair's 8 ps margin. Commit 2f41c23 keeps every buffer in the ECO's setup repair, repairs
-  slew 10% under the limit and func hold to 12 ps; run16 carries it.
-- Every clock target except the gate spread at FF: insertion 643.5 ps against 350 ps, skew 134.5 ps against
-  80 ps, gate spread 40.4 ps at SS, SRAM leads (10 and 8 of 16, run15); clock slew (run13). Four tree attempts have missed insertion and skew; the last, a clock gate
-  copy for each cluster of a gate's flops (run15's trial), raised the balanced tree means by about 40 ps. The
-  specification's stage budget, read on run15's tree (`make clock-stages`), shows where: the trunk takes 253 ps to
-  the gates against 130, and the leaf trees below the register-enable gates about 155 ps against 105, since each
-  bank's write queue entry gate clocks 529 flops spread over up to 110 x 330 um (design review B5).
+- Setup: -29.3 ps at `func`/SS on 30 endpoints (run16), 28 of them staging macro write data inputs behind each
+  bank's one `head_select` register, whose fanout tree of placement buffers runs along the bank's macro channel to
+  529 mux bits. The ECO meets its 20 ps margin on estimates, and its full reroute moves these paths by up to 50 ps.
+  A registered select copy per macro, as the egress has, would end each tree beside its macro; that RTL change
+  was not made. Run15's other misses (hold -0.3 ps and 99 slew pins, from a buffer that the ECO removed) are
+  cleared in run16 by commit 2f41c23.
+- Every clock target except the gate spread at FF: insertion 645.7 ps against 350 ps, skew 137.3 ps against
+  80 ps, gate spread 41.6 ps at SS, SRAM leads (10 and 5 of 16 in range, run16); clock slew 116.7 ps on 2 pins (run13). Four tree
+  attempts have missed insertion and skew; the last, a clock gate copy for each cluster of a gate's flops (run15's
+  trial), raised the balanced tree means by about 40 ps. The specification's stage budget, read on run15's tree
+  (`make clock-stages`), shows where: the trunk takes 253 ps to the gates against 130, and the leaf trees below the
+  register-enable gates about 155 ps against 105, since each bank's write queue entry gate clocks 529 flops spread
+  over up to 110 x 330 um (design review B5).
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
 - Four mutants survive (22, 92, 99, 103 on the head's RTL). No test of the specification catches them: 22 and 103
   are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search of the
