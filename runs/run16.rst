@@ -109,3 +109,7 @@ cycles``; ``four-state PASS: 8 control outputs known from 40 ns into reset to 40
 ns after release``. Fed only at the chip's M8 crossings (``make ir-chip-feed``),
 the drop is 1.18% (8.29 mV) on VDD and 1.14% (8.00 mV) on VSS at 154.2 mW, worst at
 the block tracker macros.
+
+The ``clocks``, ``routing``, ``sdc``, ``constrained``, ``exceptions`` and later
+groups had not ended at 07:50: the constraint audit at SS in each mode had run for
+35 minutes. The run therefore has no verdict line in this record.
