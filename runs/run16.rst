@@ -113,3 +113,10 @@ the block tracker macros.
 The ``clocks``, ``routing``, ``sdc``, ``constrained``, ``exceptions`` and later
 groups had not ended at 07:50: the constraint audit at SS in each mode had run for
 35 minutes. The run therefore has no verdict line in this record.
+
+The sign-off then ended (``signoff run`` at 4,335 s): ``constrained``, ``sdc``,
+``routing`` and ``goals`` pass; ``clocks`` is open on clock slew, 76.6 ps against
+60 ps at TT on 5 of 25,900 clock pins (worst
+``u_writeout.g_bank[0].u_bank.entry_data[1170]/CLK``), in both modes. Last line::
+
+   SIGNOFF OPEN hyrax_rxdp (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
