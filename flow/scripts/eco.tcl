@@ -8,9 +8,10 @@
 #                  the nets on paths near a func setup miss;
 #   shift          moves the far clock sinks, repairs hold in shift on global-route parasitics, those nets left
 #                  alone, legalizes, routes the whole design again in detail from the guides, and extracts it;
-#   touchup        in func on the new extraction: chooses swaps of cells on paths that miss setup to a faster
-#                  threshold voltage of the same footprint, which changes no wire, so that the extraction stays
-#                  exact; flow/scripts/eco_swap.py writes them into the database;
+#   touchup        in func on the new extraction: chooses swaps of cells on paths that miss setup, and of the
+#                  drivers of nets over their slew limit, to a faster threshold voltage of the same footprint, which
+#                  changes no wire, so that the extraction stays exact; flow/scripts/eco_swap.py writes them into the
+#                  database;
 #   after          measures func on the new extraction;
 #   after_shift    measures hold in shift on it.
 # repair, shift, touchup and the two last measurements run only when a measure session found a violation.
@@ -539,6 +540,123 @@ if {$step eq "shift"} {
   exit
 }
 
+# Slew after the reroute
+# The repair session repairs slew on estimates with ECO_SLEW_MARGIN, and the full reroute still moves some nets over
+# the limit: on run17's database 6 pins came back at up to 323.3 ps against 320 (_129020_/A1 and five of bank 3's
+# entry_data D pins). A buffer would need new wires, so the driver of each such net goes to its twin of the next
+# faster threshold voltage (RVT to LVT, LVT to SLVT), which drives the same wire harder, keeps its footprint and so
+# leaves the extraction exact. Each round reads the extraction back, up to three rounds. A faster driver also
+# shortens the hold paths through it: if hold at either corner falls below zero and below its value before, every
+# swap of this part is taken back and the report says so.
+# pin names of the violators in report_check_types -max_slew -violators
+proc slew_report_pins {text} {
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      lappend names $name
+    } elseif {[regexp {VIOLATED} $line]} {
+      utl::error FLW 982 "slew touch-up: unparsed line in the slew report: $line"
+    }
+  }
+  return $names
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach name [slew_report_pins $text] {
+    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 981 "slew touch-up: no single pin named $name"
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    utl::error FLW 983 "slew touch-up: [llength $pins] pins parsed, [sta::max_slew_violation_count] over their limit"
+  }
+  return $pins
+}
+
+proc faster_twin {master_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[regsub "${from}\$" $master_name $to twin]} {
+      if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+        return ""
+      }
+      return $twin
+    }
+  }
+  return ""
+}
+
+proc worst_hold {} {
+  set worst {}
+  foreach corner $::env(CORNERS) {
+    lappend worst [sta::worst_slack -corner $corner -min]
+  }
+  return $worst
+}
+
+proc touchup_slew {} {
+  set block [ord::get_db_block]
+  set hold_before [worst_hold]
+  set undo {}
+  set round 0
+  while {[sta::max_slew_violation_count] > 0 && $round < 3} {
+    incr round
+    set drivers {}
+    foreach pin [slew_violators] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $driver] != 1} {
+        utl::warn FLW 984 "slew touch-up: no single cell output drives [get_full_name $pin]"
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+    set swapped 0
+    dict for {name cell} $drivers {
+      set master [get_property $cell ref_name]
+      set twin [faster_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      lappend undo [list $cell $master]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      incr swapped
+      set report [open $::report_file a]
+      puts $report "slew touch-up round $round: $name $master -> $twin"
+      close $report
+    }
+    if {$swapped == 0} {
+      break
+    }
+    read_spef_corners $::spef_file
+    violations "slew touch-up round $round, on the extraction" $::report_file
+  }
+  set hold_after [worst_hold]
+  foreach before $hold_before after $hold_after {
+    if {$after < 0 && $after < $before} {
+      foreach item [lreverse $undo] {
+        lassign $item cell master
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+      read_spef_corners $::spef_file
+      set report [open $::report_file a]
+      puts $report "slew touch-up: hold fell from [join $hold_before /] to [join $hold_after /] ps, [llength $undo] swaps taken back"
+      close $report
+      violations "slew touch-up taken back, on the extraction" $::report_file
+      return
+    }
+  }
+}
+
 if {$step eq "touchup"} {
   # Setup after the reroute
   # The repair session meets its setup margin on estimates for the nets that it changed, and the full reroute moves
@@ -562,8 +680,7 @@ if {$step eq "touchup"} {
   close [open $swaps_file w]
   violations "before touch-up" $::report_file {setup max}
   if {[sta::worst_slack -max] >= 0} {
-    utl::info FLW 977 "setup met after the reroute, no touch-up"
-    exit
+    utl::info FLW 977 "setup met after the reroute, no setup touch-up"
   }
   set cells {}
   foreach inst [$block getInsts] {
@@ -579,6 +696,7 @@ if {$step eq "touchup"} {
     read_spef_corners $::spef_file
     violations "touch-up round $round, on the extraction" $::report_file {setup max}
   }
+  touchup_slew
   set swapped 0
   set swaps {}
   set report [open $::report_file a]
