@@ -1,0 +1,105 @@
+Run run19: run17's routed database through the head's ECO stage, finish and sign-off
+===================================================================================
+
+Run19 is run17's clone and build folder, copied with their timestamps at 16:05
+(the sign-off folder left out), brought to the head and taken from the ECO stage at
+12 threads. Its stages before the ECO are therefore run17's: ``make signoff
+NUM_CORES=12`` from an empty build folder at commit 475fbb7, whose routed database
+the ECO measures as run15's and run16's (record of run ``run17``). The ECO stage
+ran at commit 07b9e51 (``eco.tcl`` and ``eco_swap.py``); the commits after it change
+only the pending list, the records and the documents. A clean-clone run of this
+commit was started at 16:09 beside it and stopped during its global routing at
+18:05, since it could not reach sign-off within the session; it is not a result.
+
+Two ECO changes since run17
+---------------------------
+
+- The touch-up no longer writes its database (b47b4ee). It lists its swaps, and
+  ``flow/scripts/eco_swap.py`` writes them into the shift session's database with
+  OpenDB alone, failing if any signal net lacks a wire before or after. In run17
+  the touch-up's own database lost the wires of the 93 nets on its 27 swapped
+  cells, which sign-off's ``lvs``, ``parasitics`` and ``routing`` groups failed.
+- The touch-up also swaps the driver of each net over its slew limit to the next
+  faster threshold voltage (07b9e51), which keeps its footprint and every wire; a
+  round reads the extraction back, and if hold falls below zero at either corner
+  every such swap is taken back. In a session on run17's final database and the
+  ECO's extraction, one swap (``place30158``, BUFx3 LVT to SLVT) took the 6 slew pins
+  (up to 323.3 ps against 320 ps at SS) to 0, with setup (+1.4 ps) and hold
+  (+5.9 ps at FF) unchanged.
+
+The first pass, by hand
+-----------------------
+
+Run17's repair-session database (``5_4_eco_repair.odb``) had survived, and the
+repair session's script is unchanged since run17's ECO. The shift session, the
+touch-up, ``eco_swap.py`` and the two measurements were run by hand from it, with
+the commands of the Makefile's recipe, from 16:08 to 17:25. The shift session gave
+run17's figures line for line (shift hold at FF -8.5 to +12.1 ps on estimates, no
+routing marker, +5.9 ps after the reroute), and:
+
+.. code-block:: text
+
+   before touch-up slow: setup WNS -8.8 ps, TNS -18.9 ps, 3 endpoints
+   touch-up round 2, on the extraction slow: setup WNS 1.4 ps, TNS 0.0 ps, 0 endpoints
+   slew touch-up round 1: place30158 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+   slew touch-up round 1, on the extraction: 0 pins over their slew limit, 0 over their capacitance limit
+   touch-up: 28 cells swapped to another threshold voltage
+   eco_swap: PASS 28 cells swapped, every signal net keeps its wire
+   after slow: setup WNS 1.4 ps, TNS 0.0 ps, 0 endpoints; hold WNS 31.8 ps, TNS 0.0 ps, 0 endpoints
+   after fast: setup WNS 194.9 ps, TNS 0.0 ps, 0 endpoints; hold WNS 5.9 ps, TNS 0.0 ps, 0 endpoints
+   after: 0 pins over their slew limit, 0 over their capacitance limit
+   after, shift fast: hold WNS 4.5 ps, TNS 0.0 ps, 0 endpoints
+
+``make signoff`` then found the ECO section of the build folder's settings copy
+older than the configuration (run17's copy predates the touch-up margin of
+b52cd70), removed the ECO's databases and began the stage again. The whole ECO
+stage was therefore run by ``make signoff NUM_CORES=12`` from 18:11, from the
+routed, filled database.
+
+Run17's hold miss at FF
+-----------------------
+
+Run17's sign-off missed hold at FF by 9.9 ps from ``u_writeout.u_arbiter.input_data[11]``
+(QN, net ``_007761_``) through ``_109656_`` (INVx3) into ``g_bank[1]``
+``entry_data[523]``, where the ECO's own measurement read +5.9 ps. OpenDB on run17's
+final database finds ``_007761_`` without a wire: it also feeds ``_117339_``, one of
+the 27 cells that the touch-up swapped. Sign-off timed that net with no wire
+parasitics, so the miss is one of the 93 opens' effects.
+
+The ECO stage under make
+------------------------
+
+=====================================  ===============
+ECO session                            time
+=====================================  ===============
+measure, measure_shift                 18:11 to 18:18
+repair                                 18:18 to 19:12
+shift (hold repair, reroute, extract)  19:12 to 20:07
+touch-up, ``eco_swap.py``, after       20:07 to 20:25
+=====================================  ===============
+
+The repair session took 54 minutes against run17's 41, since ``.ci/run`` ran
+beside it. Every line of the ECO report equals the first pass's and, up to the
+touch-up, run17's: the same 15 far clock sinks, setup +28.2 ps on estimates after
+repair, ``shift`` hold at FF -8.5 to +12.1 ps, a reroute with no marker, then:
+
+.. code-block:: text
+
+   after shift fast: hold WNS 5.9 ps, TNS 0.0 ps, 0 endpoints
+   before touch-up slow: setup WNS -8.8 ps, TNS -18.9 ps, 3 endpoints
+   touch-up round 1, on the extraction slow: setup WNS -1.8 ps, TNS -1.8 ps, 1 endpoints
+   touch-up round 2, on the extraction slow: setup WNS 1.4 ps, TNS 0.0 ps, 0 endpoints
+   slew touch-up round 1: place30158 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+   slew touch-up round 1, on the extraction slow: setup WNS 1.4 ps, TNS 0.0 ps, 0 endpoints; hold WNS 31.8 ps, TNS 0.0 ps, 0 endpoints
+   slew touch-up round 1, on the extraction fast: setup WNS 194.9 ps, TNS 0.0 ps, 0 endpoints; hold WNS 5.9 ps, TNS 0.0 ps, 0 endpoints
+   slew touch-up round 1, on the extraction: 0 pins over their slew limit, 0 over their capacitance limit
+   touch-up: 28 cells swapped to another threshold voltage
+   eco_swap: PASS 28 cells swapped, every signal net keeps its wire
+   after slow: setup WNS 1.4 ps, TNS 0.0 ps, 0 endpoints; hold WNS 31.8 ps, TNS 0.0 ps, 0 endpoints
+   after fast: setup WNS 194.9 ps, TNS 0.0 ps, 0 endpoints; hold WNS 5.9 ps, TNS 0.0 ps, 0 endpoints
+   after: 0 pins over their slew limit, 0 over their capacitance limit
+   after, shift slow: hold WNS 10.4 ps, TNS 0.0 ps, 0 endpoints
+   after, shift fast: hold WNS 4.5 ps, TNS 0.0 ps, 0 endpoints
+
+The 28 swaps are run17's 27 and the slew driver. These are the flow's figures on
+its own extraction; sign-off's follow below.

@@ -127,7 +127,9 @@ liberty-check`), each even when another fails. Single stages: `make synth`, `flo
 `cts`, `global-route`, `route`, `eco`, `final`. The ECO stage measures the routed layout in both modes and, with
 `ECO_REPAIR=1` (the setting), repairs it with a setup margin for the reroute, moves flops whose clock pins are far
 from their leaf buffer to a nearer one of their tree, routes the design again, and then swaps cells on paths that
-still miss setup to a faster threshold voltage of the same footprint, which changes no wire. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
+still miss setup, and the drivers of nets over their slew limit, to a faster threshold voltage of the same
+footprint, which changes no wire; `flow/scripts/eco_swap.py` writes the swaps with OpenDB alone and fails if
+any signal net is left without a wire. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
 `check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
 SymbiYosys proofs behind two surviving mutants and of the write response ready's form, in `tests/formal`). Builds go to
 `build/`, which is created as a plain folder when absent. `NUM_CORES` (default 4) pins the thread count.
