@@ -50,7 +50,9 @@ routing marker, +5.9 ps after the reroute), and:
    after: 0 pins over their slew limit, 0 over their capacitance limit
    after, shift fast: hold WNS 4.5 ps, TNS 0.0 ps, 0 endpoints
 
-``make signoff`` then found the ECO section of the build folder's settings copy
+A dry run of ``make signoff`` (``make -n``) at 17:25 started ``signoff run`` on
+run17's final files, since the recipe's line also calls make; it was stopped at
+18:00 and left no result. ``make signoff`` then found the ECO section of the build folder's settings copy
 older than the configuration (run17's copy predates the touch-up margin of
 b52cd70), removed the ECO's databases and began the stage again. The whole ECO
 stage was therefore run by ``make signoff NUM_CORES=12`` from 18:11, from the

@@ -7,25 +7,22 @@ each passed block to the DMA engine as one AXI4 burst of eight 64-byte beats. Fa
 on a completion link. The block is one flat level, `hyrax_rxdp`, in ASAP7 at 1.0625 GHz (941 ps), with 19 SRAM
 macros, taken from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-<img src="runs/pictures/run16_routed_small.png" alt="routed layout of run run16: staging macros east, control and integrity logic west" width="180">
+<img src="runs/pictures/run19_routed_small.png" alt="routed layout of run run19: staging macros east, control and integrity logic west" width="180">
 
-Routed layout of run `run16` (cells coloured by unit: integrity orange, control green, banks 0 to 3
+Routed layout of run `run19` (cells coloured by unit: integrity orange, control green, banks 0 to 3
 blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
-`runs/pictures/run16_routed.png`, and its tree, run15's, is `runs/pictures/run15_tree.png`. Run17's picture was
-not made.
+`runs/pictures/run19_routed.png`. Its tree is run15's (run17, whose stages run19 carries, repeated run15's figures up
+to the ECO), pictured in `runs/pictures/run15_tree.png`.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`) is the routed layout of run `run10`. The latest
-routed layout is run `run17`: `make signoff` from a fresh clone with an empty build folder, at commit 475fbb7
-for every stage before the ECO and b52cd70 for the ECO (the commits between change only the ECO stage and the
-documents; record `runs/run17.rst`). Its ECO met setup (+1.4 ps) and hold on the flow's extraction and took the
-clock slew at TT to 50.4 ps at worst, but its threshold-voltage touch-up left 93 nets open. Its sign-off's last line:
-`SIGNOFF FAIL hyrax_rxdp (not signed off): 22 passed; failed: routing, lvs, parasitics, slack, clocks, electrical;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup and every clock item, the clock slew among
-them, pass; `routing`, `lvs` and `parasitics` fail on the 93 open nets, `slack` on hold at FF (-9.9 ps, 3
-endpoints) and on run16's setup row, `clocks` only on run16's clock slew row (both rows came with the clone),
-and `electrical` on 6 slew pins (323.3 ps against 320). The last complete sign-off is run16's (record
-`runs/run16.rst`): `SIGNOFF OPEN hyrax_rxdp (not signed off): 26 passed; open: slack, clocks; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`, with setup -29.3 ps and clock slew 76.6 ps at TT on 5 pins.
+routed layout is run `run19` (record `runs/run19.rst`): run17's routed database (`make signoff NUM_CORES=12`
+from a fresh clone with an empty build folder at commit 475fbb7) taken through the ECO stage, the finish and
+`signoff run` by `make signoff NUM_CORES=12` at commit 07b9e51. 475fbb7 and 07b9e51 differ only in the ECO stage
+(`eco.tcl`, `eco_swap.py`, the ECO section of the configuration and its recipe), the records and the documents.
+Run19's sign-off had not ended at this commit: the 24 groups that had ended passed, among them `lvs`,
+`parasitics`, `slack`, `electrical` and `drc`, which failed in run17. The last complete sign-off is run17's
+(record `runs/run17.rst`): `SIGNOFF FAIL hyrax_rxdp (not signed off): 22 passed; failed: routing, lvs,
+parasitics, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
 What fails is listed under Open and in `signoff/pending`.
 
 ## Targets
