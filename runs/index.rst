@@ -66,6 +66,7 @@ run15         routed       96245ab         -27.9     -0.530     -0.3        0   
 run16         routed       96245ab         -29.3     -0.343     +7.7        0     0         n/a       129,930    run16
 run18         routed       96245ab         -17.4     -0.120     -15.7       0     0         n/a       n/a        run18
 run17         routed       96245ab         +1.4      0          -9.9        0     0         n/a       n/a        run17
+run19         routed       96245ab         +1.4      0          +5.9        0     0         n/a       130,070    run19
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
@@ -76,4 +77,5 @@ parasitics, worst hold over both corners in ``func``) and the router's markers; 
 repair alone (ungated port registers, commit d9c784d, reverted). Run13 is run12's layout from the ECO stage on, with the
 ECO of commit 72a5c47. Run18's row is the ECO's measurement after its reroute and before the touch-up (the
 flow's extraction, commit 89f972c); its later touch-up trial read +5.2 ps. Run17's row is the ECO's setup after the touch-up (flow) and
-sign-off's hold at FF, with 93 nets open after the touch-up.
+sign-off's hold at FF, with 93 nets open after the touch-up. Run19's row is sign-off's setup and hold (``SIGNOFF PASS``), on run17's routed
+database through the ECO of commit 07b9e51.

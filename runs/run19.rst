@@ -105,3 +105,61 @@ repair, ``shift`` hold at FF -8.5 to +12.1 ps, a reroute with no marker, then:
 
 The 28 swaps are run17's 27 and the slew driver. These are the flow's figures on
 its own extraction; sign-off's follow below.
+
+Sign-off
+--------
+
+``make signoff`` reached ``signoff run`` at 20:35, with the pending list of commit
+b5d6996 (the project's rows alone: run17's routing, lvs, parasitics, hold and slew
+rows had been taken out on the ECO's own figures). Its lines:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, bench, coverage, crossings, equiv, gatesim, lvs,
+         mutants, power, grid, macros, electrical, parasitics, slack, corners, ir, drc (1244 s)
+   PASS  rtl          7 of 7 items passed, 1977 s
+   PASS  exceptions   3 of 3 items passed, 4931 s
+   PASS  constrained  19 of 19 items passed, 4932 s
+   PASS  clocks       13 of 13 items passed, 4932 s
+   PASS  sdc          22 of 22 items passed, 4934 s
+   PASS  routing      5 of 5 items passed, 5251 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's figures (``runs/signoff.csv``, recorded by this run): setup slack +1.4
+ps and hold slack +5.9 ps, the ECO's own figures to the tenth; 130,070 placed
+cells, utilisation 57.8% of the core, 1.49 m of wire, 154.3 mW.
+
+The project's checks
+--------------------
+
+``make -k clock-figures vt-share unclocked scan-shift four-state ir-chip-feed``
+with ``CHECK_SPEF`` the finish's SPEF ran beside ``signoff run`` from 20:35 to
+20:59 (``make signoff`` runs the same command after it):
+
+- Clock figures, ``func``, on the final SPEF (``FAIL clock figures slow: 9 of 20
+  targets missed``, ``fast: 11 of 20``):
+
+  ==========================================  ===========  ===========  ==========
+  figure                                      SS           FF           target
+  ==========================================  ===========  ===========  ==========
+  insertion, max over flops and SRAMs         646.6 ps     428.1 ps     350 ps
+  skew over the core_clk flops                137.8 ps     95.1 ps      80 ps
+  spread of the 5 regional gate clock pins    41.8 ps      21.8 ps      25 ps
+  staging SRAM leads in 20 to 40 ps           10 of 16     7 of 16      16 of 16
+  ==========================================  ===========  ===========  ==========
+
+  The leads outside the range read 45.0 to 57.0 ps at SS and 40.2 to 52.7 ps at FF.
+  Run16's figures were 645.7/427.3, 137.3/95.6 and 41.6/21.7 ps, and 10 and 5 of 16.
+- ``PASS vt share: SLVT 12.5% of 130070 standard cells, target <= 25%``.
+- ``PASS unclocked func``, ``PASS unclocked shift``.
+- ``scan shift PASS: 16 chains of 1618 flops at most, 1746 shift cycles``.
+- ``four-state PASS: 8 control outputs known from 40 ns into reset to 400 ns after
+  release``.
+- Chip-feed drop: sign-off's ``power`` and ``ir`` groups pass with the feed at the
+  chip's M8 crossings (315 VDD and 294 VSS points); 1.18% of the supply (8.3 mV)
+  at 154.3 mW.
+
+The hand-off views and the Liberty check, which ``make signoff`` runs last, had not
+ended when this record was written.
