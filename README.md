@@ -14,45 +14,44 @@ blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macr
 `runs/pictures/run19_routed.png`. Its tree is run15's (run17, whose stages run19 carries, repeated run15's figures up
 to the ECO), pictured in `runs/pictures/run15_tree.png`.
 
-**The design is not signed off.** Release 1.0 (tag `v1.0`) is the routed layout of run `run10`. The latest
-routed layout is run `run19` (record `runs/run19.rst`): run17's routed database (`make signoff NUM_CORES=12`
-from a fresh clone with an empty build folder at commit 475fbb7) taken through the ECO stage, the finish and
-`signoff run` by `make signoff NUM_CORES=12` at commit 07b9e51. 475fbb7 and 07b9e51 differ only in the ECO stage
-(`eco.tcl`, `eco_swap.py`, the ECO section of the configuration and its recipe), the records and the documents.
-Run19's sign-off had not ended at this commit: the 24 groups that had ended passed, among them `lvs`,
-`parasitics`, `slack`, `electrical` and `drc`, which failed in run17. The last complete sign-off is run17's
-(record `runs/run17.rst`): `SIGNOFF FAIL hyrax_rxdp (not signed off): 22 passed; failed: routing, lvs,
-parasitics, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
-What fails is listed under Open and in `signoff/pending`.
+**`signoff` passes at `hyrax_rxdp` on run `run19`; the project's own clock targets are not met.** Release 1.0
+(tag `v1.0`) is the routed layout of run `run10`. Run19 (record `runs/run19.rst`) is run17's routed database
+(`make signoff NUM_CORES=12` from a fresh clone with an empty build folder at commit 475fbb7) taken through the
+ECO stage, the finish and `signoff run` by `make signoff NUM_CORES=12` at commit 07b9e51. 475fbb7 and 07b9e51
+differ only in the ECO stage (`eco.tcl`, `eco_swap.py`, the ECO section of the configuration and its recipe),
+the records and the documents. Its sign-off's last line:
+`SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The
+project's clock figures on its final SPEF miss insertion, skew, the gate spread at SS and the SRAM leads (table
+below). A `make signoff` from a fresh clone of one commit through the changed ECO stage has not been run. What
+is open is listed under Open and in `signoff/pending`.
 
 ## Targets
 
-Run17's figures stand for commit b52cd70 (its stages before the ECO ran at 475fbb7, which differs from b52cd70
-only in the ECO stage and the documents). Run16's figures stand for commit 2f41c23: its stages before the ECO are
-run15's, from b8322e3, and the commits between change only the ECO stage, the records and a report script. Run16's sign-off ran as `signoff run -j 14
---record` and the project's checks as `make -k clock-figures vt-share unclocked scan-shift four-state
-ir-chip-feed` on the final SPEF, side by side, in place of `make signoff`'s serial order; the views were not made.
-Figures of other runs name their run; the records are in `runs/`.
+Run19's figures stand for commit 07b9e51 (its stages before the ECO ran at 475fbb7 in run17, which differs from
+07b9e51 only in the ECO stage, the records and the documents). Its project checks (`make -k clock-figures
+vt-share unclocked scan-shift four-state ir-chip-feed` on the final SPEF) ran beside `signoff run`, in place of
+`make signoff`'s serial order, which ran them again afterwards. Figures of other runs name their run; the records
+are in `runs/`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off) | met | not met: setup met; hold -9.9 ps at FF on 3 endpoints in both modes, with 93 nets open (run17). Run16: setup -29.3 ps on 30 endpoints, hold met | run17, run16 | b52cd70, 2f41c23 |
-| core_clk insertion delay | at most 350 ps | 645.7 ps SS, 427.3 ps FF (routed, SPEF) | run16 | 2f41c23 |
-| core_clk skew | at most 80 ps | 137.3 ps SS, 95.6 ps FF (routed, SPEF) | run16 | 2f41c23 |
-| regional gate clock pins | within 25 ps at SS and FF | 41.6 ps SS, 21.7 ps FF | run16 | 2f41c23 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | 10 of 16 staging macros in range at SS, 5 of 16 at FF | run16 | 2f41c23 |
-| port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | run16: port skew met, clock slew 76.6 ps at TT on 5 pins; run17: every clock item passes at sign-off (50.4 ps at worst at TT on the flow's extraction) | run16, run17 | 2f41c23, b52cd70 |
-| slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | not met: 6 pins at up to 323.3 ps at SS (run17; met in run16) | run17 | b52cd70 |
-| DRC, LVS, equivalence (sign-off) | pass | `drc` and `equiv` pass; `lvs` fails on 93 open nets (run17; all pass in run16) | run17 | b52cd70 |
+| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | met: setup +1.4 ps, hold +5.9 ps | run19 | 07b9e51 |
+| core_clk insertion delay | at most 350 ps | not met: 646.6 ps SS, 428.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
+| core_clk skew | at most 80 ps | not met: 137.8 ps SS, 95.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
+| regional gate clock pins | within 25 ps at SS and FF | not met at SS: 41.8 ps SS, 21.8 ps FF | run19 | 07b9e51 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | not met: 10 of 16 staging macros in range at SS, 7 of 16 at FF | run19 | 07b9e51 |
+| port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | met: every `clocks` item passes | run19 | 07b9e51 |
+| slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | met: every `electrical` item passes | run19 | 07b9e51 |
+| DRC, LVS, equivalence, routing (sign-off) | pass | `drc`, `lvs`, `equiv` and `routing` pass | run19 | 07b9e51 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,810), 16 of 16 | CI synthesis | 80fccb2 |
-| SLVT share | at most 25% of cells | 11.6% of 129,930 cells (routed) | run16 | 2f41c23 |
-| static IR drop | at most 3% per rail | sign-off's `ir` group passes; 1.18% VDD and 1.14% VSS at 154.2 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run16 | 2f41c23 |
-| die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um) | CI floorplan | 80fccb2 |
-| line and branch coverage | at least 90% each | sign-off's `coverage` group passes (99.6% lines and branches in run13) | run16 | 2f41c23 |
-| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 (run13; run16's `bench` group passes) | run13, run16 | 72a5c47, 2f41c23 |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 (run13; run16's `bench` group passes) | run13, run16 | 72a5c47, 2f41c23 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | sign-off's `mutants` group passes, with the four survivors listed under Open | run16 | 2f41c23 |
-| planned size | about 50,000 cells (the specification now plans about 109,000) | 107,674 cells at the flow's synthesis, 129,930 routed | run15, run16 | b8322e3, 2f41c23 |
+| SLVT share | at most 25% of cells | 12.5% of 130,070 cells (routed) | run19 | 07b9e51 |
+| static IR drop | at most 3% per rail | sign-off's `ir` group passes; 1.18% VDD and 1.14% VSS at 154.3 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run19 | 07b9e51 |
+| die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um), 57.8% of the core used | run19 | 07b9e51 |
+| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (sign-off's `coverage` group) | run19 | 07b9e51 |
+| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 | run19 | 07b9e51 |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | run19 | 07b9e51 |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0%, with the four survivors listed under Open | run19 | 07b9e51 |
+| planned size | about 50,000 cells (the specification now plans about 109,000) | 107,655 cells at sign-off's synthesis, 130,070 placed | run19 | 07b9e51 |
 
 ## Closed and open
 
@@ -66,38 +65,36 @@ Closed:
   `make proofs`). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
 - The flow from synthesis to GDS in the fixed outline, with the project's trunk, regional trees and SLVT clock
   cells, repair after global routing, shift sessions that time the registers behind clock gates, and the ECO
-  stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, and
-  routes the design again; the hand-off views (`make views`) and the check of the Liberty views against flat
-  timing.
-- On run16's routed layout (the head's RTL; run15's stages from an empty build folder, then the changed ECO):
-  the sign-off's `drc`, `lvs`, `equiv`, `gatesim`, `bench`, `mutants`, `coverage`, `ir`, `power`, `electrical`,
-  `crossings`, `macros`, `grid`, `corners`, `parasitics`, `structure`, `placement`, `design` and `size` groups pass. Hold meets in both modes at every corner, and no pin is over its slew or capacitance limit. The
-  project's checks: scan shift through all 16 chains, the four-state simulation and the unclocked check in both
-  modes pass, the SLVT share is 11.6%, and the drop with the chip's feed points is 1.18%.
+  stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, moves far
+  clock sinks to a nearer leaf buffer, routes the design again, and swaps threshold voltages for setup and slew
+  after the reroute without touching a wire; the hand-off views (`make views`) and the check of the Liberty views
+  against flat timing.
+- Sign-off at `hyrax_rxdp` on run19's layout: `SIGNOFF PASS`, all 28 groups that apply, with setup +1.4 ps and
+  hold +5.9 ps. The classes that failed before it: setup (-29.3 ps in run16) meets through the ECO's 50 ps margin
+  and its touch-up; clock slew (76.6 ps at TT in run16) through the far-sink moves; the 93 opens and the hold
+  miss at FF of run17 through swaps written with OpenDB alone (`flow/scripts/eco_swap.py`, which fails on any
+  net without a wire); run17's 6 slew pins through one driver swapped to SLVT after the reroute.
+- The project's checks on run19's layout: scan shift through all 16 chains, the four-state simulation and the
+  unclocked check in both modes pass, the SLVT share is 12.5%, and the drop with the chip's feed points is 1.18%.
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
-- The ECO's touch-up left 93 nets open in run17 (sign-off `lvs` and `parasitics`): the global router's
-  incremental route, under which its swaps ran, dropped the wires of exactly the nets on the 27 swapped cells.
-  With them, hold misses by 9.9 ps at FF on 3 endpoints, which the ECO's own measurement did not show (+5.9 ps).
-  The head's ECO writes the swaps with OpenDB alone (`flow/scripts/eco_swap.py`, which fails on any net without a
-  wire); that stage has not yet run as a whole. Setup, open in run16 at -29.3 ps (the reroute moves the paths from each bank's
-  `head_select` register to the macros' write data by 37 to 49 ps), now meets at sign-off with the ECO's 50 ps
-  margin and touch-up (run17). The registered select copy per macro that would end each fanout tree beside its
-  macro was not made.
-- Electrical: 6 pins over the slew limit by up to 3.3 ps in run17, on one net that the reroute took over it; the
-  ECO repairs slew only before its reroute.
-- Every clock target except the gate spread at FF: insertion 645.7 ps against 350 ps, skew 137.3 ps against
-  80 ps, gate spread 41.6 ps at SS, SRAM leads (10 and 5 of 16 in range, run16); clock slew 76.6 ps at TT on 5 pins in run16, met in run17 (sign-off's
-  `clocks` items all pass) after the ECO moved 15 far flops to a nearer leaf buffer. Four tree
-  attempts have missed insertion and skew; the last, a clock gate copy for each cluster of a gate's flops (run15's
-  trial), raised the balanced tree means by about 40 ps. The specification's stage budget, read on run15's tree
-  (`make clock-stages`), shows where: the trunk takes 253 ps to the gates against 130, and the leaf trees below the
-  register-enable gates about 155 ps against 105, since each bank's write queue entry gate clocks 529 flops spread
-  over up to 110 x 330 um (design review B5).
+- Every project clock target except the gate spread at FF (run19, final SPEF): insertion 646.6 ps at SS and
+  428.1 ps at FF against 350 ps, skew 137.8 and 95.1 ps against 80 ps, gate spread 41.8 ps at SS against 25, SRAM
+  leads 10 of 16 in range at SS and 7 of 16 at FF. Four tree attempts have missed insertion and skew; the last, a
+  clock gate copy for each cluster of a gate's flops (run15's trial), raised the balanced tree means by about 40
+  ps. The specification's stage budget, read on run15's tree (`make clock-stages`), shows where: the trunk takes
+  253 ps to the gates against 130, and the leaf trees below the register-enable gates about 155 ps against 105,
+  since each bank's write queue entry gate clocks 529 flops spread over up to 110 x 330 um (design review B5).
+- A `make signoff` from a fresh clone of one commit through the changed ECO stage has not been run: run19 took
+  run17's clean-clone stages before the ECO, which match run15's figures, and ran the ECO and later stages at
+  07b9e51.
+- The RTL cause of the setup paths that the ECO closes, one `head_select` register per bank driving 529 mux bits
+  to the macros' write data, remains: the registered select copy per macro was not made. Setup meets by 1.4 ps.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
 - Four mutants survive (22, 92, 99, 103 on the head's RTL). No test of the specification catches them: 22 and 103
   are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search of the
   bank's choice logic finds never read under traffic of the specification (`runs/bench.rst`).
+- Run19's hand-off views and Liberty check, which `make signoff` runs last, had not ended at this commit.
 
 ## Tools
 
@@ -114,8 +111,9 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit b09a195 with an empty HOME, `.ci/run` passed in 15 minutes on a
-15-core machine while run17's ECO ran beside it.
+floorplan check. From a fresh clone of commit b5d6996 with an empty HOME, `.ci/run` passed in 19 minutes on a
+15-core machine while run19's ECO ran beside it; the commits after it change only the records, the pending list's
+texts and the documents.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record`, the project's
 own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), the hand-off views
