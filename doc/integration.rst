@@ -481,6 +481,15 @@ section Closed and open), from run13:
 
 Slew, port register skew, port buffers and hold, open on release 1.0, pass on run13.
 
+The later run19, not a release, is the RTL of commit 96245ab with run15's stages (repeated
+by run17 from an empty build folder) taken through the changed ECO stage. Its
+sign-off ends ``SIGNOFF PASS hyrax_rxdp: 28 passed`` (record of run19, section
+Sign-off). Its clock figures still miss the project's targets: insertion 646.6 ps
+at SS and 428.1 ps at FF, skew 137.8 and 95.1 ps, gate spread 41.8 ps at SS, and
+10 and 7 of 16 staging SRAM leads in range (record of run19, section The project's
+checks). A chip that takes run19's layout needs its clock latency from that run's
+views, which had not been written when this section was.
+
 With the kit's libraries the timer passes no clock through a clock gate in shift,
 because ``scan_en`` fixes the condition of the gate's clock arc. The flow's shift
 sessions (the hold repair after the tree and the ECO stage's shift session) and the
