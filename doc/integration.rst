@@ -488,7 +488,7 @@ Sign-off). Its clock figures still miss the project's targets: insertion 646.6 p
 at SS and 428.1 ps at FF, skew 137.8 and 95.1 ps, gate spread 41.8 ps at SS, and
 10 and 7 of 16 staging SRAM leads in range (record of run19, section The project's
 checks). A chip that takes run19's layout needs its clock latency from that run's
-views, which had not been written when this section was.
+views (``make views``; their Liberty check passed at SS, TT and FF).
 
 With the kit's libraries the timer passes no clock through a clock gate in shift,
 because ``scan_en`` fixes the condition of the gate's clock arc. The flow's shift

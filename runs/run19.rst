@@ -161,5 +161,9 @@ with ``CHECK_SPEF`` the finish's SPEF ran beside ``signoff run`` from 20:35 to
   chip's M8 crossings (315 VDD and 294 VSS points); 1.18% of the supply (8.3 mV)
   at 154.3 mW.
 
-The hand-off views and the Liberty check, which ``make signoff`` runs last, had not
-ended when this record was written.
+``make signoff`` then ran the same checks after ``signoff run`` (22:03 to 22:25) with
+the same figures, wrote the hand-off views into ``build/orfs/views`` and ran the
+Liberty check: ``liberty check PASS`` at SS, TT and FF, 4262 arcs within 2 ps each.
+It ended at 22:37 with status 2, since ``clock-figures`` failed on the targets
+above. The views' clock latency report gives the mean of the 25,829 flop and SRAM
+clock pins at 409.7 ps at TT and 345.3 ps at FF, and the latest at 476.4 and 405.6 ps.

@@ -76,6 +76,8 @@ Closed:
   net without a wire); run17's 6 slew pins through one driver swapped to SLVT after the reroute.
 - The project's checks on run19's layout: scan shift through all 16 chains, the four-state simulation and the
   unclocked check in both modes pass, the SLVT share is 12.5%, and the drop with the chip's feed points is 1.18%.
+  `make signoff` wrote run19's hand-off views, and their Liberty check passed at SS, TT and FF (4,262 arcs within
+  2 ps); it ended with status 2 on the clock figures alone.
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
 - Every project clock target except the gate spread at FF (run19, final SPEF): insertion 646.6 ps at SS and
@@ -94,7 +96,6 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
 - Four mutants survive (22, 92, 99, 103 on the head's RTL). No test of the specification catches them: 22 and 103
   are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search of the
   bank's choice logic finds never read under traffic of the specification (`runs/bench.rst`).
-- Run19's hand-off views and Liberty check, which `make signoff` runs last, had not ended at this commit.
 
 ## Tools
 
