@@ -112,9 +112,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit b5d6996 with an empty HOME, `.ci/run` passed in 19 minutes on a
-15-core machine while run19's ECO ran beside it; the commits after it change only the records, the pending list's
-texts and the documents.
+floorplan check. From a fresh clone of commit 6469eae with an empty HOME, `.ci/run` passed in 19 minutes on an
+otherwise idle 15-core machine (and from b5d6996 in 19 minutes while run19's ECO ran beside it).
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record`, the project's
 own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), the hand-off views
