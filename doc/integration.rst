@@ -103,8 +103,9 @@ The budgets are the delay outside the block, counted from the mean clock arrival
 at the block's port registers of that clock, with all minimum delays zero. Inputs
 are driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with 5 fF. In both modes
 the setup uncertainty is 28 ps and the hold uncertainty 8 ps, cell and net delays
-carry a derate of 5% early and late, and the SRAM macros 10% (the block's ``func``
-and ``shift`` constraints; interface specification, section Port timing).
+carry a derate of 5% early and late, and the SRAM macros 10% on their delays and
+their setup and hold checks (the block's ``func`` and ``shift`` constraints;
+interface specification, section Port timing).
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +394,9 @@ block a few picoseconds worse than the block alone does, so the chip's flat run,
 with the block's netlist and parasitics, is the one that decides the block's port
 paths.
 
-The macros inside the block have a typical view only and carry a 10% derate at all
-corners. The block's figures that rest on them are estimates.
+The macros inside the block have a typical view only, and their delays and their
+setup and hold checks carry a 10% derate at all corners. The block's figures that
+rest on them are estimates (setup and hold, the SRAM clock lead and the IR drop).
 
 
 Hand-off views

@@ -388,9 +388,10 @@ kit's model drives X after a cycle with the chip enable low. ``fakeram7_128x64``
 ships no model, and the project keeps one of its own.
 
 The macros' Liberty is typical only (read 218 ps after the clock, 50 ps setup and
-50 ps hold on each input), and their delays carry a 10% derate at all corners. All
-timing figures that rest on a macro arc, the SRAM read path, the setup and hold at
-the macro inputs and the SRAM clock lead among them, is an estimate.
+50 ps hold on each input). Their delays carry a 10% derate at all corners, and so
+do their setup and hold checks (55 ps each), both made longer. Every timing figure
+that rests on a macro arc is an estimate, among them the SRAM read path, the setup
+and hold at the macro inputs, the SRAM clock lead and the static IR drop.
 
 Staging buffer
 ~~~~~~~~~~~~~~

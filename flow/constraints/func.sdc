@@ -24,10 +24,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so their delays carry 10% at every corner.
+# The SRAM macros have a typical view only, so their delays and their setup and hold checks carry 10% at every
+# corner. A check derate of 1.10 on both sides lengthens setup (late) and hold (early) alike.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
