@@ -225,15 +225,17 @@ section Resets).
        ``dma_awvalid``, ``dma_wvalid``, ``dma_bready`` and ``cpl_valid`` are low;
        data outputs are not specified while their valid is low.
      - The core reset stays asserted for four ``core_clk`` edges, then the
-       context initialization takes 256 cycles, with the same outputs low and
-       ``STATUS[0]`` reading 0. A beat can be accepted in the first cycle in
-       which ``ing_tready`` is high.
+       context initialization takes 256 cycles, with the same outputs low. A
+       beat can be accepted in the first cycle in which ``ing_tready`` is high.
      - The data path is cleared: packets in flight, staged blocks, tracker
        entries, parked blocks, outstanding writes, the error and pending maps and
        ``WINDOW_LOW``, ``WINDOW_HIGH`` and ``APP_TAG`` are lost. A register access
        made during the reset or the initialization waits, and ``reg_ack`` rises
-       once it has completed after the initialization; an access whose
-       acknowledge had not reached the mgmt side is performed again then.
+       once it has completed after the initialization, so every read of
+       ``STATUS`` returns 1. An access that the core side had not completed when
+       the reset came is performed again after the initialization and
+       acknowledged then. One that it had completed is acknowledged, possibly
+       during the initialization, and its effect is lost with the reset.
    * - ``mgmt_rst_n`` alone
      - From the first ``mgmt_clk`` edge after the pin falls, ``reg_ack`` is low
        and ``reg_rdata`` cleared.
@@ -349,12 +351,11 @@ and its VDD straps at y = 12 + 24k um from the block's lower edge. The chip plac
 the block at that phase of its M8 grid, or reruns the block's analysis at its own
 phase.
 
-Static drop adds across the levels, and the limit is shared between them. The
-block keeps its own drop within 3% of the supply on each rail, measured from the
-M7 by M8 crossings to all cell and macro pins, at the typical corner with the
-workload's cell power and 4 mW for each 256x128 macro and 1.5 mW for each smaller
-one. The chip's grid, from the bumps to those crossings, gets the chip's budget
-less the block's 3%, which is 2% for a total of 5%.
+Static drop adds across the levels, so the limit of 3% of the supply on each rail
+is shared between them. The block's share is 2%, measured from the M7 by M8
+crossings to all cell and macro pins, at the typical corner with the workload's
+cell power and 4 mW for each 256x128 macro and 1.5 mW for each smaller one. The
+chip's grid, from the bumps to those crossings, gets the other 1%.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -367,10 +368,7 @@ layout). The sign-off's own analysis, which feeds the grid over all M7 pins and 
 reads less, passes both rails with 0.77% on VDD and 0.86% on VSS (run10). Run9
 dropped 1.24% at 154.4 mW.
 
-The block so takes 1.18 points of the 5% total, 39% of its own 3% share. Drops of
-the levels add: at a cell the drop is the chip grid's, from the bumps to the
-crossing, plus the block's from there, so with the chip's grid at its 2% the
-block's cells see up to 3.18% in run10. The figure rests on the assumed macro
+The block's 1.18% is within its 2% share. The figure rests on the assumed macro
 powers above, since the macros have a typical view only, and is an estimate.
 
 Power at the workload

@@ -20,6 +20,13 @@ parameter            value                  meaning
                                             disorder window and not the rate
 ===================  =====================  ============================================
 
+Across all queue pairs at most ``TRACKER_ENTRIES`` - 17 blocks (7 at 24 entries)
+may be held out of order without a window overflow. A block needs an entry while
+it is held out of order, while its packet is in flight and while it waits for its
+block tracker write, and the stall rules let a packet in flight take up to 9
+entries and up to 8 blocks wait for their write. This is the tracker's window of
+section Performance.
+
 
 Ports
 -----
@@ -186,6 +193,8 @@ Rules for the sender
 * The packets of one queue pair carry consecutive PSNs (modulo 2^24), and each
   packet's offset is the previous packet's offset plus its payload length, modulo
   the ring of 128 intervals.
+* A queue pair's stream reaches a block number again only after the block record
+  of its earlier copy has been sent.
 * A packet boundary never falls inside the 8 PI bytes of an interval.
 * Packets of one queue pair may arrive in any order within the window of eight
   PSNs.
@@ -341,6 +350,9 @@ address             name             access  reset        fields
 0x1004 + 8q         ``QP_RING`` q    RW      0            [17:0] ring base page (4 KiB), [31:24]
                                                           received bitmap (RO)
 ==================  ===============  ======  ===========  ============================================
+
+Bits not listed read 0 and ignore writes (``APP_TAG[31:16]``, ``QP_PSN[31:29]``,
+``QP_RING[23:18]``).
 
 The reset values of ``QP_PSN`` and ``QP_RING`` are those written by the context
 initialization after a core reset.
@@ -503,12 +515,15 @@ resets. From the first ``core_clk`` edge after ``core_rst_n`` falls until the
 context initialization has ended, ``ing_tready``, ``dma_awvalid``, ``dma_wvalid``,
 ``dma_bready`` and ``cpl_valid`` are low. After ``core_rst_n`` rises the core
 reset stays asserted for four ``core_clk`` edges, and the initialization then
-takes 256 cycles, during which ``STATUS[0]`` reads 0. A beat can be accepted in
-the first cycle in which ``ing_tready`` is high. Data outputs are not specified
-while their valid is low. A register access made during a core reset or the
-initialization waits, and ``reg_ack`` rises only when the access has completed
-after the initialization. An access whose acknowledge had not reached the mgmt
-side when the core reset came is performed again after the initialization.
+takes 256 cycles. A beat can be accepted in the first cycle in which
+``ing_tready`` is high. Data outputs are not specified while their valid is low. A
+register access made during a core reset or the initialization waits, and
+``reg_ack`` rises only when the access has completed after the initialization, so
+every read of ``STATUS`` returns 1. An access that the core side had not completed
+when the core reset came is performed again after the initialization and
+acknowledged then. One that it had completed is acknowledged, possibly during the
+initialization, and its effect is lost with the reset like that of any earlier
+access.
 
 A ``mgmt_clk`` reset lowers ``reg_ack`` and clears ``reg_rdata`` from the first
 ``mgmt_clk`` edge after ``mgmt_rst_n`` falls. An access that ``core_clk`` had

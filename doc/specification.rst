@@ -83,9 +83,10 @@ RETH fields and the PSN and opcode inside the BTH are not used for placement.
 Because a packet that does not end its message carries at least 1,024 payload
 bytes, a protection block straddles at most one packet boundary and has at most
 one beat that a boundary splits. PI never straddles a packet. A packet carries at
-most 4,096 payload bytes and the PSN window spans eight packets. At most 32 KiB of
-a queue pair's stream can be staged at once. Two staged blocks of one queue pair
-therefore never share a block number.
+most 4,096 payload bytes and the PSN window spans eight packets. Two staged blocks
+of one queue pair never share a block number, because the sender reaches a block
+number again only after the block record of its earlier copy (interface
+specification, section Rules for the sender).
 
 Block checks
 ~~~~~~~~~~~~
@@ -137,9 +138,9 @@ This rule answers the protocol models' counterexample of the design review,
 section Found by the protocol models, row M2.
 
 At the packet's last item the packet commits, if its ICRC is good, none of its
-checks failed and its queue pair is not in error. d is taken again against the
-newest E, because a packet that started out of order becomes in order when its
-predecessor commits while it is in flight. For d = 0, E advances by one plus the
+checks failed and its queue pair is not in error. d is judged at the first item
+against the newest E, which includes the commits of all packets ahead, and holds
+until the commit. For d = 0, E advances by one plus the
 number of consecutive set bits B[1], B[2] and so on, and B shifts down by the same
 count. For d > 0, B[d] is set. The commit writes E, B and the parked slot into the
 newest copy of the word. A packet that fails makes no commit, and neither does a
@@ -158,7 +159,9 @@ context's parked slot. The next in-order packet finds the parked slot at its fir
 item, reloads the word into a tracker entry and continues the block. Only disorder
 therefore holds entries across packets, and the tracker size bounds the disorder
 window rather than the number of active queue pairs. Out-of-order packets keep
-their incomplete blocks in the tracker until the missing packet arrives.
+their incomplete blocks in the tracker until the missing packet arrives. How many
+blocks may be held out of order without a window overflow is given in the
+interface specification, section Parameters.
 
 At most 64 blocks are parked or have a place reserved. A packet reserves a parking
 place at its first item when d = 0, its opcode is FIRST or MIDDLE, and its queue
@@ -310,8 +313,10 @@ Pipeline
 Placement latency is counted from the cycle in which the last beat of the packet
 that completes a block is accepted at the ingress port to the cycle in which the
 block's first W beat is presented (``dma_wvalid`` high), with no other traffic and
-the DMA engine always ready. The limit is 15 cycles. The table follows that beat
-and the block through the pipeline.
+the DMA engine always ready. The limit is 15 cycles. For a packet that completes
+several blocks, the limit applies to the first of them written, and the others
+follow at the DMA port's rate. The table follows that beat and the block through
+the pipeline.
 
 ========  ==================  ==========================================================
 cycle     region              work
@@ -838,9 +843,11 @@ blocks, tracker entries, parked blocks, outstanding writes, the error map, the
 pending maps and the global registers (``WINDOW_LOW``, ``WINDOW_HIGH``,
 ``APP_TAG``) are lost, and the context is initialized again. Because an AXI burst
 cannot be resumed halfway, ``core_rst_n`` is applied only together with the
-transport and DMA engines' port resets. On the register port the core side forgets
-any access it had taken, while the mgmt side still holds its request. The access
-is performed again once initialization has finished and is acknowledged then.
+transport and DMA engines' port resets. On the register port the mgmt side still
+holds its request. An access that the core side had not completed when the core
+reset came is performed again after the initialization and acknowledged then. One
+that it had completed is acknowledged, possibly during the initialization, and its
+effect is lost with the reset like that of any earlier access.
 
 A ``mgmt_clk`` reset alone returns the mgmt side of the register port to idle and
 lowers ``reg_ack``. The held address, data and write flag are not reset, because
@@ -1127,13 +1134,17 @@ fed only at via stacks (design review, finding B1). With M7 pins no point of the
 core lies more than 5.4 um from a strap of each rail, and each strap is fed at
 24 um intervals. The M5 and M6 mesh only spreads current locally.
 
-Static drop is judged at 3% of the supply on each rail at the typical corner,
-which is 21 mV of 0.7 V. The analysis takes the cell power of the workload run and
-adds 4 mW for each ``fakeram_256x128`` and 1.5 mW for each smaller macro, 68.5 mW
-for the 19 macros. The sign-off check feeds the grid over all M7 pins. A second
-run of the project feeds it only at the M7 by M8 crossings at the chip's strap
-pitch given in the integration notes, which is how the chip supplies it. Both
-runs take the routed layout. On run ``run9`` at 154.4 mW the sign-off's feed gives
+Static drop is limited to 3% of the supply on each rail at the typical corner
+(21 mV of 0.7 V), shared between the block and the chip's grid because their
+drops add. The block's share is 2% (14 mV), from the M7 by M8 crossings to the
+cell and macro pins, and the chip's grid keeps 1% from the bumps to the
+crossings. The analysis takes the cell power of the workload run and adds 4 mW
+for each ``fakeram_256x128`` and 1.5 mW for each smaller macro, 68.5 mW for the 19
+macros. The sign-off check feeds the grid over all M7 pins and judges the drop
+against the whole 3%. A second run of the project feeds it only at the M7 by M8
+crossings at the chip's strap pitch given in the integration notes, which is how
+the chip supplies it, and its figure is judged against the block's 2%. Both runs
+take the routed layout. On run ``run9`` at 154.4 mW the sign-off's feed gives
 0.78% on VDD and 0.74% on VSS, and the chip's feed 1.24% and 1.18%.
 
 
