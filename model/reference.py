@@ -397,7 +397,7 @@ class Placement:
         events.append(ErrorRecord(qp, cause, context.psn_choices))
 
     def _resend(self, qp):
-        # a second request before the link has sent the first may merge into it
+        # a second drop merges into the first record unless the link has already accepted it
         context = self.contexts[qp]
         context.resend = True
         repeat = qp in self.resends
@@ -445,7 +445,6 @@ class Placement:
         if behind or (distance < PSN_WINDOW and (context.bitmap >> distance) & 1):
             return events
         if context.resend and distance:
-            events.append(self._resend(qp))
             return events
         if distance >= PSN_WINDOW:
             self._fail(qp, CAUSE_PSN, (context.psn,), events)
@@ -622,8 +621,9 @@ def self_test():
     sent = [make_packet(4, opcode, 5, psn, 0, 0, stream, random.Random(psn))
             for opcode, psn in ((FIRST, 0xFFFFFF), (MIDDLE, 0x000000), (ONLY, 0xFFFFFF), (ONLY, 0x000010))]
     assert placement.receive_packet(sent[0]) == [ResendRecord(5, 0xFFFFFF)]
-    assert placement.receive_packet(sent[1]) == [ResendRecord(5, 0xFFFFFF, True)]
-    assert placement.receive_packet(sent[3]) == [ResendRecord(5, 0xFFFFFF, True)]
+    assert placement.receive_packet(sent[1]) == []
+    assert placement.receive_packet(sent[3]) == []
+    assert placement.receive_packet(sent[0]) == [ResendRecord(5, 0xFFFFFF, True)]
     assert [type(event) for event in placement.receive_packet(sent[2])] == [Write, Write]
     assert not placement.contexts[5].resend and placement.contexts[5].psn == 0
     assert expected_outputs(placement, [sent[3]])[1] == [error_record(5, CAUSE_PSN, 0)]

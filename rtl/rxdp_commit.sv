@@ -138,7 +138,6 @@ module rxdp_commit (
   logic         no_place;
   logic         psn_error;
   logic         resend_drop;
-  logic         resend_repeat;
   logic         accept_now;
   logic         reload_now;
   logic         live;
@@ -282,7 +281,6 @@ module rxdp_commit (
   assign no_place = need_place && (parking_count >= PARKING_PLACES);
   assign psn_error = first && !state_error && (!state_active || psn_bad);
   assign resend_drop = first && state_active && !psn_bad && !discard && no_place;
-  assign resend_repeat = first && state_active && context_resend && !duplicate && !in_order_now;
   assign accept_now = first && state_active && !psn_bad && !discard && !no_place;
   assign reload_now = accept_now && in_order_now && context_parked;
 
@@ -507,12 +505,12 @@ module rxdp_commit (
       qp_error_map <= '0;
     end else begin
       rec_err_valid <= error_event;
-      rec_rsd_valid <= resend_drop || resend_repeat;
+      rec_rsd_valid <= resend_drop;
       pend_clr_valid <= access_purge && !access_error;
       if (error_event) begin
         rec_err_qp <= gen_qp;
       end
-      if (resend_drop || resend_repeat) begin
+      if (resend_drop) begin
         rec_rsd_qp <= item_qp;
       end
       if (access_purge && !access_error) begin

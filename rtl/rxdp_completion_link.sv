@@ -78,6 +78,7 @@ module rxdp_completion_link (
   logic               form_cancelled;
   logic               lookup_granted;
   logic               lookup_due;
+  logic               presented_stale;
 
   logic               candidate_move;
   logic               candidate_cancel;
@@ -95,8 +96,14 @@ module rxdp_completion_link (
   logic               start_lookup;
   logic               start_block;
   logic               cancel_now;
+  logic               resend_looked_up;
+  logic               resend_waiting;
+  logic               resend_presented;
+  logic               resend_merge;
+  logic [255:0]       resend_request;
   logic [255:0]       error_clear;
   logic [255:0]       resend_clear;
+  logic [255:0]       resend_taken;
   logic [255:0]       error_next;
   logic [255:0]       resend_next;
 
@@ -163,13 +170,24 @@ module rxdp_completion_link (
   assign start_lookup = select && kind != KIND_BLOCK && !ctxq_req && !lookup_granted && !lookup_due && !candidate_valid;
   assign block_pop = start_block;
 
-  // pending maps, where a new request wins over a clear in the same cycle
+  // A drop merges into its queue pair's resend record until the link has accepted it. A record
+  // that was presented when a QP_PSN write came belongs to the old stream and takes no drop.
+  assign resend_looked_up = (ctxq_req || lookup_granted || lookup_due) && form_kind == KIND_RESEND
+                            && !form_cancelled && ctxq_qp == rec_rsd_qp;
+  assign resend_waiting = candidate_valid && candidate[63:62] == KIND_RESEND && candidate[61:54] == rec_rsd_qp;
+  assign resend_presented = cpl_valid && !presented_stale && cpl_data[63:62] == KIND_RESEND
+                            && cpl_data[61:54] == rec_rsd_qp;
+  assign resend_merge = resend_looked_up || resend_waiting || resend_presented;
+
+  // pending maps, where a new request wins over a QP_PSN write's clear in the same cycle, and
+  // a start of lookup wins over a drop of its own queue pair, which merges into it
   assign error_clear = (pend_clr_valid ? (256'd1 << pend_clr_qp) : '0)
                        | ((start_lookup && kind == KIND_ERROR) ? (256'd1 << error_pick_qp) : '0);
-  assign resend_clear = (pend_clr_valid ? (256'd1 << pend_clr_qp) : '0)
-                        | ((start_lookup && kind == KIND_RESEND) ? (256'd1 << resend_pick_qp) : '0);
+  assign resend_clear = pend_clr_valid ? (256'd1 << pend_clr_qp) : '0;
+  assign resend_taken = (start_lookup && kind == KIND_RESEND) ? (256'd1 << resend_pick_qp) : '0;
   assign error_next = (error_pending & ~error_clear) | (rec_err_valid ? (256'd1 << rec_err_qp) : '0);
-  assign resend_next = (resend_pending & ~resend_clear) | (rec_rsd_valid ? (256'd1 << rec_rsd_qp) : '0);
+  assign resend_request = (rec_rsd_valid && !resend_merge) ? (256'd1 << rec_rsd_qp) : '0;
+  assign resend_next = ((resend_pending & ~resend_clear) | resend_request) & ~resend_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -262,8 +280,14 @@ module rxdp_completion_link (
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_valid <= 1'b0;
+      presented_stale <= 1'b0;
     end else begin
       cpl_valid <= candidate_move || (cpl_valid && !cpl_ready);
+      if (candidate_move) begin
+        presented_stale <= 1'b0;
+      end else if (pend_clr_valid && cpl_valid && cpl_data[61:54] == pend_clr_qp) begin
+        presented_stale <= 1'b1;
+      end
     end
   end
 
