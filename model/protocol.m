@@ -201,6 +201,18 @@ begin
   end;
 end;
 
+-- a drop merges into a resend record of its queue pair that the link holds, unless a
+-- QP_PSN write has come since the record was loaded
+function resend_on_link(var m : model_t; q : qp_t) : boolean;
+begin
+  if m.link.valid then
+    if m.link.kind = RESEND_RECORD then
+      return m.link.qp = q & m.link.epoch = m.epoch[q];
+    endif;
+  endif;
+  return false;
+end;
+
 function in_flight(var m : model_t; q : qp_t) : boolean;
 begin
   if m.packet.valid then
@@ -328,7 +340,6 @@ begin
     endif;
   elsif m.context[q].resend_wait & m.packet.psn != m.context[q].expect then
     m.packet.accept := false;
-    m.pending_resend[q] := true;
   else
     d := m.packet.psn - m.context[q].expect;
     m.packet.distance := d;
@@ -341,7 +352,9 @@ begin
         m.packet.reserved := true;
       else
         m.packet.accept := false;
-        m.pending_resend[q] := true;
+        if !resend_on_link(m, q) then
+          m.pending_resend[q] := true;
+        endif;
         if VARIANT != 4 then
           m.context[q].resend_wait := true;
         endif;
