@@ -511,12 +511,14 @@ and M5 first and M2 last.
        before the drop fails with cause PSN because its bitmap bit is set.
      - serious
      - Go-back-N. A drop sets a resend-outstanding bit (the spare bit 63 of the
-       context word). While it is set, every packet of the queue pair except the
-       expected PSN is discarded without error and marks the resend record pending
-       again, and the bit clears when the expected PSN is accepted. A packet whose
-       bitmap bit is set, or whose PSN lies behind E within the window of eight, is
-       discarded without error or record. A ``QP_PSN`` write clears both resend
-       bits.
+       context word) and makes one resend record pending, into which later drops
+       of the queue pair merge until the completion link has accepted it. While
+       the bit is set, every packet of the queue pair except the expected PSN is
+       discarded without error or record, and the bit clears when the expected
+       PSN is accepted. A packet whose bitmap bit is set, or whose PSN lies behind
+       E within the window of eight, is discarded without error or record. A
+       ``QP_PSN`` write clears both resend bits. The protocol model states the
+       merge and the discard without a record, but has not been run with them.
      - fix checked in the model; the RTL follows it since the RTL change for this
        row, and the bench run ``models`` passes there
    * - M3
@@ -577,10 +579,6 @@ rule was added to the RTL, not yet answered by a change or a bench run:
   most one packet boundary and a duplicate writes either the same data into a
   pending split beat or into a free slot. A sender that resent different data
   could corrupt a neighbouring packet's lanes without a guard error.
-* Every packet discarded while a resend is outstanding pends the resend record
-  again, so packets that the sender had in flight before it went back can raise
-  further records for the same PSN after the first has left. The bench accepts
-  such a record but does not check how many are sent.
 * A resend record that is already presented when a ``QP_PSN`` write executes is
   still sent, with the PSN from before the write.
 * The resend-outstanding bit is not readable in any register, so the bench sees it

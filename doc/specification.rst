@@ -123,8 +123,7 @@ write still on its way to the RAM, and judges the packet in this order:
    record: B[d] set (d = 1 to 7), or a PSN among the eight before E (d from
    2^24 - 8 to 2^24 - 1).
 4. While the queue pair's resend-outstanding bit R is set, a packet with d other
-   than 0 is discarded without error and sets the queue pair's pending resend
-   record again.
+   than 0 is discarded without error or record.
 5. Any other d of 8 or more is a PSN error.
 6. Otherwise the packet is accepted, subject to a parking place (section
    Parking). An accepted packet with d = 0 clears R.
@@ -165,7 +164,12 @@ place at its first item when d = 0, its opcode is FIRST or MIDDLE, and its queue
 pair holds no parked block. A packet that reloads a parked block takes over that
 block's place. If no place is free, the packet is dropped at its first item and
 not committed, E, B and the state stay as they are, no error is raised, R is set,
-and a resend record for (queue pair, E) is sent. At the commit the packet's last block
+and a resend record for (queue pair, E) is made pending. A later drop of the queue
+pair is merged into that record and gives no record of its own while the record has
+not been accepted on the completion link (in the pending map, in its context lookup,
+waiting to be loaded into the output register, or presented). A record that was
+presented when a ``QP_PSN`` write of its queue pair executed takes no later drop.
+At the commit the packet's last block
 (that of its last item with data or PI) is parked if the packet holds a place and
 the block is incomplete, and a place not used is released.
 
