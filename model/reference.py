@@ -397,7 +397,8 @@ class Placement:
         events.append(ErrorRecord(qp, cause, context.psn_choices))
 
     def _resend(self, qp):
-        # a second drop merges into the first record unless the link has already accepted it
+        # a request after the first since the last barrier may merge into a record on the link, or its
+        # packet may meet the freeze below, so its record is optional
         context = self.contexts[qp]
         context.resend = True
         repeat = qp in self.resends
@@ -444,7 +445,11 @@ class Placement:
         behind = distance >= PSN_MODULUS - PSN_WINDOW
         if behind or (distance < PSN_WINDOW and (context.bitmap >> distance) & 1):
             return events
+        # The RTL also discards, without a record, every packet of a queue pair whose resend record is on
+        # its way through the completion link. That freeze depends on the link's timing, which this model
+        # does not have, so it is not modelled here.
         if context.resend and distance:
+            events.append(self._resend(qp))
             return events
         if distance >= PSN_WINDOW:
             self._fail(qp, CAUSE_PSN, (context.psn,), events)
@@ -621,8 +626,8 @@ def self_test():
     sent = [make_packet(4, opcode, 5, psn, 0, 0, stream, random.Random(psn))
             for opcode, psn in ((FIRST, 0xFFFFFF), (MIDDLE, 0x000000), (ONLY, 0xFFFFFF), (ONLY, 0x000010))]
     assert placement.receive_packet(sent[0]) == [ResendRecord(5, 0xFFFFFF)]
-    assert placement.receive_packet(sent[1]) == []
-    assert placement.receive_packet(sent[3]) == []
+    assert placement.receive_packet(sent[1]) == [ResendRecord(5, 0xFFFFFF, True)]
+    assert placement.receive_packet(sent[3]) == [ResendRecord(5, 0xFFFFFF, True)]
     assert placement.receive_packet(sent[0]) == [ResendRecord(5, 0xFFFFFF, True)]
     assert [type(event) for event in placement.receive_packet(sent[2])] == [Write, Write]
     assert not placement.contexts[5].resend and placement.contexts[5].psn == 0

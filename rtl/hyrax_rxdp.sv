@@ -115,6 +115,12 @@ module hyrax_rxdp #(
   logic         ctxq_valid;
   logic [2:0]   ctxq_cause;
   logic [23:0]  ctxq_psn;
+  logic         rsd_take_valid;
+  logic [7:0]   rsd_take_qp;
+  logic         rsd_form_valid;
+  logic [7:0]   rsd_form_qp;
+  logic         rsd_presented_valid;
+  logic [7:0]   rsd_presented_qp;
   logic [127:0] outstanding_slots;
   logic         init_done;
 
@@ -295,6 +301,12 @@ module hyrax_rxdp #(
     .ctxq_valid        (ctxq_valid),
     .ctxq_cause        (ctxq_cause),
     .ctxq_psn          (ctxq_psn),
+    .rsd_take_valid    (rsd_take_valid),
+    .rsd_take_qp       (rsd_take_qp),
+    .rsd_form_valid    (rsd_form_valid),
+    .rsd_form_qp       (rsd_form_qp),
+    .rsd_presented_valid (rsd_presented_valid),
+    .rsd_presented_qp  (rsd_presented_qp),
     .cfg_window        (cfg_window),
     .cfg_app_tag       (cfg_app_tag),
     .init_done         (init_done),
@@ -347,6 +359,12 @@ module hyrax_rxdp #(
     .ctxq_valid        (ctxq_valid),
     .ctxq_cause        (ctxq_cause),
     .ctxq_psn          (ctxq_psn),
+    .rsd_take_valid    (rsd_take_valid),
+    .rsd_take_qp       (rsd_take_qp),
+    .rsd_form_valid    (rsd_form_valid),
+    .rsd_form_qp       (rsd_form_qp),
+    .rsd_presented_valid (rsd_presented_valid),
+    .rsd_presented_qp  (rsd_presented_qp),
     .outstanding_slots (outstanding_slots),
     .init_done         (init_done),
     .dma_awvalid       (dma_awvalid),

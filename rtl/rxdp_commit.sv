@@ -61,6 +61,12 @@ module rxdp_commit (
   output logic [7:0]   rec_rsd_qp,
   output logic         pend_clr_valid,
   output logic [7:0]   pend_clr_qp,
+  input  logic         rsd_take_valid,
+  input  logic [7:0]   rsd_take_qp,
+  input  logic         rsd_form_valid,
+  input  logic [7:0]   rsd_form_qp,
+  input  logic         rsd_presented_valid,
+  input  logic [7:0]   rsd_presented_qp,
   output logic [255:0] qp_error_map
 );
 
@@ -124,6 +130,13 @@ module rxdp_commit (
   logic         shifted_before;
   logic         shift_view;
 
+  logic         resend_frozen;
+  logic         way_head;
+  logic         way_current;
+  logic         psn_write_now;
+  logic         cleared_head;
+  logic         cleared_current;
+
   logic         first;
   logic         in_window;
   logic [2:0]   offset;
@@ -138,6 +151,7 @@ module rxdp_commit (
   logic         no_place;
   logic         psn_error;
   logic         resend_drop;
+  logic         resend_repeat;
   logic         accept_now;
   logic         reload_now;
   logic         live;
@@ -266,14 +280,37 @@ module rxdp_commit (
   assign shifted_before = behind_near ? (behind_distance < advance)
                                       : (behind_below && behind_distance[3] && ({1'b0, behind_distance[2:0]} >= advance));
 
+  // While a resend record of the queue pair is on its way, its packets are discarded at the first
+  // item and pend nothing, so E moves by at most one packet's advance before the record leaves.
+  // The link's view of the next cycle is compared with the next packet's queue pair and registered,
+  // which keeps the compares off the judgement. A QP_PSN write of this or the last cycle is masked
+  // because the link takes it from pend_clr_valid and shows it a cycle later.
+  assign way_head = (rsd_take_valid && rsd_take_qp == head_qp) || (rsd_form_valid && rsd_form_qp == head_qp)
+                    || (rsd_presented_valid && rsd_presented_qp == head_qp);
+  assign way_current = (rsd_take_valid && rsd_take_qp == current_qp) || (rsd_form_valid && rsd_form_qp == current_qp)
+                       || (rsd_presented_valid && rsd_presented_qp == current_qp);
+  assign psn_write_now = access_purge && !access_error;
+  assign cleared_head = (psn_write_now && access_qp == head_qp) || (pend_clr_valid && pend_clr_qp == head_qp);
+  assign cleared_current = (psn_write_now && access_qp == current_qp) || (pend_clr_valid && pend_clr_qp == current_qp);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resend_frozen <= 1'b0;
+    end else if (pop) begin
+      resend_frozen <= way_head && !cleared_head;
+    end else begin
+      resend_frozen <= way_current && !cleared_current;
+    end
+  end
+
   // first-item checks from the distance taken in the match stage
   assign first = item_valid && item_first;
   assign in_window = first_window;
   assign offset = first_offset;
   assign in_order_now = in_window && (offset == 3'd0);
   assign duplicate = first_before || (in_window && (offset != 3'd0) && context_bitmap[offset]);
-  assign discard = duplicate || (context_resend && !in_order_now);
-  assign psn_bad = !in_window && !first_before && !context_resend;
+  assign discard = duplicate || resend_frozen || (context_resend && !in_order_now);
+  assign psn_bad = !in_window && !first_before && !context_resend && !resend_frozen;
   assign state_active = (context_state == STATE_ACTIVE);
   assign state_error = (context_state == STATE_ERROR);
   assign may_park = (item_opcode == 2'd0) || (item_opcode == 2'd1);
@@ -281,6 +318,7 @@ module rxdp_commit (
   assign no_place = need_place && (parking_count >= PARKING_PLACES);
   assign psn_error = first && !state_error && (!state_active || psn_bad);
   assign resend_drop = first && state_active && !psn_bad && !discard && no_place;
+  assign resend_repeat = first && state_active && context_resend && !resend_frozen && !duplicate && !in_order_now;
   assign accept_now = first && state_active && !psn_bad && !discard && !no_place;
   assign reload_now = accept_now && in_order_now && context_parked;
 
@@ -505,12 +543,12 @@ module rxdp_commit (
       qp_error_map <= '0;
     end else begin
       rec_err_valid <= error_event;
-      rec_rsd_valid <= resend_drop;
+      rec_rsd_valid <= resend_drop || resend_repeat;
       pend_clr_valid <= access_purge && !access_error;
       if (error_event) begin
         rec_err_qp <= gen_qp;
       end
-      if (resend_drop) begin
+      if (resend_drop || resend_repeat) begin
         rec_rsd_qp <= item_qp;
       end
       if (access_purge && !access_error) begin

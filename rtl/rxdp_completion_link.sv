@@ -24,6 +24,13 @@ module rxdp_completion_link (
   input  logic [2:0]     ctxq_cause,
   input  logic [23:0]    ctxq_psn,
 
+  output logic           rsd_take_valid,
+  output logic [7:0]     rsd_take_qp,
+  output logic           rsd_form_valid,
+  output logic [7:0]     rsd_form_qp,
+  output logic           rsd_presented_valid,
+  output logic [7:0]     rsd_presented_qp,
+
   output logic           cpl_valid,
   output logic [63:0]    cpl_data,
   input  logic           cpl_ready
@@ -170,8 +177,9 @@ module rxdp_completion_link (
   assign start_lookup = select && kind != KIND_BLOCK && !ctxq_req && !lookup_granted && !lookup_due && !candidate_valid;
   assign block_pop = start_block;
 
-  // A drop merges into its queue pair's resend record until the link has accepted it. A record
-  // that was presented when a QP_PSN write came belongs to the old stream and takes no drop.
+  // A request of a queue pair whose resend record is on its way merges into it. Only a packet
+  // judged in the cycle the record is taken gets past the commit stage's freeze and raises one.
+  // A record that was presented when a QP_PSN write came belongs to the old stream and takes none.
   assign resend_looked_up = (ctxq_req || lookup_granted || lookup_due) && form_kind == KIND_RESEND
                             && !form_cancelled && ctxq_qp == rec_rsd_qp;
   assign resend_waiting = candidate_valid && candidate[63:62] == KIND_RESEND && candidate[61:54] == rec_rsd_qp;
@@ -179,8 +187,17 @@ module rxdp_completion_link (
                             && cpl_data[61:54] == rec_rsd_qp;
   assign resend_merge = resend_looked_up || resend_waiting || resend_presented;
 
+  // resend records still on their way in the next cycle, for the commit stage's freeze
+  assign rsd_take_valid = start_lookup && kind == KIND_RESEND;
+  assign rsd_take_qp = resend_pick_qp;
+  assign rsd_form_valid = ((ctxq_req || lookup_granted || lookup_due) && form_kind == KIND_RESEND && !form_cancelled)
+                          || (candidate_valid && candidate[63:62] == KIND_RESEND);
+  assign rsd_form_qp = candidate_valid ? candidate[61:54] : ctxq_qp;
+  assign rsd_presented_valid = cpl_valid && !cpl_ready && !presented_stale && cpl_data[63:62] == KIND_RESEND;
+  assign rsd_presented_qp = cpl_data[61:54];
+
   // pending maps, where a new request wins over a QP_PSN write's clear in the same cycle, and
-  // a start of lookup wins over a drop of its own queue pair, which merges into it
+  // a start of lookup wins over a request of its own queue pair, which merges into it
   assign error_clear = (pend_clr_valid ? (256'd1 << pend_clr_qp) : '0)
                        | ((start_lookup && kind == KIND_ERROR) ? (256'd1 << error_pick_qp) : '0);
   assign resend_clear = pend_clr_valid ? (256'd1 << pend_clr_qp) : '0;

@@ -69,6 +69,13 @@ module rxdp_control #(
   output logic [2:0]   ctxq_cause,
   output logic [23:0]  ctxq_psn,
 
+  input  logic         rsd_take_valid,
+  input  logic [7:0]   rsd_take_qp,
+  input  logic         rsd_form_valid,
+  input  logic [7:0]   rsd_form_qp,
+  input  logic         rsd_presented_valid,
+  input  logic [7:0]   rsd_presented_qp,
+
   input  logic [63:30] cfg_window,
   input  logic [15:0]  cfg_app_tag,
   output logic         init_done,
@@ -379,6 +386,12 @@ module rxdp_control #(
     .rec_rsd_qp          (rec_rsd_qp),
     .pend_clr_valid      (pend_clr_valid),
     .pend_clr_qp         (pend_clr_qp),
+    .rsd_take_valid      (rsd_take_valid),
+    .rsd_take_qp         (rsd_take_qp),
+    .rsd_form_valid      (rsd_form_valid),
+    .rsd_form_qp         (rsd_form_qp),
+    .rsd_presented_valid (rsd_presented_valid),
+    .rsd_presented_qp    (rsd_presented_qp),
     .qp_error_map        (qp_error_map)
   );
 

@@ -46,6 +46,13 @@ module rxdp_writeout (
   input  logic [2:0]     ctxq_cause,
   input  logic [23:0]    ctxq_psn,
 
+  output logic           rsd_take_valid,
+  output logic [7:0]     rsd_take_qp,
+  output logic           rsd_form_valid,
+  output logic [7:0]     rsd_form_qp,
+  output logic           rsd_presented_valid,
+  output logic [7:0]     rsd_presented_qp,
+
   output logic [127:0]   outstanding_slots,
   input  logic           init_done,
 
@@ -298,6 +305,12 @@ module rxdp_writeout (
     .ctxq_valid     (ctxq_valid),
     .ctxq_cause     (ctxq_cause),
     .ctxq_psn       (ctxq_psn),
+    .rsd_take_valid      (rsd_take_valid),
+    .rsd_take_qp         (rsd_take_qp),
+    .rsd_form_valid      (rsd_form_valid),
+    .rsd_form_qp         (rsd_form_qp),
+    .rsd_presented_valid (rsd_presented_valid),
+    .rsd_presented_qp    (rsd_presented_qp),
     .cpl_valid      (cpl_valid),
     .cpl_data       (cpl_data),
     .cpl_ready      (cpl_ready)
