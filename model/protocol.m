@@ -201,8 +201,8 @@ begin
   end;
 end;
 
--- a drop merges into a resend record of its queue pair that the link holds, unless a
--- QP_PSN write has come since the record was loaded
+-- a resend record of the queue pair is on its way, from its loading to its delivery,
+-- and no QP_PSN write has come since it was loaded
 function resend_on_link(var m : model_t; q : qp_t) : boolean;
 begin
   if m.link.valid then
@@ -333,6 +333,8 @@ begin
   m.packet.phase := BODY;
   if m.context[q].state = FAILED then
     m.packet.accept := false;
+  elsif resend_on_link(m, q) then
+    m.packet.accept := false;
   elsif m.packet.psn < m.context[q].expect | m.context[q].bitmap[m.packet.psn] then
     m.packet.accept := false;
     if VARIANT = 4 then
@@ -340,6 +342,7 @@ begin
     endif;
   elsif m.context[q].resend_wait & m.packet.psn != m.context[q].expect then
     m.packet.accept := false;
+    m.pending_resend[q] := true;
   else
     d := m.packet.psn - m.context[q].expect;
     m.packet.distance := d;
@@ -352,9 +355,7 @@ begin
         m.packet.reserved := true;
       else
         m.packet.accept := false;
-        if !resend_on_link(m, q) then
-          m.pending_resend[q] := true;
-        endif;
+        m.pending_resend[q] := true;
         if VARIANT != 4 then
           m.context[q].resend_wait := true;
         endif;
