@@ -511,16 +511,18 @@ and M5 first and M2 last.
        before the drop fails with cause PSN because its bitmap bit is set.
      - serious
      - Go-back-N. A drop sets a resend-outstanding bit (the spare bit 63 of the
-       context word) and makes one resend record pending, into which later drops
-       of the queue pair merge until the completion link has accepted it. While
-       the bit is set, every packet of the queue pair except the expected PSN is
-       discarded without error or record, and the bit clears when the expected
-       PSN is accepted. A packet whose bitmap bit is set, or whose PSN lies behind
-       E within the window of eight, is discarded without error or record. A
-       ``QP_PSN`` write clears both resend bits. The protocol model states the
-       merge and the discard without a record, but has not been run with them.
-     - fix checked in the model; the RTL follows it since the RTL change for this
-       row, and the bench run ``models`` passes there
+       context word) and makes the queue pair's resend record pending. While the
+       bit is set, every packet of the queue pair except the expected PSN is
+       discarded without error and makes the record pending again, and the bit
+       clears when the expected PSN is accepted. While the record is on its way
+       through the completion link, every packet of the queue pair is discarded
+       without error or record, so the record's PSN is at most eight behind E when
+       it is accepted. A packet whose bitmap bit is set, or whose PSN lies behind E
+       within the window of eight, is discarded without error or record. A
+       ``QP_PSN`` write clears both resend bits. The protocol model states this
+       rule but has not been run with it.
+     - fix checked in the model before the record on its way discarded packets;
+       the RTL follows the rule, and the bench run ``models`` passes there
    * - M3
      - A sends PSN 0 (2 beats) and PSN 1 (1 beat) back to back. PSN 1's first beat
        reads the context one cycle after PSN 0's last beat, but PSN 0 commits only

@@ -278,10 +278,12 @@ kind     meaning                     fields
 Error and resend records are never lost. Each kind has a 256-bit pending map with
 one bit a queue pair, which holds the record while the link is stalled. The cause
 and PSN are read from the context when a record is loaded into the output
-register. A drop for want of a parking place gives a resend record, and a later
-drop of the same queue pair is merged into it until the link has accepted it,
-unless a ``QP_PSN`` write has executed since the record was presented. Packets
-discarded while the queue pair's resend is outstanding give no record. A
+register. A drop for want of a parking place, and every packet discarded while
+the queue pair's resend is outstanding, make its resend record pending. While the
+record is on its way to ``cpl_data``, the queue pair's packets are discarded
+without a record, which bounds how far its PSN can lag the expected PSN
+(specification, section Packet sequence and commit). A sender can receive more
+than one record for the same PSN. A
 ``QP_PSN`` write clears its queue pair's pending error and resend
 records unless a record is already presented, in which case it is sent. Block records leave in
 the order of their responses and hold back the responses while they cannot be

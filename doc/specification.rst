@@ -119,13 +119,16 @@ write still on its way to the RAM, and judges the packet in this order:
 
 1. A packet for a queue pair in error is dropped without a record.
 2. A packet for an idle queue pair puts it in error with cause PSN.
-3. With d = (psn - E) mod 2^24, a duplicate is discarded without error or
+3. While the queue pair's resend record is on its way, the packet is discarded
+   without error or record.
+4. With d = (psn - E) mod 2^24, a duplicate is discarded without error or
    record: B[d] set (d = 1 to 7), or a PSN among the eight before E (d from
    2^24 - 8 to 2^24 - 1).
-4. While the queue pair's resend-outstanding bit R is set, a packet with d other
-   than 0 is discarded without error or record.
-5. Any other d of 8 or more is a PSN error.
-6. Otherwise the packet is accepted, subject to a parking place (section
+5. While the queue pair's resend-outstanding bit R is set, a packet with d other
+   than 0 is discarded without error and makes the queue pair's resend record
+   pending.
+6. Any other d of 8 or more is a PSN error.
+7. Otherwise the packet is accepted, subject to a parking place (section
    Parking). An accepted packet with d = 0 clears R.
 
 With the difference taken modulo 2^24, the window works across the wrap (with E =
@@ -134,6 +137,24 @@ record (go-back-N), so the packets that follow a drop are discarded until E come
 again, and those it sends again that were received before the drop are duplicates.
 This rule answers the protocol models' counterexample of the design review,
 section Found by the protocol models, row M2.
+
+A queue pair has one pending bit for its resend record, so any number of drops
+and discards before the completion link takes the record give one record. The
+record is on its way from the cycle in which the link takes it from the pending
+map for its context lookup until the cycle in which ``cpl_valid`` and
+``cpl_ready`` transfer it, and its PSN is the E of that lookup. Control judges one
+packet at a time, so at most one packet judged before the record was taken can
+commit after the lookup, and E moves by at most eight (one plus the run of set
+bits in B) before the record leaves. The record's PSN is therefore at most eight
+behind E when it is accepted, where the packets sent again up to E are
+duplicates. A record that was presented when a ``QP_PSN`` write of its queue pair
+executed belongs to the old stream, and rule 3 does not hold the new stream's
+packets for it.
+
+The packets that the sender sends again may arrive in any order within the
+window. E+1 arriving ahead of E is discarded under rule 5 and makes a new record,
+so it is asked for again. A sender can therefore receive more than one record for
+the same PSN, one for each run of rule-5 discards after the previous record left.
 
 At the packet's last item the packet commits, if its ICRC is good, none of its
 checks failed and its queue pair is not in error. d is taken again against the
@@ -164,12 +185,8 @@ place at its first item when d = 0, its opcode is FIRST or MIDDLE, and its queue
 pair holds no parked block. A packet that reloads a parked block takes over that
 block's place. If no place is free, the packet is dropped at its first item and
 not committed, E, B and the state stay as they are, no error is raised, R is set,
-and a resend record for (queue pair, E) is made pending. A later drop of the queue
-pair is merged into that record and gives no record of its own while the record has
-not been accepted on the completion link (in the pending map, in its context lookup,
-waiting to be loaded into the output register, or presented). A record that was
-presented when a ``QP_PSN`` write of its queue pair executed takes no later drop.
-At the commit the packet's last block
+and the queue pair's resend record is made pending (section Packet sequence and
+commit). At the commit the packet's last block
 (that of its last item with data or PI) is parked if the packet holds a place and
 the block is incomplete, and a place not used is released.
 
