@@ -201,6 +201,18 @@ begin
   end;
 end;
 
+-- a resend record of the queue pair is on its way, from its loading to its delivery,
+-- and no QP_PSN write has come since it was loaded
+function resend_on_link(var m : model_t; q : qp_t) : boolean;
+begin
+  if m.link.valid then
+    if m.link.kind = RESEND_RECORD then
+      return m.link.qp = q & m.link.epoch = m.epoch[q];
+    endif;
+  endif;
+  return false;
+end;
+
 function in_flight(var m : model_t; q : qp_t) : boolean;
 begin
   if m.packet.valid then
@@ -320,6 +332,8 @@ begin
   q := m.packet.qp;
   m.packet.phase := BODY;
   if m.context[q].state = FAILED then
+    m.packet.accept := false;
+  elsif resend_on_link(m, q) then
     m.packet.accept := false;
   elsif m.packet.psn < m.context[q].expect | m.context[q].bitmap[m.packet.psn] then
     m.packet.accept := false;

@@ -397,7 +397,8 @@ class Placement:
         events.append(ErrorRecord(qp, cause, context.psn_choices))
 
     def _resend(self, qp):
-        # a second request before the link has sent the first may merge into it
+        # a request after the first since the last barrier may merge into a record on the link, or its
+        # packet may meet the freeze below, so its record is optional
         context = self.contexts[qp]
         context.resend = True
         repeat = qp in self.resends
@@ -444,6 +445,9 @@ class Placement:
         behind = distance >= PSN_MODULUS - PSN_WINDOW
         if behind or (distance < PSN_WINDOW and (context.bitmap >> distance) & 1):
             return events
+        # The RTL also discards, without a record, every packet of a queue pair whose resend record is on
+        # its way through the completion link. That freeze depends on the link's timing, which this model
+        # does not have, so it is not modelled here.
         if context.resend and distance:
             events.append(self._resend(qp))
             return events
@@ -624,6 +628,7 @@ def self_test():
     assert placement.receive_packet(sent[0]) == [ResendRecord(5, 0xFFFFFF)]
     assert placement.receive_packet(sent[1]) == [ResendRecord(5, 0xFFFFFF, True)]
     assert placement.receive_packet(sent[3]) == [ResendRecord(5, 0xFFFFFF, True)]
+    assert placement.receive_packet(sent[0]) == [ResendRecord(5, 0xFFFFFF, True)]
     assert [type(event) for event in placement.receive_packet(sent[2])] == [Write, Write]
     assert not placement.contexts[5].resend and placement.contexts[5].psn == 0
     assert expected_outputs(placement, [sent[3]])[1] == [error_record(5, CAUSE_PSN, 0)]
