@@ -87,7 +87,11 @@
       "+test=parking",
       "+test=window",
       "+test=stalls",
-      "+test=models"
+      "+test=models",
+      "+test=duplicate_close",
+      "+test=duplicate_parking",
+      "+test=resend_once",
+      "+test=resend_go_back"
     ]
   },
   "spec": "doc/specification.rst",

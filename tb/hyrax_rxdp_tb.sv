@@ -1235,6 +1235,10 @@ module hyrax_rxdp_tb;
           cut_length = int'(field[2]);
         end else if (command == "HB") begin
           check_held(int'(field[0]));
+        end else if (command == "AB") begin
+          if (beats_accepted < int'(field[0]))
+            fail($sformatf("%0d ingress beats accepted, %0d expected with the reserve of staging slots free",
+                           beats_accepted, int'(field[0])));
         end else if (command == "S") begin
           stop_at = int'(field[0]);
         end else if (command == "R") begin

@@ -28,6 +28,7 @@ case's watchdog counts from its own start.
     IG period low chance              ing_tvalid low for low cycles of each period, or at chance percent
     IO / WO                           hold the next beat until ing_tready is high and raise it in that cycle, wait
     HB count                          fail if more than count ingress beats were accepted (a first beat held)
+    AB count                          fail if fewer than count ingress beats were accepted (a first beat admitted)
     DMA aw w b cpl                    ready-low percentages (ff held low) and response delay
     WG period low                     dma_wready also low for low cycles of each period
     WS count                          drop dma_wready for one cycle in mid-burst, count times
@@ -1536,11 +1537,240 @@ def admission_phases(case):
     case.check_contexts([0xE4, 0xE5, 0xE6, 0xE7, 0xE8, 0xE9])
 
 
+# duplicates right behind a packet of their own queue pair
+
+def case_duplicate_close():
+    case = Case("duplicate_close", 37, 30000)
+    case.setup()
+    split = case.open(0x26, 0x00F000, 0x0A00, block=2)
+    reload = case.open(0x27, 0xFFFFF0, 0x0B00, block=90)
+    case.quiet(32)
+
+    # the LAST completes the block that the FIRST parked, and the MIDDLE reloads a parked block, completes it and
+    # parks the next; each is sent again 0 and 1 idle cycles behind itself
+    case.note("packets sent again right behind themselves, after FIRST packets of 1,024 to 1,496 bytes")
+    for mtu in (1024, 1088, 1144, 1208, 1264, 1336, 1400, 1496):
+        for stream, blocks in ((split, 3), (reload, 6)):
+            for gap in (0, 1):
+                plans = stream.message(blocks, mtu=mtu)
+                assert len(plans) >= 2 and plans[0].packet.word == 0
+                case.send(plans[0], gap=20)
+                case.send(plans[1], gap=20)
+                case.send(plans[1], gap=gap)
+                case.send_all(plans[2:], gap=20)
+    case.quiet()
+    case.check_contexts([split.qp, reload.qp])
+    case.check_error_map()
+    return case
+
+
+def case_duplicate_parking():
+    case = Case("duplicate_parking", 38, 40000)
+    case.setup()
+    trials = [(1, 0), (12, 1), (6, 0)] + [(copy, last) for copy in (1, 2, 3, 4, 8, 12) for last in (0, 1)]
+    firsts = [activate(case, 0x20 + n, 0x000200 + 0x100 * n, block=9 * n + 10) for n in range(len(trials))]
+    middle = case.open(0x37, 0x7FFFF8, 0x0D00, block=70)
+    holders = [activate(case, 0xC0 + n, 0x40 * n, block=5 * n) for n in range(ref.TRACKER_ENTRIES)]
+    fillers = [case.open(0xE0 + n, 0x100 * n, 0x6000 + 0x100 * n, block=(37 * n) % 128) for n in range(4)]
+    probe = case.open(0xE4, 0x000400, 0x6400)
+    case.quiet(32)
+
+    # a queue pair for each trial, so that a block lost in one does not reach the next
+    case.note("three FIRST packets each followed by a discarded copy and the LAST right behind it")
+    for stream, (copy_gap, last_gap) in zip(firsts[:3], trials[:3]):
+        parked_copy_trial(case, stream, copy_gap, last_gap)
+    settle(case, 100)
+
+    # A lost block would stop a quiet here, so the fills follow with no quiet. They show the entry or slot that
+    # such a block keeps.
+    case.note("every tracker entry taken by the out-of-order LAST packets of other queue pairs, which a PSN error "
+              "then purges")
+    messages = [s.message(3, mtu=1232) for s in holders]
+    assert all(len(m) == 2 and len(m[1].packet.payload) == 328 for m in messages)
+    case.send_all([m[1] for m in messages])
+    assert len(case.model.waiting) == ref.TRACKER_ENTRIES
+    settle(case, 100)
+    for m in messages:
+        events = case.send(renumbered(m[1], m[0].packet.psn + ref.PSN_WINDOW, case.rng))
+        assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_PSN for e in events), events
+    assert not case.model.waiting
+    settle(case, 300)
+
+    case.note("with dma_awready low, a first beat is admitted while the reserve of staging slots is free")
+    case.dma(aw=0xFF)
+    fill_slots(case, fillers, STAGING_SLOTS - NEXT_PACKET_SLOTS)
+    case.send(probe.message(1)[0])
+    case.emit("C", 100)
+    case.emit("AB", case.beats)
+    case.dma()
+    case.quiet()
+    case.check_contexts([s.qp for s in firsts[:3]] + [holders[0].qp, holders[-1].qp, probe.qp])
+    case.check_error_map()
+
+    case.note("the copy 1 to 12 idle cycles behind, the LAST 0 or 1 idle cycles behind the copy")
+    for stream, (copy_gap, last_gap) in zip(firsts[3:], trials[3:]):
+        parked_copy_trial(case, stream, copy_gap, last_gap)
+    case.quiet()
+    case.note("each queue pair goes on with its next message")
+    case.send_all([plan for stream in firsts for plan in stream.message(3, mtu=1024)], gap=4)
+    case.quiet()
+    case.check_contexts([s.qp for s in firsts])
+
+    case.note("a MIDDLE packet that parks, its discarded copy and the LAST right behind it, then the next message")
+    for copy_gap in (1, 4, 12):
+        for last_gap in (0, 1):
+            plans = middle.message(4, mtu=1024)
+            assert len(plans) == 3 and len(plans[2].packet.payload) == 32
+            case.send(plans[0], gap=20)
+            case.send(plans[1], gap=20)
+            case.send(plans[1], gap=copy_gap)
+            case.send(plans[2], gap=last_gap)
+    case.send_all(middle.message(3, mtu=1024), gap=20)
+    case.quiet()
+    case.check_contexts([middle.qp])
+    case.check_error_map()
+    return case
+
+
+def activate(case, qp, psn, block, version=4):
+    """Open a queue pair on ring page 0, its value from reset, to save the QP_RING write."""
+    case.reg_write(ref.REG_QP_PSN + 8 * qp, psn | ref.ACTIVE << 24)
+    return Stream(case, qp, psn, 0, block % ref.RING_BLOCKS, version)
+
+
+def settle(case, cycles):
+    """Wait for every packet sent so far to start, then cycles more, after which all of them have committed."""
+    case.emit("WP", case.packets)
+    case.emit("C", cycles)
+    case.model.barrier()
+
+
+def parked_copy_trial(case, stream, copy_gap, last_gap):
+    """FIRST that parks, a discarded copy of it, and the LAST that continues the parked block right behind the copy."""
+    plans = stream.message(2, mtu=1024)
+    assert len(plans) == 2 and len(plans[1].packet.payload) == 16 and plans[1].packet.word == 63
+    case.send(plans[0], gap=20)
+    case.send(plans[0], gap=copy_gap)
+    case.send(plans[1], gap=last_gap)
+
+
+# A drop for want of a parking place gives one resend record, unless a record of its queue pair has not yet been
+# accepted, and a packet discarded while R is set gives none. The model still pends a record for each, so these
+# cases drop its resend records and state their own.
+
+def send_unrecorded(case, plan, gap=0):
+    """Send a packet, leaving out the resend records that the model gives; the case states them itself."""
+    mark = len(case.lines)
+    events = case.send(plan, gap)
+    case.lines[mark:] = [line for line in case.lines[mark:] if not line.startswith("E 2 ")]
+    return [event for event in events if isinstance(event, ref.ResendRecord)]
+
+
+def expect_resend(case, qp, psn):
+    case.emit("E", 2, qp, 0, psn, psn, 0)
+
+
+def park_everywhere(case):
+    holders = [activate(case, n, 0x10 * n, block=3 * n, version=6 if n % 3 else 4) for n in range(ref.PARKING_PLACES)]
+    case.quiet(32)
+    messages = [s.message(3, mtu=1024) for s in holders]
+    assert all(len(m) == 2 for m in messages)
+    case.send_all([m[0] for m in messages])
+    case.quiet()
+    assert case.model.parked == ref.PARKING_PLACES
+    return holders, messages
+
+
+def case_resend_once():
+    case = Case("resend_once", 39, 40000)
+    case.setup()
+    case.note("every parking place taken")
+    holders, parked = park_everywhere(case)
+
+    rounds = [(1, 100, False), (1, 100, True), (3, 20, False), (3, 100, True), (3, 400, False)]
+    dropped = []
+    for turn, (count, delay, again) in enumerate(rounds):
+        streams = [case.open(0x60 + 4 * turn + n, 0x1000 * turn + 0x100 * n, 0xA000 + 0x40 * turn + 0x10 * n,
+                             block=(17 * turn + 9 * n) % 128) for n in range(count)]
+        case.quiet(16)
+        text = " and the FIRST again" if again else ""
+        case.note(f"{count} FIRST packets dropped with cpl_ready low, each queue pair's next packet discarded "
+                  f"{delay} cycles later{text}")
+        case.dma(cpl=0xFF)
+        messages = [s.message(3, mtu=1024) for s in streams]
+        for stream, plans in zip(streams, messages):
+            records = send_unrecorded(case, plans[0])
+            assert records == [ref.ResendRecord(stream.qp, plans[0].packet.psn)], records
+            expect_resend(case, stream.qp, plans[0].packet.psn)
+        for index, plans in enumerate(messages):
+            assert send_unrecorded(case, plans[1], gap=delay if index == 0 else 0)
+        if again:
+            for plans in messages:
+                assert send_unrecorded(case, plans[0])
+        case.emit("WP", case.packets)
+        case.emit("C", 300)
+        case.dma()
+        case.quiet()
+        dropped += list(zip(streams, messages))
+    case.check_contexts([stream.qp for stream, _ in dropped])
+
+    case.note("the parking places free, and each queue pair that was refused goes back to its expected PSN")
+    case.send_all([m[1] for m in parked])
+    case.quiet()
+    assert case.model.parked == 0
+    for _, plans in dropped:
+        case.send_all(plans)
+    case.quiet()
+    case.check_contexts([stream.qp for stream, _ in dropped] + [holders[0].qp])
+    case.check_error_map()
+    return case
+
+
+def case_resend_go_back():
+    case = Case("resend_go_back", 40, 40000)
+    case.setup()
+    case.note("every parking place taken")
+    holders, parked = park_everywhere(case)
+    target = case.open(0x70, 0x123450, 0x7000, block=40)
+    case.quiet(16)
+
+    case.note("a FIRST packet dropped, and the next packet, sent before its resend record arrives, discarded")
+    plans = target.message(20, mtu=1024)
+    assert len(plans) == 11
+    psn = plans[0].packet.psn
+    assert send_unrecorded(case, plans[0]) == [ref.ResendRecord(target.qp, psn)]
+    expect_resend(case, target.qp, psn)
+    assert send_unrecorded(case, plans[1])
+    case.emit("WP", case.packets)
+    case.emit("C", 40)
+
+    case.note("with cpl_ready low a parking place frees, and the sender goes back and sends all eleven packets")
+    case.dma(cpl=0xFF)
+    case.send(parked[0][1])
+    case.emit("WP", case.packets)
+    case.emit("C", 100)
+    case.send_all(plans)
+    assert case.model.contexts[target.qp].psn == (psn + 11) % ref.PSN_MODULUS
+    case.emit("WP", case.packets)
+    case.emit("C", 200)
+    case.dma()
+    case.quiet()
+    case.check_contexts([target.qp, holders[0].qp])
+    case.check_error_map()
+
+    case.note("the queue pair goes on in order")
+    case.send_all(target.message(3, mtu=1024))
+    case.quiet()
+    case.check_contexts([target.qp])
+    return case
+
+
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
          case_registers, case_register_wait_error, case_register_own_error,
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
          case_ordering, case_merge_queue, case_parking,
-         case_window, case_stalls]
+         case_window, case_stalls, case_duplicate_close, case_duplicate_parking, case_resend_once,
+         case_resend_go_back]
 
 
 def main():
