@@ -77,17 +77,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=errors",
-      "+test=purge",
-      "+test=core_reset",
-      "+test=mgmt_reset",
+      "+test=latency,models",
+      "+test=errors,purge",
+      "+test=core_reset,mgmt_reset",
       "+test=registers,register_wait_error,register_own_error,register_error_run_0,register_error_run_4,register_error_run_8,register_error_run_12",
       "+test=ordering,merge_queue",
-      "+test=parking",
-      "+test=window",
+      "+test=parking,window",
       "+test=stalls",
-      "+test=models",
       "+test=duplicate_close",
       "+test=duplicate_parking",
       "+test=resend_once",
