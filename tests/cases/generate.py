@@ -1658,12 +1658,16 @@ def parked_copy_trial(case, stream, copy_gap, last_gap):
 # accepted, and a packet discarded while R is set gives none. The model still pends a record for each, so these
 # cases drop its resend records and state their own.
 
-def send_unrecorded(case, plan, gap=0):
-    """Send a packet, leaving out the resend records that the model gives; the case states them itself."""
+def send_refused(case, plan, gap=0):
+    """Send a packet that is dropped or discarded, leaving out the model's resend records; return them."""
+    context = case.model.contexts[plan.packet.qp]
+    psn = context.psn
     mark = len(case.lines)
     events = case.send(plan, gap)
     case.lines[mark:] = [line for line in case.lines[mark:] if not line.startswith("E 2 ")]
-    return [event for event in events if isinstance(event, ref.ResendRecord)]
+    assert context.resend and context.psn == psn
+    assert all(isinstance(event, ref.ResendRecord) for event in events), events
+    return [(event.qp, event.psn) for event in events]
 
 
 def expect_resend(case, qp, psn):
@@ -1699,14 +1703,14 @@ def case_resend_once():
         case.dma(cpl=0xFF)
         messages = [s.message(3, mtu=1024) for s in streams]
         for stream, plans in zip(streams, messages):
-            records = send_unrecorded(case, plans[0])
-            assert records == [ref.ResendRecord(stream.qp, plans[0].packet.psn)], records
-            expect_resend(case, stream.qp, plans[0].packet.psn)
+            psn = plans[0].packet.psn
+            assert send_refused(case, plans[0]) == [(stream.qp, psn)]
+            expect_resend(case, stream.qp, psn)
         for index, plans in enumerate(messages):
-            assert send_unrecorded(case, plans[1], gap=delay if index == 0 else 0)
+            send_refused(case, plans[1], gap=delay if index == 0 else 0)
         if again:
             for plans in messages:
-                assert send_unrecorded(case, plans[0])
+                send_refused(case, plans[0])
         case.emit("WP", case.packets)
         case.emit("C", 300)
         case.dma()
@@ -1738,9 +1742,9 @@ def case_resend_go_back():
     plans = target.message(20, mtu=1024)
     assert len(plans) == 11
     psn = plans[0].packet.psn
-    assert send_unrecorded(case, plans[0]) == [ref.ResendRecord(target.qp, psn)]
+    assert send_refused(case, plans[0]) == [(target.qp, psn)]
     expect_resend(case, target.qp, psn)
-    assert send_unrecorded(case, plans[1])
+    send_refused(case, plans[1])
     case.emit("WP", case.packets)
     case.emit("C", 40)
 
