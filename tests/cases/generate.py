@@ -1654,9 +1654,10 @@ def parked_copy_trial(case, stream, copy_gap, last_gap):
     case.send(plans[1], gap=last_gap)
 
 
-# A drop for want of a parking place gives one resend record, unless a record of its queue pair has not yet been
-# accepted, and a packet discarded while R is set gives none. The model still pends a record for each, so these
-# cases drop its resend records and state their own.
+# A drop for want of a parking place, or a discard while R is set, pends the queue pair's resend record, unless its
+# record is on its way (taken from the pending map and not yet accepted). Every packet of the queue pair that meets
+# a record on its way is discarded and pends nothing. The model pends a record for each drop and discard and has no
+# record on its way, so these cases state their own records and keep the packets that meet one from the model.
 
 def send_refused(case, plan, gap=0):
     """Send a packet that is dropped or discarded, leaving out the model's resend records; return them."""
@@ -1668,6 +1669,18 @@ def send_refused(case, plan, gap=0):
     assert context.resend and context.psn == psn
     assert all(isinstance(event, ref.ResendRecord) for event in events), events
     return [(event.qp, event.psn) for event in events]
+
+
+def send_merged(case, plan, gap=0):
+    """Send a packet that meets its queue pair's resend record on its way, without giving it to the model."""
+    packet = plan.packet
+    header = int.from_bytes(packet.header.ljust(76, b"\0"), "little")
+    case.emit("P", packet.tuser, len(packet.header), len(packet.payload), plan.table_index, packet.icrc, gap,
+              f"{header:0152x}")
+    case.packets += 1
+    case.beats += plan.beats
+    case.sent_packets += 1
+    case.sent_beats += plan.beats
 
 
 def expect_resend(case, qp, psn):
@@ -1700,6 +1713,8 @@ def case_resend_once():
         text = " and the FIRST again" if again else ""
         case.note(f"{count} FIRST packets dropped with cpl_ready low, each queue pair's next packet discarded "
                   f"{delay} cycles later{text}")
+        # With three queue pairs the first record is presented and the second waits in the candidate register, both
+        # on their way, while the third stays in the pending map. Each gives one record.
         case.dma(cpl=0xFF)
         messages = [s.message(3, mtu=1024) for s in streams]
         for stream, plans in zip(streams, messages):
@@ -1714,6 +1729,13 @@ def case_resend_once():
         case.emit("WP", case.packets)
         case.emit("C", 300)
         case.dma()
+        case.quiet()
+
+        case.note("after its record was accepted, a discard pends one more")
+        for stream, plans in zip(streams, messages):
+            psn = plans[0].packet.psn
+            assert send_refused(case, plans[1]) == [(stream.qp, psn)]
+            expect_resend(case, stream.qp, psn)
         case.quiet()
         dropped += list(zip(streams, messages))
     case.check_contexts([stream.qp for stream, _ in dropped])
@@ -1738,26 +1760,39 @@ def case_resend_go_back():
     target = case.open(0x70, 0x123450, 0x7000, block=40)
     case.quiet(16)
 
-    case.note("a FIRST packet dropped, and the next packet, sent before its resend record arrives, discarded")
+    case.note("a FIRST packet dropped, and its resend record accepted")
     plans = target.message(20, mtu=1024)
     assert len(plans) == 11
     psn = plans[0].packet.psn
     assert send_refused(case, plans[0]) == [(target.qp, psn)]
     expect_resend(case, target.qp, psn)
-    send_refused(case, plans[1])
+    case.emit("WP", case.packets)
+    case.emit("C", 100)
+
+    case.note("the next packet, sent before the record reached the sender, pends a second record, which cpl_ready "
+              "holds")
+    case.dma(cpl=0xFF)
+    assert send_refused(case, plans[1]) == [(target.qp, psn)]
+    expect_resend(case, target.qp, psn)
     case.emit("WP", case.packets)
     case.emit("C", 40)
 
-    case.note("with cpl_ready low a parking place frees, and the sender goes back and sends all eleven packets")
-    case.dma(cpl=0xFF)
+    case.note("a parking place frees, and the eleven packets that the sender sends again meet the held record")
     case.send(parked[0][1])
     case.emit("WP", case.packets)
     case.emit("C", 100)
-    case.send_all(plans)
-    assert case.model.contexts[target.qp].psn == (psn + 11) % ref.PSN_MODULUS
+    for plan in plans:
+        send_merged(case, plan)
     case.emit("WP", case.packets)
     case.emit("C", 200)
+    # E must not move while the record is held, since the record sends the sender back to its PSN
+    case.reg_read(ref.REG_QP_PSN + 8 * target.qp)
+
+    case.note("the record accepted, the sender goes back to E again")
     case.dma()
+    case.emit("C", 20)
+    case.send_all(plans)
+    assert case.model.contexts[target.qp].psn == (psn + 11) % ref.PSN_MODULUS
     case.quiet()
     case.check_contexts([target.qp, holders[0].qp])
     case.check_error_map()
