@@ -82,7 +82,7 @@
       "+test=core_reset,mgmt_reset",
       "+test=registers,register_wait_error,register_own_error,register_error_run_0,register_error_run_4,register_error_run_8,register_error_run_12",
       "+test=ordering,merge_queue",
-      "+test=parking,window",
+      "+test=parking,window,resend_disorder",
       "+test=stalls",
       "+test=duplicate_close",
       "+test=duplicate_parking",

@@ -1804,12 +1804,64 @@ def case_resend_go_back():
     return case
 
 
+def case_resend_disorder():
+    case = Case("resend_disorder", 41, 40000)
+    case.setup()
+    case.note("every parking place taken")
+    holders, parked = park_everywhere(case)
+
+    # Packets of two whole intervals park nothing, but each holds a place until its commit, so two places are freed
+    # to keep the next packet from waiting on that commit. With 1,024 bytes E parks a block, and the copy of E that
+    # the sender sends again lies right ahead of the packet that continues it.
+    rounds = [(0x74, 0xFFFFFE, 2 * ref.INTERVAL, 10, parked[:2]), (0x75, 0x345678, 1024, 11, parked[2:3])]
+    for turn, (qp, start, mtu, count, frees) in enumerate(rounds):
+        if turn:
+            case.send_all([holders[n].message(3, mtu=1024)[0] for n in range(2)])
+        target = case.open(qp, start, 0x7400 + 0x100 * turn, block=60)
+        case.quiet(16)
+        assert case.model.parked == ref.PARKING_PLACES
+
+        case.note(f"packets of {mtu} bytes: a FIRST packet dropped and its resend record accepted, then a parking "
+                  f"place frees")
+        plans = target.message(20, mtu=mtu)
+        assert len(plans) == count
+        psn = plans[0].packet.psn
+        assert send_refused(case, plans[0]) == [(target.qp, psn)]
+        expect_resend(case, target.qp, psn)
+        case.send_all([m[1] for m in frees])
+        case.quiet()
+
+        case.note("the sender goes back to E, and E + 1 arrives ahead of E")
+        assert send_refused(case, plans[1]) == [(target.qp, psn)]
+        expect_resend(case, target.qp, psn)
+        # The gap lets the second record leave before E arrives, so the record carries E and E is accepted. E + 1 is
+        # then missing until the sender goes back once more.
+        case.send(plans[0], gap=48)
+        case.send_all(plans[2:4])
+        assert case.model.contexts[target.qp].psn == (psn + 1) % ref.PSN_MODULUS
+        case.quiet()
+        case.check_contexts([target.qp])
+
+        case.note("the sender goes back to E once more")
+        case.send_all(plans)
+        assert case.model.contexts[target.qp].psn == (psn + count) % ref.PSN_MODULUS
+        case.quiet()
+        case.check_contexts([target.qp, holders[0].qp])
+        case.check_error_map()
+
+        case.note("the queue pair goes on in order")
+        case.send_all(target.message(3, mtu=1024))
+        case.quiet()
+        case.check_contexts([target.qp])
+    return case
+
+
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
          case_registers, case_register_wait_error, case_register_own_error,
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
          case_ordering, case_merge_queue, case_parking,
          case_window, case_stalls, case_duplicate_close, case_duplicate_parking, case_resend_once,
-         case_resend_go_back]
+         case_resend_go_back, case_resend_disorder]
 
 
 def main():
