@@ -28,6 +28,7 @@ case's watchdog counts from its own start.
     IG period low chance              ing_tvalid low for low cycles of each period, or at chance percent
     IO / WO                           hold the next beat until ing_tready is high and raise it in that cycle, wait
     HB count                          fail if more than count ingress beats were accepted (a first beat held)
+    AB count                          fail if fewer than count ingress beats were accepted (a first beat admitted)
     DMA aw w b cpl                    ready-low percentages (ff held low) and response delay
     WG period low                     dma_wready also low for low cycles of each period
     WS count                          drop dma_wready for one cycle in mid-burst, count times
@@ -1536,11 +1537,331 @@ def admission_phases(case):
     case.check_contexts([0xE4, 0xE5, 0xE6, 0xE7, 0xE8, 0xE9])
 
 
+# duplicates right behind a packet of their own queue pair
+
+def case_duplicate_close():
+    case = Case("duplicate_close", 37, 30000)
+    case.setup()
+    split = case.open(0x26, 0x00F000, 0x0A00, block=2)
+    reload = case.open(0x27, 0xFFFFF0, 0x0B00, block=90)
+    case.quiet(32)
+
+    # the LAST completes the block that the FIRST parked, and the MIDDLE reloads a parked block, completes it and
+    # parks the next; each is sent again 0 and 1 idle cycles behind itself
+    case.note("packets sent again right behind themselves, after FIRST packets of 1,024 to 1,496 bytes")
+    for mtu in (1024, 1088, 1144, 1208, 1264, 1336, 1400, 1496):
+        for stream, blocks in ((split, 3), (reload, 6)):
+            for gap in (0, 1):
+                plans = stream.message(blocks, mtu=mtu)
+                assert len(plans) >= 2 and plans[0].packet.word == 0
+                case.send(plans[0], gap=20)
+                case.send(plans[1], gap=20)
+                case.send(plans[1], gap=gap)
+                case.send_all(plans[2:], gap=20)
+    case.quiet()
+    case.check_contexts([split.qp, reload.qp])
+    case.check_error_map()
+    return case
+
+
+def case_duplicate_parking():
+    case = Case("duplicate_parking", 38, 40000)
+    case.setup()
+    trials = [(1, 0), (12, 1), (6, 0)] + [(copy, last) for copy in (1, 2, 3, 4, 8, 12) for last in (0, 1)]
+    firsts = [activate(case, 0x20 + n, 0x000200 + 0x100 * n, block=9 * n + 10) for n in range(len(trials))]
+    middle = case.open(0x37, 0x7FFFF8, 0x0D00, block=70)
+    holders = [activate(case, 0xC0 + n, 0x40 * n, block=5 * n) for n in range(ref.TRACKER_ENTRIES)]
+    fillers = [case.open(0xE0 + n, 0x100 * n, 0x6000 + 0x100 * n, block=(37 * n) % 128) for n in range(4)]
+    probe = case.open(0xE4, 0x000400, 0x6400)
+    case.quiet(32)
+
+    # a queue pair for each trial, so that a block lost in one does not reach the next
+    case.note("three FIRST packets each followed by a discarded copy and the LAST right behind it")
+    for stream, (copy_gap, last_gap) in zip(firsts[:3], trials[:3]):
+        parked_copy_trial(case, stream, copy_gap, last_gap)
+    settle(case, 100)
+
+    # A lost block would stop a quiet here, so the fills follow with no quiet. They show the entry or slot that
+    # such a block keeps.
+    case.note("every tracker entry taken by the out-of-order LAST packets of other queue pairs, which a PSN error "
+              "then purges")
+    messages = [s.message(3, mtu=1232) for s in holders]
+    assert all(len(m) == 2 and len(m[1].packet.payload) == 328 for m in messages)
+    case.send_all([m[1] for m in messages])
+    assert len(case.model.waiting) == ref.TRACKER_ENTRIES
+    settle(case, 100)
+    for m in messages:
+        events = case.send(renumbered(m[1], m[0].packet.psn + ref.PSN_WINDOW, case.rng))
+        assert any(isinstance(e, ref.ErrorRecord) and e.cause == ref.CAUSE_PSN for e in events), events
+    assert not case.model.waiting
+    settle(case, 300)
+
+    case.note("with dma_awready low, a first beat is admitted while the reserve of staging slots is free")
+    case.dma(aw=0xFF)
+    fill_slots(case, fillers, STAGING_SLOTS - NEXT_PACKET_SLOTS)
+    case.send(probe.message(1)[0])
+    case.emit("C", 100)
+    case.emit("AB", case.beats)
+    case.dma()
+    case.quiet()
+    case.check_contexts([s.qp for s in firsts[:3]] + [holders[0].qp, holders[-1].qp, probe.qp])
+    case.check_error_map()
+
+    case.note("the copy 1 to 12 idle cycles behind, the LAST 0 or 1 idle cycles behind the copy")
+    for stream, (copy_gap, last_gap) in zip(firsts[3:], trials[3:]):
+        parked_copy_trial(case, stream, copy_gap, last_gap)
+    case.quiet()
+    case.note("each queue pair goes on with its next message")
+    case.send_all([plan for stream in firsts for plan in stream.message(3, mtu=1024)], gap=4)
+    case.quiet()
+    case.check_contexts([s.qp for s in firsts])
+
+    case.note("a MIDDLE packet that parks, its discarded copy and the LAST right behind it, then the next message")
+    for copy_gap in (1, 4, 12):
+        for last_gap in (0, 1):
+            plans = middle.message(4, mtu=1024)
+            assert len(plans) == 3 and len(plans[2].packet.payload) == 32
+            case.send(plans[0], gap=20)
+            case.send(plans[1], gap=20)
+            case.send(plans[1], gap=copy_gap)
+            case.send(plans[2], gap=last_gap)
+    case.send_all(middle.message(3, mtu=1024), gap=20)
+    case.quiet()
+    case.check_contexts([middle.qp])
+    case.check_error_map()
+    return case
+
+
+def activate(case, qp, psn, block, version=4):
+    """Open a queue pair on ring page 0, its value from reset, to save the QP_RING write."""
+    case.reg_write(ref.REG_QP_PSN + 8 * qp, psn | ref.ACTIVE << 24)
+    return Stream(case, qp, psn, 0, block % ref.RING_BLOCKS, version)
+
+
+def settle(case, cycles):
+    """Wait for every packet sent so far to start, then cycles more, after which all of them have committed."""
+    case.emit("WP", case.packets)
+    case.emit("C", cycles)
+    case.model.barrier()
+
+
+def parked_copy_trial(case, stream, copy_gap, last_gap):
+    """FIRST that parks, a discarded copy of it, and the LAST that continues the parked block right behind the copy."""
+    plans = stream.message(2, mtu=1024)
+    assert len(plans) == 2 and len(plans[1].packet.payload) == 16 and plans[1].packet.word == 63
+    case.send(plans[0], gap=20)
+    case.send(plans[0], gap=copy_gap)
+    case.send(plans[1], gap=last_gap)
+
+
+# A drop for want of a parking place, or a discard while R is set, pends the queue pair's resend record, unless its
+# record is on its way (taken from the pending map and not yet accepted). Every packet of the queue pair that meets
+# a record on its way is discarded and pends nothing. The model pends a record for each drop and discard and has no
+# record on its way, so these cases state their own records and keep the packets that meet one from the model.
+
+def send_refused(case, plan, gap=0):
+    """Send a packet that is dropped or discarded, leaving out the model's resend records; return them."""
+    context = case.model.contexts[plan.packet.qp]
+    psn = context.psn
+    mark = len(case.lines)
+    events = case.send(plan, gap)
+    case.lines[mark:] = [line for line in case.lines[mark:] if not line.startswith("E 2 ")]
+    assert context.resend and context.psn == psn
+    assert all(isinstance(event, ref.ResendRecord) for event in events), events
+    return [(event.qp, event.psn) for event in events]
+
+
+def send_merged(case, plan, gap=0):
+    """Send a packet that meets its queue pair's resend record on its way, without giving it to the model."""
+    packet = plan.packet
+    header = int.from_bytes(packet.header.ljust(76, b"\0"), "little")
+    case.emit("P", packet.tuser, len(packet.header), len(packet.payload), plan.table_index, packet.icrc, gap,
+              f"{header:0152x}")
+    case.packets += 1
+    case.beats += plan.beats
+    case.sent_packets += 1
+    case.sent_beats += plan.beats
+
+
+def expect_resend(case, qp, psn):
+    case.emit("E", 2, qp, 0, psn, psn, 0)
+
+
+def park_everywhere(case):
+    holders = [activate(case, n, 0x10 * n, block=3 * n, version=6 if n % 3 else 4) for n in range(ref.PARKING_PLACES)]
+    case.quiet(32)
+    messages = [s.message(3, mtu=1024) for s in holders]
+    assert all(len(m) == 2 for m in messages)
+    case.send_all([m[0] for m in messages])
+    case.quiet()
+    assert case.model.parked == ref.PARKING_PLACES
+    return holders, messages
+
+
+def case_resend_once():
+    case = Case("resend_once", 39, 40000)
+    case.setup()
+    case.note("every parking place taken")
+    holders, parked = park_everywhere(case)
+
+    rounds = [(1, 100, False), (1, 100, True), (3, 20, False), (3, 100, True), (3, 400, False)]
+    dropped = []
+    for turn, (count, delay, again) in enumerate(rounds):
+        streams = [case.open(0x60 + 4 * turn + n, 0x1000 * turn + 0x100 * n, 0xA000 + 0x40 * turn + 0x10 * n,
+                             block=(17 * turn + 9 * n) % 128) for n in range(count)]
+        case.quiet(16)
+        text = " and the FIRST again" if again else ""
+        case.note(f"{count} FIRST packets dropped with cpl_ready low, each queue pair's next packet discarded "
+                  f"{delay} cycles later{text}")
+        # With three queue pairs the first record is presented and the second waits in the candidate register, both
+        # on their way, while the third stays in the pending map. Each gives one record.
+        case.dma(cpl=0xFF)
+        messages = [s.message(3, mtu=1024) for s in streams]
+        for stream, plans in zip(streams, messages):
+            psn = plans[0].packet.psn
+            assert send_refused(case, plans[0]) == [(stream.qp, psn)]
+            expect_resend(case, stream.qp, psn)
+        for index, plans in enumerate(messages):
+            send_refused(case, plans[1], gap=delay if index == 0 else 0)
+        if again:
+            for plans in messages:
+                send_refused(case, plans[0])
+        case.emit("WP", case.packets)
+        case.emit("C", 300)
+        case.dma()
+        case.quiet()
+
+        case.note("after its record was accepted, a discard pends one more")
+        for stream, plans in zip(streams, messages):
+            psn = plans[0].packet.psn
+            assert send_refused(case, plans[1]) == [(stream.qp, psn)]
+            expect_resend(case, stream.qp, psn)
+        case.quiet()
+        dropped += list(zip(streams, messages))
+    case.check_contexts([stream.qp for stream, _ in dropped])
+
+    case.note("the parking places free, and each queue pair that was refused goes back to its expected PSN")
+    case.send_all([m[1] for m in parked])
+    case.quiet()
+    assert case.model.parked == 0
+    for _, plans in dropped:
+        case.send_all(plans)
+    case.quiet()
+    case.check_contexts([stream.qp for stream, _ in dropped] + [holders[0].qp])
+    case.check_error_map()
+    return case
+
+
+def case_resend_go_back():
+    case = Case("resend_go_back", 40, 40000)
+    case.setup()
+    case.note("every parking place taken")
+    holders, parked = park_everywhere(case)
+    target = case.open(0x70, 0x123450, 0x7000, block=40)
+    case.quiet(16)
+
+    case.note("a FIRST packet dropped, and its resend record accepted")
+    plans = target.message(20, mtu=1024)
+    assert len(plans) == 11
+    psn = plans[0].packet.psn
+    assert send_refused(case, plans[0]) == [(target.qp, psn)]
+    expect_resend(case, target.qp, psn)
+    case.emit("WP", case.packets)
+    case.emit("C", 100)
+
+    case.note("the next packet, sent before the record reached the sender, pends a second record, which cpl_ready "
+              "holds")
+    case.dma(cpl=0xFF)
+    assert send_refused(case, plans[1]) == [(target.qp, psn)]
+    expect_resend(case, target.qp, psn)
+    case.emit("WP", case.packets)
+    case.emit("C", 40)
+
+    case.note("a parking place frees, and the eleven packets that the sender sends again meet the held record")
+    case.send(parked[0][1])
+    case.emit("WP", case.packets)
+    case.emit("C", 100)
+    for plan in plans:
+        send_merged(case, plan)
+    case.emit("WP", case.packets)
+    case.emit("C", 200)
+    # E must not move while the record is held, since the record sends the sender back to its PSN
+    case.reg_read(ref.REG_QP_PSN + 8 * target.qp)
+
+    case.note("the record accepted, the sender goes back to E again")
+    case.dma()
+    case.emit("C", 20)
+    case.send_all(plans)
+    assert case.model.contexts[target.qp].psn == (psn + 11) % ref.PSN_MODULUS
+    case.quiet()
+    case.check_contexts([target.qp, holders[0].qp])
+    case.check_error_map()
+
+    case.note("the queue pair goes on in order")
+    case.send_all(target.message(3, mtu=1024))
+    case.quiet()
+    case.check_contexts([target.qp])
+    return case
+
+
+def case_resend_disorder():
+    case = Case("resend_disorder", 41, 40000)
+    case.setup()
+    case.note("every parking place taken")
+    holders, parked = park_everywhere(case)
+
+    # Packets of two whole intervals park nothing, but each holds a place until its commit, so two places are freed
+    # to keep the next packet from waiting on that commit. With 1,024 bytes E parks a block, and the copy of E that
+    # the sender sends again lies right ahead of the packet that continues it.
+    rounds = [(0x74, 0xFFFFFE, 2 * ref.INTERVAL, 10, parked[:2]), (0x75, 0x345678, 1024, 11, parked[2:3])]
+    for turn, (qp, start, mtu, count, frees) in enumerate(rounds):
+        if turn:
+            case.send_all([holders[n].message(3, mtu=1024)[0] for n in range(2)])
+        target = case.open(qp, start, 0x7400 + 0x100 * turn, block=60)
+        case.quiet(16)
+        assert case.model.parked == ref.PARKING_PLACES
+
+        case.note(f"packets of {mtu} bytes: a FIRST packet dropped and its resend record accepted, then a parking "
+                  f"place frees")
+        plans = target.message(20, mtu=mtu)
+        assert len(plans) == count
+        psn = plans[0].packet.psn
+        assert send_refused(case, plans[0]) == [(target.qp, psn)]
+        expect_resend(case, target.qp, psn)
+        case.send_all([m[1] for m in frees])
+        case.quiet()
+
+        case.note("the sender goes back to E, and E + 1 arrives ahead of E")
+        assert send_refused(case, plans[1]) == [(target.qp, psn)]
+        expect_resend(case, target.qp, psn)
+        # The gap lets the second record leave before E arrives, so the record carries E and E is accepted. E + 1 is
+        # then missing until the sender goes back once more.
+        case.send(plans[0], gap=48)
+        case.send_all(plans[2:4])
+        assert case.model.contexts[target.qp].psn == (psn + 1) % ref.PSN_MODULUS
+        case.quiet()
+        case.check_contexts([target.qp])
+
+        case.note("the sender goes back to E once more")
+        case.send_all(plans)
+        assert case.model.contexts[target.qp].psn == (psn + count) % ref.PSN_MODULUS
+        case.quiet()
+        case.check_contexts([target.qp, holders[0].qp])
+        case.check_error_map()
+
+        case.note("the queue pair goes on in order")
+        case.send_all(target.message(3, mtu=1024))
+        case.quiet()
+        case.check_contexts([target.qp])
+    return case
+
+
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
          case_registers, case_register_wait_error, case_register_own_error,
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
          case_ordering, case_merge_queue, case_parking,
-         case_window, case_stalls]
+         case_window, case_stalls, case_duplicate_close, case_duplicate_parking, case_resend_once,
+         case_resend_go_back, case_resend_disorder]
 
 
 def main():
