@@ -150,8 +150,9 @@ coverage: | build
 model:
 	$(MAKE) -C model
 
-# proofs behind two surviving mutants, and of the write response ready's form against its definition; each is run again
-# on a copy of its module with one term changed, which must fail
+# proofs behind two surviving mutants, of the write response ready's form against its definition, and of the reset
+# synchronizer and the register port for a reset assertion that reaches the port's registers at different edges; each is
+# run again on a copy of its module with one term changed, which must fail
 FORMAL = build/formal
 proofs: | build
 	mkdir -p $(FORMAL)
@@ -168,6 +169,12 @@ proofs: | build
 	! cmp -s rtl/rxdp_response_ready.sv $(FORMAL)/rxdp_response_ready_variant.sv
 	cd tests/formal && sby -f -d ../../$(FORMAL)/response_ready_proof response_ready.sby proof
 	cd tests/formal && sby -f -d ../../$(FORMAL)/response_ready_variant response_ready.sby variant
+	sed 's/: !sync_stage\[STAGES-1\];/: !release_sync_stage[1];/' rtl/rxdp_reset_sync.sv > $(FORMAL)/rxdp_reset_sync_variant.sv
+	! cmp -s rtl/rxdp_reset_sync.sv $(FORMAL)/rxdp_reset_sync_variant.sv
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_proof reset_sync.sby proof
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_variant reset_sync.sby variant
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reg_port_reset_proof reg_port_reset.sby proof
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reg_port_reset_variant reg_port_reset.sby variant
 
 # The second configuration feeds the grid at the chip's M8 crossings alone, for the project's own drop figure.
 ir-chip-feed: $(RESULTS)/6_final.gds

@@ -7,6 +7,7 @@ module hyrax_rxdp_tb;
   localparam longint STALL_LIMIT = 3000;
   localparam int INIT_CYCLES = 256;
   localparam int RELEASE_CYCLES = 4;
+  localparam int RESET_ACT_EDGES = 3;
   localparam int LATENCY_LIMIT = 15;
   localparam real RATE_LIMIT = 0.75;
   localparam longint PURGE_MARGIN = 16;
@@ -874,7 +875,7 @@ module hyrax_rxdp_tb;
   always @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
       mgmt_reset_cycles = mgmt_reset_cycles + 1;
-      if (mgmt_reset_cycles > 1 && (reg_ack || reg_rdata != '0))
+      if (mgmt_reset_cycles > RESET_ACT_EDGES && (reg_ack || reg_rdata != '0))
         fail($sformatf("reg_ack %0d and reg_rdata %h during mgmt reset", reg_ack, reg_rdata));
       reg_req <= 1'b0;
       if (request_state != REQUEST_IDLE) begin
@@ -968,7 +969,7 @@ module hyrax_rxdp_tb;
     probe_armed = 1'b0;
     foreach (error_seen[q])
       error_seen[q] = -1;
-    @(posedge core_clk);
+    repeat (RESET_ACT_EDGES) @(posedge core_clk);
     #(period_ns * 0.1);
     core_held = 1'b1;
     repeat (cycles) @(posedge core_clk);
