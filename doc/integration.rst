@@ -220,7 +220,8 @@ section Resets).
      - after release
      - other ports and state
    * - ``core_rst_n`` alone
-     - From the first ``core_clk`` edge after the pin falls, ``ing_tready``,
+     - From the third ``core_clk`` edge after the pin falls (the fourth when it
+       falls just ahead of an edge), ``ing_tready``,
        ``dma_awvalid``, ``dma_wvalid``, ``dma_bready`` and ``cpl_valid`` are low;
        data outputs are not specified while their valid is low.
      - The core reset stays asserted for four ``core_clk`` edges, then the
@@ -234,8 +235,9 @@ section Resets).
        once it has completed after the initialization; an access whose
        acknowledge had not reached the mgmt side is performed again then.
    * - ``mgmt_rst_n`` alone
-     - From the first ``mgmt_clk`` edge after the pin falls, ``reg_ack`` is low
-       and ``reg_rdata`` cleared.
+     - From the third ``mgmt_clk`` edge after the pin falls (the fourth when it
+       falls just ahead of an edge), ``reg_ack`` is low and ``reg_rdata``
+       cleared. An access presented before that edge can still start.
      - No new access starts until the core side's acknowledge is low, a few
        ``mgmt_clk`` cycles. A requester that holds ``reg_req`` high across the
        reset gets a new access, so a write can take effect twice.

@@ -499,8 +499,9 @@ Resets
 ------
 
 ``core_rst_n`` is applied only together with the transport and DMA engines' port
-resets. From the first ``core_clk`` edge after ``core_rst_n`` falls until the
-context initialization has ended, ``ing_tready``, ``dma_awvalid``, ``dma_wvalid``,
+resets. From the third ``core_clk`` edge after ``core_rst_n`` falls (the fourth
+when it falls just ahead of an edge) until the context initialization has ended,
+``ing_tready``, ``dma_awvalid``, ``dma_wvalid``,
 ``dma_bready`` and ``cpl_valid`` are low. After ``core_rst_n`` rises the core
 reset stays asserted for four ``core_clk`` edges, and the initialization then
 takes 256 cycles, during which ``STATUS[0]`` reads 0. A beat can be accepted in
@@ -510,8 +511,10 @@ initialization waits, and ``reg_ack`` rises only when the access has completed
 after the initialization. An access whose acknowledge had not reached the mgmt
 side when the core reset came is performed again after the initialization.
 
-A ``mgmt_clk`` reset lowers ``reg_ack`` and clears ``reg_rdata`` from the first
-``mgmt_clk`` edge after ``mgmt_rst_n`` falls. An access that ``core_clk`` had
+A ``mgmt_clk`` reset lowers ``reg_ack`` and clears ``reg_rdata`` from the third
+``mgmt_clk`` edge after ``mgmt_rst_n`` falls, or from the fourth when it falls just
+ahead of an edge. An access presented before that edge can still start. An
+access that ``core_clk`` had
 already taken completes there and takes effect, except that a queue-pair write
 still waiting for its queue pair may be cancelled instead. Either way it is not
 acknowledged. An access not yet taken is cancelled. After the reset no new access

@@ -817,18 +817,25 @@ two trees. The chains are balanced with that tail counted.
 To leave shift, ``scan_clk`` is stopped, ``scan_en`` is lowered, and both
 ``core_rst_n`` and ``mgmt_rst_n`` are asserted before ``scan_mode`` falls and held
 until the functional clocks have run for at least four cycles. The clock muxes may
-glitch when ``scan_mode`` changes, which is harmless while all registers are held
-in reset and the synchronizers are cleared asynchronously.
+glitch when ``scan_mode`` changes. Such a glitch may disturb registers, because
+the synchronizer outputs can stay low until the second functional clock edge after
+``scan_mode`` falls, but the asserted pins then reset every register before they
+are released.
 
 Resets
 ~~~~~~
 
-Each reset pin is asserted asynchronously and released through a synchronizer in
-its own domain (``rxdp_reset_sync``), two stages to resolve the release and two
-more that stretch it. All other registers reset synchronously from the
-synchronizer output. The core reset therefore stays asserted for at least four
-``core_clk`` edges after the pin is released, whatever the pin's pulse width, and
-with the reset ORed into the gate enables the gated registers see those edges.
+Each reset pin is asynchronous and goes through a synchronizer in its own domain
+(``rxdp_reset_sync``). The pin clears the first two stages asynchronously, so that
+a pulse of any width is caught, and these stages resolve the release. Two more
+stages without reset resolve the assertion, so the output changes only just after
+a clock edge, and all other registers, which reset synchronously from it, see the
+reset at the same edge. The reset reaches them at the third clock edge after the
+pin falls, or at the fourth when the pin falls just ahead of an edge, and lasts up
+to the fourth edge after the pin is released. A pin held low for three cycles or
+more therefore keeps the reset asserted for the four edges after its release, and
+a shorter pulse for at least one edge. With the reset ORed into the gate enables
+the gated registers see those edges.
 ``scan_mode`` bypasses the synchronizers, and the tester drives reset directly in
 capture.
 
