@@ -251,7 +251,7 @@ Second review
        reset. Its registers keep unknown or stale values.
      - serious
      - The synchronized reset is ORed into each regional gate enable, and it lasts
-       up to the fourth edge after the pin is released.
+       at least 4 cycles.
      - ``+test=core_reset`` (a reset in mid-traffic), and the four-state simulation
        (``make four-state``) on the routed layout of run ``run9``, in which all
        eight control outputs are known from 40 ns into reset. It checks the outputs,

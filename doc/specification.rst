@@ -831,11 +831,11 @@ a pulse of any width is caught, and these stages resolve the release. Two more
 stages without reset resolve the assertion, so the output changes only just after
 a clock edge, and all other registers, which reset synchronously from it, see the
 reset at the same edge. The reset reaches them at the third clock edge after the
-pin falls, or at the fourth when the pin falls just ahead of an edge, and lasts up
-to the fourth edge after the pin is released. A pin held low for three cycles or
-more therefore keeps the reset asserted for the four edges after its release, and
-a shorter pulse for at least one edge. With the reset ORed into the gate enables
-the gated registers see those edges.
+pin falls, or at the fourth when the pin falls just ahead of an edge. It stays
+asserted up to the fourth edge after the pin is released and in any case for four
+edges, so the core reset lasts at least four ``core_clk`` edges whatever the pin's
+pulse width, and with the reset ORed into the gate enables the gated registers
+see those edges.
 ``scan_mode`` bypasses the synchronizers, and the tester drives reset directly in
 capture.
 

@@ -9,6 +9,7 @@ module rxdp_reset_sync #(
 
   logic [1:0]        release_sync_stage;
   logic [STAGES-1:0] sync_stage;
+  logic [2:0]        asserted_sync_stage;
 
   // release
   always_ff @(posedge clk or negedge reset_n) begin
@@ -21,12 +22,14 @@ module rxdp_reset_sync #(
 
   // The assertion is resynchronized as well, so that reset only changes just
   // after a clk edge and every register behind it sees it at the same edge.
-  // These stages have no reset and rely on clk running during reset. Together
-  // with the release stages they hold reset for four edges after release, so
-  // registers behind a regional clock gate, which reset opens, still see edges
-  // while in reset.
+  // These stages have no reset and rely on clk running during reset. The last
+  // one holds reset until it has been seen at four edges. A pulse shorter than
+  // a few cycles would otherwise give as little as one, while registers behind
+  // a regional clock gate, which reset opens, need the edges after it.
   always_ff @(posedge clk) begin
+    asserted_sync_stage <= {asserted_sync_stage[1:0], !sync_stage[STAGES-1]};
     sync_stage <= {sync_stage[STAGES-2:0], release_sync_stage[1]};
+    sync_stage[STAGES-1] <= sync_stage[STAGES-2] && (sync_stage[STAGES-1] || &asserted_sync_stage);
   end
 
   // scan_mode hands reset to the tester

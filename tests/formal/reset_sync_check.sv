@@ -28,9 +28,9 @@ module reset_sync_check (
   logic       started = 1'b0;
   logic       reset_before;
   logic       low_so_far = 1'b0;
-  logic [4:0] low_cycles = '0;
-  logic [1:0] reset_seen = '0;
-  logic [2:0] edges = '0;
+  logic [7:0] low_cycles = '0;
+  logic [4:0] reset_seen = '0;
+  logic [3:0] edges = '0;
 
   always @($global_clock) begin
     started <= 1'b1;
@@ -39,18 +39,26 @@ module reset_sync_check (
   end
 
   always @(posedge clk) begin
-    low_cycles <= {low_cycles[3:0], low_so_far || !reset_n};
-    reset_seen <= {reset_seen[0], reset};
-    if (edges != 3'd7)
-      edges <= edges + 3'd1;
+    low_cycles <= {low_cycles[6:0], low_so_far || !reset_n};
+    reset_seen <= {reset_seen[3:0], reset};
+    if (edges != 4'd15)
+      edges <= edges + 4'd1;
   end
 
+  // Judged after the no-reset stages have lost their initial values. A pin
+  // low in a cycle gives reset at the second and third edges after it, reset
+  // lasts at least four edges, and it is gone by the fifth edge after a long
+  // reset and the sixth after any.
   always @(*) begin
     if (started && !clock_edge)
       assert (reset == reset_before);
-    if (edges >= 3'd4 && low_cycles[3])
-      assert (reset_seen == 2'b11);
-    if (edges >= 3'd5 && low_cycles[4:1] == '0)
+    if (edges >= 4'd12 && low_cycles[3])
+      assert (reset_seen[1:0] == 2'b11);
+    if (edges >= 4'd12 && !reset_seen[0] && reset_seen[1])
+      assert (reset_seen[4:1] == 4'b1111);
+    if (edges >= 4'd12 && low_cycles[7:5] == 3'b111 && low_cycles[4:1] == '0)
+      assert (!reset_seen[0]);
+    if (edges >= 4'd12 && low_cycles[5:1] == '0)
       assert (!reset_seen[0]);
   end
 
