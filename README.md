@@ -126,7 +126,8 @@ still miss setup, and the drivers of nets over their slew limit, to a faster thr
 footprint, which changes no wire; `flow/scripts/eco_swap.py` writes the swaps with OpenDB alone and fails if
 any signal net is left without a wire. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
 `check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
-SymbiYosys proofs behind two surviving mutants and of the write response ready's form, in `tests/formal`). Builds go to
+SymbiYosys proofs behind two surviving mutants, of the write response ready's form, of the reset synchronizer's timing
+and of the register port under a reset that reaches its registers at different edges, in `tests/formal`). Builds go to
 `build/`, which is created as a plain folder when absent. `NUM_CORES` (default 4) pins the thread count.
 
 ## Layout of the repository
