@@ -1,0 +1,65 @@
+module reset_sync_check (
+  input logic reset_n
+);
+
+  // The pin may change in any step of the global clock. clk toggles every
+  // second step, and a register takes the value its input had in the step
+  // before clk rose.
+  logic [1:0] phase = '0;
+  logic       clk;
+  logic       clock_edge;
+  logic       reset;
+
+  always @($global_clock) begin
+    phase <= phase + 2'd1;
+  end
+
+  assign clk = phase[1];
+  assign clock_edge = phase == 2'd2;
+
+  rxdp_reset_sync u_reset_sync (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_mode (1'b0),
+    .reset     (reset)
+  );
+
+  // pin and reset per clock cycle
+  logic       started = 1'b0;
+  logic       reset_before;
+  logic       low_so_far = 1'b0;
+  logic [7:0] low_cycles = '0;
+  logic [4:0] reset_seen = '0;
+  logic [3:0] edges = '0;
+
+  always @($global_clock) begin
+    started <= 1'b1;
+    reset_before <= reset;
+    low_so_far <= clock_edge ? !reset_n : (low_so_far || !reset_n);
+  end
+
+  always @(posedge clk) begin
+    low_cycles <= {low_cycles[6:0], low_so_far || !reset_n};
+    reset_seen <= {reset_seen[3:0], reset};
+    if (edges != 4'd15)
+      edges <= edges + 4'd1;
+  end
+
+  // Judged after the no-reset stages have lost their initial values. A pin
+  // low in a cycle gives reset at the second and third edges after it, reset
+  // lasts at least four edges, and it is gone by the fifth edge after a long
+  // reset and the sixth after any.
+  always @(*) begin
+    if (started && !clock_edge)
+      assert (reset == reset_before);
+    if (edges >= 4'd12 && low_cycles[3])
+      assert (reset_seen[1:0] == 2'b11);
+    if (edges >= 4'd12 && !reset_seen[0] && reset_seen[1])
+      assert (reset_seen[4:1] == 4'b1111);
+    if (edges >= 4'd12 && low_cycles[7:5] == 3'b111 && low_cycles[4:1] == '0)
+      assert (!reset_seen[0]);
+    if (edges >= 4'd12 && low_cycles[5:1] == '0)
+      assert (!reset_seen[0]);
+  end
+
+endmodule
