@@ -53,7 +53,7 @@ reason = "read data, held in core_clk until the acknowledge falls and loaded int
 scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the synchronizer of its own domain"
+reason = "each reset pin clears its synchronizer's first stages at once, and both its assertion and its release reach the registers through the synchronizer of its own domain"
 
 [[crossing]]
 scheme = "other"
