@@ -1,5 +1,5 @@
 module rxdp_egress_axi #(
-  parameter int OUTSTANDING_DEPTH = 8
+  parameter int OUTSTANDING_DEPTH = 16
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -55,8 +55,8 @@ module rxdp_egress_axi #(
   input  logic [1:0]            record_space
 );
 
-  localparam int POINTER_WIDTH = 3;
-  localparam int COUNT_WIDTH = 4;
+  localparam int POINTER_WIDTH = $clog2(OUTSTANDING_DEPTH);
+  localparam int COUNT_WIDTH = POINTER_WIDTH + 1;
 
   logic [3:0]                   captured;
   logic [2:0]                   beat_count;

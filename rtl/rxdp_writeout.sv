@@ -78,7 +78,7 @@ module rxdp_writeout (
   // merges leave 5 beats queued.
   localparam int QUEUE_DEPTH = 5;
   localparam int ROOM_LIMIT = 1;
-  localparam int OUTSTANDING_DEPTH = 8;
+  localparam int OUTSTANDING_DEPTH = 16;
 
   logic [7:0]                              input_addr;
   logic [7:0]                              input_lanes;

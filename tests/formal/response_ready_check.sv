@@ -6,7 +6,7 @@ module response_ready_check (
   input logic       bvalid,
   input logic       bready,
   input logic [1:0] bresp,
-  input logic [3:0] count,
+  input logic [4:0] count,
   input logic       issue_valid,
   input logic       head_qp_error,
   input logic       error_waiting,
@@ -15,11 +15,11 @@ module response_ready_check (
 
   logic       ready_next;
   logic       accept;
-  logic [3:0] count_next;
+  logic [4:0] count_next;
   logic       error_next;
   logic       record_valid;
 
-  rxdp_response_ready #(.COUNT_WIDTH(4)) u_ready (
+  rxdp_response_ready #(.COUNT_WIDTH(5)) u_ready (
     .init_done     (init_done),
     .bvalid        (bvalid),
     .bready        (bready),
@@ -33,7 +33,7 @@ module response_ready_check (
   );
 
   assign accept = bvalid && bready;
-  assign count_next = count + 4'(issue_valid) - 4'(accept);
+  assign count_next = count + 5'(issue_valid) - 5'(accept);
   assign error_next = (accept && bresp != 2'd0) || error_waiting;
   assign record_valid = accept && bresp == 2'd0 && !head_qp_error;
 
