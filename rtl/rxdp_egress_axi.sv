@@ -104,6 +104,11 @@ module rxdp_egress_axi #(
   logic                         response_error;
   logic                         error_next;
 
+  // queue pairs in error as write-out sees them
+  logic                         error_taken;
+  logic [7:0]                   error_taken_qp;
+  logic [255:0]                 error_view;
+
   assign dma_awlen = 8'd7;
   assign dma_awsize = 3'd6;
   assign dma_awburst = 2'd1;
@@ -191,9 +196,9 @@ module rxdp_egress_axi #(
     for (int i = 0; i < 2; i++) begin
       if (send && w_fill == 1'(i)) begin
         w_qp[i] <= head_qp;
-        w_strobe[i] <= !qp_error_map[head_qp];
+        w_strobe[i] <= !error_view[head_qp];
       end else if (w_show != 1'(i)) begin
-        w_strobe[i] <= w_strobe[i] && !qp_error_map[w_qp[i]];
+        w_strobe[i] <= w_strobe[i] && !error_view[w_qp[i]];
       end
     end
   end
@@ -265,7 +270,7 @@ module rxdp_egress_axi #(
 
   // write response, owned by the FIFO head
   assign record_load = response_accept;
-  assign record_valid = response_accept && !response_error && !qp_error_map[response_qp];
+  assign record_valid = response_accept && !response_error && !error_view[response_qp];
   assign record_qp = response_qp;
   assign record_block = fifo_block[fifo_head];
   assign record_tag = fifo_tag[fifo_head];
@@ -280,7 +285,7 @@ module rxdp_egress_axi #(
     .bresp         (dma_bresp),
     .count         (fifo_count),
     .issue_valid   (issue_valid),
-    .head_qp_error (qp_error_map[response_qp]),
+    .head_qp_error (error_view[response_qp]),
     .error_waiting (dma_err_valid && !dma_err_ready),
     .record_space  (record_space),
     .ready_next    (bready_next)
@@ -299,6 +304,37 @@ module rxdp_egress_axi #(
   always_ff @(posedge clk) begin
     if (response_accept && response_error) begin
       dma_err_qp <= response_qp;
+    end
+  end
+
+  // A DMA error reaches the error map only with its context write, which can wait many cycles for a gap in the
+  // packet pipeline's writes. Until then its queue pair is held in error here, by the raised error and then by a
+  // copy taken when the engine accepts it. The engine takes no further error before the map holds this one.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_taken <= 1'b0;
+    end else if (dma_err_valid && dma_err_ready) begin
+      error_taken <= 1'b1;
+    end else if (qp_error_map[error_taken_qp]) begin
+      error_taken <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dma_err_valid && dma_err_ready) begin
+      error_taken_qp <= dma_err_qp;
+    end
+  end
+
+  // the added bits come from registers and meet the map ahead of the lookup muxes, so the late queue pair selects
+  // gain no logic
+  always_comb begin
+    error_view = qp_error_map;
+    if (dma_err_valid) begin
+      error_view[dma_err_qp] = 1'b1;
+    end
+    if (error_taken) begin
+      error_view[error_taken_qp] = 1'b1;
     end
   end
 
@@ -338,6 +374,8 @@ module rxdp_egress_axi #(
         else $error("write response with no outstanding write");
       assert (bready_next == (init_done && fifo_count_next != '0 && !error_next && (record_space > 2'(record_valid))))
         else $error("write response ready differs from its definition");
+      assert (!(error_taken && !qp_error_map[error_taken_qp] && dma_err_valid && dma_err_ready))
+        else $error("DMA error taken while the previous one is not yet in the error map");
       assert (!(issue_load && (dma_awvalid || fifo_count == COUNT_WIDTH'(OUTSTANDING_DEPTH))))
         else $error("block issued while the AW register or the FIFO is full");
       assert (!(|(capture & captured & ~beat_taken)))
