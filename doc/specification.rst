@@ -766,6 +766,18 @@ the next cycle. Beats already granted then wait in their banks' capture
 registers and in the second W register, and consecutive beats rotate over the
 four banks.
 
+The egress judges strobes and block records against the error map with the
+queue pair of a DMA error added from the cycle after its response is accepted.
+The map bit itself is set only by the error's context write, which waits for the
+register and DMA error engine and then for a gap in the packet pipeline's writes.
+Until the map shows the bit, the queue pair is added from the raised error
+(``dma_err_valid`` and its queue pair) and then from a copy taken when the engine
+accepts the error. The engine takes the next DMA error only once the map holds
+the previous one, so one copy is enough. Both additions are decoded from
+registers and ORed into the map ahead of the lookup muxes, so the late selects
+(the queue pair at the head of the outstanding writes, and those of the W
+registers) pass no added logic.
+
 The W registers are port registers on the ungated branch. The earlier single W
 register was loaded under an enable that ``dma_wready`` drove, which synthesis
 turned into a clock gate whose clock pin sat at the top of its own 514-flop tree,
@@ -1234,6 +1246,13 @@ d0edd6e  the access engine takes DMA errors while a register write waits   bench
 a899c28  a register write settles again after each DMA error it takes      bench cases ``register_error_run``
                                                                            (a write made while its queue
                                                                            pair's block was issued)
+25aa266  16 outstanding bursts in the record of issued writes              an AW waited for a response with
+         (interface specification, section DMA write channel)              8 bursts outstanding, where the
+                                                                           interface allows 16
+e7c583f  the egress holds a queue pair in error from the cycle after       OKAY responses after a DMA error
+         its DMA error response (section The DMA write-ready path)         response of the queue pair earned
+                                                                           block records, and its beats kept
+                                                                           their strobes
 =======  ================================================================  ==================================
 
 
