@@ -97,6 +97,8 @@ module rxdp_egress_axi #(
   logic [POINTER_WIDTH-1:0]             fifo_tail;
   logic [COUNT_WIDTH-1:0]               fifo_count;
   logic [COUNT_WIDTH-1:0]               fifo_count_next;
+  logic [COUNT_WIDTH-1:0]               count_kept;
+  logic [COUNT_WIDTH-1:0]               count_drained;
   logic                                 bready_next;
 
   logic                         response_accept;
@@ -241,7 +243,13 @@ module rxdp_egress_axi #(
   assign response_accept = dma_bvalid && dma_bready;
   assign response_qp = fifo_qp[fifo_head];
   assign response_error = dma_bresp != 2'd0;
-  assign fifo_count_next = fifo_count + COUNT_WIDTH'(issue_valid) - COUNT_WIDTH'(response_accept);
+
+  // Both sums come from registers, and the late acceptance only picks one. The pick is written as AND-OR, because
+  // synthesis folds a mux of two sums back into one adder behind the select.
+  assign count_kept = fifo_count + COUNT_WIDTH'(issue_valid);
+  assign count_drained = fifo_count - COUNT_WIDTH'(!issue_valid);
+  assign fifo_count_next = ({COUNT_WIDTH{response_accept}} & count_drained)
+                           | ({COUNT_WIDTH{!response_accept}} & count_kept);
 
   always_ff @(posedge clk) begin
     if (reset) begin
