@@ -797,7 +797,10 @@ repair. The next value is now formed from registers for each value of the
 acceptance (``dma_bvalid`` and ``dma_bready``), which then picks one of the two
 (``rxdp_response_ready``), and ``dma_bresp`` takes one gate more. The form is
 proved equal to the definition for every input value (``make proofs``), and the
-egress asserts the two equal in every simulated cycle.
+egress asserts the two equal in every simulated cycle. The count register takes
+its next value in the same way, from the two sums with and without an accepted
+response, which the acceptance picks by AND-OR. Synthesis folds a plain mux of
+the two sums back into one adder behind the acceptance.
 
 Scan
 ~~~~
@@ -1253,6 +1256,9 @@ e7c583f  the egress holds a queue pair in error from the cycle after       OKAY 
          its DMA error response (section The DMA write-ready path)         response of the queue pair earned
                                                                            block records, and its beats kept
                                                                            their strobes
+ef261f8  the outstanding-write count picked by the acceptance from two     synthesis slack into the count
+         sums (section The DMA write-ready path)                           register fell from 88.8 to 71.5 ps
+                                                                           with the 16-deep FIFO
 =======  ================================================================  ==================================
 
 
