@@ -248,9 +248,10 @@ in the cycle before. A shown beat that waits for ``dma_wready`` keeps its strobe
 
 ``dma_awvalid`` and ``dma_wvalid`` stay high, with their payload stable, until
 accepted. Bursts are issued in one order on both channels. The block does not wait
-for an AW to be accepted before presenting that burst's W beats, nor for W
-acceptance before presenting an AW. At most 16 bursts are outstanding (AW issued,
-response not yet accepted), and the AW of a further burst waits for a response.
+for an AW to be accepted before presenting that burst's W beats, and an AW runs
+at most four bursts ahead of the W channel. At most 16 bursts are outstanding (AW
+issued, response not yet accepted), and the AW of a further burst waits for a
+response.
 
 Write responses
 ~~~~~~~~~~~~~~~

@@ -379,6 +379,14 @@ same bank. The protocol models found a counterexample to that wait for a merge i
 progress, which gave the wait for a merge in progress (design review, section
 Found by the protocol models, row M4).
 
+An error found at a packet's last item is in ``ERROR_MAP`` from c+8. Write
+responses of its queue pair accepted from c+8 earn no record, and its beats first
+shown from c+9 carry zero strobes. A DMA error response accepted in cycle t takes
+effect at the DMA port at once: responses of its queue pair accepted after t earn
+no record, and its beats first shown from t+2 carry zero strobes. ``ERROR_MAP``
+shows that error from the cycle after its context write, t+5 at the earliest,
+since the write waits for a gap in the packet pipeline's context writes.
+
 The bench's latency run (``test=latency``) measures 13 cycles for the packets that
 need no flush and 14 for a full-size packet whose last beat leaves a residue, so
 ``FIGURE latency_cycles`` is 14 against the limit of 15 (run record Placement
