@@ -78,16 +78,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=errors",
-      "+test=purge",
-      "+test=core_reset",
-      "+test=mgmt_reset",
+      "+test=errors,purge",
+      "+test=core_reset,mgmt_reset",
       "+test=registers,register_wait_error,register_own_error,register_error_run_0,register_error_run_4,register_error_run_8,register_error_run_12",
       "+test=ordering,merge_queue",
-      "+test=parking",
-      "+test=window",
+      "+test=parking,window",
       "+test=stalls",
-      "+test=models"
+      "+test=models",
+      "+test=error_response",
+      "+test=outstanding",
+      "+test=rate_96,rate_128,rate_256"
     ]
   },
   "spec": "doc/specification.rst",

@@ -301,6 +301,8 @@ module hyrax_rxdp_tb;
   longint out_count = 0;
   longint window_cycles = 0;
   longint window_ready = 0;
+  int window_resends = 0;
+  int window_repeats = 0;
 
   always @(posedge core_clk)
     if (measuring) begin
@@ -404,7 +406,9 @@ module hyrax_rxdp_tb;
         packet_beat = packet_beat + 1;
       end
       if (!(ing_tvalid && !ing_tready)) begin
-        if (!packet_active && ingress_queue.size() > 0) begin
+        if (!packet_active && (ingress_queue.size() > 0 || sender_queue_pairs.size() > 0)) begin
+          if (ingress_queue.size() == 0)
+            ingress_queue.push_back(sender_pick());
           current_packet = ingress_queue.pop_front();
           packet_active = 1'b1;
           packet_beat = 0;
@@ -427,7 +431,65 @@ module hyrax_rxdp_tb;
   end
 
   function automatic logic ingress_idle();
-    return ingress_queue.size() == 0 && !packet_active && !ingress_valid;
+    return ingress_queue.size() == 0 && sender_queue_pairs.size() == 0 && !packet_active && !ingress_valid;
+  endfunction
+
+  // go-back-N sender: each queue pair's packets in PSN order, queue pairs picked at random packet by packet, and a
+  // queue pair sent again from the PSN of each resend record
+
+  logic sender_loading = 1'b0;
+  logic sender_used = 1'b0;
+  logic [31:0] sender_random = 32'h1;
+  packet_t sender_packets [256][$];
+  int sender_next [256];
+  int sender_queue_pairs [$];
+  int sender_resends = 0;
+  int sender_repeats = 0;
+
+  function automatic void sender_clear();
+    foreach (sender_packets[q]) begin
+      sender_packets[q].delete();
+      sender_next[q] = 0;
+    end
+    sender_queue_pairs.delete();
+  endfunction
+
+  function automatic packet_t sender_pick();
+    int index;
+    int qp;
+    packet_t packet;
+    sender_random = sender_random ^ (sender_random << 13);
+    sender_random = sender_random ^ (sender_random >> 17);
+    sender_random = sender_random ^ (sender_random << 5);
+    index = int'(sender_random % 32'(sender_queue_pairs.size()));
+    qp = sender_queue_pairs[index];
+    packet = sender_packets[qp][sender_next[qp]];
+    sender_next[qp] = sender_next[qp] + 1;
+    if (sender_next[qp] == sender_packets[qp].size())
+      sender_queue_pairs.delete(index);
+    return packet;
+  endfunction
+
+  function automatic logic sender_resend(input int qp, input logic [23:0] psn);
+    int index;
+    if (sender_packets[qp].size() == 0)
+      return 1'b0;
+    index = -1;
+    foreach (sender_packets[qp][i])
+      if (sender_packets[qp][i].tuser[31:8] == psn)
+        index = i;
+    if (index < 0) begin
+      fail($sformatf("resend record of qp %02h names psn %h, which the sender never sent", qp, psn));
+      return 1'b1;
+    end
+    sender_resends = sender_resends + 1;
+    if (index < sender_next[qp]) begin
+      if (sender_next[qp] == sender_packets[qp].size())
+        sender_queue_pairs.push_back(qp);
+      sender_repeats = sender_repeats + sender_next[qp] - index;
+      sender_next[qp] = index;
+    end
+    return 1'b1;
   endfunction
 
   // a first beat held at the head of the ingress queue lets at most the queue's two beats in at the port
@@ -602,6 +664,9 @@ module hyrax_rxdp_tb;
         if (purged_long_ago(qp_of_address(burst_address)))
           fail($sformatf("beat %0d of the burst to %h has strobes %0d cycles after the error record of its queue pair",
                          w_beat, burst_address, cycle - error_seen[qp_of_address(burst_address)]));
+        if (after_error_response(qp_of_address(burst_address), 2))
+          fail($sformatf("beat %0d of the burst to %h shown with strobes %0d cycles after the error response of its queue pair",
+                         w_beat, burst_address, cycle - error_response_at[qp_of_address(burst_address)]));
       end
       aw_shown = dma_awvalid;
       aw_taken = dma_awvalid && dma_awready;
@@ -657,8 +722,15 @@ module hyrax_rxdp_tb;
 
       // response channel, in order
       if (dma_bvalid && dma_bready) begin
-        void'(b_queue.pop_front());
+        response_t entry;
+        int qp;
+        entry = b_queue.pop_front();
         outstanding = outstanding - 1;
+        qp = qp_of_address(entry.address);
+        if (qp >= 0 && dma_bresp != 2'b00 && error_response_at[qp] < 0)
+          error_response_at[qp] = cycle;
+        else if (qp >= 0 && dma_bresp == 2'b00 && after_error_response(qp, 0))
+          forbid_record(entry.address);
       end
       if (release_held)
         foreach (b_queue[i])
@@ -752,6 +824,29 @@ module hyrax_rxdp_tb;
     return -1;
   endfunction
 
+  // A DMA error response puts its queue pair in error at once: responses accepted after it earn no block record,
+  // and beats first shown from the second cycle after it carry zero strobes (the queue pair is in error in the
+  // cycle before). A QP_PSN write to the queue pair that is still under way may clear the error at any time.
+  logic error_response_rule = 1'b0;
+  longint error_response_at [256];
+
+  initial
+    foreach (error_response_at[q])
+      error_response_at[q] = -1;
+
+  function automatic logic after_error_response(input int qp, input int delay);
+    return error_response_rule && qp >= 0 && error_response_at[qp] >= 0 && cycle >= error_response_at[qp] + delay &&
+           !(request_busy() && request_write && request_address == 16'h1000 + 16'(8 * qp));
+  endfunction
+
+  function automatic void forbid_record(input logic [63:0] address);
+    foreach (writes[i])
+      if (writes[i].address == address && writes[i].written && !writes[i].recorded) begin
+        writes[i].kind = WRITE_NO_RECORD;
+        return;
+      end
+  endfunction
+
   function automatic logic purged_long_ago(input int qp);
     return qp >= 0 && error_seen[qp] >= 0 && cycle - error_seen[qp] > PURGE_MARGIN;
   endfunction
@@ -782,6 +877,8 @@ module hyrax_rxdp_tb;
       fail($sformatf("record %h has kind 3", data));
       return;
     end
+    if (kind == 2'd2 && sender_resend(int'(qp), data[47:24]))
+      return;
     foreach (records[i]) begin
       if (records[i].matched || records[i].kind != kind || records[i].qp != qp)
         continue;
@@ -901,8 +998,10 @@ module hyrax_rxdp_tb;
             if (core_held)
               fail($sformatf("register access to %h acknowledged during core reset or initialization", request_address));
             request_result = reg_rdata;
-            if (request_write && request_address >= 16'h1000 && request_address < 16'h1800 && request_address[2:0] == 3'd0)
+            if (request_write && request_address >= 16'h1000 && request_address < 16'h1800 && request_address[2:0] == 3'd0) begin
               error_seen[(request_address - 16'h1000) >> 3] = -1;
+              error_response_at[(request_address - 16'h1000) >> 3] = -1;
+            end
             reg_req <= 1'b0;
             request_state <= REQUEST_WAIT_RELEASE;
           end
@@ -968,6 +1067,9 @@ module hyrax_rxdp_tb;
     probe_armed = 1'b0;
     foreach (error_seen[q])
       error_seen[q] = -1;
+    foreach (error_response_at[q])
+      error_response_at[q] = -1;
+    sender_clear();
     @(posedge core_clk);
     #(period_ns * 0.1);
     core_held = 1'b1;
@@ -1032,6 +1134,9 @@ module hyrax_rxdp_tb;
     start = cycle;
     while (!(ingress_idle() && dma_idle() && demotions.size() == 0 && satisfied(1'b0) && !cpl_valid)) begin
       @(posedge core_clk);
+      // the wait is timed from the go-back-N sender's last packet
+      if (sender_queue_pairs.size() > 0)
+        start = cycle;
       if (cycle - start > QUIET_LIMIT || (cycle - start > STALL_LIMIT && cycle - last_activity > STALL_LIMIT)) begin
         string ingress_state;
         string dma_state;
@@ -1051,6 +1156,7 @@ module hyrax_rxdp_tb;
     end
     writes.delete();
     records.delete();
+    sender_clear();
   endtask
 
   // command interpreter
@@ -1140,7 +1246,13 @@ module hyrax_rxdp_tb;
           packet.probe = probe_next;
           packet.probe_address = probe_next_address;
           probe_next = 1'b0;
-          ingress_queue.push_back(packet);
+          if (sender_loading) begin
+            if (sender_packets[packet.tuser[7:0]].size() == 0)
+              sender_queue_pairs.push_back(int'(packet.tuser[7:0]));
+            sender_packets[packet.tuser[7:0]].push_back(packet);
+          end else begin
+            ingress_queue.push_back(packet);
+          end
         end else if (command == "L") begin
           probe_next = 1'b1;
           probe_next_address = field[0];
@@ -1250,6 +1362,20 @@ module hyrax_rxdp_tb;
           error_addresses.push_back(field[0]);
         end else if (command == "BH") begin
           hold_addresses.push_back(field[0]);
+        end else if (command == "BO") begin
+          if (outstanding != int'(field[0]))
+            fail($sformatf("%0d bursts outstanding while their responses are held, %0d expected", outstanding,
+                           field[0]));
+        end else if (command == "BS") begin
+          error_response_rule = field[0] != 0;
+        end else if (command == "G") begin
+          sender_loading = field[0] != 0;
+          if (sender_loading) begin
+            sender_used = 1'b1;
+            sender_random = (field[1][31:0] == 0) ? 32'h1 : field[1][31:0];
+            sender_resends = 0;
+            sender_repeats = 0;
+          end
         end else if (command == "BR") begin
           release_held = 1'b1;
           @(posedge core_clk);
@@ -1272,6 +1398,8 @@ module hyrax_rxdp_tb;
             out_count = 0;
             window_cycles = 0;
             window_ready = 0;
+            window_resends = sender_resends;
+            window_repeats = sender_repeats;
             measuring = 1'b1;
           end else if (field[0] == 2 || field[0] == 3) begin
             real in_rate;
@@ -1282,6 +1410,9 @@ module hyrax_rxdp_tb;
             $display("throughput of phase %0d: %0d ingress beats in %0d cycles (%0.4f a cycle), %0d write beats in %0d cycles (%0.4f a cycle), dma_wready high in %0d of %0d cycles",
                      field[1], in_count, in_last - in_first + 1, in_rate, out_count, out_last - out_first + 1, out_rate,
                      window_ready, window_cycles);
+            if (sender_used)
+              $display("go-back-N sender in phase %0d: %0d resend records, %0d packets sent again", field[1],
+                       sender_resends - window_resends, sender_repeats - window_repeats);
             if (in_count == 0 || out_count == 0)
               fail($sformatf("throughput window of phase %0d saw no ingress or no write beats", field[1]));
             if (field[0] == 3 && (in_rate < RATE_LIMIT || out_rate < RATE_LIMIT))

@@ -34,6 +34,11 @@ case's watchdog counts from its own start.
     WD count position cycles          cut dma_wready for cycles on a shown beat at a burst position (8 sweeps
                                       0 to 7), once a burst, count times before the next Q
     BE addr / BH addr / BR            error response, hold and release of a burst's response
+    BO count                          fail unless exactly count bursts are outstanding
+    BS on                             from an error response on, responses of its queue pair earn no record and
+                                      its beats shown from the second cycle after carry zero strobes (on 1)
+    G on seed                         later P lines go to the go-back-N sender (on 1), which picks a queue pair
+                                      at random for each packet and goes back to the PSN of each resend record
     RC cycles / RM cycles             core reset with the engine models, mgmt reset
     RN cycles                         mgmt reset from the next mgmt_clk edge, while later lines go on
     L addr                            latency probe on the next packet (0: any block)
@@ -152,6 +157,7 @@ class Case:
         self.sent_packets = 0
         self.sent_beats = 0
         self.uncertain = False
+        self.late = set()
         self.tight = []
         self.emit("T", watchdog)
 
@@ -252,7 +258,8 @@ class Case:
             key = self.keys[event.data]
             assert ref.pattern_block(key) == event.data
             assert event.address == self.model.destination(event.qp, event.number)
-            kind = NO_RECORD if event.dma_error else (MAY if self.uncertain else MUST)
+            late = event.dma_error or event.address in self.late
+            kind = NO_RECORD if late else (MAY if self.uncertain else MUST)
             self.emit("W", event.address, key, event.qp, event.number, kind)
         elif isinstance(event, ref.ErrorRecord):
             psns = event.psns
@@ -274,6 +281,13 @@ class Case:
     def dma_error(self, address):
         self.model.arm_dma_error(address)
         self.emit("BE", address)
+
+    def held_error(self, qp):
+        """The error response of a held burst, accepted after later packets of its queue pair have committed."""
+        events = []
+        self.model._fail(qp, ref.CAUSE_DMA, (self.model.contexts[qp].psn,), events)
+        for event in events:
+            self._expect(event)
 
     def check_contexts(self, qps, ring_mask=0xFFFFFFFF):
         for qp in qps:
@@ -1536,11 +1550,101 @@ def admission_phases(case):
     case.check_contexts([0xE4, 0xE5, 0xE6, 0xE7, 0xE8, 0xE9])
 
 
+def case_error_response():
+    case = Case("error_response", 25, 30000)
+    case.setup()
+    case.emit("BS", 1)
+    a = case.open(0x26, 0x000100, 0x0700, block=109)
+    b = case.open(0x27, 0x000200, 0x0800, block=40)
+    case.quiet(32)
+
+    case.note("bursts of a 109, a 110, b 40, b 41, a 111 and a 112 with their responses held, then released back to "
+              "back with an error for a 109: only b earns records")
+    first = case.model.destination(a.qp, 109)
+    case.late |= {case.model.destination(a.qp, number) for number in range(109, 113)}
+    case.emit("BE", first)
+    case.emit("BH", first)
+    case.send_all(a.message(2) + b.message(2) + a.message(2))
+    case.emit("WP", case.packets)
+    case.emit("C", 200)
+    case.emit("BO", 6)
+    case.held_error(a.qp)
+    case.emit("BR")
+    case.quiet()
+    case.check_contexts([a.qp, b.qp])
+    case.check_error_map()
+
+    case.note("an error response among full-size packets of other queue pairs, which keep the context write path "
+              "busy: the later bursts of its queue pair carry zero strobes and earn no record")
+    case.reg_write(ref.REG_QP_PSN + 8 * a.qp, a.psn | ref.ACTIVE << 24)
+    others = [case.open(0x30 + n, 0x1000 * n, 0x0A00 + 0x10 * n, block=(19 * n) % 128, version=4 + 2 * (n % 2))
+              for n in range(4)]
+    case.quiet(32)
+    for failing in (0, 1, 3, 5):
+        traffic = interleave([s.message(8) for s in others])
+        plans = a.message(7)
+        assert len(plans) == 1
+        case.dma_error(case.model.destination(a.qp, (a.interval - 7 + failing) % ref.RING_BLOCKS))
+        case.send_all(traffic[:2] + plans + traffic[2:])
+        case.quiet()
+        case.reg_write(ref.REG_QP_PSN + 8 * a.qp, a.psn | ref.ACTIVE << 24)
+    case.check_contexts([a.qp] + [s.qp for s in others])
+    case.check_error_map()
+    return case
+
+
+def case_outstanding():
+    case = Case("outstanding", 26, 30000)
+    case.setup()
+    a = case.open(0x28, 0x000300, 0x0900)
+    b = case.open(0x29, 0x000400, 0x0A00, block=64)
+    case.quiet(32)
+
+    case.note("48 blocks with every write response held: 16 bursts go out, and the AW of the 17th waits")
+    case.emit("BH", case.model.destination(a.qp, 0))
+    case.send_all(a.message(24) + b.message(24))
+    case.emit("WP", case.packets)
+    case.emit("C", 400)
+    case.emit("BO", 16)
+    case.emit("BR")
+    case.quiet()
+    case.check_contexts([a.qp, b.qp])
+    return case
+
+
+def case_rate(count, seed, mode, blocks):
+    """Queue pairs in order with the go-back-N sender, messages of up to 40 intervals in 4,096-byte packets."""
+    case = Case(f"rate_{count}", seed, 2000000)
+    # the sender goes back after each drop, so every block is placed in the end, as with unlimited parking
+    case.model = ref.Placement(parking_places=ref.QUEUE_PAIRS)
+    case.setup()
+    rng = case.rng
+    streams = [case.open(qp, rng.randrange(1 << 24), 0x10 * qp, block=rng.randrange(128)) for qp in range(count)]
+    case.quiet(32)
+    case.emit("G", 1, seed)
+    for stream in streams:
+        total = 0
+        while total < blocks:
+            size = rng.randint(1, 40)
+            case.send_all(stream.message(size))
+            total += size
+    case.emit("G", 0)
+    case.note(f"{count} queue pairs, at one beat a cycle with every channel ready")
+    case.emit("WB", case.beats // 5)
+    case.emit("M", 1)
+    case.emit("WB", case.beats * 4 // 5)
+    case.emit("M", mode, count)
+    case.quiet()
+    case.check_error_map()
+    return case
+
+
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
          case_registers, case_register_wait_error, case_register_own_error,
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
          case_ordering, case_merge_queue, case_parking,
-         case_window, case_stalls]
+         case_window, case_stalls, case_error_response, case_outstanding,
+         lambda: case_rate(96, 31, 3, 30), lambda: case_rate(128, 32, 2, 20), lambda: case_rate(256, 33, 2, 8)]
 
 
 def main():
