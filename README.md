@@ -62,7 +62,7 @@ Closed:
   the port change (d02c878: two W output registers used in turn and an ingress queue behind plain port registers),
   the egress select copies (78a5bcf), the access engine's DMA errors during register writes (d0edd6e,
   a899c28) and the write response ready formed without the count's adder (96245ab, same function, proved by
-  `make proofs`). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
+  `make proofs`). The proofs run in CI.
 - The flow from synthesis to GDS in the fixed outline, with the project's trunk, regional trees and SLVT clock
   cells, repair after global routing, shift sessions that time the registers behind clock gates, and the ECO
   stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, moves far
@@ -80,6 +80,15 @@ Closed:
   2 ps); it ended with status 2 on the clock figures alone.
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
+- The testbench passes ten of its twelve runs. `error_response` fails because a DMA error reaches the error map
+  only through the context write path, so responses and beats of the queue pair in between are treated as those
+  of a queue pair not in error, and `outstanding` fails because write-out allows 8 outstanding bursts where the
+  interface gives 16. Coverage, mutants and the gate-level bench wait for every run to pass.
+- The rate of 0.75 beats a cycle holds for in-order traffic only while the queue pairs in mid-message about fit
+  the 64 parking places. With the bench's go-back-N sender and messages of up to 40 intervals, W beats a cycle
+  are 0.89 to 0.94 at 96 queue pairs, 0.75 to 0.78 at 112, 0.64 to 0.67 at 128 and 0.29 to 0.33 at 256 (three
+  seeds each). The bench checks 0.75 at 96 queue pairs (`rate_96`) and prints the rates at 128 and 256, so no
+  pending row stands for it.
 - Every project clock target except the gate spread at FF (run19, final SPEF): insertion 646.6 ps at SS and
   428.1 ps at FF against 350 ps, skew 137.8 and 95.1 ps against 80 ps, gate spread 41.8 ps at SS against 25, SRAM
   leads 10 of 16 in range at SS and 7 of 16 at FF. Four tree attempts have missed insertion and skew; the last, a
