@@ -84,10 +84,10 @@
       "+test=ordering,merge_queue",
       "+test=parking,window,resend_disorder",
       "+test=stalls",
-      "+test=duplicate_close",
-      "+test=duplicate_parking",
-      "+test=resend_once",
-      "+test=resend_go_back"
+      "+test=duplicate_close,duplicate_parking",
+      "+test=resend_once,resend_go_back",
+      "+test=error_response,outstanding",
+      "+test=rate_96,rate_128,rate_256"
     ]
   },
   "spec": "doc/specification.rst",
