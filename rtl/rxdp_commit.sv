@@ -1,7 +1,6 @@
 module rxdp_commit (
   input  logic         clk,
   input  logic         reset,
-  input  logic         match_first,
   input  logic [23:0]  match_psn,
   input  logic         item_valid,
   input  logic         item_first,
@@ -28,7 +27,8 @@ module rxdp_commit (
   input  logic [63:0]  head_word,
   input  logic [63:0]  head_word_next,
   output logic         same_as_current,
-  output logic         suppress_write,
+  output logic         live,
+  output logic         packet_live,
   output logic         apply,
   output logic         allocate,
   output logic         pool_take,
@@ -102,7 +102,6 @@ module rxdp_commit (
 
   logic         next_active;
   logic [7:0]   next_qp;
-  logic         verdict_known;
   logic         head_next;
   logic         current_next;
   logic         behind_next;
@@ -141,7 +140,6 @@ module rxdp_commit (
   logic         resend_repeat;
   logic         accept_now;
   logic         reload_now;
-  logic         live;
   logic         overflow;
   logic         last_item;
   logic         guard_fail;
@@ -203,10 +201,6 @@ module rxdp_commit (
       same_as_current <= next_active && (next_qp == head_qp_next);
     end
   end
-
-  assign verdict_known = !(item_valid && item_first);
-  assign suppress_write = match_first ? ((same_as_current ? context_state : head_word[33:32]) != STATE_ACTIVE)
-                                      : (verdict_known && (!accepted || (context_state != STATE_ACTIVE)));
 
   // distance of a first item below 8, checked in the match stage against the view
   // and against the expected PSN that the packet in the update stage commits
@@ -288,7 +282,8 @@ module rxdp_commit (
 
   // entry updates do not wait for the error decision; a failing packet's
   // entries are removed by the purge in the next cycle
-  assign live = first ? accept_now : (accepted && state_active);
+  assign packet_live = accepted && state_active;
+  assign live = first ? accept_now : packet_live;
   assign apply = item_valid && live && item_access && !entry_dropped;
   assign overflow = apply && entry_miss && !entry_free;
   assign allocate = apply && entry_miss && entry_free;

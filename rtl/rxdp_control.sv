@@ -127,7 +127,8 @@ module rxdp_control #(
 
   // decisions
   logic         same_as_current;
-  logic         suppress_write;
+  logic         live;
+  logic         packet_live;
   logic         apply;
   logic         allocate;
   logic         pool_take;
@@ -193,7 +194,12 @@ module rxdp_control #(
   logic         admit_next;
 
   assign pop = pl_valid && pl_first;
-  assign stg_wr_data = pl_data;
+
+  // data of the item in the update stage, which issues the staging write
+  always_ff @(posedge clk) begin
+    stg_wr_data <= pl_data;
+  end
+
   assign vfy_valid = verify_write;
   assign vfy_slot = verify_slot;
 
@@ -261,7 +267,6 @@ module rxdp_control #(
     .head_word             (head_word),
     .current_word          (current_word),
     .same_as_current       (same_as_current),
-    .suppress_write        (suppress_write),
     .head_reload_valid     (head_reload_valid),
     .head_reload_state     (head_reload_state),
     .ready_slot            (ready_slot),
@@ -292,6 +297,8 @@ module rxdp_control #(
     .last_block_complete   (last_block_complete),
     .last_block_slot       (last_block_slot),
     .parked_entry_exists   (parked_entry_exists),
+    .live                  (live),
+    .packet_live           (packet_live),
     .apply                 (apply),
     .allocate              (allocate),
     .commit_now            (commit_now),
@@ -319,7 +326,6 @@ module rxdp_control #(
   rxdp_commit u_commit (
     .clk                 (clk),
     .reset               (reset),
-    .match_first         (pl_first),
     .match_psn           (pl_psn),
     .item_valid          (item_valid),
     .item_first          (item_first),
@@ -346,7 +352,8 @@ module rxdp_control #(
     .head_word           (head_word),
     .head_word_next      (head_word_next),
     .same_as_current     (same_as_current),
-    .suppress_write      (suppress_write),
+    .live                (live),
+    .packet_live         (packet_live),
     .apply               (apply),
     .allocate            (allocate),
     .pool_take           (pool_take),

@@ -22,7 +22,6 @@ module rxdp_reorder_tracker #(
   input  logic [63:0]  head_word,
   input  logic [63:0]  current_word,
   input  logic         same_as_current,
-  input  logic         suppress_write,
   input  logic         head_reload_valid,
   input  logic [35:0]  head_reload_state,
   input  logic [6:0]   ready_slot [2],
@@ -53,6 +52,8 @@ module rxdp_reorder_tracker #(
   output logic         last_block_complete,
   output logic [6:0]   last_block_slot,
   output logic         parked_entry_exists,
+  input  logic         live,
+  input  logic         packet_live,
   input  logic         apply,
   input  logic         allocate,
   input  logic         commit_now,
@@ -128,6 +129,7 @@ module rxdp_reorder_tracker #(
   logic [6:0]   reload_slot;
   logic [N-1:0] split_here;
   logic         match_merge;
+  logic         merge_now;
   logic [6:0]   match_slot;
   logic [35:0]  match_state;
   logic [6:0]   pool_slot;
@@ -159,6 +161,8 @@ module rxdp_reorder_tracker #(
   logic [6:0]   item_block;
   logic [2:0]   item_beat;
   logic         item_has_data;
+  logic [7:0]   item_lanes;
+  logic         item_merge;
   logic         item_partial;
   logic [3:0]   item_words;
   logic [15:0]  item_syndrome;
@@ -259,7 +263,11 @@ module rxdp_reorder_tracker #(
 
   assign hit_now = |match;
   assign same_as_update = item_valid && (item_qp == pl_qp) && (item_block == pl_block);
-  assign bypass_now = same_as_update && entry_miss && !hit_now;
+
+  // the block may be allocated by the item in the update stage. A later item of a
+  // packet that is not live allocates nothing. A first item's verdict comes too late
+  // for this path, but an item that follows it in its block shares that verdict.
+  assign bypass_now = same_as_update && entry_miss && (item_first || packet_live) && !hit_now;
 
   rxdp_onehot_mux #(.WIDTH(7), .COUNT(N)) u_match_slot (
     .select (match),
@@ -304,14 +312,9 @@ module rxdp_reorder_tracker #(
     end
   end
 
-  assign stg_wr_valid = pl_valid && has_data && !suppress_write;
-  assign stg_wr_slot = slot_now;
-  assign stg_wr_beat = pl_beat;
-  assign stg_wr_lanes = pl_lanes;
-
   // the item in the update stage may have written the other part of this beat
-  assign stg_wr_merge = has_data && ((same_as_update && item_has_data && (item_beat == pl_beat))
-                                     || (hit_now ? match_merge : (reload_now && !pl_lanes[0])));
+  assign merge_now = has_data && ((same_as_update && item_has_data && (item_beat == pl_beat))
+                                  || (hit_now ? match_merge : (reload_now && !pl_lanes[0])));
 
   // reference tag against {window, base page * 8 + block}, the upper part
   // compared as equal or one above, so no carry chain is needed
@@ -375,6 +378,8 @@ module rxdp_reorder_tracker #(
       item_beat <= '0;
       item_access <= 1'b0;
       item_has_data <= 1'b0;
+      item_lanes <= '0;
+      item_merge <= 1'b0;
       item_partial <= 1'b0;
       item_words <= '0;
       item_syndrome <= '0;
@@ -403,6 +408,8 @@ module rxdp_reorder_tracker #(
       item_beat <= pl_beat;
       item_access <= pl_valid && access_now;
       item_has_data <= has_data;
+      item_lanes <= pl_lanes;
+      item_merge <= merge_now;
       item_partial <= (pl_lanes != 8'hff);
       item_words <= words_now;
       item_syndrome <= pl_syndrome;
@@ -422,6 +429,14 @@ module rxdp_reorder_tracker #(
       item_start <= start_state;
     end
   end
+
+  // staging write from the update stage, where the packet's verdict is known, so that
+  // a discarded or dropped packet never writes into a slot that a live block owns
+  assign stg_wr_valid = item_valid && item_has_data && live;
+  assign stg_wr_slot = item_slot;
+  assign stg_wr_beat = item_beat;
+  assign stg_wr_lanes = item_lanes;
+  assign stg_wr_merge = item_merge;
 
   // destination block address of a new entry, base page * 8 + block
   assign item_dest = {item_dest_carry ? (item_base_upper + 14'd1) : item_base_upper, item_dest_low, item_block[2:0]};
@@ -719,6 +734,8 @@ module rxdp_reorder_tracker #(
         else $error("two entries updated by one item");
       assert (!(|target) || (missing_after <= 7'd64))
         else $error("block received more than 64 words");
+      assert (!(apply && item_bypass && !allocated_any))
+        else $error("item continued a block that the item before it did not allocate");
       assert (!reload_now || (head_reload_state[35:29] == pl_block))
         else $error("reloaded block %0d is not the first item's block %0d", head_reload_state[35:29], pl_block);
       for (int first_entry = 0; first_entry < N; first_entry++) begin
