@@ -571,12 +571,6 @@ rule was added to the RTL, not yet answered by a change or a bench run:
   dropped with a resend record although a place was just freed.
 * Before placement, the control unit at 40 tracker entries misses by 9 ps on
   ``stg_wr_merge``. The design uses 24 entries.
-* A discarded packet's first item still writes its data into the staging buffer,
-  as a dropped packet's did before. This is harmless only because a packet that
-  does not end its message carries at least 1,024 bytes, so a block straddles at
-  most one packet boundary and a duplicate writes either the same data into a
-  pending split beat or into a free slot. A sender that resent different data
-  could corrupt a neighbouring packet's lanes without a guard error.
 * Every packet discarded while a resend is outstanding pends the resend record
   again, so packets that the sender had in flight before it went back can raise
   further records for the same PSN after the first has left. The bench accepts

@@ -322,9 +322,10 @@ c+2       ingress registers   beat registers of the realigner and header strip
 c+3, c+4  integrity, gated    ICRC, two stages, beside header strip and realigner
 c+5, c+6  integrity, gated    guard checker (beat CRC, position weighting, PI), item on
                               ``pl_*`` in c+6
-c+6       control             match cycle: item compared with all entries, staging write
-                              issued
-c+7       control             update cycle: entry updated, commit decided
+c+6       control             match cycle: item compared with all entries, staging slot
+                              chosen
+c+7       control             update cycle: entry updated, commit decided, staging write
+                              issued unless the packet is discarded or dropped
 c+8       control, write-out  ``vfy_valid``, block tracker word written as verified,
                               scheduler takes the arriving slot
 c+9       write-out           block tracker read granted, read of beat 0 granted at its
