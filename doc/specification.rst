@@ -255,7 +255,14 @@ without further ingress:
 * eight or more blocks wait for their block tracker write.
 
 Each bank's write queue is sized for all items that can reach it after the last
-admission check, and a packet once admitted never finds a full queue. Within a
+admission check, and a packet once admitted never finds a full queue. The check
+counts, for each bank, its queued writes, a write in the input register on its way
+to the queue, the staging write of the cycle unless it goes straight to the SRAM,
+and the write that the item in the match stage can issue in the next cycle,
+whatever its verdict, and admits a first beat only while no bank counts more than
+one. Up to eight items behind the match stage are not counted, and five entries
+hold them even when each is a split-beat merge into one bank, because a merge
+takes two SRAM cycles (design review, section Second review, row S1). Within a
 packet the beats are taken one per cycle, except that the realigner may wait one
 cycle after a last beat to flush its residue.
 

@@ -83,6 +83,14 @@ type
     merge : boolean;
   end;
 
+  staging_write_t : record
+    valid : boolean;
+    slot : slot_t;
+    item : item_t;
+    qp : qp_t;
+    merge : boolean;
+  end;
+
   bank_record_t : record
     data : array [slot_t] of array [lane_t] of tag_t;
     queue : array [bank_index_t] of bank_write_t;
@@ -150,6 +158,7 @@ type
     ready : boolean;
     packet : packet_record_t;
     entry : array [qp_t] of entry_t;
+    staging : staging_write_t;
     word : array [slot_t] of word_t;
     failed : array [qp_t] of boolean;
     bank : array [bank_t] of bank_record_t;
@@ -347,11 +356,14 @@ begin
   return exists k : stage_t do m.stage[k].valid & m.stage[k].qp = q end;
 end;
 
--- items that have not yet reached their bank write queue
+-- items that have not yet reached their bank write queue, the update stage's write included
 function bank_demand(var m : model_t; b : bank_t) : 0..STAGES+4;
 var n : 0..STAGES+4;
 begin
   n := 0;
+  if m.staging.valid then
+    if item_bank(m.staging.item) = b then n := n + 1; endif;
+  endif;
   for k : stage_t do
     if m.stage[k].valid then
       if item_bank(m.stage[k].item) = b then n := n + 1; endif;
@@ -503,7 +515,13 @@ begin
       error "staging part written twice";
     endif;
     m.word[s].parts[it.item] := true;
-    push_bank(m, item_bank(it.item), s, it.item, q, merge);
+
+    -- the staging write leaves in the update stage, a cycle later
+    m.staging.valid := true;
+    m.staging.slot := s;
+    m.staging.item := it.item;
+    m.staging.qp := q;
+    m.staging.merge := merge;
   endif;
 
   -- last item: commit or fail
@@ -743,6 +761,13 @@ begin
   end;
   writeout_cycle(m, choice, respond);
 
+  -- staging write of the update stage
+  if m.staging.valid then
+    push_bank(m, item_bank(m.staging.item), m.staging.slot, m.staging.item, m.staging.qp, m.staging.merge);
+    undefine m.staging;
+    m.staging.valid := false;
+  endif;
+
   -- control stage
   control(m);
 
@@ -842,7 +867,7 @@ end;
 
 function quiet(var m : model_t) : boolean;
 begin
-  return !m.source_busy & !m.packet.active & m.queue_count = 0 & !m.dma_error
+  return !m.source_busy & !m.packet.active & !m.staging.valid & m.queue_count = 0 & !m.dma_error
     & !m.core_request.valid & m.writeout.state = NO_WRITE
     & (forall k : stage_t do !m.stage[k].valid end)
     & (forall b : bank_t do m.bank[b].count = 0 & m.bank[b].merge = IDLE end)
@@ -953,6 +978,7 @@ begin
     m.stage[k].valid := false;
   end;
   m.source_busy := false;
+  m.staging.valid := false;
   m.ready := true;
   m.packet.active := false;
   for s : slot_t do

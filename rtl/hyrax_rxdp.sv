@@ -88,6 +88,8 @@ module hyrax_rxdp #(
   logic [7:0]   stg_wr_lanes;
   logic         stg_wr_merge;
   logic [511:0] stg_wr_data;
+  logic         stg_match_valid;
+  logic [1:0]   stg_match_bank;
   logic         vfy_valid;
   logic [6:0]   vfy_slot;
   logic         bt_rd_req;
@@ -268,6 +270,8 @@ module hyrax_rxdp #(
     .stg_wr_lanes      (stg_wr_lanes),
     .stg_wr_merge      (stg_wr_merge),
     .stg_wr_data       (stg_wr_data),
+    .stg_match_valid   (stg_match_valid),
+    .stg_match_bank    (stg_match_bank),
     .vfy_valid         (vfy_valid),
     .vfy_slot          (vfy_slot),
     .bt_rd_req         (bt_rd_req),
@@ -319,6 +323,8 @@ module hyrax_rxdp #(
     .stg_wr_lanes      (stg_wr_lanes),
     .stg_wr_merge      (stg_wr_merge),
     .stg_wr_data       (stg_wr_data),
+    .stg_match_valid   (stg_match_valid),
+    .stg_match_bank    (stg_match_bank),
     .stg_room_ok       (stg_room_ok),
     .vfy_valid         (vfy_valid),
     .vfy_slot          (vfy_slot),

@@ -11,6 +11,8 @@ module rxdp_bank_arbiter #(
   input  logic [7:0]                           stg_wr_lanes,
   input  logic                                 stg_wr_merge,
   input  logic [511:0]                         stg_wr_data,
+  input  logic                                 stg_match_valid,
+  input  logic [1:0]                           stg_match_bank,
   output logic                                 stg_room_ok,
 
   output logic [7:0]                           input_addr,
@@ -74,6 +76,7 @@ module rxdp_bank_arbiter #(
       logic                       candidate_merge;
       logic [7:0]                 candidate_addr;
       logic                       arrive;
+      logic                       coming;
       logic                       write_pending;
       logic                       write_is_merge;
       logic                       write_direct;
@@ -135,12 +138,14 @@ module rxdp_bank_arbiter #(
         addr_next[b] = write_addr;
       end
 
-      // occupancy after this edge, counting the beat that enters next cycle
+      // occupancy after this edge, counting the beat that enters next cycle and the
+      // match-stage write that arrives a cycle later, whatever its verdict
       count_after = COUNT_WIDTH'(enqueue[b]) - COUNT_WIDTH'(release_head[b]);
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         count_after = count_after + COUNT_WIDTH'(entry_valid[b][i]);
       end
-      urgent_next[b] = (count_after + COUNT_WIDTH'(enqueue_next[b])) > COUNT_WIDTH'(ROOM_LIMIT);
+      coming = stg_match_valid && (stg_match_bank == 2'(b));
+      urgent_next[b] = (count_after + COUNT_WIDTH'(enqueue_next[b]) + COUNT_WIDTH'(coming)) > COUNT_WIDTH'(ROOM_LIMIT);
     end
   end
 

@@ -34,6 +34,8 @@ module rxdp_control #(
   output logic [7:0]   stg_wr_lanes,
   output logic         stg_wr_merge,
   output logic [511:0] stg_wr_data,
+  output logic         stg_match_valid,
+  output logic [1:0]   stg_match_bank,
 
   output logic         vfy_valid,
   output logic [6:0]   vfy_slot,
@@ -199,6 +201,10 @@ module rxdp_control #(
   always_ff @(posedge clk) begin
     stg_wr_data <= pl_data;
   end
+
+  // the staging write that the item in the match stage may issue next cycle, before its verdict
+  assign stg_match_valid = pl_valid && (|pl_lanes);
+  assign stg_match_bank = pl_beat[1:0];
 
   assign vfy_valid = verify_write;
   assign vfy_slot = verify_slot;

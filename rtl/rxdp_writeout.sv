@@ -10,6 +10,8 @@ module rxdp_writeout (
   input  logic [7:0]     stg_wr_lanes,
   input  logic           stg_wr_merge,
   input  logic [511:0]   stg_wr_data,
+  input  logic           stg_match_valid,
+  input  logic [1:0]     stg_match_bank,
   output logic           stg_room_ok,
 
   input  logic           vfy_valid,
@@ -70,12 +72,13 @@ module rxdp_writeout (
 );
 
   // Write queue depth. stg_room_ok falls once a bank holds more than ROOM_LIMIT
-  // beats. admit_ok and the ingress take flag are both registers, so a first beat can still be
-  // accepted a cycle later, and it reaches stg_wr five cycles after that (six when
-  // the realigner flushes a residue). Up to 8 more beats therefore arrive, one per
-  // cycle, and at worst each is a split-beat merge into the same bank. A merge takes
-  // two SRAM cycles and goes before reads, so 2 + 8 arrivals against 5 finished
-  // merges leave 5 beats queued.
+  // beats, counting the staging write of this cycle and the one that the item in the
+  // match stage can issue next. admit_ok and the ingress take flag are both registers,
+  // so a first beat can still be accepted a cycle later, and it reaches the match
+  // stage five cycles after that (six when the realigner flushes a residue). Up to 8
+  // more beats therefore arrive, one per cycle, and at worst each is a split-beat
+  // merge into the same bank. A merge takes two SRAM cycles and goes before reads, so
+  // 2 + 8 arrivals against 5 finished merges leave 5 beats queued.
   localparam int QUEUE_DEPTH = 5;
   localparam int ROOM_LIMIT = 1;
   localparam int OUTSTANDING_DEPTH = 8;
@@ -140,6 +143,8 @@ module rxdp_writeout (
     .stg_wr_lanes      (stg_wr_lanes),
     .stg_wr_merge      (stg_wr_merge),
     .stg_wr_data       (stg_wr_data),
+    .stg_match_valid   (stg_match_valid),
+    .stg_match_bank    (stg_match_bank),
     .stg_room_ok       (stg_room_ok),
     .input_addr        (input_addr),
     .input_lanes       (input_lanes),
