@@ -332,7 +332,8 @@ c+5, c+6  integrity, gated    guard checker (beat CRC, position weighting, PI), 
 c+6       control             match cycle: item compared with all entries, staging slot
                               chosen
 c+7       control             update cycle: entry updated, commit decided, staging write
-                              issued unless the packet is discarded or dropped
+                              issued unless the packet is discarded or dropped, its data
+                              from a register behind the integrity gate
 c+8       control, write-out  ``vfy_valid``, block tracker word written as verified,
                               scheduler takes the arriving slot
 c+9       write-out           block tracker read granted, read of beat 0 granted at its

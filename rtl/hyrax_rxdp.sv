@@ -235,7 +235,8 @@ module hyrax_rxdp #(
     .pl_pi_valid            (pl_pi_valid),
     .pl_app_tag             (pl_app_tag),
     .pl_ref_tag             (pl_ref_tag),
-    .pl_syndrome            (pl_syndrome)
+    .pl_syndrome            (pl_syndrome),
+    .stg_wr_data            (stg_wr_data)
   );
 
   rxdp_control #(
@@ -269,7 +270,6 @@ module hyrax_rxdp #(
     .stg_wr_beat       (stg_wr_beat),
     .stg_wr_lanes      (stg_wr_lanes),
     .stg_wr_merge      (stg_wr_merge),
-    .stg_wr_data       (stg_wr_data),
     .stg_match_valid   (stg_match_valid),
     .stg_match_bank    (stg_match_bank),
     .vfy_valid         (vfy_valid),

@@ -33,7 +33,6 @@ module rxdp_control #(
   output logic [2:0]   stg_wr_beat,
   output logic [7:0]   stg_wr_lanes,
   output logic         stg_wr_merge,
-  output logic [511:0] stg_wr_data,
   output logic         stg_match_valid,
   output logic [1:0]   stg_match_bank,
 
@@ -196,11 +195,6 @@ module rxdp_control #(
   logic         admit_next;
 
   assign pop = pl_valid && pl_first;
-
-  // data of the item in the update stage, which issues the staging write
-  always_ff @(posedge clk) begin
-    stg_wr_data <= pl_data;
-  end
 
   // the staging write that the item in the match stage may issue next cycle, before its verdict
   assign stg_match_valid = pl_valid && (|pl_lanes);

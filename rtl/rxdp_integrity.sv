@@ -29,7 +29,8 @@ module rxdp_integrity (
   output logic         pl_pi_valid,
   output logic [15:0]  pl_app_tag,
   output logic [31:0]  pl_ref_tag,
-  output logic [15:0]  pl_syndrome
+  output logic [15:0]  pl_syndrome,
+  output logic [511:0] stg_wr_data
 );
 
   logic         beat_valid;
@@ -168,6 +169,12 @@ module rxdp_integrity (
     .pl_ref_tag  (pl_ref_tag),
     .pl_syndrome (pl_syndrome)
   );
+
+  // data of the item in the update stage, for the staging write. pl_valid holds the gate open
+  // in the match cycle, so the edge that loads an item's data is never gated off
+  always_ff @(posedge gated_clk) begin
+    stg_wr_data <= pl_data;
+  end
 
   // regional gate enable
   assign integrity_clock_enable = reset | beat_valid | icrc_busy | realigner_busy | guard_busy;
