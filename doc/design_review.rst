@@ -569,8 +569,11 @@ rule was added to the RTL, not yet answered by a change or a bench run:
   can keep restarting its wait.
 * A released parking place becomes usable one cycle late, so a packet can be
   dropped with a resend record although a place was just freed.
-* Before placement, the control unit at 40 tracker entries misses by 9 ps on
-  ``stg_wr_merge``. The design uses 24 entries.
+* The control unit has not been timed at 40 tracker entries with the staging
+  write in the update stage. The match logic ends at the register ``item_merge``,
+  from which ``stg_wr_merge`` leaves, and a path runs from the first item's verdict
+  (``accept_now``) through ``stg_wr_valid`` into the bank arbiter's grant and room
+  check. The design uses 24 entries.
 * Every packet discarded while a resend is outstanding pends the resend record
   again, so packets that the sender had in flight before it went back can raise
   further records for the same PSN after the first has left. The bench accepts
