@@ -573,14 +573,16 @@ rule was added to the RTL, not yet answered by a change or a bench run:
   can keep restarting its wait.
 * A released parking place becomes usable one cycle late, so a packet can be
   dropped with a resend record although a place was just freed.
-* Before placement, the control unit at 40 tracker entries misses by 9 ps on
-  ``stg_wr_merge``. The design uses 24 entries.
-* A discarded packet's first item still writes its data into the staging buffer,
-  as a dropped packet's did before. This is harmless only because a packet that
-  does not end its message carries at least 1,024 bytes, so a block straddles at
-  most one packet boundary and a duplicate writes either the same data into a
-  pending split beat or into a free slot. A sender that resent different data
-  could corrupt a neighbouring packet's lanes without a guard error.
+* The control unit has not been timed at 40 tracker entries with the staging
+  write in the update stage. The match logic ends at the register ``item_merge``,
+  from which ``stg_wr_merge`` leaves, and a path runs from the first item's verdict
+  (``accept_now``) through ``stg_wr_valid`` into the bank arbiter's grant and room
+  check. The design uses 24 entries.
+* A go-back-N sender can receive more than one resend record for one PSN, one for
+  each run of packets discarded under R after the previous record has left. Each
+  record is at most eight behind E when it leaves, so the packets sent again are
+  duplicates. While a record waits behind ``cpl_ready`` every packet of its queue
+  pair is discarded.
 * A resend record that is already presented when a ``QP_PSN`` write executes is
   still sent, with the PSN from before the write.
 * The resend-outstanding bit is not readable in any register, so the bench sees it

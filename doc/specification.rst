@@ -279,7 +279,14 @@ without further ingress:
 * eight or more blocks wait for their block tracker write.
 
 Each bank's write queue is sized for all items that can reach it after the last
-admission check, and a packet once admitted never finds a full queue. Within a
+admission check, and a packet once admitted never finds a full queue. The check
+counts, for each bank, its queued writes, a write in the input register on its way
+to the queue, the staging write of the cycle unless it goes straight to the SRAM,
+and the write that the item in the match stage can issue in the next cycle,
+whatever its verdict, and admits a first beat only while no bank counts more than
+one. Up to eight items behind the match stage are not counted, and five entries
+hold them even when each is a split-beat merge into one bank, because a merge
+takes two SRAM cycles (design review, section Second review, row S1). Within a
 packet the beats are taken one per cycle, except that the realigner may wait one
 cycle after a last beat to flush its residue.
 
@@ -348,9 +355,11 @@ c+2       ingress registers   beat registers of the realigner and header strip
 c+3, c+4  integrity, gated    ICRC, two stages, beside header strip and realigner
 c+5, c+6  integrity, gated    guard checker (beat CRC, position weighting, PI), item on
                               ``pl_*`` in c+6
-c+6       control             match cycle: item compared with all entries, staging write
-                              issued
-c+7       control             update cycle: entry updated, commit decided
+c+6       control             match cycle: item compared with all entries, staging slot
+                              chosen
+c+7       control             update cycle: entry updated, commit decided, staging write
+                              issued unless the packet is discarded or dropped, its data
+                              from a register behind the integrity gate
 c+8       control, write-out  ``vfy_valid``, block tracker word written as verified,
                               scheduler takes the arriving slot
 c+9       write-out           block tracker read granted, read of beat 0 granted at its

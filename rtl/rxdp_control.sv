@@ -33,7 +33,8 @@ module rxdp_control #(
   output logic [2:0]   stg_wr_beat,
   output logic [7:0]   stg_wr_lanes,
   output logic         stg_wr_merge,
-  output logic [511:0] stg_wr_data,
+  output logic         stg_match_valid,
+  output logic [1:0]   stg_match_bank,
 
   output logic         vfy_valid,
   output logic [6:0]   vfy_slot,
@@ -134,7 +135,8 @@ module rxdp_control #(
 
   // decisions
   logic         same_as_current;
-  logic         suppress_write;
+  logic         live;
+  logic         packet_live;
   logic         apply;
   logic         allocate;
   logic         pool_take;
@@ -200,7 +202,11 @@ module rxdp_control #(
   logic         admit_next;
 
   assign pop = pl_valid && pl_first;
-  assign stg_wr_data = pl_data;
+
+  // the staging write that the item in the match stage may issue next cycle, before its verdict
+  assign stg_match_valid = pl_valid && (|pl_lanes);
+  assign stg_match_bank = pl_beat[1:0];
+
   assign vfy_valid = verify_write;
   assign vfy_slot = verify_slot;
 
@@ -268,7 +274,6 @@ module rxdp_control #(
     .head_word             (head_word),
     .current_word          (current_word),
     .same_as_current       (same_as_current),
-    .suppress_write        (suppress_write),
     .head_reload_valid     (head_reload_valid),
     .head_reload_state     (head_reload_state),
     .ready_slot            (ready_slot),
@@ -299,6 +304,8 @@ module rxdp_control #(
     .last_block_complete   (last_block_complete),
     .last_block_slot       (last_block_slot),
     .parked_entry_exists   (parked_entry_exists),
+    .live                  (live),
+    .packet_live           (packet_live),
     .apply                 (apply),
     .allocate              (allocate),
     .commit_now            (commit_now),
@@ -326,7 +333,6 @@ module rxdp_control #(
   rxdp_commit u_commit (
     .clk                 (clk),
     .reset               (reset),
-    .match_first         (pl_first),
     .match_psn           (pl_psn),
     .item_valid          (item_valid),
     .item_first          (item_first),
@@ -353,7 +359,8 @@ module rxdp_control #(
     .head_word           (head_word),
     .head_word_next      (head_word_next),
     .same_as_current     (same_as_current),
-    .suppress_write      (suppress_write),
+    .live                (live),
+    .packet_live         (packet_live),
     .apply               (apply),
     .allocate            (allocate),
     .pool_take           (pool_take),
