@@ -74,7 +74,6 @@ module hyrax_rxdp #(
   logic [6:0]   pl_block;
   logic [2:0]   pl_beat;
   logic [7:0]   pl_lanes;
-  logic [511:0] pl_data;
   logic         pl_pi_valid;
   logic [15:0]  pl_app_tag;
   logic [31:0]  pl_ref_tag;
@@ -237,7 +236,6 @@ module hyrax_rxdp #(
     .pl_block               (pl_block),
     .pl_beat                (pl_beat),
     .pl_lanes               (pl_lanes),
-    .pl_data                (pl_data),
     .pl_pi_valid            (pl_pi_valid),
     .pl_app_tag             (pl_app_tag),
     .pl_ref_tag             (pl_ref_tag),
@@ -264,7 +262,6 @@ module hyrax_rxdp #(
     .pl_block          (pl_block),
     .pl_beat           (pl_beat),
     .pl_lanes          (pl_lanes),
-    .pl_data           (pl_data),
     .pl_pi_valid       (pl_pi_valid),
     .pl_app_tag        (pl_app_tag),
     .pl_ref_tag        (pl_ref_tag),

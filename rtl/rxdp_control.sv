@@ -19,7 +19,6 @@ module rxdp_control #(
   input  logic [6:0]   pl_block,
   input  logic [2:0]   pl_beat,
   input  logic [7:0]   pl_lanes,
-  input  logic [511:0] pl_data,
   input  logic         pl_pi_valid,
   input  logic [15:0]  pl_app_tag,
   input  logic [31:0]  pl_ref_tag,

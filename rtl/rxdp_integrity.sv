@@ -25,7 +25,6 @@ module rxdp_integrity (
   output logic [6:0]   pl_block,
   output logic [2:0]   pl_beat,
   output logic [7:0]   pl_lanes,
-  output logic [511:0] pl_data,
   output logic         pl_pi_valid,
   output logic [15:0]  pl_app_tag,
   output logic [31:0]  pl_ref_tag,
@@ -36,6 +35,7 @@ module rxdp_integrity (
   logic         beat_valid;
   logic         beat_last;
   logic [511:0] beat_data;
+  logic [511:0] pl_data;
   logic [63:0]  beat_keep;
   logic         beat_ipv6;
   logic         beat_long_header;
