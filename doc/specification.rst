@@ -1316,6 +1316,23 @@ e7c583f  the egress holds a queue pair in error from the cycle after       OKAY 
 ef261f8  the outstanding-write count picked by the acceptance from two     synthesis slack into the count
          sums (section The DMA write-ready path)                           register fell from 88.8 to 71.5 ps
                                                                            with the 16-deep FIFO
+22c3167  the staging write leaves from the update stage, only for a live   bench cases ``duplicate_close`` (a
+         packet, and a first item continues only a block that the item     copy right behind its original
+         before it allocated (section Pipeline); d22a895 counts the        cleared lanes of the completed
+         match-stage item in the room check, 672df74 keeps the data        block) and ``duplicate_parking`` (a
+         register behind the integrity gate                                LAST behind a discarded copy lost
+                                                                           its parked block)
+e1c440b  resend records: a record on its way freezes its queue pair, and   bench cases ``resend_once`` (a
+         discards under R pend it again (section Packet sequence and       second record from a drop or
+         commit)                                                           discard while the first was on its
+                                                                           way) and ``resend_go_back`` (a
+                                                                           held record sent the sender 11
+                                                                           behind E)
+2c35e19  the reset synchronizers register the assertion as well as the     the register port proof
+         release, and 4bae8b3 holds it for four edges (section Resets)     (``reg_port_reset``) found an
+                                                                           access made of two accesses'
+                                                                           fields under a mgmt reset near an
+                                                                           edge
 =======  ================================================================  ==================================
 
 
