@@ -314,11 +314,11 @@ reordered beat and no deadlock, and gave five cases (P).
        probe outside the bench, and no run record holds them.
    * - P3
      - The port registers and the queue add about 1,875 ungated flops. Coverage is
-       61.4% at 24 entries (run ``run9``) and, at 78 ungated flops an entry, falls
-       under 60% from about 32 entries.
+       61.0% at 24 entries (``make gating`` on the RTL of commit 9f8a9ec) and, at 78
+       ungated flops an entry, falls under 60% from 30 entries.
      - moderate
-     - The design uses 24 entries. The queue entries could move behind the
-       integrity gate if the tracker grows.
+     - The design uses 24 entries, and the interface allows 24 to 29. The queue
+       entries could move behind the integrity gate if the tracker grows.
      - ``make gating`` at each synthesis
    * - P4
      - Rows S1, S4 and B2 and a comment on the write queue depth described the
@@ -553,7 +553,7 @@ and M5 first and M2 last.
      - serious
      - Slots must number at least the tracker entries plus the parking places plus
        the blocks of the worst packet.
-     - holds at full size (128 >= 40 + 64 + 9 at the largest allowed tracker). The
+     - holds at full size (128 >= 29 + 64 + 9 at the largest allowed tracker). The
        bench run ``models`` fills the 64 parking places and holds 18 of the 24
        tracker entries while ``dma_awready`` is low, and the run drains once the DMA
        port resumes.

@@ -16,7 +16,7 @@ Parameters
 ===================  =====================  ============================================
 parameter            value                  meaning
 ===================  =====================  ============================================
-``TRACKER_ENTRIES``  24 (24 to 40 allowed)  reorder tracker entries, which bound the
+``TRACKER_ENTRIES``  24 (24 to 29 allowed)  reorder tracker entries, which bound the
                                             disorder window and not the rate
 ===================  =====================  ============================================
 

@@ -225,8 +225,8 @@ to the owner kept in the record of issued writes, not to the block tracker word.
 beats of an issued block whose queue pair is in error carry zero strobes, and its
 response earns no block record.
 
-At most ``TRACKER_ENTRIES`` + 64 slots are filling or parked (104 at the largest
-allowed tracker). At least 24 slots therefore hold verified or issued blocks or
+At most ``TRACKER_ENTRIES`` + 64 slots are filling or parked (93 at the largest
+allowed tracker). At least 35 slots therefore hold verified or issued blocks or
 are free, and those drain through the DMA port.
 
 Errors
@@ -751,29 +751,29 @@ regional gate. The coverage is tracked at each synthesis as a function of
 ``TRACKER_ENTRIES`` by ``flow/scripts/gating_coverage.tcl``, which follows the
 ``core_clk`` tree from the root mux and counts each flop and macro against the
 regional gate it passes. The plan's figures are at 32 entries, and the measured
-ones at 24 (run ``run1``).
+ones at 24, from ``make gating`` on the RTL of commit 9f8a9ec.
 
 =========================================  ======  ========  ===================
 flops                                      plan,   plan,     measured,
                                            gated   ungated   24 entries
 =========================================  ======  ========  ===================
-integrity pipeline                         4,500             3,132
+integrity pipeline                         4,500             3,644
 bank regions (write queues and capture)    4,150             12,688 (3,172 each)
 ingress and egress port registers                  1,290
 reorder tracker (72 an entry, 32 entries)          2,300
 control, write-out and register port               1,500
-all ungated                                        5,090     7,205
-coverage                                   63.0%             68.7% (15,820 of
-                                                             23,025)
+all ungated                                        5,090     10,448
+coverage                                   63.0%             61.0% (16,332 of
+                                                             26,780)
 =========================================  ======  ========  ===================
 
-With the ingress port registers and queue and the second W register, all
-ungated, the coverage is 61.4% (15,820 of 25,777 flops, run ``run9``), and each
-further tracker entry lowers it by about 0.2 points (design review, row P3).
-All 16 staging macros are behind a bank gate in run ``run1`` and run ``run9``. At 32 entries the
-ungated flops number 7,825 and the coverage is 66.9% (run ``gates-32``), so each
-entry adds about 78 ungated flops. At that rate 40 entries would give about 65%.
-The plan gave 60.4% at 40 entries.
+All 16 staging macros are behind a bank gate. The ingress port registers and
+queue, the second W register and the record of issued writes are ungated. Each
+further tracker entry adds about 78 ungated flops (7,825 at 32 entries against
+7,205 at 24 in the synthesis runs ``run1`` and ``gates-32``, before those
+registers), which lowers the coverage by about 0.18 points. The coverage
+therefore stays at 60% or above up to 29 entries (60.1%), and 30 entries would
+give 59.9%, so the interface allows 24 to 29 entries.
 
 The DMA write-ready path
 ~~~~~~~~~~~~~~~~~~~~~~~~
