@@ -558,3 +558,11 @@ workload offered at one beat per cycle with the DMA engine and the completion li
 always ready, and with disorder inside the tracker's window. The placement latency
 (``FIGURE latency_cycles``) and its limit are defined in the specification,
 section Pipeline.
+
+The rate also needs the queue pairs in mid-message to fit the 64 parking places,
+since each holds one between its packets, and a FIRST or MIDDLE packet that finds
+none is dropped and sent again after its resend record. With every packet in
+order, messages of up to 40 intervals in 4,096-byte packets and a go-back-N
+sender, the rate out holds up to 96 queue pairs in mid-message (0.944 W beats a
+cycle, bench run ``rate_96``) and falls to 0.688 at 128 and 0.321 at 256 (runs
+``rate_128`` and ``rate_256``).

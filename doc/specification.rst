@@ -44,16 +44,23 @@ sends the burst on the DMA write channel. The DMA engine's write response ends t
 block's life in the staging buffer and earns its block record.
 
 The block sustains 0.75 beats per cycle in and out (408 Gb/s) while disorder stays
-within the reorder tracker. The ICRC, the realigner and the guard checker are
-built for one beat per cycle, which leaves 25% margin. ``TRACKER_ENTRIES`` sets
-the disorder window, not the rate, and is 24.
+within the reorder tracker and the queue pairs in mid-message fit the 64 parking
+places. The ICRC, the realigner and the guard checker are built for one beat per
+cycle, which leaves 25% margin. ``TRACKER_ENTRIES`` sets the disorder window, not
+the rate, and is 24. The parking places bound the rate once more queue pairs are
+in mid-message than there are places, because each such queue pair holds one
+between its packets and the others' FIRST and MIDDLE packets are dropped and sent
+again.
 
-===========================  ========  =====================================
-figure (beats per cycle)     measured  run
-===========================  ========  =====================================
-``in_beats_per_cycle``       0.985     bench run ``test=workload``
-``out_beats_per_cycle``      0.931     bench run ``test=workload``
-===========================  ========  =====================================
+=====================================  ========  =====================================
+figure (W beats per cycle unless in)   measured  run
+=====================================  ========  =====================================
+``in_beats_per_cycle``                 0.985     bench run ``test=workload``
+``out_beats_per_cycle``                0.931     bench run ``test=workload``
+in order, 96 queue pairs               0.944     bench run ``test=rate_96``
+in order, 128 queue pairs              0.688     bench run ``test=rate_128``
+in order, 256 queue pairs              0.321     bench run ``test=rate_256``
+=====================================  ========  =====================================
 
 The figures are defined in the interface specification, section Performance.
 
