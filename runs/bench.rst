@@ -692,3 +692,72 @@ tracker (lines 643 and 649) are still not reached. ``make proofs`` passes both
 proofs and sees both variants fail, in about 10 s.
 
 Not checked: the bank side of the argument for mutant 21.
+
+Receive path repairs
+--------------------
+
+Seven bench cases were added for faults found with legal input, each written
+from the specification and run on the RTL before its repair, where it failed:
+
+=====================  ==================================================================
+case                   first failing line before the repair
+=====================  ==================================================================
+``duplicate_close``    ``ERROR cycle 1027: burst to 0000001280a00600 matches none of 1
+                       expected writes: beat 7 data differs from qp 26 block 3``
+``duplicate_parking``  ``ERROR cycle 7235: 1349 ingress beats accepted, 1357 expected
+                       with the reserve of staging slots free``
+``resend_once``        ``ERROR cycle 7884: unexpected resend record 9800000000000000
+                       (qp 60 cause 0 psn 000000)``
+``resend_go_back``     ``ERROR cycle 7746: unexpected burst to 0000001287005000`` (a
+                       packet sent while the second record was held was accepted)
+``error_response``     ``ERROR cycle 1176: unexpected block record 09b700000940386e (qp 26
+                       block 110 reference tag 0940386e)``
+``outstanding``        ``ERROR cycle 1733: 8 bursts outstanding while their responses
+                       are held, 16 expected``
+``resend_disorder``    round 2: ``ERROR cycle 52363: no progress on any port for 3001
+                       cycles``, a parked block lost behind a discarded copy
+=====================  ==================================================================
+
+``resend_disorder`` sends the packets that follow a resend record with E+1 ahead
+of E. Its first round passes on the RTL before the repair, whose old resend rule
+also recovered. A rule that pended no record for a packet discarded under R fails
+it (``missing resend record of qp 74 cause 0 psn fffffe``, on a copy of the RTL
+with that rule).
+
+On the RTL of commit 9f8a9ec ``make bench NUM_CORES=4`` passes 12 of 12 runs with
+the figures unchanged: 0.9851 and 0.9308 beats a cycle, 14 cycles of latency. The
+register port's fault under a mgmt reset near an edge cannot be simulated at zero
+delay; the proof ``reg_port_reset`` of ``make proofs`` finds it on the old
+synchronizer (``held_addr`` keeps 0x0000 while 0x4000 is presented) and passes on
+the new one.
+
+Rate with many queue pairs in order
+-----------------------------------
+
+The rate cases send messages of 1 to 40 intervals in 4,096-byte packets to N queue
+pairs, every packet in PSN order, the queue pairs interleaved at random packet by
+packet, with every channel ready. The testbench's go-back-N sender goes back to
+the PSN of each resend record. W beats a cycle, measured over the middle 60% of the
+beats, with ``case_rate(N, seed, 2, 60)`` of ``tests/cases/generate.py`` (60
+blocks a queue pair) on the RTL of commit 12099a1 and the same runs as the bench:
+
+=====  ====================  ======================  =================
+N      seeds 1, 2, 3 out     resend records          committed run
+=====  ====================  ======================  =================
+48     0.958, 0.956, 0.956   0, 0, 0
+64     0.959, 0.955, 0.957   0, 0, 0
+80     0.957, 0.950, 0.956   0, 3, 0
+96     0.935, 0.909, 0.908   12, 26, 26              0.9443 (``rate_96``)
+104    0.869, 0.877, 0.803   52, 47, 92
+112    0.778, 0.752, 0.751   114, 131, 133
+120    0.738, 0.748, 0.730   150, 144, 157
+128    0.636, 0.669, 0.637   237, 211, 240           0.6875 (``rate_128``)
+192    0.438, 0.420, 0.423   579, 596, 603
+256    0.317, 0.327, 0.319   958, 943, 954           0.3211 (``rate_256``)
+=====  ====================  ======================  =================
+
+The input side stays at 0.986 to 0.988 beats a cycle, since dropped packets are
+accepted before they are discarded. The rate holds 0.75 for every seed up to 96
+queue pairs in mid-message. The sender reacts to a record without a round trip,
+so the figures are optimistic. ``rate_96`` fails below 0.75, and ``rate_128`` and
+``rate_256`` print their rates.
