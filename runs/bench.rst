@@ -739,7 +739,8 @@ pairs, every packet in PSN order, the queue pairs interleaved at random packet b
 packet, with every channel ready. The testbench's go-back-N sender goes back to
 the PSN of each resend record. W beats a cycle, measured over the middle 60% of the
 beats, with ``case_rate(N, seed, 2, 60)`` of ``tests/cases/generate.py`` (60
-blocks a queue pair) on the RTL of commit 12099a1 and the same runs as the bench:
+blocks a queue pair) on the RTL of commit cdf7399, before the repairs above. The
+committed runs' figures come from the RTL of commit 9f8a9ec:
 
 =====  ====================  ======================  =================
 N      seeds 1, 2, 3 out     resend records          committed run
