@@ -85,9 +85,9 @@
       "+test=parking,window,resend_disorder",
       "+test=stalls",
       "+test=duplicate_close,duplicate_parking",
-      "+test=resend_once,resend_go_back,error_response,outstanding",
-      "+test=rate_96,rate_128",
-      "+test=rate_256"
+      "+test=resend_once,resend_go_back",
+      "+test=error_response,outstanding",
+      "+test=rate_96,rate_128,rate_256"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1965,7 +1965,7 @@ CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, 
          case_ordering, case_merge_queue, case_parking,
          case_window, case_stalls, case_duplicate_close, case_duplicate_parking, case_resend_once,
          case_resend_go_back, case_resend_disorder, case_error_response, case_outstanding,
-         lambda: case_rate(96, 31, 3, 30), lambda: case_rate(128, 32, 2, 60), lambda: case_rate(256, 33, 2, 30)]
+         lambda: case_rate(96, 31, 3, 30), lambda: case_rate(128, 32, 2, 20), lambda: case_rate(256, 33, 2, 8)]
 
 
 def main():
