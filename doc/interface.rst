@@ -563,6 +563,7 @@ The rate also needs the queue pairs in mid-message to fit the 64 parking places,
 since each holds one between its packets, and a FIRST or MIDDLE packet that finds
 none is dropped and sent again after its resend record. With every packet in
 order, messages of up to 40 intervals in 4,096-byte packets and a go-back-N
-sender, the rate out holds up to 96 queue pairs in mid-message (0.944 W beats a
-cycle, bench run ``rate_96``) and falls to 0.688 at 128 and 0.321 at 256 (runs
-``rate_128`` and ``rate_256``).
+sender, the rate out holds up to 96 queue pairs in mid-message (0.91 to 0.94 W
+beats a cycle) and falls to 0.64 to 0.67 at 128 and 0.32 to 0.33 at 256, for three
+seeds each at 60 blocks a queue pair (bench record, section Rate with many queue
+pairs in order).

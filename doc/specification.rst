@@ -50,16 +50,18 @@ cycle, which leaves 25% margin. ``TRACKER_ENTRIES`` sets the disorder window, no
 the rate, and is 24. The parking places bound the rate once more queue pairs are
 in mid-message than there are places, because each such queue pair holds one
 between its packets and the others' FIRST and MIDDLE packets are dropped and sent
-again.
+again. The rows in order give the worst of three seeds, each case written by
+``tests/cases/generate.py`` with 60 blocks a queue pair (bench record, section
+Rate with many queue pairs in order).
 
 =====================================  ========  =====================================
 figure (W beats per cycle unless in)   measured  run
 =====================================  ========  =====================================
 ``in_beats_per_cycle``                 0.985     bench run ``test=workload``
 ``out_beats_per_cycle``                0.931     bench run ``test=workload``
-in order, 96 queue pairs               0.944     bench run ``test=rate_96``
-in order, 128 queue pairs              0.688     bench run ``test=rate_128``
-in order, 256 queue pairs              0.321     bench run ``test=rate_256``
+in order, 96 queue pairs               0.908     ``case_rate(96, 3, 2, 60)``
+in order, 128 queue pairs              0.636     ``case_rate(128, 1, 2, 60)``
+in order, 256 queue pairs              0.317     ``case_rate(256, 1, 2, 60)``
 =====================================  ========  =====================================
 
 The figures are defined in the interface specification, section Performance.

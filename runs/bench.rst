@@ -739,8 +739,10 @@ pairs, every packet in PSN order, the queue pairs interleaved at random packet b
 packet, with every channel ready. The testbench's go-back-N sender goes back to
 the PSN of each resend record. W beats a cycle, measured over the middle 60% of the
 beats, with ``case_rate(N, seed, 2, 60)`` of ``tests/cases/generate.py`` (60
-blocks a queue pair) on the RTL of commit cdf7399, before the repairs above. The
-committed runs' figures come from the RTL of commit 9f8a9ec:
+blocks a queue pair), on the RTL of commit cdf7399 before the repairs above and
+again on that of commit 9f8a9ec, which gave the same figures for 96, 128 and 256
+queue pairs. The committed runs are shorter (30, 20 and 8 blocks a queue pair) to
+keep the bench under 40 s, so their prints differ:
 
 =====  ====================  ======================  =================
 N      seeds 1, 2, 3 out     resend records          committed run
@@ -748,13 +750,13 @@ N      seeds 1, 2, 3 out     resend records          committed run
 48     0.958, 0.956, 0.956   0, 0, 0
 64     0.959, 0.955, 0.957   0, 0, 0
 80     0.957, 0.950, 0.956   0, 3, 0
-96     0.935, 0.909, 0.908   12, 26, 26              0.9443 (``rate_96``)
+96     0.935, 0.909, 0.908   12, 26, 26              0.944 (``rate_96``)
 104    0.869, 0.877, 0.803   52, 47, 92
 112    0.778, 0.752, 0.751   114, 131, 133
 120    0.738, 0.748, 0.730   150, 144, 157
-128    0.636, 0.669, 0.637   237, 211, 240           0.6875 (``rate_128``)
+128    0.636, 0.669, 0.637   237, 211, 240           0.797 (``rate_128``)
 192    0.438, 0.420, 0.423   579, 596, 603
-256    0.317, 0.327, 0.319   958, 943, 954           0.3211 (``rate_256``)
+256    0.317, 0.327, 0.319   958, 943, 954           0.374 (``rate_256``)
 =====  ====================  ======================  =================
 
 The input side stays at 0.986 to 0.988 beats a cycle, since dropped packets are
