@@ -561,8 +561,8 @@ and M5 first and M2 last.
 Known weaknesses of the control unit
 ------------------------------------
 
-Found by reasoning, by the control unit's own unit bench and while the go-back-N
-rule was added to the RTL, not yet answered by a change or a bench run:
+Found by reasoning, by the control unit's own unit bench, by throw-away bench
+cases and while the RTL was changed, not yet answered by a change or a bench run:
 
 * Offsets that repeat or skip bytes of a queue pair's stream can corrupt that
   queue pair's own blocks or leave tracker entries until a purge. Only RTL
@@ -573,8 +573,8 @@ rule was added to the RTL, not yet answered by a change or a bench run:
   can keep restarting its wait.
 * A released parking place becomes usable one cycle late, so a packet can be
   dropped with a resend record although a place was just freed.
-* The control unit has not been timed at 40 tracker entries with the staging
-  write in the update stage. The match logic ends at the register ``item_merge``,
+* The control unit has not been timed at 29 tracker entries, the largest
+  allowed, with the staging write in the update stage. The match logic ends at the register ``item_merge``,
   from which ``stg_wr_merge`` leaves, and a path runs from the first item's verdict
   (``accept_now``) through ``stg_wr_valid`` into the bank arbiter's grant and room
   check. The design uses 24 entries.
@@ -587,6 +587,22 @@ rule was added to the RTL, not yet answered by a change or a bench run:
   still sent, with the PSN from before the write.
 * The resend-outstanding bit is not readable in any register, so the bench sees it
   only through behaviour.
+* No bench run brings a staging bank's write queue above one entry, so the room
+  check that counts the match-stage item is not tested by traffic.
+* The reference model has no freeze of a queue pair whose resend record is on its
+  way, since it has no link timing. Cases that send packets while a record is held
+  write those expectations themselves, and no case makes a ``QP_PSN`` write while
+  a record is on its way.
+* The write scheduler discards blocks by the error map alone. A block of a queue
+  pair verified between its DMA error response and the error's context write
+  still gets an AW and a burst, with zero strobes and no record.
+* A register access presented in the two or three ``mgmt_clk`` edges between the
+  fall of ``mgmt_rst_n`` and the reset's arrival at the registers still starts, and
+  it may be performed without an acknowledge. A reset pin that falls again within
+  about two cycles of a release can leave the registers out of reset for one edge.
+* The reset synchronizers' assertion stages have no reset, so after power-up the
+  reset reaches the registers only once the pin has been low for a few edges of a
+  running clock.
 
 Left to the specification
 -------------------------
