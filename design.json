@@ -86,7 +86,7 @@
       "+test=stalls",
       "+test=duplicate_close,duplicate_parking",
       "+test=resend_once,resend_go_back",
-      "+test=error_response,outstanding",
+      "+test=error_response,error_pair,outstanding",
       "+test=rate_96,rate_128,rate_256"
     ]
   },

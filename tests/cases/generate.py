@@ -1913,6 +1913,42 @@ def case_error_response():
     return case
 
 
+def case_error_pair():
+    case = Case("error_pair", 27, 40000)
+    case.setup()
+    case.emit("BS", 1)
+    a = case.open(0x3A, 0x000600, 0x0C00, block=20)
+    b = case.open(0x3B, 0x000700, 0x0D00, block=90)
+    others = [case.open(0x3C + n, 0x2000 * n, 0x0E00 + 0x10 * n, block=(37 * n) % 128) for n in range(4)]
+    case.quiet(32)
+
+    case.note("error responses of a and then b, with a's later blocks streaming behind them and short packets of "
+              "other queue pairs arriving as the responses are released")
+    first = case.model.destination(a.qp, a.interval)
+    second = case.model.destination(b.qp, b.interval)
+    case.late |= {first, second}
+    case.emit("BE", first)
+    case.emit("BH", first)
+    case.emit("BE", second)
+    # W runs slowly while a's packets arrive, so that its blocks wait in staging with fewer than 16 bursts
+    # outstanding, and at full rate from the release on. The egress then loads a beat of a in every cycle while
+    # a's context write waits behind the short packets.
+    case.dma(w=70)
+    case.send_all(a.message(1) + b.message(1) + a.message(24))
+    case.emit("WP", case.packets)
+    case.emit("C", 40)
+    case.held_error(a.qp)
+    case.held_error(b.qp)
+    case.dma()
+    case.send_all(interleave([s.message(2, mtu=64) for s in others]))
+    case.emit("C", 12)
+    case.emit("BR")
+    case.quiet()
+    case.check_contexts([a.qp, b.qp] + [s.qp for s in others])
+    case.check_error_map()
+    return case
+
+
 def case_outstanding():
     case = Case("outstanding", 26, 30000)
     case.setup()
@@ -1964,7 +2000,7 @@ CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, 
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
          case_ordering, case_merge_queue, case_parking,
          case_window, case_stalls, case_duplicate_close, case_duplicate_parking, case_resend_once,
-         case_resend_go_back, case_resend_disorder, case_error_response, case_outstanding,
+         case_resend_go_back, case_resend_disorder, case_error_response, case_error_pair, case_outstanding,
          lambda: case_rate(96, 31, 3, 30), lambda: case_rate(128, 32, 2, 20), lambda: case_rate(256, 33, 2, 8)]
 
 
