@@ -746,6 +746,41 @@ def case_mgmt_reset():
     return case
 
 
+def case_write_cancel():
+    case = Case("write_cancel", 28, 40000)
+    case.setup()
+    target = case.open(0x59, 0x000800, 0x3300)
+    case.quiet(16)
+
+    case.note("mgmt reset across the read, data and write steps of a QP_PSN write that resumes after a DMA error")
+    # Same trial as the end of mgmt_reset, with the release of the held response later, where the cancel now meets
+    # the last steps of the write.
+    for trial, delay in enumerate(range(30, 46)):
+        qp = 0x98 + trial
+        other = case.open(qp, 0x000080, 0x3600 + 0x10 * trial)
+        case.quiet(16)
+        held = case.model.destination(qp, 0)
+        case.dma_error(held)
+        case.emit("BH", held)
+        case.send_all(other.message(1))
+        case.emit("C", 60)
+        address = ref.REG_QP_PSN + 8 * target.qp
+        before = case.model.read_register(address)
+        value = (0x000900 + trial) | ref.ACTIVE << 24
+        case.reg_write_background(address, value)
+        case.emit("C", 60)
+        case.emit("RN", 2)
+        case.emit("C", delay)
+        case.emit("BR")
+        case.quiet(32)
+        case.reg_read(address, alt=before)
+        case.reg_read(ref.REG_QP_PSN + 8 * qp)
+        case.reg_write(address, value)
+    case.check_contexts([target.qp] + list(range(0x98, 0xA8)))
+    case.check_error_map()
+    return case
+
+
 def case_registers():
     case = Case("registers", 17, 200000)
     case.note("values after reset")
@@ -1995,7 +2030,7 @@ def case_rate(count, seed, mode, blocks):
     return case
 
 
-CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset,
+CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset, case_write_cancel,
          case_registers, case_register_wait_error, case_register_own_error,
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
          case_ordering, case_merge_queue, case_parking,
