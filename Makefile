@@ -191,11 +191,17 @@ views:
 	@echo "views: $(VIEWS)"; cat $(VIEWS)/hyrax_rxdp_clock_latency.rpt
 
 # the whole sign-off, recorded in runs/signoff.csv, and the project's own checks on the final layout with the finish's
-# extracted parasitics, each run even when another fails; then the hand-off views and their Liberty check
+# extracted parasitics, each run even when another fails; then the hand-off views and their Liberty check. The
+# project's checks run beside signoff run, to save their half hour, and their output follows its own.
+CHECKS_LOG = $(WORK)/signoff/project_checks.log
 signoff: $(RESULTS)/6_final.gds
+	mkdir -p $(WORK)/signoff
 	status=0; \
+	{ $(MAKE) -k clock-figures vt-share unclocked scan-shift four-state ir-chip-feed \
+		CHECK_SPEF=$(RESULTS)/6_final.spef > $(CHECKS_LOG) 2>&1; } & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D flow=$(RESULTS) --record --out $(WORK)/signoff/full || status=1; \
-	$(MAKE) -k clock-figures vt-share unclocked scan-shift four-state ir-chip-feed CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS_LOG); \
 	$(MAKE) views || status=1; \
 	$(MAKE) liberty-check || status=1; \
 	exit $$status
