@@ -14,43 +14,41 @@ blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macr
 `runs/pictures/run19_routed.png`. Its tree is run15's (run17, whose stages run19 carries, repeated run15's figures up
 to the ECO), pictured in `runs/pictures/run15_tree.png`.
 
-**`signoff` passes at `hyrax_rxdp` on run `run19`; the project's own clock targets are not met.** Release 1.0
-(tag `v1.0`) is the routed layout of run `run10`. Run19 (record `runs/run19.rst`) is run17's routed database
-(`make signoff NUM_CORES=12` from a fresh clone with an empty build folder at commit 475fbb7) taken through the
-ECO stage, the finish and `signoff run` by `make signoff NUM_CORES=12` at commit 07b9e51. 475fbb7 and 07b9e51
-differ only in the ECO stage (`eco.tcl`, `eco_swap.py`, the ECO section of the configuration and its recipe),
-the records and the documents. Its sign-off's last line:
-`SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The
-project's clock figures on its final SPEF miss insertion, skew, the gate spread at SS and the SRAM leads (table
-below). A `make signoff` from a fresh clone of one commit through the changed ECO stage has not been run. What
-is open is listed under Open and in `signoff/pending`.
+**The head is not signed off.** Since run19's sign-off the RTL, the constraints and the bench have changed for
+faults found with legal input (listed under Closed), and the new layout of the head's RTL, run `run20`, has not
+reached sign-off. Run20 is `make signoff NUM_CORES=12` from a fresh clone of commit 9f8a9ec with an empty build
+folder (record `runs/run20.rst`); the commits after 9f8a9ec change only the bench cases, the records and the
+documents. The last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51):
+`SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0
+(tag `v1.0`) is the routed layout of run `run10`. What is open is listed under Open and in `signoff/pending`.
 
 ## Targets
 
-Run19's figures stand for commit 07b9e51 (its stages before the ECO ran at 475fbb7 in run17, which differs from
-07b9e51 only in the ECO stage, the records and the documents). Its project checks (`make -k clock-figures
-vt-share unclocked scan-shift four-state ir-chip-feed` on the final SPEF) ran beside `signoff run`, in place of
-`make signoff`'s serial order, which ran them again afterwards. Figures of other runs name their run; the records
-are in `runs/`.
+Figures name their run and the commit of the RTL and flow that made them; the records are in `runs/`. Run19's
+figures are of the RTL before the repairs and stand for commit 07b9e51. Figures that rest on the macros' typical-only
+Liberty view (setup and hold, the SRAM clock lead, the static IR drop) are estimates. The head's constraints derate
+the macros' setup and hold checks by 10% like their delays (55 ps each); run19's figures were made without that
+derate.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | met: setup +1.4 ps, hold +5.9 ps | run19 | 07b9e51 |
+| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate, on the RTL before the repairs and without the SRAM check derate: setup +1.4 ps, hold +5.9 ps; head: RUN20_SLACK | run19; run20 | 07b9e51; 9f8a9ec |
 | core_clk insertion delay | at most 350 ps | not met: 646.6 ps SS, 428.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
 | core_clk skew | at most 80 ps | not met: 137.8 ps SS, 95.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
 | regional gate clock pins | within 25 ps at SS and FF | not met at SS: 41.8 ps SS, 21.8 ps FF | run19 | 07b9e51 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | not met: 10 of 16 staging macros in range at SS, 7 of 16 at FF | run19 | 07b9e51 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | estimate, not met: 10 of 16 staging macros in range at SS, 7 of 16 at FF | run19 | 07b9e51 |
 | port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | met: every `clocks` item passes | run19 | 07b9e51 |
 | slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | met: every `electrical` item passes | run19 | 07b9e51 |
 | DRC, LVS, equivalence, routing (sign-off) | pass | `drc`, `lvs`, `equiv` and `routing` pass | run19 | 07b9e51 |
-| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.3% (15,820 of 25,810), 16 of 16 | CI synthesis | 80fccb2 |
+| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.0% (16,332 of 26,780), 16 of 16 (`make gating`) | synthesis | 9f8a9ec |
 | SLVT share | at most 25% of cells | 12.5% of 130,070 cells (routed) | run19 | 07b9e51 |
-| static IR drop | at most 3% per rail | sign-off's `ir` group passes; 1.18% VDD and 1.14% VSS at 154.3 mW with sources at the chip's M8 crossings (`make ir-chip-feed`) | run19 | 07b9e51 |
+| static IR drop | at most 3% per rail, shared: 2% for the block, 1% for the chip's grid | estimate: sign-off's `ir` group passes; 1.18% VDD and 1.14% VSS at 154.3 mW with sources at the chip's M8 crossings (`make ir-chip-feed`), within the block's 2% | run19 | 07b9e51 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um), 57.8% of the core used | run19 | 07b9e51 |
-| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (sign-off's `coverage` group) | run19 | 07b9e51 |
-| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.931 | run19 | 07b9e51 |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | run19 | 07b9e51 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0%, with the four survivors listed under Open | run19 | 07b9e51 |
+| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (`make coverage`) | bench | fd75031 |
+| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.9308 (`workload`) | bench | 2da40e3 |
+| throughput with 256 queue pairs, every packet in order | at least 0.75 out | not met: 0.64 to 0.67 W beats a cycle at 128 queue pairs in mid-message, 0.32 to 0.33 at 256; 0.75 holds up to 96 (0.91 to 0.94) | bench record | 9f8a9ec |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | bench | 2da40e3 |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | mutants-repairs | fd75031 |
 | planned size | about 50,000 cells (the specification now plans about 109,000) | 107,655 cells at sign-off's synthesis, 130,070 placed | run19 | 07b9e51 |
 
 ## Closed and open
@@ -58,28 +56,33 @@ are in `runs/`.
 Closed:
 - Specification, interface, design review (with the reviews of the port change and of the egress select change),
   integration notes with the pin table, in `doc/`.
-- Full-size RTL, frozen at commit af345eb, with five changes since, each for a report line: go-back-N (b4c37fd),
-  the port change (d02c878: two W output registers used in turn and an ingress queue behind plain port registers),
-  the egress select copies (78a5bcf), the access engine's DMA errors during register writes (d0edd6e,
-  a899c28) and the write response ready formed without the count's adder (96245ab, same function, proved by
-  `make proofs`). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
+- Full-size RTL, frozen at commit af345eb, with changes since, each for a report line or a failing test (table of
+  the specification, section RTL freeze). The latest repairs: a staging write leaves only for a live packet and a
+  first item continues only a block that was allocated (22c3167, d22a895, 672df74; bench cases
+  `duplicate_close`, `duplicate_parking`), one resend record per run of drops and discards, with a queue pair
+  frozen while its record is on its way (e1c440b; `resend_once`, `resend_go_back`, `resend_disorder`), a DMA
+  error held at the DMA port from the cycle after its response (e7c583f; `error_response`, `error_pair`), 16
+  outstanding bursts (25aa266, ef261f8; `outstanding`) and reset synchronizers that register the assertion
+  (2c35e19, 4bae8b3; the proof `reg_port_reset` of `make proofs`). Each case failed on the RTL before its repair
+  (`runs/bench.rst`). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
+- The SRAM macros' setup and hold checks carry the 10% derate of their delays in both modes (`set_timing_derate
+  -cell_check`), so the SS and FF sign-off judge the macro inputs against 55 ps.
 - The flow from synthesis to GDS in the fixed outline, with the project's trunk, regional trees and SLVT clock
   cells, repair after global routing, shift sessions that time the registers behind clock gates, and the ECO
   stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, moves far
   clock sinks to a nearer leaf buffer, routes the design again, and swaps threshold voltages for setup and slew
   after the reroute without touching a wire; the hand-off views (`make views`) and the check of the Liberty views
   against flat timing.
-- Sign-off at `hyrax_rxdp` on run19's layout: `SIGNOFF PASS`, all 28 groups that apply, with setup +1.4 ps and
-  hold +5.9 ps. The classes that failed before it: setup (-29.3 ps in run16) meets through the ECO's 50 ps margin
-  and its touch-up; clock slew (76.6 ps at TT in run16) through the far-sink moves; the 93 opens and the hold
-  miss at FF of run17 through swaps written with OpenDB alone (`flow/scripts/eco_swap.py`, which fails on any
-  net without a wire); run17's 6 slew pins through one driver swapped to SLVT after the reroute.
-- The project's checks on run19's layout: scan shift through all 16 chains, the four-state simulation and the
-  unclocked check in both modes pass, the SLVT share is 12.5%, and the drop with the chip's feed points is 1.18%.
-  `make signoff` wrote run19's hand-off views, and their Liberty check passed at SS, TT and FF (4,262 arcs within
-  2 ps); it ended with status 2 on the clock figures alone.
+- Sign-off at `hyrax_rxdp` on run19's layout of the RTL before the repairs: `SIGNOFF PASS`, all 28 groups that
+  apply, with setup +1.4 ps and hold +5.9 ps, and its project checks (scan shift through all 16 chains,
+  four-state, unclocked, SLVT share 12.5%, chip-feed drop 1.18%, hand-off views and their Liberty check).
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
+- Sign-off of the head: run20, the new layout of the repaired RTL with the derated SRAM checks, RUN20_STATE
+- The rate with many queue pairs in order: each queue pair in mid-message holds one of the 64 parking places
+  between its packets, so above about 100 such queue pairs FIRST and MIDDLE packets are dropped and sent again.
+  The rate out is 0.64 to 0.67 W beats a cycle at 128 queue pairs and 0.32 to 0.33 at 256, against 0.75; it holds
+  up to 96 (bench record, section Rate with many queue pairs in order). The bench run `rate_96` checks 0.75 there.
 - Every project clock target except the gate spread at FF (run19, final SPEF): insertion 646.6 ps at SS and
   428.1 ps at FF against 350 ps, skew 137.8 and 95.1 ps against 80 ps, gate spread 41.8 ps at SS against 25, SRAM
   leads 10 of 16 in range at SS and 7 of 16 at FF. Four tree attempts have missed insertion and skew; the last, a
@@ -87,15 +90,16 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
   ps. The specification's stage budget, read on run15's tree (`make clock-stages`), shows where: the trunk takes
   253 ps to the gates against 130, and the leaf trees below the register-enable gates about 155 ps against 105,
   since each bank's write queue entry gate clocks 529 flops spread over up to 110 x 330 um (design review B5).
-- A `make signoff` from a fresh clone of one commit through the changed ECO stage has not been run: run19 took
-  run17's clean-clone stages before the ECO, which match run15's figures, and ran the ECO and later stages at
-  07b9e51.
 - The RTL cause of the setup paths that the ECO closes, one `head_select` register per bank driving 529 mux bits
-  to the macros' write data, remains: the registered select copy per macro was not made. Setup meets by 1.4 ps.
+  to the macros' write data, remains: the registered select copy per macro was not made.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
-- Four mutants survive (22, 92, 99, 103 on the head's RTL). No test of the specification catches them: 22 and 103
-  are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search of the
-  bank's choice logic finds never read under traffic of the specification (`runs/bench.rst`).
+- Four mutants survive (23, 92, 99, 104 in run `mutants-repairs`). No test of the specification catches them: 23
+  and 104 are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search
+  of the bank's choice logic finds never read under traffic of the specification (`runs/bench.rst`).
+- The weaknesses found while the receive path was repaired and not answered by a change are listed in the design
+  review, section Known weaknesses of the control unit (among them: no traffic fills a staging bank's write queue
+  above one entry, the reference model has no resend freeze, and a block verified between a DMA error response and
+  its context write still gets a burst with zero strobes).
 
 ## Tools
 
@@ -112,11 +116,12 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit 6469eae with an empty HOME, `.ci/run` passed in 19 minutes on an
-otherwise idle 15-core machine (and from b5d6996 in 19 minutes while run19's ECO ran beside it).
+floorplan check. From a fresh clone of commit 2da40e3 with an empty HOME and environment, `.ci/run` passed in 22
+minutes on the 15-core machine while run20's detailed routing ran beside it.
 
-`make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record`, the project's
-own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`), the hand-off views
+`make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record` and beside it
+the project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`, output in
+`build/orfs/signoff/project_checks.log`), then the hand-off views
 (`make views`, into `build/orfs/views`) and the check of the Liberty views against flat timing (`make
 liberty-check`), each even when another fails. Single stages: `make synth`, `floorplan`, `global-place`, `place`,
 `cts`, `global-route`, `route`, `eco`, `final`. The ECO stage measures the routed layout in both modes and, with
