@@ -282,7 +282,7 @@ kind     meaning                     fields
 1        queue pair entered error    [63:62] 1, [61:54] qp, [50:48] cause, [47:24] the queue
                                      pair's expected PSN when the record is sent
 2        resend request              [63:62] 2, [61:54] qp, [47:24] PSN to resend (the queue
-                                     pair's expected PSN, which the dropped packet carried)
+                                     pair's expected PSN when the record's context is read)
 =======  ==========================  ========================================================
 
 Error and resend records are never lost. Each kind has a 256-bit pending map with
