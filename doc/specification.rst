@@ -151,8 +151,10 @@ section Found by the protocol models, row M2.
 A queue pair has one pending bit for its resend record, so any number of drops
 and discards before the completion link takes the record give one record. The
 record is on its way from the cycle in which the link takes it from the pending
-map for its context lookup until the cycle in which ``cpl_valid`` and
-``cpl_ready`` transfer it, and its PSN is the E of that lookup. Control judges one
+map for its context lookup until the cycle after the one in which ``cpl_valid``
+and ``cpl_ready`` transfer it, and its PSN is the E of that lookup. A packet
+frozen in that last cycle was sent before the record left, so the sender sends it
+again. Control judges one
 packet at a time, so at most one packet judged before the record was taken can
 commit after the lookup, and E moves by at most eight (one plus the run of set
 bits in B) before the record leaves. The record's PSN is therefore at most eight

@@ -193,7 +193,10 @@ module rxdp_completion_link (
   assign rsd_form_valid = ((ctxq_req || lookup_granted || lookup_due) && form_kind == KIND_RESEND && !form_cancelled)
                           || (candidate_valid && candidate[63:62] == KIND_RESEND);
   assign rsd_form_qp = candidate_valid ? candidate[61:54] : ctxq_qp;
-  assign rsd_presented_valid = cpl_valid && !cpl_ready && !presented_stale && cpl_data[63:62] == KIND_RESEND;
+  // A presented record counts as on its way in the next cycle even if cpl_ready takes it now. The
+  // packet frozen in that cycle was sent before the record left, so the sender sends it again, and
+  // cpl_ready, which also enables the output register's clock gate, stays out of the control unit.
+  assign rsd_presented_valid = cpl_valid && !presented_stale && cpl_data[63:62] == KIND_RESEND;
   assign rsd_presented_qp = cpl_data[61:54];
 
   // pending maps, where a new request wins over a QP_PSN write's clear in the same cycle, and
