@@ -1335,7 +1335,7 @@ ef261f8  the outstanding-write count picked by the acceptance from two     synth
                                                                            its parked block)
 e1c440b  resend records: a record on its way freezes its queue pair, and   bench cases ``resend_once`` (a
          discards under R pend it again (section Packet sequence and       second record from a drop or
-         commit)                                                           discard while the first was on its
+         commit); 9ad6d3a keeps ``cpl_ready`` out of the freeze            discard while the first was on its
                                                                            way) and ``resend_go_back`` (a
                                                                            held record sent the sender 11
                                                                            behind E)

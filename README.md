@@ -60,7 +60,7 @@ Closed:
   the specification, section RTL freeze). The latest repairs: a staging write leaves only for a live packet and a
   first item continues only a block that was allocated (22c3167, d22a895, 672df74; bench cases
   `duplicate_close`, `duplicate_parking`), one resend record per run of drops and discards, with a queue pair
-  frozen while its record is on its way (e1c440b; `resend_once`, `resend_go_back`, `resend_disorder`), a DMA
+  frozen while its record is on its way (e1c440b, 9ad6d3a; `resend_once`, `resend_go_back`, `resend_disorder`), a DMA
   error held at the DMA port from the cycle after its response (e7c583f; `error_response`, `error_pair`), 16
   outstanding bursts (25aa266, ef261f8; `outstanding`) and reset synchronizers that register the assertion
   (2c35e19, 4bae8b3; the proof `reg_port_reset` of `make proofs`). Each case failed on the RTL before its repair
