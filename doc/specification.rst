@@ -956,7 +956,10 @@ the clock gates of section Clocking the design synthesized to 96,661 cells at 24
 entries (run ``run1``). With arrays mapped one register per element (run
 ``run4``, 98,703 cells), go-back-N (run ``run5``, 100,743 cells) and the ingress
 queue with the W register pair (run ``run9``, 108,969 cells) and the egress select
-copies (run ``run10``, 109,263 cells) the planned size is about 109,000 cells.
+copies (run ``run10``, 109,263 cells) the size was about 109,000 cells. With the
+receive path repairs, whose staging write data register and record of 16 issued
+writes add about 1,000 flops, synthesis gives 113,300 cells (run ``run20``), and
+the planned size is about 113,000 cells.
 
 The plan counted about 13,700 ``core_clk`` flops, and synthesis gives 23,025.
 Most of the difference lies in the four bank regions, which hold 12,688 flops

@@ -49,7 +49,7 @@ derate.
 | throughput with 256 queue pairs, every packet in order | at least 0.75 out | not met: 0.64 to 0.67 W beats a cycle at 128 queue pairs in mid-message, 0.32 to 0.33 at 256; 0.75 holds up to 96 (0.91 to 0.94) | bench record | 9f8a9ec |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | bench | 2da40e3 |
 | mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | mutants-repairs | fd75031 |
-| planned size | about 50,000 cells (the specification now plans about 109,000) | 107,655 cells at sign-off's synthesis, 130,070 placed | run19 | 07b9e51 |
+| planned size | about 50,000 cells (the specification now plans about 113,000) | 113,300 cells at the flow's synthesis (run20), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run20; run19 | 9f8a9ec; 07b9e51 |
 
 ## Closed and open
 
