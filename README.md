@@ -44,11 +44,11 @@ derate.
 | SLVT share | at most 25% of cells | 12.5% of 130,070 cells (routed) | run19 | 07b9e51 |
 | static IR drop | at most 3% per rail, shared: 2% for the block, 1% for the chip's grid | estimate: sign-off's `ir` group passes; 1.18% VDD and 1.14% VSS at 154.3 mW with sources at the chip's M8 crossings (`make ir-chip-feed`), within the block's 2% | run19 | 07b9e51 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um), 57.8% of the core used | run19 | 07b9e51 |
-| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (`make coverage`) | bench | fd75031 |
+| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (sign-off's `coverage` group in `.ci/run`) | CI | a2860e2 |
 | input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.9308 (`workload`) | bench | 2da40e3 |
 | throughput with 256 queue pairs, every packet in order | at least 0.75 out | not met: 0.64 to 0.67 W beats a cycle at 128 queue pairs in mid-message, 0.32 to 0.33 at 256; 0.75 holds up to 96 (0.91 to 0.94) | bench record | 9f8a9ec |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | bench | 2da40e3 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | mutants-repairs | fd75031 |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | CI | a2860e2 |
 | planned size | about 50,000 cells (the specification now plans about 113,000) | 113,300 cells at the flow's synthesis (run20), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run20; run19 | 9f8a9ec; 07b9e51 |
 
 ## Closed and open
@@ -93,7 +93,7 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
 - The RTL cause of the setup paths that the ECO closes, one `head_select` register per bank driving 529 mux bits
   to the macros' write data, remains: the registered select copy per macro was not made.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
-- Four mutants survive (23, 92, 99, 104 in run `mutants-repairs`). No test of the specification catches them: 23
+- Four mutants survive (23, 92, 99, 104 in run `mutants-repairs` and in CI at a2860e2). No test of the specification catches them: 23
   and 104 are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search
   of the bank's choice logic finds never read under traffic of the specification (`runs/bench.rst`).
 - The weaknesses found while the receive path was repaired and not answered by a change are listed in the design
@@ -116,8 +116,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit 2da40e3 with an empty HOME and environment, `.ci/run` passed in 22
-minutes on the 15-core machine while run20's detailed routing ran beside it.
+floorplan check. From a fresh clone of commit a2860e2 with an empty HOME and environment, `.ci/run` passed in 21
+minutes on the 15-core machine while run20's ECO stage ran beside it.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record` and beside it
 the project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`, output in
