@@ -657,6 +657,14 @@ proc touchup_slew {} {
   }
 }
 
+# the same cell in another threshold voltage: the name up to the library's suffix and the size
+proc vt_twins {master other} {
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] "" base
+  regsub {_ASAP7_75t_[A-Z]+$} [$other getName] "" other_base
+  return [expr {$base eq $other_base && [$master getWidth] == [$other getWidth]
+                && [$master getHeight] == [$other getHeight]}]
+}
+
 if {$step eq "touchup"} {
   # Setup after the reroute
   # The repair session meets its setup margin on estimates for the nets that it changed, and the full reroute moves
@@ -689,10 +697,26 @@ if {$step eq "touchup"} {
   # A swap makes the estimator time the cell's nets on their global routes again, in place of the extraction: on
   # run18's database the touch-up read +5.1 ps after 9 swaps, and the extraction alone -17.4 ps. Each round
   # therefore reads the extraction back and repairs again from it, up to ECO_TOUCHUP_ROUNDS rounds.
+  # The vt_swap move takes any cell of the same footprint class: on run20's database it turned an SLVT NOR2x1 into
+  # an SLVT NOR2x2, whose pins differ from the routed ones. Each round puts such a cell back and leaves it alone.
   set round 0
   while {[sta::worst_slack -max] < 0 && $round < $::env(ECO_TOUCHUP_ROUNDS)} {
     incr round
     repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_TOUCHUP_MARGIN) -max_iterations 1000 -verbose
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells $name]} {
+        continue
+      }
+      set master [lindex [dict get $cells $name] 0]
+      set new [$inst getMaster]
+      if {$new eq $master || [vt_twins $master $new]} {
+        continue
+      }
+      $inst swapMaster $master
+      $inst setDoNotTouch 1
+      utl::info FLW 985 "touch-up: $name put back from [$new getName] to [$master getName], not a threshold-voltage twin"
+    }
     read_spef_corners $::spef_file
     violations "touch-up round $round, on the extraction" $::report_file {setup max}
   }
@@ -710,11 +734,7 @@ if {$step eq "touchup"} {
     if {$new eq $master} {
       continue
     }
-    # the same cell in another threshold voltage: the name up to the library's suffix, the size and the place
-    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] "" old_base
-    regsub {_ASAP7_75t_[A-Z]+$} [$new getName] "" new_base
-    if {$old_base ne $new_base || [$master getWidth] != [$new getWidth] || [$master getHeight] != [$new getHeight]
-        || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    if {![vt_twins $master $new] || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
       utl::error FLW 979 "touch-up changed $name from [$master getName] to [$new getName] beyond its threshold voltage"
     }
     incr swapped
