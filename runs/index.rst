@@ -67,6 +67,10 @@ run16         routed       96245ab         -29.3     -0.343     +7.7        0   
 run18         routed       96245ab         -17.4     -0.120     -15.7       0     0         n/a       n/a        run18
 run17         routed       96245ab         +1.4      0          -9.9        0     0         n/a       n/a        run17
 run19         routed       96245ab         +1.4      0          +5.9        0     0         n/a       130,070    run19
+run20-cts     clock tree   9f8a9ec         -63.3     -0.068     +8.0        n/a   not run   42,350    133,738    run20
+run20-grt     global rt.   9f8a9ec         +0.17     0          +8.0        0     not run   42,664    133,962    run20
+run20-route   routed       9f8a9ec         -53.6     -4.39      -24.8       0     0         n/a       n/a        run20
+run20         routed       9f8a9ec         -3.0      -0.003     -14.8       0     0         n/a       n/a        run20
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
@@ -78,4 +82,6 @@ repair alone (ungated port registers, commit d9c784d, reverted). Run13 is run12'
 ECO of commit 72a5c47. Run18's row is the ECO's measurement after its reroute and before the touch-up (the
 flow's extraction, commit 89f972c); its later touch-up trial read +5.2 ps. Run17's row is the ECO's setup after the touch-up (flow) and
 sign-off's hold at FF, with 93 nets open after the touch-up. Run19's row is sign-off's setup and hold (``SIGNOFF PASS``), on run17's routed
-database through the ECO of commit 07b9e51.
+database through the ECO of commit 07b9e51. Run20-route is the ECO's measurement of the routed layout; run20's
+row is the ECO touch-up's last setup on the extraction and the ``shift`` hold at FF after the reroute, before the
+touch-up stopped the stage (FLW-0979).
