@@ -117,7 +117,12 @@ a bank's entry_data    1
 On the shift session's global-route estimates the same session had met ``shift``
 hold at FF with +12.0 ps, so the reroute moved these ports by up to 27 ps, where
 run17's moved its worst by 7.6 ps. Why the outputs moved so far was not found in
-this run.
+this run. A trial on the repair session's database, in a session of its own, gave
+the shift repair a further margin on the outputs with a second minimum output
+delay (``set_output_delay`` with the shift SDC's reference, ``-min -25 -add_delay``):
+the required time at ``cpl_data[25]`` moved 4.1 ps earlier instead of 25 ps later,
+so the trial is not in the flow, and how OpenSTA combines the two minimum delays
+was not worked out.
 
 Change after this run
 ---------------------
