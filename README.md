@@ -17,8 +17,9 @@ to the ECO), pictured in `runs/pictures/run15_tree.png`.
 **The head is not signed off.** Since run19's sign-off the RTL, the constraints and the bench have changed for
 faults found with legal input (listed under Closed), and the new layout of the head's RTL, run `run20`, has not
 reached sign-off. Run20 is `make signoff NUM_CORES=12` from a fresh clone of commit 9f8a9ec with an empty build
-folder (record `runs/run20.rst`); the commits after 9f8a9ec change only the bench cases, the records and the
-documents. The last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51):
+folder (record `runs/run20.rst`), which stopped in the ECO stage. The commits after 9f8a9ec change the RTL once
+more (9ad6d3a, a path from `cpl_ready` that run20 showed), the ECO touch-up (5e688bd), the order of `make
+signoff`'s checks (785427d), the bench cases, the records and the documents. The last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51):
 `SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0
 (tag `v1.0`) is the routed layout of run `run10`. What is open is listed under Open and in `signoff/pending`.
 
