@@ -63,6 +63,9 @@ layout:
    before: 83 pins over their slew limit, 0 over their capacitance limit
    before shift fast: hold WNS -44.4 ps, TNS -3475.6 ps, 269 endpoints
 
+The routed, filled database before the ECO is pictured in
+``runs/pictures/run20_routed.png`` (made by ``flow/scripts/layout_picture.py``).
+
 Of the 343 setup endpoints, 179 are staging macro data inputs (``wd_in``) and 46
 the ingress port registers. Of the 217 hold endpoints at FF, 126 are ``wd_in``
 and 52 the ``cpl_data`` outputs. Run17's routed layout, without the check derate,
