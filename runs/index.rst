@@ -84,4 +84,4 @@ flow's extraction, commit 89f972c); its later touch-up trial read +5.2 ps. Run17
 sign-off's hold at FF, with 93 nets open after the touch-up. Run19's row is sign-off's setup and hold (``SIGNOFF PASS``), on run17's routed
 database through the ECO of commit 07b9e51. Run20-route is the ECO's measurement of the routed layout; run20's
 row is the ECO touch-up's last setup on the extraction and the ``shift`` hold at FF after the reroute, before the
-touch-up stopped the stage (FLW-0979).
+touch-up stopped the stage (FLW-0979); with its size changes put back (5e688bd) the touch-up read -10.2 ps.

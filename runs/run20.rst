@@ -101,7 +101,16 @@ The touch-up's ``vt_swap`` move took an SLVT NOR2x1, which has no faster twin, t
 an SLVT NOR2x2 of the same footprint class but other pins, and the stage's guard
 stopped ``make signoff`` with status 2 at 14:47 (the recipe then removes
 ``5_route.odb``). The touch-up now puts such a cell back and leaves it alone
-(commit 5e688bd, FLW-0985); the guard stays.
+(commit 5e688bd, FLW-0985); the guard stays. The shift session and the touch-up
+were run again from the repair session's database at 5e688bd, from 14:50, with the
+stage's commands by hand. The shift session gave the same figures line for line
+(``after shift fast: hold WNS -14.8 ps, TNS -433.3 ps, 84 endpoints``). In the
+touch-up FLW-0985 put back ``_148995_`` (NOR2x2 to NOR2x1), ``rebuffer32469``
+(BUFx6f to BUFx2) and ``rebuffer32553`` (BUFx12f to BUFx6f), and its first two
+rounds read ``setup WNS -10.2 ps, TNS -10.2 ps, 1 endpoints``: the -3.0 ps of the
+first touch-up counted size changes that the guard refuses. The rest of that
+session was still running when these figures were taken at 15:52 and has no
+result here.
 
 The touch-up's last endpoint is the clock gate enable from ``cpl_ready``. The
 ``shift`` hold misses at FF after the reroute are all on output ports, checked

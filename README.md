@@ -33,7 +33,7 @@ derate.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate, on the RTL before the repairs and without the SRAM check derate: setup +1.4 ps, hold +5.9 ps; head not signed off: run20 stopped in the ECO touch-up with setup -3.0 ps on one clock gate enable from `cpl_ready` (answered in the RTL by 9ad6d3a) and `shift` hold -14.8 ps at FF on 84 output ports after the reroute | run19; run20 | 07b9e51; 9f8a9ec |
+| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate, on the RTL before the repairs and without the SRAM check derate: setup +1.4 ps, hold +5.9 ps; head not signed off: run20 stopped in the ECO touch-up with setup -10.2 ps (threshold-voltage swaps alone) on one clock gate enable from `cpl_ready` (answered in the RTL by 9ad6d3a) and `shift` hold -14.8 ps at FF on 84 output ports after the reroute | run19; run20 | 07b9e51; 9f8a9ec |
 | core_clk insertion delay | at most 350 ps | not met: 646.6 ps SS, 428.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
 | core_clk skew | at most 80 ps | not met: 137.8 ps SS, 95.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
 | regional gate clock pins | within 25 ps at SS and FF | not met at SS: 41.8 ps SS, 21.8 ps FF | run19 | 07b9e51 |
@@ -81,7 +81,7 @@ Closed:
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
 - Sign-off of the head. Run20, the new layout of the repaired RTL with the derated SRAM checks, stopped in the
   ECO stage at 14:47 when the touch-up swapped a cell beyond its threshold-voltage twin (FLW-0979; the touch-up
-  now puts such a cell back, 5e688bd). At that point setup missed by 3.0 ps on the clock gate enable from
+  now puts such a cell back, 5e688bd; run again so, it read -10.2 ps). Setup missed on the clock gate enable from
   `cpl_ready`, which 9ad6d3a takes out of the control unit, and `shift` hold at FF missed by 14.8 ps on 84 output
   ports (`cpl_data`, `dma_awaddr`, `reg_rdata`) after the reroute, which had met with 12.0 ps on the shift
   session's estimates; the cause of that loss was not found. The finish and sign-off did not run, and
