@@ -68,19 +68,35 @@ proc read_spef_corners {spef_file} {
   }
 }
 
-# func: the SDC that the measure session wrote with the routed tree's mean arrivals
-proc load_func {odb} {
-  load_design $odb 5_route.sdc
-}
-
-# shift: the shift SDC alone, read over the routed tree
-proc load_shift {odb} {
+# A mode's SDC, sourced between two loads of the session's parasitics
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival), which is chosen when
+# the SDC is sourced. Sourced before any parasitics, as these sessions did up to run20, the choice rests on cell
+# delays alone: on run20's rerouted database the shift SDC so took bank 2's capture_data[389], which the extraction
+# puts 63 ps after the mean at SS and 51 ps after it at FF, and 84 outputs missed hold at FF by up to 14.8 ps; with
+# the SDC sourced after the extraction, the register nearest the mean (u_integrity.stg_wr_data[339], 0.0 ps off at
+# both corners) left the same outputs at +32.7 ps. The parasitics are loaded again after the SDC, since a load that
+# the SDC sets after them is timed wrongly until they are read again. 'before' runs on the bare database ahead of
+# the first load (the shift session's clock sink moves).
+proc load_mode {odb sdc parasitics {before {}}} {
   set none $::env(RESULTS_DIR)/5_4_eco_none.sdc
   close [open $none w]
   load_design $odb [file tail $none]
+  uplevel #0 $before
+  uplevel #0 $parasitics
   set ::clock_tree_built 1
-  source $::env(SHIFT_SDC)
+  source $sdc
   set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
+}
+
+# func: the func SDC, as the sign-off reads it
+proc load_func {odb parasitics {before {}}} {
+  load_mode $odb $::env(FUNC_SDC) $parasitics $before
+}
+
+# shift: the shift SDC alone, read over the routed tree
+proc load_shift {odb parasitics {before {}}} {
+  load_mode $odb $::env(SHIFT_SDC) $parasitics $before
 }
 
 # nets on func setup paths that the shift session leaves alone
@@ -344,7 +360,9 @@ proc route_clock_sink_nets {iterms} {
 }
 
 if {$step eq "measure"} {
-  load_design 5_3_fillcell.odb 5_1_grt.sdc
+  set none $::env(RESULTS_DIR)/5_4_eco_none.sdc
+  close [open $none w]
+  load_design 5_3_fillcell.odb [file tail $none]
   set block [ord::get_db_block]
 
   # Verilog keeps cells and nets in one name space, and the clock scripts gave some repeaters' output nets their
@@ -358,13 +376,15 @@ if {$step eq "measure"} {
   }
   utl::info FLW 943 "$renamed nets renamed apart from their cells"
 
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  extract $::spef_file
+
+  # the func SDC over the extraction (load_mode), written for the finish with the routed tree's mean arrivals
   set ::clock_tree_built 1
   source $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
-  write_db $::env(RESULTS_DIR)/5_route.odb
+  read_spef_corners $::spef_file
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-
-  extract $::spef_file
   file delete $::report_file
   violations before $::report_file
   write_flag [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
@@ -373,8 +393,7 @@ if {$step eq "measure"} {
 }
 
 if {$step eq "measure_shift"} {
-  load_shift 5_route.odb
-  read_spef_corners $::spef_file
+  load_shift 5_route.odb {read_spef_corners $::spef_file}
   violations "before shift" $::report_file {hold min}
   write_flag [expr {[read_flag] || [sta::worst_slack -min] < 0}]
   exit
@@ -390,24 +409,20 @@ if {!$::env(ECO_REPAIR)} {
 }
 
 if {$step eq "repair"} {
-  load_func 5_route.odb
-  set_dont_use $::env(DONT_USE_CELLS)
-  set block [ord::get_db_block]
-  set cells [cell_masters $block]
-  set markers [$block findMarkerCategory DRC]
-  set file [open $::env(RESULTS_DIR)/5_4_eco.markers w]
-  puts $file [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
-  close $file
-
-  remove_fillers
-
-  # parasitics for repair
   # On a routed database repair_timing builds its buffer trees from the global routes, and a session without them
   # stops with RSZ-0074. Estimating from global routing loads the guides that the routed database keeps, and the
   # extracted parasitics then replace the estimate for every net that repair leaves alone.
-  estimate_parasitics -global_routing
-
-  read_spef_corners $::spef_file
+  # The routing markers are counted and the fillers removed ahead of the first load.
+  load_func 5_route.odb {estimate_parasitics -global_routing; read_spef_corners $::spef_file} {
+    set markers [[ord::get_db_block] findMarkerCategory DRC]
+    set file [open $::env(RESULTS_DIR)/5_4_eco.markers w]
+    puts $file [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+    close $file
+    remove_fillers
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  set cells [cell_masters $block]
 
   # far clock sinks, chosen on the extraction and moved in the shift session
   far_clock_sinks $block
@@ -455,18 +470,19 @@ if {$step eq "repair"} {
 }
 
 if {$step eq "shift"} {
-  load_shift 5_4_eco_repair.odb
-  set_dont_use $::env(DONT_USE_CELLS)
-  set block [ord::get_db_block]
-  set cells [cell_masters $block]
   # The far clock sinks move ahead of the estimate, so that the hold repair below times them on their new nets.
-  set moved_clock_pins [move_clock_sinks $block]
-
-  # hold in shift
   # The extraction no longer matches the nets that the repair session changed, so this session estimates every net
   # from its global route, and repairs with ECO_SHIFT_HOLD_MARGIN ps over the flow's hold margin for the difference.
   # Setup in shift has a 10 ns period.
-  estimate_parasitics -global_routing
+  load_shift 5_4_eco_repair.odb {estimate_parasitics -global_routing} {
+    set ::moved_clock_pins [move_clock_sinks [ord::get_db_block]]
+  }
+  set moved_clock_pins $::moved_clock_pins
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  set cells [cell_masters $block]
+
+  # hold in shift
   violations "shift, on global-route estimates" $::report_file {hold min}
   set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_SHIFT_HOLD_MARGIN)}]
   set guarded [read_func_critical $block $::func_critical_file]
@@ -673,13 +689,11 @@ if {$step eq "touchup"} {
   # its footprint and its pins (the kit's three libraries differ only in the implant layers), so no wire changes and
   # the extraction stays exact. repair_timing swaps only threshold voltages here (-sequence vt_swap); on run16's
   # routed database 12 swaps took setup from -29.3 to +5.0 ps. Hold is measured after it in both modes.
-  load_func 5_route.odb
-  set_dont_use $::env(DONT_USE_CELLS)
-  set block [ord::get_db_block]
   # The swap calls the global router's callbacks, which crash without its data (signal 11 in addDirtyNet): the
   # estimate loads the guides, and the extraction then replaces it for every net.
-  estimate_parasitics -global_routing
-  read_spef_corners $::spef_file
+  load_func 5_route.odb {estimate_parasitics -global_routing; read_spef_corners $::spef_file}
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
   # The swaps go to a list, which flow/scripts/eco_swap.py writes into the database with OpenDB alone: this
   # session's repair runs under the global-route estimate, whose incremental global route dropped the detailed wires
   # of every net on a swapped cell when run17's touch-up wrote its own database (27 cells, 93 nets, which sign-off's
@@ -754,15 +768,13 @@ if {$step eq "touchup"} {
 }
 
 if {$step eq "after"} {
-  load_func 5_route.odb
-  read_spef_corners $::spef_file
+  load_func 5_route.odb {read_spef_corners $::spef_file}
   violations after $::report_file
   exit
 }
 
 if {$step eq "after_shift"} {
-  load_shift 5_route.odb
-  read_spef_corners $::spef_file
+  load_shift 5_route.odb {read_spef_corners $::spef_file}
   violations "after, shift" $::report_file {hold min}
   exit
 }
