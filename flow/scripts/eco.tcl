@@ -214,7 +214,10 @@ proc legalize {block cells} {
 # the slow corner exceeds ECO_CLOCK_SLEW ps moves to the nearest leaf buffer within ECO_CLOCK_NEAR um that is nearer
 # than its own driver: if a leaf buffer drives it, one of the same tree (the same root net in the tree builder's leaf
 # names), which stands at the same level; if a branch buffer drives it, one of the leaf buffers on that branch net,
-# one stage lower, as its siblings are (the tree stage's rule for far sinks, flow/scripts/clock_finish.tcl).
+# one stage lower, as its siblings are (the tree stage's rule for far sinks, flow/scripts/clock_finish.tcl), or,
+# where none of those stands within ECO_CLOCK_NEAR um, a leaf buffer of the branch buffer's tree, which stands at the
+# same level (run21: g_bank[3] entry_data[164] hung 126 um from clkbuf_3_4_0__104521_ at 98.9 ps at SS, with no
+# leaf buffer on that net within 25 um).
 # The repair session chooses the moves on the extraction (on global-route estimates no pin of run16's database
 # exceeded 60 ps) and writes them to a file; the shift session makes them (move_clock_sinks). A move made in the
 # repair session, after the extraction was read, stopped repair_design with EST-0104 (inconsistent parasitics),
@@ -286,6 +289,20 @@ proc far_clock_sinks {block} {
       if {$leaf ne $driver && $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
+      }
+    }
+    if {$best eq "" && $kind eq "leaf buffer on its branch net"
+        && [regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_(.+)$} [$driver getName] -> root] && [dict exists $leaves $root]} {
+      # no leaf buffer on the branch net near: one of the same tree's leaf buffers, which stand at the level of the
+      # branch net's own leaf buffers
+      set kind "leaf buffer of its tree"
+      foreach leaf [dict get $leaves $root] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
       }
     }
     if {$best eq ""} {
