@@ -131,3 +131,7 @@ export ECO_CLOCK_NEAR = 30
 export ECO_TOUCHUP_MARGIN = 25
 # Rounds of the touch-up, each from the extraction read back (a swap's nets are timed on estimates until then).
 export ECO_TOUCHUP_ROUNDS = 5
+# Hold margin (ps) of the fix session after the touch-up (eco.tcl), which repairs on the extraction: the sign-off's
+# hold at FF equalled the ECO's last measurement on run19's layout (+5.9 ps), so a small margin covers the wires
+# that the fix itself changes.
+export ECO_FIX_HOLD_MARGIN = 3

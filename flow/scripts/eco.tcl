@@ -1,5 +1,5 @@
 # timing ECO on the routed database
-# The stage runs in seven sessions (ECO_STEP), since extract_parasitics drops the router's patches from the database
+# The stage runs in eight sessions (ECO_STEP), since extract_parasitics drops the router's patches from the database
 # in memory and one session reads one SDC:
 #   measure        writes the database, extracts it and measures func;
 #   measure_shift  measures hold in shift on that extraction;
@@ -12,6 +12,8 @@
 #                  drivers of nets over their slew limit, to a faster threshold voltage of the same footprint, which
 #                  changes no wire, so that the extraction stays exact; flow/scripts/eco_swap.py writes them into the
 #                  database;
+#   fix            on the new extraction: repairs slew and hold that the touch-up left, with new cells, legalizes,
+#                  routes the changed nets again and extracts; the touch-up then runs once more;
 #   after          measures func on the new extraction;
 #   after_shift    measures hold in shift on it.
 # repair, shift, touchup and the two last measurements run only when a measure session found a violation.
@@ -781,6 +783,107 @@ if {$step eq "touchup"} {
   close $report
   utl::info FLW 980 "touch-up: $swapped cells swapped to another threshold voltage"
   violations "after touch-up, before the swaps are written" $::report_file
+  exit
+}
+
+# Slew and hold after the touch-up
+# The touch-up changes no wire, so a net over its slew limit whose driver has no faster twin, and a hold miss, stay:
+# on run21's database 33 pins stayed over the slew limit after the reroute and the touch-up (their drivers already
+# SLVT), and one endpoint missed hold at FF by 0.4 ps (arbiter input_data[273] into g_bank[1] entry_data[273]).
+# This session repairs them on the extraction with new cells, legalizes them with every other cell locked, routes
+# the changed nets globally, removes the wires of every net with a new, moved or resized cell on it and routes
+# those in detail, keeping every other wire. If that detailed route stops (DRT-1231, a pin without an access point,
+# stopped such incremental routes on run9's and run10's databases), every signal net loses its wires and the whole
+# design is routed again from the guides, as in the shift session. A second touch-up and the two measurements
+# follow it.
+proc changed_nets {block cells locations} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc route_args {} {
+  set args {}
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $args
+}
+
+if {$step eq "fix"} {
+  load_func 5_route.odb {estimate_parasitics -global_routing; read_spef_corners $::spef_file} {remove_fillers}
+  violations "before the fix" $::report_file
+  set hold [worst_hold]
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+      && [lindex $hold 0] >= 0 && [lindex $hold 1] >= 0} {
+    utl::info FLW 986 "no slew, capacitance or hold violation after the touch-up, no fix"
+    exit
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  set cells [cell_masters $block]
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  repair_design -verbose
+  repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+  violations "fix, on the extraction and global-route estimates for changed nets" $::report_file
+  legalize $block $cells
+  set nets [changed_nets $block $cells $locations]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set report [open $::report_file a]
+  puts $report "fix: [llength $nets] nets with a new, moved or resized cell routed again"
+  close $report
+  utl::info FLW 987 "fix: [llength $nets] nets with a new, moved or resized cell routed again"
+  set drc_file $::env(REPORTS_DIR)/5_4_eco_fix_drc.rpt
+  if {[catch {detailed_route -output_drc $drc_file {*}[route_args] -verbose 1} message]} {
+    utl::warn FLW 988 "fix: the detailed route of the changed nets stopped ($message); the whole design is routed again"
+    set report [open $::report_file a]
+    puts $report "fix: the detailed route of the changed nets stopped ($message); the whole design routed again"
+    close $report
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $drc_file {*}[route_args] -verbose 1
+  }
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 989 "nets left unrouted by the fix"
+  }
+  set drc [open $drc_file]
+  set markers_after [regexp -all -line {^violation type:} [read $drc]]
+  close $drc
+  set report [open $::report_file a]
+  puts $report "fix: $markers_after routing markers"
+  close $report
+  if {$markers_after > 0} {
+    utl::error FLW 990 "the fix's detailed route left $markers_after routing markers"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  close [open $::env(RESULTS_DIR)/5_4_eco_fixed w]
+  extract $::spef_file
+  violations "after the fix" $::report_file
   exit
 }
 
