@@ -839,8 +839,42 @@ if {$step eq "fix"} {
   foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
   }
-  repair_design -verbose
+  # Only the nets of the pins over the slew limit and of the hold endpoints below the margin may change; every other
+  # net is dont_touch for the repair. A repair free over the whole design stopped with RSZ-0074 on run21's database
+  # (net22916: its global route reached 37 of its 38 pins), a net without a violation.
+  set open_nets {}
+  foreach pin [slew_violators] {
+    set net [pin_db_net $block $pin]
+    dict set open_nets [$net getName] $net
+  }
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_FIX_HOLD_MARGIN) \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set net [pin_db_net $block [get_property $path_end endpoint]]
+      dict set open_nets [$net getName] $net
+    }
+  }
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend touched $net
+    }
+  }
+  set report [open $::report_file a]
+  puts $report "fix: [dict size $open_nets] nets open to the repair: [lsort [dict keys $open_nets]]"
+  close $report
+  utl::info FLW 991 "fix: [dict size $open_nets] nets open to the repair, [llength $touched] dont_touch"
+  if {[catch {repair_design -verbose} message]} {
+    utl::warn FLW 992 "fix: slew repair stopped: $message"
+    set report [open $::report_file a]
+    puts $report "fix: slew repair stopped: $message"
+    close $report
+  }
   repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+  foreach net $touched {
+    $net setDoNotTouch 0
+  }
   violations "fix, on the extraction and global-route estimates for changed nets" $::report_file
   legalize $block $cells
   set nets [changed_nets $block $cells $locations]
