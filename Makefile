@@ -87,13 +87,14 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_3_fillcell
 
 # The ECO stage works on the routed, filled database and hands 5_route.odb to the finish (flow/scripts/eco.tcl names
-# its eight sessions). The first session writes 5_route.odb before the repair, so a failed measure session removes it;
+# its nine sessions). The first session writes 5_route.odb before the repair, so a failed measure session removes it;
 # otherwise the next make would take it as built. A failed repair or shift session (a crash, a reroute with more
 # markers than before, a router stop) leaves the measured database in place: the finish then takes the routed layout
 # unrepaired, and the ECO report and make's output say so. A failed touch-up or last measurement stops the stage.
 # The fix session after the touch-up repairs slew and hold with new cells where the touch-up could not; when it has
 # changed the database (5_4_eco_fixed) the touch-up runs once more.
 ECO_REPORT = $(WORK)/reports/asap7/hyrax_rxdp/base/5_4_eco.rpt
+LOGS = $(WORK)/logs/asap7/hyrax_rxdp/base
 eco_session = ECO_STEP=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/eco_swap.py flow/scripts/shift_liberty.tcl \
 		$(SETTINGS)/eco.mk
@@ -109,8 +110,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/sc
 	$(call eco_session,touchup) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	test ! -f $(RESULTS)/5_4_eco_touchup.txt || openroad -exit -no_init -python flow/scripts/eco_swap.py \
 		$(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_touchup.txt || { rm -f $(RESULTS)/5_route.odb; exit 1; }
-	rm -f $(RESULTS)/5_4_eco_fixed
+	rm -f $(RESULTS)/5_4_eco_fixed $(RESULTS)/5_4_eco_fix.odb $(LOGS)/5_4_eco_fix_route.log.previous
 	$(call eco_session,fix) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
+	test ! -f $(RESULTS)/5_4_eco_fix.odb || $(call eco_session,fix_route) || \
+		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); } || \
+		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); } || \
+		{ rm -f $(RESULTS)/5_route.odb; exit 1; }
 	test ! -f $(RESULTS)/5_4_eco_fixed || $(call eco_session,touchup) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	test ! -f $(RESULTS)/5_4_eco_fixed || test ! -f $(RESULTS)/5_4_eco_touchup.txt || \
 		openroad -exit -no_init -python flow/scripts/eco_swap.py $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_touchup.txt || \

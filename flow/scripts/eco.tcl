@@ -1,5 +1,5 @@
 # timing ECO on the routed database
-# The stage runs in eight sessions (ECO_STEP), since extract_parasitics drops the router's patches from the database
+# The stage runs in nine sessions (ECO_STEP), since extract_parasitics drops the router's patches from the database
 # in memory and one session reads one SDC:
 #   measure        writes the database, extracts it and measures func;
 #   measure_shift  measures hold in shift on that extraction;
@@ -12,8 +12,9 @@
 #                  drivers of nets over their slew limit, to a faster threshold voltage of the same footprint, which
 #                  changes no wire, so that the extraction stays exact; flow/scripts/eco_swap.py writes them into the
 #                  database;
-#   fix            on the new extraction: repairs slew and hold that the touch-up left, with new cells, legalizes,
-#                  routes the changed nets again and extracts; the touch-up then runs once more;
+#   fix            on the new extraction: repairs slew and hold that the touch-up left, with new cells, legalizes
+#                  and routes the changed nets globally;
+#   fix_route      routes the changed nets in detail and extracts; the touch-up then runs once more;
 #   after          measures func on the new extraction;
 #   after_shift    measures hold in shift on it.
 # repair, shift, touchup and the two last measurements run only when a measure session found a violation.
@@ -791,11 +792,9 @@ if {$step eq "touchup"} {
 # on run21's database 33 pins stayed over the slew limit after the reroute and the touch-up (their drivers already
 # SLVT), and one endpoint missed hold at FF by 0.4 ps (arbiter input_data[273] into g_bank[1] entry_data[273]).
 # This session repairs them on the extraction with new cells, legalizes them with every other cell locked, routes
-# the changed nets globally, removes the wires of every net with a new, moved or resized cell on it and routes
-# those in detail, keeping every other wire. If that detailed route stops (DRT-1231, a pin without an access point,
-# stopped such incremental routes on run9's and run10's databases), every signal net loses its wires and the whole
-# design is routed again from the guides, as in the shift session. A second touch-up and the two measurements
-# follow it.
+# the changed nets globally and removes the wires of every net with a new, moved or resized cell on it; the
+# fix_route session then routes those in detail, keeping every other wire. A second touch-up and the two
+# measurements follow it.
 proc changed_nets {block cells locations} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -814,6 +813,7 @@ proc changed_nets {block cells locations} {
   return [dict values $nets]
 }
 
+set ::fix_nets_file $::env(RESULTS_DIR)/5_4_eco_fix_nets.txt
 proc route_args {} {
   set args {}
   append_env_var args dbProcessNode -db_process_node 1
@@ -887,19 +887,52 @@ if {$step eq "fix"} {
   puts $report "fix: [llength $nets] nets with a new, moved or resized cell routed again"
   close $report
   utl::info FLW 987 "fix: [llength $nets] nets with a new, moved or resized cell routed again"
-  set drc_file $::env(REPORTS_DIR)/5_4_eco_fix_drc.rpt
-  if {[catch {detailed_route -output_drc $drc_file {*}[route_args] -verbose 1} message]} {
-    utl::warn FLW 988 "fix: the detailed route of the changed nets stopped ($message); the whole design is routed again"
-    set report [open $::report_file a]
-    puts $report "fix: the detailed route of the changed nets stopped ($message); the whole design routed again"
-    close $report
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  write_db $::env(RESULTS_DIR)/5_4_eco_fix.odb
+  close [open $::fix_nets_file w]
+  exit
+}
+
+# The detailed route of the fix, in sessions of its own: after a detailed route that stopped, a second one in the
+# same session kept the first one's state (run21: 109 markers in both, after the whole design had lost its wires).
+# A route that stops with DRT-1231 (a pin without an access point; run21: g_bank[1] entry_data[2302]/SE, a net
+# that the fix had not touched) names the pin in the session's log; the next session removes that pin's net's wires
+# too and routes again (the recipe allows three sessions).
+if {$step eq "fix_route"} {
+  set none $::env(RESULTS_DIR)/5_4_eco_none.sdc
+  close [open $none w]
+  load_design 5_4_eco_fix.odb [file tail $none]
+  set block [ord::get_db_block]
+  set file [open $::fix_nets_file]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set log_name $::env(LOG_DIR)/5_4_eco_fix_route.log
+  if {[file exists $log_name.previous]} {
+    set file [open $log_name.previous]
+    set text [read $file]
+    close $file
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 993 "fix route: no net on $pin, the pin of the last DRT-1231"
       }
+      lappend names [[$iterm getNet] getName]
     }
-    detailed_route -output_drc $drc_file {*}[route_args] -verbose 1
   }
+  set names [lsort -unique [lsearch -all -inline -not $names ""]]
+  set file [open $::fix_nets_file w]
+  puts $file [join $names "\n"]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set report [open $::report_file a]
+  puts $report "fix route: the wires of [llength $names] nets removed after a stop with DRT-1231: $names"
+  close $report
+  set drc_file $::env(REPORTS_DIR)/5_4_eco_fix_drc.rpt
+  detailed_route -output_drc $drc_file {*}[route_args] -verbose 1
   if {![design_is_routed -verbose]} {
     utl::error FLW 989 "nets left unrouted by the fix"
   }
@@ -917,7 +950,6 @@ if {$step eq "fix"} {
   write_db $::env(RESULTS_DIR)/5_route.odb
   close [open $::env(RESULTS_DIR)/5_4_eco_fixed w]
   extract $::spef_file
-  violations "after the fix" $::report_file
   exit
 }
 
