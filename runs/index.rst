@@ -71,6 +71,10 @@ run20-cts     clock tree   9f8a9ec         -63.3     -0.068     +8.0        n/a 
 run20-grt     global rt.   9f8a9ec         +0.17     0          +8.0        0     not run   42,664    133,962    run20
 run20-route   routed       9f8a9ec         -53.6     -4.39      -24.8       0     0         n/a       n/a        run20
 run20         routed       9f8a9ec         -3.0      -0.003     -14.8       0     0         n/a       n/a        run20
+run21-cts     clock tree   6fc4b7f         -68.2     -0.077     +8.0        n/a   not run   n/a       n/a        run21
+run21-grt     global rt.   6fc4b7f         +0.04     0          +8.0        0     not run   n/a       133,657    run21
+run21-route   routed       6fc4b7f         -69.6     -4.28      -16.1       0     0         n/a       n/a        run21
+run21         routed       6fc4b7f         +1.2      0          +3.0        0     0         n/a       n/a        run21
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
@@ -84,4 +88,6 @@ flow's extraction, commit 89f972c); its later touch-up trial read +5.2 ps. Run17
 sign-off's hold at FF, with 93 nets open after the touch-up. Run19's row is sign-off's setup and hold (``SIGNOFF PASS``), on run17's routed
 database through the ECO of commit 07b9e51. Run20-route is the ECO's measurement of the routed layout; run20's
 row is the ECO touch-up's last setup on the extraction and the ``shift`` hold at FF after the reroute, before the
-touch-up stopped the stage (FLW-0979); with its size changes put back (5e688bd) the touch-up read -10.2 ps.
+touch-up stopped the stage (FLW-0979); with its size changes put back (5e688bd) the touch-up read -10.2 ps. Run21-route is the ECO's measurement of run21's routed
+layout (commit 6fc4b7f's stages, the ECO's SDC order of d261264); run21's row is the ECO's last measurement on the
+flow's extraction after the fix sessions of d95ab8e, with 16 pins still over the slew limit and no sign-off.

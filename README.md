@@ -14,12 +14,13 @@ blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macr
 `runs/pictures/run19_routed.png`. Its tree is run15's (run17, whose stages run19 carries, repeated run15's figures up
 to the ECO), pictured in `runs/pictures/run15_tree.png`.
 
-**The head is not signed off.** Since run19's sign-off the RTL, the constraints and the bench have changed for
-faults found with legal input (listed under Closed), and the new layout of the head's RTL, run `run20`, has not
-reached sign-off. Run20 is `make signoff NUM_CORES=12` from a fresh clone of commit 9f8a9ec with an empty build
-folder (record `runs/run20.rst`), which stopped in the ECO stage. The commits after 9f8a9ec change the RTL once
-more (9ad6d3a, a path from `cpl_ready` that run20 showed), the ECO touch-up (5e688bd), the order of `make
-signoff`'s checks (785427d), the bench cases, the records and the documents. The last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51):
+**The head is not signed off.** Since run19's sign-off the RTL, the constraints, the bench and the ECO stage have
+changed for faults found with legal input (listed under Closed). The new layout of the head's RTL, run `run21`, is
+`make signoff NUM_CORES=12` from a fresh clone of commit 6fc4b7f with an empty build folder, whose ECO stage ran with
+the ECO commits d261264 and fd80e79 and whose fix sessions (d95ab8e) were run by hand (record `runs/run21.rst`). It
+reached the end of the ECO stage with setup and hold met in both modes on the flow's extraction and 16 pins over the
+slew limit; the finish and sign-off did not run. The commits after d95ab8e change only the records and the
+documents. The last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51):
 `SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0
 (tag `v1.0`) is the routed layout of run `run10`. What is open is listed under Open and in `signoff/pending`.
 
@@ -33,13 +34,13 @@ derate.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate, on the RTL before the repairs and without the SRAM check derate: setup +1.4 ps, hold +5.9 ps; head not signed off: run20 stopped in the ECO touch-up with setup -10.2 ps (threshold-voltage swaps alone) on one clock gate enable from `cpl_ready` (answered in the RTL by 9ad6d3a) and `shift` hold -14.8 ps at FF on 84 output ports after the reroute | run19; run20 | 07b9e51; 9f8a9ec |
+| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate; head not signed off: run21 on the flow's extraction after the ECO, with the SRAM check derate: func setup +1.2 ps, hold +30.1 ps at SS and +3.0 ps at FF, shift hold +0.1 ps at SS and +7.2 ps at FF; sign-off on the RTL before the repairs and without the derate: setup +1.4 ps, hold +5.9 ps | run21; run19 | 6fc4b7f (ECO d95ab8e); 07b9e51 |
 | core_clk insertion delay | at most 350 ps | not met: 646.6 ps SS, 428.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
 | core_clk skew | at most 80 ps | not met: 137.8 ps SS, 95.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
 | regional gate clock pins | within 25 ps at SS and FF | not met at SS: 41.8 ps SS, 21.8 ps FF | run19 | 07b9e51 |
 | SRAM clock lead (design review B4) | 30 +- 10 ps | estimate, not met: 10 of 16 staging macros in range at SS, 7 of 16 at FF | run19 | 07b9e51 |
 | port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | met: every `clocks` item passes | run19 | 07b9e51 |
-| slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | met: every `electrical` item passes | run19 | 07b9e51 |
+| slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | head: not met on the flow's extraction, 16 load pins at 320.2 to 331.3 ps at SS after the ECO; run19: every `electrical` item passes | run21; run19 | 6fc4b7f (ECO d95ab8e); 07b9e51 |
 | DRC, LVS, equivalence, routing (sign-off) | pass | `drc`, `lvs`, `equiv` and `routing` pass | run19 | 07b9e51 |
 | gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.0% (16,332 of 26,780), 16 of 16 (`make gating`) | synthesis | 9f8a9ec |
 | SLVT share | at most 25% of cells | 12.5% of 130,070 cells (routed) | run19 | 07b9e51 |
@@ -50,7 +51,7 @@ derate.
 | throughput with 256 queue pairs, every packet in order | at least 0.75 out | not met: 0.64 to 0.67 W beats a cycle at 128 queue pairs in mid-message, 0.32 to 0.33 at 256; 0.75 holds up to 96 (0.91 to 0.94) | bench record | 9f8a9ec |
 | placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | bench | 2da40e3 |
 | mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | CI | a2860e2 |
-| planned size | about 50,000 cells (the specification now plans about 113,000) | 113,300 cells at the flow's synthesis (run20), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run20; run19 | 9f8a9ec; 07b9e51 |
+| planned size | about 50,000 cells (the specification now plans about 113,000) | 113,166 cells at the flow's synthesis (run21), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run21; run19 | 6fc4b7f; 07b9e51 |
 
 ## Closed and open
 
@@ -71,22 +72,25 @@ Closed:
 - The flow from synthesis to GDS in the fixed outline, with the project's trunk, regional trees and SLVT clock
   cells, repair after global routing, shift sessions that time the registers behind clock gates, and the ECO
   stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, moves far
-  clock sinks to a nearer leaf buffer, routes the design again, and swaps threshold voltages for setup and slew
-  after the reroute without touching a wire; the hand-off views (`make views`) and the check of the Liberty views
-  against flat timing.
+  clock sinks to a nearer leaf buffer, routes the design again, swaps threshold voltages for setup and slew
+  after the reroute without touching a wire, and repairs what the swaps leave with new cells on the changed nets
+  alone; each ECO session sources its SDC over its parasitics, so that the port budgets count from the register
+  nearest the mean clock arrival on them (d261264: run20's 84 output hold misses in `shift` came from a reference
+  register 51 ps after the mean); the hand-off views (`make views`) and the check of the Liberty views against
+  flat timing.
 - Sign-off at `hyrax_rxdp` on run19's layout of the RTL before the repairs: `SIGNOFF PASS`, all 28 groups that
   apply, with setup +1.4 ps and hold +5.9 ps, and its project checks (scan shift through all 16 chains,
   four-state, unclocked, SLVT share 12.5%, chip-feed drop 1.18%, hand-off views and their Liberty check).
 
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
-- Sign-off of the head. Run20, the new layout of the repaired RTL with the derated SRAM checks, stopped in the
-  ECO stage at 14:47 when the touch-up swapped a cell beyond its threshold-voltage twin (FLW-0979; the touch-up
-  now puts such a cell back, 5e688bd; run again so, it read -10.2 ps). Setup missed on the clock gate enable from
-  `cpl_ready`, which 9ad6d3a takes out of the control unit, and `shift` hold at FF missed by 14.8 ps on 84 output
-  ports (`cpl_data`, `dma_awaddr`, `reg_rdata`) after the reroute, which had met with 12.0 ps on the shift
-  session's estimates; the cause of that loss was not found. The finish and sign-off did not run, and
-  `runs/run20.rst` has the figures. The next layout is `make signoff` from an empty build folder at the head,
-  about six hours at run20's pace.
+- Sign-off of the head. Run21, the new layout of the repaired RTL with the derated SRAM checks, met setup and
+  hold in both modes on the flow's extraction after its ECO, but 16 load pins stay over the 320 ps slew limit at
+  SS (up to 331.3 ps) on the nets that the ECO's fix session buffered; why `repair_design` stopped short of them
+  was not found. The finish, `signoff run` and the project's checks did not run on it, and the clock slew at TT of
+  the far clock sink that the ECO moved (g_bank[3] `entry_data[164]`) was not measured. The fix sessions' lines
+  of the ECO recipe were run by hand on run21's touch-up database (`runs/run21.rst`).
+- The tree stage, its shift session and global routing still source their SDC before their parasitics, so their
+  repairs count the port budgets from a register chosen on cell delays alone; the ECO repairs on the extraction.
 - The rate with many queue pairs in order: each queue pair in mid-message holds one of the 64 parking places
   between its packets, so above about 100 such queue pairs FIRST and MIDDLE packets are dropped and sent again.
   The rate out is 0.64 to 0.67 W beats a cycle at 128 queue pairs and 0.32 to 0.33 at 256, against 0.75; it holds
@@ -137,7 +141,9 @@ liberty-check`), each even when another fails. Single stages: `make synth`, `flo
 from their leaf buffer to a nearer one of their tree, routes the design again, and then swaps cells on paths that
 still miss setup, and the drivers of nets over their slew limit, to a faster threshold voltage of the same
 footprint, which changes no wire; `flow/scripts/eco_swap.py` writes the swaps with OpenDB alone and fails if
-any signal net is left without a wire. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
+any signal net is left without a wire. A fix session then repairs remaining slew and hold misses with new cells,
+with every other net dont_touch, and routes the changed nets in sessions of their own (up to three, after a stop
+with DRT-1231), and the touch-up runs once more. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
 `check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
 SymbiYosys proofs behind two surviving mutants, of the write response ready's form, of the reset synchronizer's timing
 and of the register port under a reset that reaches its registers at different edges, in `tests/formal`). Builds go to
