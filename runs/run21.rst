@@ -201,8 +201,10 @@ their figures to the tenth. The hold miss is mended (+3.0 ps at FF), but 16 load
 pins stay over the 320 ps slew limit at SS, 320.2 to 331.3 ps (``_117394_/C`` the
 worst; C and A2 inputs of cells on the repaired nets), on the fix's own estimate as
 on the extraction after the route: ``repair_design``, with only those nets open,
-put 3 buffers on the 4 nets it found over the limit and left these pins. Why it
-stopped short of them was not found in this session. The extraction's SPEF was
+put 3 buffers on the 4 nets it found over the limit and left these pins. All 16
+lie on ``net25274``, which ``place25337`` (BUFx24, SLVT) drives to 55 loads (an
+OpenDB query on the final database); the repair left that net without a buffer,
+and why was not found in this session. The extraction's SPEF was
 read in a session of its own for the pin list (``report_check_types -max_slew
 -violators``).
 

@@ -85,8 +85,8 @@ Closed:
 Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
 - Sign-off of the head. Run21, the new layout of the repaired RTL with the derated SRAM checks, met setup and
   hold in both modes on the flow's extraction after its ECO, but 16 load pins stay over the 320 ps slew limit at
-  SS (up to 331.3 ps) on the nets that the ECO's fix session buffered; why `repair_design` stopped short of them
-  was not found. The finish, `signoff run` and the project's checks did not run on it, and the clock slew at TT of
+  SS (up to 331.3 ps), all on one net of 55 loads driven by a BUFx24 (`place25337`), which the ECO's fix session
+  opened to `repair_design` and which it left without a buffer; why was not found. The finish, `signoff run` and the project's checks did not run on it, and the clock slew at TT of
   the far clock sink that the ECO moved (g_bank[3] `entry_data[164]`) was not measured. The fix sessions' lines
   of the ECO recipe were run by hand on run21's touch-up database (`runs/run21.rst`).
 - The tree stage, its shift session and global routing still source their SDC before their parasitics, so their
