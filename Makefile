@@ -164,7 +164,8 @@ model:
 	$(MAKE) -C model
 
 # proofs behind two surviving mutants, of the write response ready's form against its definition, and of the reset
-# synchronizer and the register port for a reset assertion that reaches the port's registers at different edges; each is
+# synchronizer (its reset and its port gate) and the register port for a reset assertion that reaches the port's registers at
+# different edges; each is
 # run again on a copy of its module with one term changed, which must fail
 FORMAL = build/formal
 proofs: | build
@@ -186,6 +187,10 @@ proofs: | build
 	! cmp -s rtl/rxdp_reset_sync.sv $(FORMAL)/rxdp_reset_sync_variant.sv
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_proof reset_sync.sby proof
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_variant reset_sync.sby variant
+	sed 's/ports_open <= release_sync_stage\[1\] \&\& released_next;/ports_open <= released_next;/' rtl/rxdp_reset_sync.sv \
+		> $(FORMAL)/rxdp_reset_sync_open_variant.sv
+	! cmp -s rtl/rxdp_reset_sync.sv $(FORMAL)/rxdp_reset_sync_open_variant.sv
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_open_variant reset_sync.sby open_variant
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reg_port_reset_proof reg_port_reset.sby proof
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reg_port_reset_variant reg_port_reset.sby variant
 

@@ -51,6 +51,17 @@ module hyrax_rxdp #(
   logic mgmt_root_clk;
   logic core_reset;
   logic mgmt_reset;
+  logic core_ports_open;
+  logic mgmt_ports_open;
+
+  // port handshakes before the reset gates
+  logic ing_tready_unit;
+  logic dma_awvalid_unit;
+  logic dma_wvalid_unit;
+  logic dma_bready_unit;
+  logic cpl_valid_unit;
+  logic reg_req_port;
+  logic reg_ack_unit;
 
   // regional gates
   logic       integrity_clock_enable;
@@ -161,15 +172,31 @@ module hyrax_rxdp #(
     .clk       (core_root_clk),
     .reset_n   (core_rst_n),
     .scan_mode (scan_mode),
-    .reset     (core_reset)
+    .reset      (core_reset),
+    .ports_open (core_ports_open)
   );
 
   rxdp_reset_sync u_mgmt_reset_sync (
     .clk       (mgmt_root_clk),
     .reset_n   (mgmt_rst_n),
     .scan_mode (scan_mode),
-    .reset     (mgmt_reset)
+    .reset      (mgmt_reset),
+    .ports_open (mgmt_ports_open)
   );
+
+  // From a reset pin's fall until its domain's registers leave reset, the
+  // domain's ports show no valid, ready or acknowledge, so no transfer is made
+  // there that the reset then forgets. The core's units may still act on a
+  // handshake in the two edges before reset reaches them; reset clears all
+  // they did. The register port's request is held back as well, since the
+  // core, not in reset, would perform an access that the port began.
+  assign ing_tready = ing_tready_unit && core_ports_open;
+  assign dma_awvalid = dma_awvalid_unit && core_ports_open;
+  assign dma_wvalid = dma_wvalid_unit && core_ports_open;
+  assign dma_bready = dma_bready_unit && core_ports_open;
+  assign cpl_valid = cpl_valid_unit && core_ports_open;
+  assign reg_req_port = reg_req && mgmt_ports_open;
+  assign reg_ack = reg_ack_unit && mgmt_ports_open;
 
   // Each enable already holds its gate open during core reset, so that the
   // gated registers see clock edges while their synchronous reset is asserted.
@@ -214,7 +241,7 @@ module hyrax_rxdp #(
     .gated_clk              (integrity_clk),
     .reset                  (core_reset),
     .ing_tvalid             (ing_tvalid),
-    .ing_tready             (ing_tready),
+    .ing_tready             (ing_tready_unit),
     .ing_tdata              (ing_tdata),
     .ing_tkeep              (ing_tkeep),
     .ing_tlast              (ing_tlast),
@@ -370,21 +397,21 @@ module hyrax_rxdp #(
     .rsd_presented_qp  (rsd_presented_qp),
     .outstanding_slots (outstanding_slots),
     .init_done         (init_done),
-    .dma_awvalid       (dma_awvalid),
+    .dma_awvalid       (dma_awvalid_unit),
     .dma_awready       (dma_awready),
     .dma_awaddr        (dma_awaddr),
     .dma_awlen         (dma_awlen),
     .dma_awsize        (dma_awsize),
     .dma_awburst       (dma_awburst),
-    .dma_wvalid        (dma_wvalid),
+    .dma_wvalid        (dma_wvalid_unit),
     .dma_wready        (dma_wready),
     .dma_wdata         (dma_wdata),
     .dma_wstrb         (dma_wstrb),
     .dma_wlast         (dma_wlast),
     .dma_bvalid        (dma_bvalid),
-    .dma_bready        (dma_bready),
+    .dma_bready        (dma_bready_unit),
     .dma_bresp         (dma_bresp),
-    .cpl_valid         (cpl_valid),
+    .cpl_valid         (cpl_valid_unit),
     .cpl_ready         (cpl_ready),
     .cpl_data          (cpl_data)
   );
@@ -394,11 +421,11 @@ module hyrax_rxdp #(
     .mgmt_clk         (mgmt_root_clk),
     .mgmt_reset       (mgmt_reset),
     .core_clk         (core_root_clk),
-    .reg_req          (reg_req),
+    .reg_req          (reg_req_port),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
-    .reg_ack          (reg_ack),
+    .reg_ack          (reg_ack_unit),
     .reg_rdata        (reg_rdata),
     .core_request     (core_request),
     .held_write       (held_write),

@@ -4,12 +4,14 @@ module rxdp_reset_sync #(
   input  logic clk,
   input  logic reset_n,
   input  logic scan_mode,
-  output logic reset
+  output logic reset,
+  output logic ports_open
 );
 
   logic [1:0]        release_sync_stage;
   logic [STAGES-1:0] sync_stage;
   logic [2:0]        asserted_sync_stage;
+  logic              released_next;
 
   // release
   always_ff @(posedge clk or negedge reset_n) begin
@@ -26,10 +28,26 @@ module rxdp_reset_sync #(
   // one holds reset until it has been seen at four edges. A pulse shorter than
   // a few cycles would otherwise give as little as one, while registers behind
   // a regional clock gate, which reset opens, need the edges after it.
+  assign released_next = sync_stage[STAGES-2] && (sync_stage[STAGES-1] || &asserted_sync_stage);
+
   always_ff @(posedge clk) begin
     asserted_sync_stage <= {asserted_sync_stage[1:0], !sync_stage[STAGES-1]};
     sync_stage <= {sync_stage[STAGES-2:0], release_sync_stage[1]};
-    sync_stage[STAGES-1] <= sync_stage[STAGES-2] && (sync_stage[STAGES-1] || &asserted_sync_stage);
+    sync_stage[STAGES-1] <= released_next;
+  end
+
+  // The domain's port handshakes pass only while ports_open is high. The pin
+  // clears it at once, and it rises at the edge where reset is released, so
+  // from the pin's fall until then no transfer is shown or taken, whatever
+  // the pulse's width: the registers behind reset see it only at the third
+  // edge after the pin falls. The release stage is low in the two edges
+  // before reset arrives, and reset holds it low from there on.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ports_open <= 1'b0;
+    end else begin
+      ports_open <= release_sync_stage[1] && released_next;
+    end
   end
 
   // scan_mode hands reset to the tester

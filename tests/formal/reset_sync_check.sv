@@ -9,6 +9,7 @@ module reset_sync_check (
   logic       clk;
   logic       clock_edge;
   logic       reset;
+  logic       ports_open;
 
   always @($global_clock) begin
     phase <= phase + 2'd1;
@@ -21,7 +22,8 @@ module reset_sync_check (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_mode (1'b0),
-    .reset     (reset)
+    .reset      (reset),
+    .ports_open (ports_open)
   );
 
   // pin and reset per clock cycle
@@ -36,6 +38,17 @@ module reset_sync_check (
     started <= 1'b1;
     reset_before <= reset;
     low_so_far <= clock_edge ? !reset_n : (low_so_far || !reset_n);
+  end
+
+  // A pin low since the last edge at which reset reached the registers keeps
+  // the ports closed; the edge that gives them reset clears it.
+  logic closing = 1'b0;
+  logic closing_now;
+
+  assign closing_now = !reset_n || (closing && !(clock_edge && reset_before));
+
+  always @($global_clock) begin
+    closing <= closing_now;
   end
 
   always @(posedge clk) begin
@@ -60,6 +73,15 @@ module reset_sync_check (
       assert (!reset_seen[0]);
     if (edges >= 4'd12 && low_cycles[5:1] == '0)
       assert (!reset_seen[0]);
+    // Ports are closed from the pin's fall until reset has reached the
+    // registers, and while reset is asserted. They are open again once the
+    // pin has been high for six cycles, when reset is gone.
+    if (edges >= 4'd12 && closing_now)
+      assert (!ports_open);
+    if (edges >= 4'd12 && reset)
+      assert (!ports_open);
+    if (edges >= 4'd12 && !clock_edge && low_cycles[5:0] == '0 && !low_so_far && reset_n)
+      assert (ports_open);
   end
 
 endmodule
