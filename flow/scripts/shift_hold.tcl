@@ -16,15 +16,21 @@ source [file join [file dirname [info script]] shift_liberty.tcl]
 shift_liberty [file join $::env(OBJECTS_DIR) shift_liberty]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+# as in clock_trunk.tcl: clock wires on M5
+set_wire_rc -clock -layer M5
+# The SDC chooses its port budgets' reference register from the clock arrivals when it is sourced. It is sourced once
+# for its clocks, which the estimate needs to give clock nets their layer, and once more over the placement estimate:
+# on cell delays alone it would choose another register.
 set ::clock_tree_built 1
+source $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 source $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-# as in clock_trunk.tcl: clock wires on M5
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
