@@ -596,10 +596,8 @@ cases and while the RTL was changed, not yet answered by a change or a bench run
 * The write scheduler discards blocks by the error map alone. A block of a queue
   pair verified between its DMA error response and the error's context write
   still gets an AW and a burst, with zero strobes and no record.
-* A register access presented in the two or three ``mgmt_clk`` edges between the
-  fall of ``mgmt_rst_n`` and the reset's arrival at the registers still starts, and
-  it may be performed without an acknowledge. A reset pin that falls again within
-  about two cycles of a release can leave the registers out of reset for one edge.
+* A reset pin that falls again within about two cycles of a release can leave the
+  registers out of reset for one edge. The domain's ports stay closed through it.
 * The reset synchronizers' assertion stages have no reset, so after power-up the
   reset reaches the registers only once the pin has been low for a few edges of a
   running clock.

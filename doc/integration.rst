@@ -190,9 +190,10 @@ Resets
 ``core_rst_n`` is asserted and released together with the port resets of the same
 port's transport and DMA engines, with ``core_clk`` running, because neither side
 of an AXI interface can resume a transfer that the other has forgotten. The block
-needs no minimum pulse width. It holds its core reset for four ``core_clk`` edges
-after release and then initializes its queue-pair context for 256 cycles, during
-which its ingress, DMA and completion handshakes stay low. The two instances have
+needs no minimum pulse width. Its ingress, DMA and completion handshakes fall
+with the pin. It holds its core reset for four ``core_clk`` edges after release and
+then initializes its queue-pair context for 256 cycles, during which those
+handshakes stay low. The two instances have
 separate core resets.
 
 ``mgmt_rst_n`` is applied with the reset of the register requester and is
@@ -221,10 +222,11 @@ section Resets).
      - after release
      - other ports and state
    * - ``core_rst_n`` alone
-     - From the third ``core_clk`` edge after the pin falls (the fourth when it
-       falls just ahead of an edge), ``ing_tready``,
-       ``dma_awvalid``, ``dma_wvalid``, ``dma_bready`` and ``cpl_valid`` are low;
-       data outputs are not specified while their valid is low.
+     - From the pin's fall, ``ing_tready``, ``dma_awvalid``, ``dma_wvalid``,
+       ``dma_bready`` and ``cpl_valid`` are low. Data outputs are not specified
+       while their valid is low. The registers see the reset from the third
+       ``core_clk`` edge after the fall (the fourth when it falls just ahead of an
+       edge).
      - The core reset stays asserted for four ``core_clk`` edges, then the
        context initialization takes 256 cycles, with the same outputs low. A
        beat can be accepted in the first cycle in which ``ing_tready`` is high.
@@ -238,9 +240,9 @@ section Resets).
        acknowledged then. One that it had completed is acknowledged, possibly
        during the initialization, and its effect is lost with the reset.
    * - ``mgmt_rst_n`` alone
-     - From the third ``mgmt_clk`` edge after the pin falls (the fourth when it
-       falls just ahead of an edge), ``reg_ack`` is low and ``reg_rdata``
-       cleared. An access presented before that edge can still start.
+     - From the pin's fall ``reg_ack`` is low and ``reg_req`` is ignored.
+       ``reg_rdata`` is cleared from the third ``mgmt_clk`` edge after the fall
+       (the fourth when it falls just ahead of an edge).
      - No new access starts until the core side's acknowledge is low, a few
        ``mgmt_clk`` cycles. A requester that holds ``reg_req`` high across the
        reset gets a new access, so a write can take effect twice.

@@ -516,12 +516,13 @@ Resets
 ------
 
 ``core_rst_n`` is applied only together with the transport and DMA engines' port
-resets. From the third ``core_clk`` edge after ``core_rst_n`` falls (the fourth
-when it falls just ahead of an edge) until the context initialization has ended,
-``ing_tready``, ``dma_awvalid``, ``dma_wvalid``,
-``dma_bready`` and ``cpl_valid`` are low. After ``core_rst_n`` rises the core
-reset stays asserted for four ``core_clk`` edges, and the initialization then
-takes 256 cycles. A beat can be accepted in the first cycle in which
+resets, and a pulse of any width is allowed. From the fall of ``core_rst_n`` until
+the context initialization has ended, ``ing_tready``, ``dma_awvalid``,
+``dma_wvalid``, ``dma_bready`` and ``cpl_valid`` are low, so no transfer is made on
+these ports. The core registers see the reset from the third ``core_clk`` edge
+after the fall (the fourth when it falls just ahead of an edge). After
+``core_rst_n`` rises the core reset stays asserted for four ``core_clk`` edges, and
+the initialization then takes 256 cycles. A beat can be accepted in the first cycle in which
 ``ing_tready`` is high. Data outputs are not specified while their valid is low. A
 register access made during a core reset or the initialization waits, and
 ``reg_ack`` rises only when the access has completed after the initialization, so
@@ -531,10 +532,10 @@ acknowledged then. One that it had completed is acknowledged, possibly during th
 initialization, and its effect is lost with the reset like that of any earlier
 access.
 
-A ``mgmt_clk`` reset lowers ``reg_ack`` and clears ``reg_rdata`` from the third
-``mgmt_clk`` edge after ``mgmt_rst_n`` falls, or from the fourth when it falls just
-ahead of an edge. An access presented before that edge can still start. An
-access that ``core_clk`` had
+A ``mgmt_clk`` reset, of any width, lowers ``reg_ack`` at the fall of
+``mgmt_rst_n``, and ``reg_req`` is ignored from then until the reset is released.
+``reg_rdata`` is cleared from the third ``mgmt_clk`` edge after the fall, or from
+the fourth when it falls just ahead of an edge. An access that ``core_clk`` had
 already taken completes there and takes effect, except that a queue-pair write
 still waiting for its queue pair may be cancelled instead. Either way it is not
 acknowledged. An access not yet taken is cancelled. After the reset no new access
