@@ -79,7 +79,7 @@
       "+test=workload",
       "+test=latency,models",
       "+test=errors,purge",
-      "+test=core_reset,mgmt_reset,write_cancel",
+      "+test=core_reset,mgmt_reset,write_cancel,short_core_reset,short_mgmt_reset",
       "+test=registers,register_wait_error,register_own_error,register_error_run_0,register_error_run_4,register_error_run_8,register_error_run_12",
       "+test=ordering,merge_queue",
       "+test=parking,window,resend_disorder",

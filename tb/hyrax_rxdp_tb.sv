@@ -913,13 +913,22 @@ module hyrax_rxdp_tb;
 
   logic core_checks = 1'b0;
   logic core_held = 1'b0;
+  longint core_fall = 0;
   longint core_release = 0;
+  int core_resets = 0;
 
+  // The engines leave reset with the pin, so a handshake shown at any edge from the pin's fall on can be taken by
+  // them and then forgotten by the block.
   always @(posedge core_clk) begin
     if (core_held) begin
-      if (ing_tready || dma_awvalid || dma_wvalid || dma_bready || cpl_valid)
-        fail($sformatf("port active during core reset or initialization: %0d cycles after release, tready %0d awvalid %0d wvalid %0d bready %0d cpl_valid %0d",
-                       cycle - core_release, ing_tready, dma_awvalid, dma_wvalid, dma_bready, cpl_valid));
+      if (ing_tready || dma_awvalid || dma_wvalid || dma_bready || cpl_valid) begin
+        string when;
+        when = $sformatf("edge %0d after the pin fell", cycle - core_fall + 1);
+        if (core_rst_n)
+          when = {when, $sformatf(", %0d after it rose", cycle - core_release + 1)};
+        fail($sformatf("port active during core reset or initialization: %s, tready %0d awvalid %0d wvalid %0d bready %0d cpl_valid %0d",
+                       when, ing_tready, dma_awvalid, dma_wvalid, dma_bready, cpl_valid));
+      end
     end
   end
 
@@ -969,13 +978,29 @@ module hyrax_rxdp_tb;
   logic request_cancelled = 1'b0;
   int mgmt_reset_cycles = 0;
 
+  logic requester_reset = 1'b0;
+
+  // The requester is reset by the pin itself, so a pulse between two edges still cuts its access, and a new one
+  // may be issued at once. reg_req falls at the next edge.
+  always @(negedge mgmt_rst_n) begin
+    requester_reset = 1'b1;
+    if (request_state != REQUEST_IDLE) begin
+      request_cancelled = 1'b1;
+      request_finished = request_taken;
+    end
+  end
+
   always @(posedge mgmt_clk) begin
-    if (!mgmt_rst_n) begin
-      mgmt_reset_cycles = mgmt_reset_cycles + 1;
-      if (mgmt_reset_cycles > RESET_ACT_EDGES && (reg_ack || reg_rdata != '0))
-        fail($sformatf("reg_ack %0d and reg_rdata %h during mgmt reset", reg_ack, reg_rdata));
+    if (!mgmt_rst_n || requester_reset) begin
+      requester_reset = 1'b0;
+      if (!mgmt_rst_n) begin
+        mgmt_reset_cycles = mgmt_reset_cycles + 1;
+        if (reg_ack || (mgmt_reset_cycles > RESET_ACT_EDGES && reg_rdata != '0))
+          fail($sformatf("reg_ack %0d and reg_rdata %h at edge %0d of mgmt reset", reg_ack, reg_rdata,
+                         mgmt_reset_cycles));
+      end
       reg_req <= 1'b0;
-      if (request_state != REQUEST_IDLE) begin
+      if (request_state != REQUEST_IDLE && request_taken != request_finished) begin
         request_cancelled = 1'b1;
         request_finished = request_taken;
       end
@@ -1054,11 +1079,16 @@ module hyrax_rxdp_tb;
              domain, cycle, ingress, packet_beat, ing_tvalid, w_beat, dma_wvalid, access);
   endfunction
 
-  task automatic core_reset(input int cycles);
+  task automatic core_reset(input int edges);
+    int number;
     @(posedge core_clk);
     #(period_ns * 0.3);
     core_rst_n = 1'b0;
+    core_fall = cycle;
+    core_held = 1'b1;
     core_checks = 1'b0;
+    core_resets = core_resets + 1;
+    number = core_resets;
     report_state("core");
     writes.delete();
     records.delete();
@@ -1071,21 +1101,22 @@ module hyrax_rxdp_tb;
     foreach (error_response_at[q])
       error_response_at[q] = -1;
     sender_clear();
-    repeat (RESET_ACT_EDGES) @(posedge core_clk);
-    #(period_ns * 0.1);
-    core_held = 1'b1;
-    repeat (cycles) @(posedge core_clk);
+    repeat (edges) @(posedge core_clk);
     packets_started = 0;
     beats_accepted = 0;
     stop_at = -1;
     #(period_ns * 0.4);
     core_rst_n = 1'b1;
     core_release = cycle;
+
+    // only the latest reset ends the window
     fork
       begin
         repeat (RELEASE_CYCLES + INIT_CYCLES - 2) @(posedge core_clk);
-        core_held = 1'b0;
-        core_checks = 1'b1;
+        if (core_resets == number) begin
+          core_held = 1'b0;
+          core_checks = 1'b1;
+        end
       end
     join_none
   endtask
@@ -1220,7 +1251,7 @@ module hyrax_rxdp_tb;
 
       // each later case starts from a core reset, and its watchdog counts from there
       if (n > 0) begin
-        core_reset(12);
+        core_reset(RESET_ACT_EDGES + 12);
         case_start = cycle;
       end
 
@@ -1289,6 +1320,11 @@ module hyrax_rxdp_tb;
           register_wait();
         end else if (command == "RA") begin
           register_start(1'b1, field[0][15:0], field[1][31:0]);
+        end else if (command == "RB") begin
+          register_start(1'b0, field[0][15:0], '0);
+          do
+            @(posedge mgmt_clk);
+          while (!reg_req);
         end else if (command == "RJ") begin
           register_wait();
         end else if (command == "RP") begin
@@ -1306,6 +1342,12 @@ module hyrax_rxdp_tb;
           wait_quiet(int'(field[0]));
         end else if (command == "C") begin
           repeat (int'(field[0])) @(posedge core_clk);
+        end else if (command == "CM") begin
+          repeat (int'(field[0])) @(posedge mgmt_clk);
+        end else if (command == "WA") begin
+          do
+            @(posedge core_clk);
+          while (!(dma_awvalid && !dma_awready));
         end else if (command == "WP") begin
           while (packets_started < int'(field[0]))
             @(posedge core_clk);
@@ -1387,6 +1429,8 @@ module hyrax_rxdp_tb;
           @(posedge core_clk);
           release_held = 1'b0;
         end else if (command == "RC") begin
+          core_reset(RESET_ACT_EDGES + int'(field[0]));
+        end else if (command == "RS") begin
           core_reset(int'(field[0]));
         end else if (command == "RM") begin
           mgmt_reset(int'(field[0]));

@@ -41,7 +41,10 @@ case's watchdog counts from its own start.
     G on seed                         later P lines go to the go-back-N sender (on 1), which picks a queue pair
                                       at random for each packet and goes back to the PSN of each resend record
     RC cycles / RM cycles             core reset with the engine models, mgmt reset
+    RS edges                          core reset pulse with that many core_clk edges inside it
     RN cycles                         mgmt reset from the next mgmt_clk edge, while later lines go on
+    RB addr / CM cycles               register read left running once reg_req is taken, wait mgmt_clk cycles
+    WA                                wait for a write address shown while dma_awready is low
     L addr                            latency probe on the next packet (0: any block)
     M mode phase                      throughput window: 1 opens, 0 prints the figures, 2 prints the phase's
                                       rates, 3 also fails below 0.75 beats a cycle
@@ -299,8 +302,11 @@ class Case:
         for word in range(8):
             self.reg_read(ref.REG_ERROR_MAP + 4 * word)
 
-    def reset_core(self, cycles=12):
-        self.emit("RC", cycles)
+    def reset_core(self, cycles=12, edges=None):
+        if edges is None:
+            self.emit("RC", cycles)
+        else:
+            self.emit("RS", edges)
         self.tight += self.model.tight
         self.model = ref.Placement()
         self.uncertain = False
@@ -778,6 +784,49 @@ def case_write_cancel():
         case.reg_write(address, value)
     case.check_contexts([target.qp] + list(range(0x98, 0xA8)))
     case.check_error_map()
+    return case
+
+
+def case_short_core_reset():
+    case = Case("short_core_reset", 34, 40000)
+    for edges in (1, 2):
+        if edges > 1:
+            case.reset_core()
+        case.note(f"core reset pulse with {edges} core_clk edges inside while a write address waits")
+        case.setup()
+        streams = [case.open(0x61 + n, 0x500 * n, 0x4000 + 0x10 * n, block=5 * n) for n in range(3)]
+        case.quiet(16)
+        case.uncertain = True
+        case.dma(aw=0xFF)
+        case.send_all(interleave([s.message(6) for s in streams]))
+        case.emit("WA")
+        case.emit("C", 8)
+        case.reset_core(edges=edges)
+        # the engine raises dma_awready at the first edge after the pin rises
+        case.dma()
+        case.reg_read(ref.REG_STATUS)
+        case.reg_read(ref.REG_APP_TAG)
+        case.setup(window=0x0000_0034_C000_0000, app_tag=0x0F0F)
+        stream = case.open(0x64, 0x40, 0x4100, block=3)
+        case.send_all(stream.message(3))
+        case.quiet()
+        case.check_contexts([0x61, 0x64])
+        case.check_error_map()
+    return case
+
+
+def case_short_mgmt_reset():
+    case = Case("short_mgmt_reset", 35, 20000)
+    case.setup(window=0x0000_0056_0000_0000, app_tag=0x3C3C)
+    case.quiet(16)
+    case.note("mgmt reset pulse between two mgmt_clk edges across a WINDOW_HIGH read, then an APP_TAG write")
+    for delay in range(6):
+        case.emit("RB", ref.REG_WINDOW_HIGH)
+        case.emit("CM", delay)
+        case.emit("RM", 0)
+        case.reg_write(ref.REG_APP_TAG, 0x6100 + delay)
+        case.reg_read(ref.REG_APP_TAG)
+    case.reg_read(ref.REG_WINDOW_HIGH)
     return case
 
 
@@ -2031,6 +2080,7 @@ def case_rate(count, seed, mode, blocks):
 
 
 CASES = [case_workload, case_latency, case_errors, case_purge, case_core_reset, case_mgmt_reset, case_write_cancel,
+         case_short_core_reset, case_short_mgmt_reset,
          case_registers, case_register_wait_error, case_register_own_error,
          *[lambda delay=delay: case_register_error_run(delay) for delay in (0, 4, 8, 12)],
          case_ordering, case_merge_queue, case_parking,
