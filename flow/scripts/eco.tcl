@@ -843,9 +843,11 @@ if {$step eq "fix"} {
   # net is dont_touch for the repair. A repair free over the whole design stopped with RSZ-0074 on run21's database
   # (net22916: its global route reached 37 of its 38 pins), a net without a violation.
   set open_nets {}
+  set slew_nets {}
   foreach pin [slew_violators] {
     set net [pin_db_net $block $pin]
     dict set open_nets [$net getName] $net
+    dict set slew_nets [$net getName] [llength [$net getITerms]]
   }
   foreach corner $::env(CORNERS) {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_FIX_HOLD_MARGIN) \
@@ -871,6 +873,62 @@ if {$step eq "fix"} {
     puts $report "fix: slew repair stopped: $message"
     close $report
   }
+
+  # far loads split off
+  # repair_design judges a net on its global-route estimate, which read run21's net25274 (a BUFx24 with 55 loads, up
+  # to 331 ps on the extraction against 320) under the limit, so the net was left as it was. A slew net whose pins
+  # the repair left unchanged gets a BUFx12f of its driver's threshold voltage for the half of its loads farther
+  # from the driver, placed at their centre.
+  set dbu [$block getDbUnitsPerMicron]
+  set splits {}
+  dict for {name count} $slew_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != $count || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4
+        || ![regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> vt]} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach load $loads {
+      lassign $load iterm x y
+      lappend ranked [list [expr {hypot($x - $driver_x, $y - $driver_y)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      lassign $load distance iterm x y
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend pins [get_pins [string map {\[ \\\[ \] \\\]} $pin_name]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    insert_buffer -net $name -load_pins $pins -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_$vt] 0] \
+      -location $location -buffer_name eco_fix_split -net_name eco_fix_split
+    lappend splits "$name ([llength $far] of [llength $loads] loads)"
+  }
+  set report [open $::report_file a]
+  puts $report "fix: far loads split off by hand on [llength $splits] nets: $splits"
+  close $report
+  utl::info FLW 994 "fix: far loads split off by hand on [llength $splits] nets"
+
   repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose
   foreach net $touched {
     $net setDoNotTouch 0
