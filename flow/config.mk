@@ -120,9 +120,11 @@ export ECO_HOLD_MARGIN = 12
 # moves to the nearest leaf buffer of its tree within ECO_CLOCK_NEAR um. The limit is 60 ps at TT; on run16's routed
 # layout the clock pins above 50 ps at TT read 1.10 to 1.26 times as much at SS, so 60 ps at SS stands for 48 to
 # 55 ps at TT and leaves room for the reroute. On run21's routed layout g_bank[3] entry_data[164] (98.9 ps at SS)
-# hung 126 um from its branch buffer, and its tree's nearest leaf buffer stood 25.5 um away.
+# hung 126 um from its branch buffer, and its tree's nearest leaf buffer stood 25.5 um away. On run22's
+# u_arbiter input_data[163] (83.4 ps at SS) hung 116.5 um from its buffer, and the nearest leaf buffer of its tree
+# stood 44.4 um away.
 export ECO_CLOCK_SLEW = 60
-export ECO_CLOCK_NEAR = 30
+export ECO_CLOCK_NEAR = 45
 # Setup margin (ps) of the touch-up after the reroute, which swaps threshold voltages on the extraction (eco.tcl).
 # No wire changes, and the flow's timer and sign-off's agree (run16: both read -29.3 ps after the reroute), but
 # within a round the swapped cells' nets are timed on global-route estimates, which read 22.5 ps better than the

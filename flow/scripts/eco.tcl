@@ -232,10 +232,18 @@ set ::clock_sinks_file $::env(RESULTS_DIR)/5_4_eco_clock_sinks.txt
 proc far_clock_sinks {block} {
   set dbu [$block getDbUnitsPerMicron]
   set near_limit [expr {$::env(ECO_CLOCK_NEAR) * $dbu}]
+  # The tree builder names a leaf buffer clkbuf_leaf_N_ROOT, or clkbuf_L_N__f_ROOT where a branch level drives
+  # flops itself, on a net named clknet_L_N__leaf_ROOT (run22: clkbuf_6_63__f_clock_branch_ungated_3_clk_regs).
   set leaves {}
   foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> root]} {
       dict lappend leaves $root $inst
+    } elseif {[regexp {^clkbuf_[0-9]+_[0-9]+__f_(.+)$} $name -> root]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [string match clknet_*__leaf_* [$output getName]]} {
+        dict lappend leaves $root $inst
+      }
     }
   }
   set far {}
@@ -275,8 +283,9 @@ proc far_clock_sinks {block} {
       utl::warn FLW 981 "$line, no driver: left"
       continue
     }
-    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$driver getName] -> root]} {
-      set candidates [dict get $leaves $root]
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$driver getName] -> root]
+        || [regexp {^clkbuf_[0-9]+_[0-9]+__f_(.+)$} [$driver getName] -> root]} {
+      set candidates [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}]
       set kind "leaf buffer of its tree"
     } else {
       set candidates $siblings
