@@ -187,7 +187,7 @@ proofs: | build
 	! cmp -s rtl/rxdp_reset_sync.sv $(FORMAL)/rxdp_reset_sync_variant.sv
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_proof reset_sync.sby proof
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_variant reset_sync.sby variant
-	sed 's/ports_open <= release_sync_stage\[1\] \&\& released_next;/ports_open <= released_next;/' rtl/rxdp_reset_sync.sv \
+	sed 's/assign ports_open = release_sync_stage\[1\] \&\& ports_released;/assign ports_open = ports_released;/' rtl/rxdp_reset_sync.sv \
 		> $(FORMAL)/rxdp_reset_sync_open_variant.sv
 	! cmp -s rtl/rxdp_reset_sync.sv $(FORMAL)/rxdp_reset_sync_open_variant.sv
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_open_variant reset_sync.sby open_variant

@@ -12,6 +12,7 @@ module rxdp_reset_sync #(
   logic [STAGES-1:0] sync_stage;
   logic [2:0]        asserted_sync_stage;
   logic              released_next;
+  logic              ports_released;
 
   // release
   always_ff @(posedge clk or negedge reset_n) begin
@@ -36,19 +37,19 @@ module rxdp_reset_sync #(
     sync_stage[STAGES-1] <= released_next;
   end
 
-  // The domain's port handshakes pass only while ports_open is high. The pin
-  // clears it at once, and it rises at the edge where reset is released, so
-  // from the pin's fall until then no transfer is shown or taken, whatever
-  // the pulse's width: the registers behind reset see it only at the third
-  // edge after the pin falls. The release stage is low in the two edges
-  // before reset arrives, and reset holds it low from there on.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      ports_open <= 1'b0;
-    end else begin
-      ports_open <= release_sync_stage[1] && released_next;
-    end
+  // The domain's port handshakes pass only while ports_open is high. It falls
+  // with the pin through the release stage, which the pin clears at once, and
+  // rises at the edge where reset is released, so from the pin's fall until
+  // then no transfer is shown or taken, whatever the pulse's width: the
+  // registers behind reset see it only at the third edge after the pin falls.
+  // Only the release chain's last stage leaves the chain, as for any
+  // synchronizer. ports_released also takes that stage, so that it is already
+  // low when the stage rises again and the AND cannot glitch high.
+  always_ff @(posedge clk) begin
+    ports_released <= release_sync_stage[1] && released_next;
   end
+
+  assign ports_open = release_sync_stage[1] && ports_released;
 
   // scan_mode hands reset to the tester
   assign reset = scan_mode ? !reset_n : !sync_stage[STAGES-1];

@@ -186,10 +186,6 @@ for inst in flops:
                                 pending.append(output)
                         elif re.match(r"(SDFH|DFF)", master(load.getInst())):
                             stages.add(load.getInst().getName())
-# ASAP7 has no scan flop with an asynchronous reset, so each reset synchronizer's port gate (ports_open), which the
-# pin clears, stays out of the chains as its release stages do.
-stages |= {inst.getName() for inst in flops
-           if master(inst).startswith("DFFASRHQN") and re.match(r"u_(core|mgmt)_reset_sync\.ports_open", inst.getName())}
 scan_flops = {inst.getName() for inst in flops if master(inst).startswith("SDFH")}
 plain = {inst.getName() for inst in flops if not master(inst).startswith("SDFH")}
 if plain - stages:
