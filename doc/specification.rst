@@ -910,11 +910,12 @@ see those edges.
 capture.
 
 The port partners follow the pin, not the synchronized reset. Each synchronizer
-therefore also drives ``ports_open``, a register that the pin clears
-asynchronously and that rises at the edge where the reset is released. It is
-ANDed into every handshake output of its domain (``ing_tready``, ``dma_awvalid``,
-``dma_wvalid``, ``dma_bready`` and ``cpl_valid`` in the core domain, ``reg_ack`` in
-the mgmt domain) and into ``reg_req``. From the pin's fall until the registers
+therefore also drives ``ports_open``, the last release stage, which the pin
+clears asynchronously, ANDed with a register that rises at the edge where the
+reset is released. ``ports_open`` is ANDed into every handshake output of its
+domain (``ing_tready``, ``dma_awvalid``, ``dma_wvalid``, ``dma_bready`` and
+``cpl_valid`` in the core domain, ``reg_ack`` in the mgmt domain) and into
+``reg_req``. From the pin's fall until the registers
 leave reset no transfer is shown or taken, for a pulse of any width. Handshakes
 that the units still see in the edges before the reset reaches them are cleared
 with everything else by that reset.
