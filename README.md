@@ -7,51 +7,56 @@ each passed block to the DMA engine as one AXI4 burst of eight 64-byte beats. Fa
 on a completion link. The block is one flat level, `hyrax_rxdp`, in ASAP7 at 1.0625 GHz (941 ps), with 19 SRAM
 macros, taken from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-<img src="runs/pictures/run19_routed_small.png" alt="routed layout of run run19: staging macros east, control and integrity logic west" width="180">
+<img src="runs/pictures/run22_final_small.png" alt="final layout of run run22: staging macros east, control and integrity logic west" width="180">
 
-Routed layout of run `run19` (cells coloured by unit: integrity orange, control green, banks 0 to 3
-blue, violet, cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
-`runs/pictures/run19_routed.png`. Its tree is run15's (run17, whose stages run19 carries, repeated run15's figures up
-to the ECO), pictured in `runs/pictures/run15_tree.png`.
+Final layout of run `run22` (cells coloured by unit: integrity orange, control green, banks 0 to 3 blue, violet,
+cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
+`runs/pictures/run22_final.png`.
 
 **The head is not signed off.** Since run19's sign-off the RTL, the constraints, the bench and the ECO stage have
-changed for faults found with legal input (listed under Closed). The new layout of the head's RTL, run `run21`, is
-`make signoff NUM_CORES=12` from a fresh clone of commit 6fc4b7f with an empty build folder, whose ECO stage ran with
-the ECO commits d261264 and fd80e79 and whose fix sessions (d95ab8e) were run by hand (record `runs/run21.rst`). It
-reached the end of the ECO stage with setup and hold met in both modes on the flow's extraction and 16 pins over the
-slew limit; the finish and sign-off did not run. The commits after d95ab8e change only the records and the
-documents. The last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51):
-`SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0
-(tag `v1.0`) is the routed layout of run `run10`. What is open is listed under Open and in `signoff/pending`.
+changed for faults found with legal input (listed under Closed). Run `run22` laid out the RTL of commit a078cd9,
+whose reset port gate was a register that the reset pin cleared: `make signoff NUM_CORES=12` from a fresh clone of
+commit 2da7e79 with an empty build folder, with the ECO commits e9d39a7 and f15a73f pulled in before the stages
+that read them (record `runs/run22.rst`). Its ECO met setup and hold in both modes with no slew pin over the limit,
+and its sign-off failed `crossings` on that register and `clocks` on the skew of 54 port registers behind a copy
+of a clock gate: `SIGNOFF FAIL hyrax_rxdp (not signed off): 26 passed; failed: crossings, clocks; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`. Commit 54fcd86 rebuilds the port gate from the release chain's
+last stage, which the crossing rule allows, and needs a new layout: run `run23`, `make
+signoff NUM_CORES=12` from a fresh clone of commit 54fcd86 with an empty build folder, started at 03:34 and not
+ended in this session. The commits after 54fcd86 change only the documents and the records. The last layout signed
+off is run19's, of the RTL before the repairs (commit 07b9e51): `SIGNOFF PASS hyrax_rxdp: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0 (tag `v1.0`) is the routed layout of run
+`run10`. What is open is listed under Open and in `signoff/pending`.
 
 ## Targets
 
-Figures name their run and the commit of the RTL and flow that made them; the records are in `runs/`. Run19's
-figures are of the RTL before the repairs and stand for commit 07b9e51. Figures that rest on the macros' typical-only
+Figures name their run and the commit of the RTL and flow that made them; the records are in `runs/`. Run22's
+figures are of the RTL of commit a078cd9, whose port gate 54fcd86 rebuilt, with the flow of 2da7e79 and the ECO of
+f15a73f. Run19's figures are of the RTL before the repairs and stand for commit 07b9e51. Figures that rest on the macros' typical-only
 Liberty view (setup and hold, the SRAM clock lead, the static IR drop) are estimates. The head's constraints derate
 the macros' setup and hold checks by 10% like their delays (55 ps each); run19's figures were made without that
 derate.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate; head not signed off: run21 on the flow's extraction after the ECO, with the SRAM check derate: func setup +1.2 ps, hold +30.1 ps at SS and +3.0 ps at FF, shift hold +0.1 ps at SS and +7.2 ps at FF; sign-off on the RTL before the repairs and without the derate: setup +1.4 ps, hold +5.9 ps | run21; run19 | 6fc4b7f (ECO d95ab8e); 07b9e51 |
-| core_clk insertion delay | at most 350 ps | not met: 646.6 ps SS, 428.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
-| core_clk skew | at most 80 ps | not met: 137.8 ps SS, 95.1 ps FF (routed, SPEF) | run19 | 07b9e51 |
-| regional gate clock pins | within 25 ps at SS and FF | not met at SS: 41.8 ps SS, 21.8 ps FF | run19 | 07b9e51 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | estimate, not met: 10 of 16 staging macros in range at SS, 7 of 16 at FF | run19 | 07b9e51 |
-| port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | met: every `clocks` item passes | run19 | 07b9e51 |
-| slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | head: not met on the flow's extraction, 16 load pins at 320.2 to 331.3 ps at SS after the ECO; run19: every `electrical` item passes | run21; run19 | 6fc4b7f (ECO d95ab8e); 07b9e51 |
-| DRC, LVS, equivalence, routing (sign-off) | pass | `drc`, `lvs`, `equiv` and `routing` pass | run19 | 07b9e51 |
-| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.0% (16,332 of 26,780), 16 of 16 (`make gating`) | synthesis | 9f8a9ec |
-| SLVT share | at most 25% of cells | 12.5% of 130,070 cells (routed) | run19 | 07b9e51 |
-| static IR drop | at most 3% per rail, shared: 2% for the block, 1% for the chip's grid | estimate: sign-off's `ir` group passes; 1.18% VDD and 1.14% VSS at 154.3 mW with sources at the chip's M8 crossings (`make ir-chip-feed`), within the block's 2% | run19 | 07b9e51 |
+| setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate; head not signed off: run22's sign-off, with the SRAM check derate, `slack` passes: func setup +1.4 ps, hold +29.9 ps at SS and +2.4 ps at FF, shift hold +2.4 ps at FF; run19's sign-off, of the RTL before the repairs and without the derate: setup +1.4 ps, hold +5.9 ps | run22; run19 | 2da7e79; 07b9e51 |
+| core_clk insertion delay | at most 350 ps | not met: 649.3 ps SS, 430.7 ps FF (run22); 646.6 ps SS, 428.1 ps FF (run19) (final layout, SPEF) | run22; run19 | 2da7e79; 07b9e51 |
+| core_clk skew | at most 80 ps | not met: 221.6 ps SS, 143.5 ps FF (run22, cause not traced); 137.8 ps SS, 95.1 ps FF (run19) (final layout, SPEF) | run22; run19 | 2da7e79; 07b9e51 |
+| regional gate clock pins | within 25 ps at SS and FF | not met at SS: 41.6 ps SS, 21.3 ps FF (run22); 41.8 ps SS, 21.8 ps FF (run19) | run22; run19 | 2da7e79; 07b9e51 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | estimate, not met: 7 of 16 staging macros in range at SS and 7 of 16 at FF (run22); 10 and 7 of 16 (run19) | run22; run19 | 2da7e79; 07b9e51 |
+| port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | run22: port register skew not met, 130.7 ps at SS, 95.5 ps at TT and 75.6 ps at FF (54 of 1,891 port registers), clock slew met; run19: every `clocks` item passes | run22; run19 | 2da7e79; 07b9e51 |
+| slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | met in run22 and run19: every `electrical` item passes | run22; run19 | 2da7e79; 07b9e51 |
+| DRC, LVS, equivalence, routing (sign-off) | pass | run22 and run19: `drc`, `lvs`, `equiv` and `routing` pass | run22; run19 | 2da7e79; 07b9e51 |
+| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.0% (16,332 of 26,781), 16 of 16 (`make gating` in `.ci/run`) | CI | 54fcd86 |
+| SLVT share | at most 25% of cells | 13.5% of 132,498 cells (final layout) | run22 | 2da7e79 |
+| static IR drop | at most 3% per rail, shared: 2% for the block, 1% for the chip's grid | estimate: sign-off's `ir` group passes; with sources at the chip's M8 crossings (`make ir-chip-feed`) 1.18% VDD and 1.25% VSS at 155.9 mW (run22), 1.18% and 1.14% at 154.3 mW (run19), within the block's 2% | run22; run19 | 2da7e79; 07b9e51 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um), 57.8% of the core used | run19 | 07b9e51 |
-| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (sign-off's `coverage` group in `.ci/run`) | CI | a2860e2 |
-| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.9308 (`workload`) | bench | 2da40e3 |
+| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (sign-off's `coverage` group in `.ci/run`) | CI | 54fcd86 |
+| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.9308 (`workload`) | CI | 54fcd86 |
 | throughput with 256 queue pairs, every packet in order | at least 0.75 out | not met: 0.64 to 0.67 W beats a cycle at 128 queue pairs in mid-message, 0.32 to 0.33 at 256; 0.75 holds up to 96 (0.91 to 0.94) | bench record | 9f8a9ec |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | bench | 2da40e3 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | CI | a2860e2 |
-| planned size | about 50,000 cells (the specification now plans about 113,000) | 113,166 cells at the flow's synthesis (run21), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run21; run19 | 6fc4b7f; 07b9e51 |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | CI | 54fcd86 |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | CI | 54fcd86 |
+| planned size | about 50,000 cells (the specification now plans about 113,000) | 112,126 cells at the flow's synthesis (run23), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run23; run19 | 54fcd86; 07b9e51 |
 
 ## Closed and open
 
@@ -64,9 +69,12 @@ Closed:
   `duplicate_close`, `duplicate_parking`), one resend record per run of drops and discards, with a queue pair
   frozen while its record is on its way (e1c440b, 9ad6d3a; `resend_once`, `resend_go_back`, `resend_disorder`), a DMA
   error held at the DMA port from the cycle after its response (e7c583f; `error_response`, `error_pair`), 16
-  outstanding bursts (25aa266, ef261f8; `outstanding`) and reset synchronizers that register the assertion
-  (2c35e19, 4bae8b3; the proof `reg_port_reset` of `make proofs`). Each case failed on the RTL before its repair
-  (`runs/bench.rst`). The testbench passes all twelve runs; coverage, mutants and the proofs run in CI.
+  outstanding bursts (25aa266, ef261f8; `outstanding`), reset synchronizers that register the assertion
+  (2c35e19, 4bae8b3; the proof `reg_port_reset` of `make proofs`) and a port gate per domain that holds every
+  handshake low from the reset pin's fall until the registers leave reset (a078cd9, 54fcd86; `short_core_reset`,
+  `short_mgmt_reset`, and the reset synchronizer proof with its port gate variant). Each case failed on the RTL
+  before its repair (`runs/bench.rst`). The testbench passes all twelve runs; coverage, mutants and the proofs run
+  in CI.
 - The SRAM macros' setup and hold checks carry the 10% derate of their delays in both modes (`set_timing_derate
   -cell_check`), so the SS and FF sign-off judge the macro inputs against 55 ps.
 - The flow from synthesis to GDS in the fixed outline, with the project's trunk, regional trees and SLVT clock
@@ -74,7 +82,8 @@ Closed:
   stage, which repairs in `func` with a setup margin and in `shift` away from the `func` critical nets, moves far
   clock sinks to a nearer leaf buffer, routes the design again, swaps threshold voltages for setup and slew
   after the reroute without touching a wire, and repairs what the swaps leave with new cells on the changed nets
-  alone; each ECO session sources its SDC over its parasitics, so that the port budgets count from the register
+  alone, splitting off the far loads of a slew net that `repair_design` leaves as it was (e9d39a7); each ECO
+  session, and the tree's shift session (2da7e79), sources its SDC over its parasitics, so that the port budgets count from the register
   nearest the mean clock arrival on them (d261264: run20's 84 output hold misses in `shift` came from a reference
   register 51 ps after the mean); the hand-off views (`make views`) and the check of the Liberty views against
   flat timing.
@@ -82,22 +91,28 @@ Closed:
   apply, with setup +1.4 ps and hold +5.9 ps, and its project checks (scan shift through all 16 chains,
   four-state, unclocked, SLVT share 12.5%, chip-feed drop 1.18%, hand-off views and their Liberty check).
 
-Open (listed in `signoff/pending`, with figures, causes and attempts in the run records):
-- Sign-off of the head. Run21, the new layout of the repaired RTL with the derated SRAM checks, met setup and
-  hold in both modes on the flow's extraction after its ECO, but 16 load pins stay over the 320 ps slew limit at
-  SS (up to 331.3 ps), all on one net of 55 loads driven by a BUFx24 (`place25337`), which the ECO's fix session
-  opened to `repair_design` and which it left without a buffer; why was not found. The finish, `signoff run` and the project's checks did not run on it, and the clock slew at TT of
-  the far clock sink that the ECO moved (g_bank[3] `entry_data[164]`) was not measured. The fix sessions' lines
-  of the ECO recipe were run by hand on run21's touch-up database (`runs/run21.rst`).
-- The tree stage, its shift session and global routing still source their SDC before their parasitics, so their
-  repairs count the port budgets from a register chosen on cell delays alone; the ECO repairs on the extraction.
+Open (targets that stay missed are also rows of `signoff/pending`; figures, causes and attempts are in the run
+records):
+- Sign-off of the head. Run23, the layout of commit 54fcd86, was started at 03:34 and had not ended when this
+  README was written. Run22 (RTL of a078cd9) failed `crossings`: its port gate `ports_open` was a register that
+  the reset pin cleared and that fed the handshake outputs, and the sign-off's reset rule lets the raw reset reach
+  only synchronizer chains whose stages but the last feed the next flop alone; a chain of one stage is refused.
+  Its `clocks` group failed on port register skew: `cpl_data` registers of the completion unit see the clock
+  130.7 ps before the port registers' mean at SS (95.5 ps at TT, 75.6 ps at FF; 54 of 1,891 registers over 47.05
+  ps). They hang below `clone_1__187346_`, a copy of the completion's register-enable gate that placement's repair
+  made, which sits on a leaf net of the ungated tree; why the tree stage's balance left that gate's tree early was
+  not found, and run23's tree stage also has such a copy. Every other group passed. Run23's RTL differs from
+  run22's in the port gate alone, but its layout is made afresh, and run22 met setup and hold on the derated SRAM
+  checks by +1.4 ps and +2.4 ps only, at macro write-data inputs.
 - The rate with many queue pairs in order: each queue pair in mid-message holds one of the 64 parking places
   between its packets, so above about 100 such queue pairs FIRST and MIDDLE packets are dropped and sent again.
   The rate out is 0.64 to 0.67 W beats a cycle at 128 queue pairs and 0.32 to 0.33 at 256, against 0.75; it holds
   up to 96 (bench record, section Rate with many queue pairs in order). The bench run `rate_96` checks 0.75 there.
 - Every project clock target except the gate spread at FF (run19, final SPEF): insertion 646.6 ps at SS and
   428.1 ps at FF against 350 ps, skew 137.8 and 95.1 ps against 80 ps, gate spread 41.8 ps at SS against 25, SRAM
-  leads 10 of 16 in range at SS and 7 of 16 at FF. Four tree attempts have missed insertion and skew; the last, a
+  leads 10 of 16 in range at SS and 7 of 16 at FF. Run22 read insertion 649.3 and 430.7 ps, gate spread 41.6 and
+  21.3 ps and 7 of 16 leads at each corner, and a skew of 221.6 ps at SS and 143.5 ps at FF, whose earliest flop
+  (427.7 ps at SS) was not traced. Four tree attempts have missed insertion and skew; the last, a
   clock gate copy for each cluster of a gate's flops (run15's trial), raised the balanced tree means by about 40
   ps. The specification's stage budget, read on run15's tree (`make clock-stages`), shows where: the trunk takes
   253 ps to the gates against 130, and the leaf trees below the register-enable gates about 155 ps against 105,
@@ -105,7 +120,7 @@ Open (listed in `signoff/pending`, with figures, causes and attempts in the run 
 - The RTL cause of the setup paths that the ECO closes, one `head_select` register per bank driving 529 mux bits
   to the macros' write data, remains: the registered select copy per macro was not made.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
-- Four mutants survive (23, 92, 99, 104 in run `mutants-repairs` and in CI at a2860e2). No test of the specification catches them: 23
+- Four mutants survive (23, 92, 99, 104 in run `mutants-repairs` and in CI at 54fcd86). No test of the specification catches them: 23
   and 104 are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search
   of the bank's choice logic finds never read under traffic of the specification (`runs/bench.rst`).
 - The weaknesses found while the receive path was repaired and not answered by a change are listed in the design
@@ -128,8 +143,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit a2860e2 with an empty HOME and environment, `.ci/run` passed in 21
-minutes on the 15-core machine while run20's ECO stage ran beside it.
+floorplan check. From a fresh clone of commit 54fcd86 with an empty HOME and environment, `.ci/run` passed in 18
+minutes on the 15-core machine while run22's sign-off and run23's tree stage ran beside it.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record` and beside it
 the project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`, output in
