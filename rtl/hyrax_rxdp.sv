@@ -53,6 +53,7 @@ module hyrax_rxdp #(
   logic mgmt_reset;
   logic core_ports_open;
   logic mgmt_ports_open;
+  logic mgmt_requests_open;
 
   // port handshakes before the reset gates
   logic ing_tready_unit;
@@ -172,16 +173,18 @@ module hyrax_rxdp #(
     .clk       (core_root_clk),
     .reset_n   (core_rst_n),
     .scan_mode (scan_mode),
-    .reset      (core_reset),
-    .ports_open (core_ports_open)
+    .reset         (core_reset),
+    .ports_open    (core_ports_open),
+    .requests_open ()
   );
 
   rxdp_reset_sync u_mgmt_reset_sync (
     .clk       (mgmt_root_clk),
     .reset_n   (mgmt_rst_n),
     .scan_mode (scan_mode),
-    .reset      (mgmt_reset),
-    .ports_open (mgmt_ports_open)
+    .reset         (mgmt_reset),
+    .ports_open    (mgmt_ports_open),
+    .requests_open (mgmt_requests_open)
   );
 
   // From a reset pin's fall until its domain's registers leave reset, the
@@ -189,13 +192,17 @@ module hyrax_rxdp #(
   // there that the reset then forgets. The core's units may still act on a
   // handshake in the two edges before reset reaches them; reset clears all
   // they did. The register port's request is held back as well, since the
-  // core, not in reset, would perform an access that the port began.
+  // core, not in reset, would perform an access that the port began. Its gate
+  // is mgmt_requests_open, which changes only just after a mgmt_clk edge, so
+  // that the port's request and held access registers take an access whole or
+  // not at all: reg_req is ignored from the second mgmt_clk edge after the
+  // pin falls until the edge after reset is released.
   assign ing_tready = ing_tready_unit && core_ports_open;
   assign dma_awvalid = dma_awvalid_unit && core_ports_open;
   assign dma_wvalid = dma_wvalid_unit && core_ports_open;
   assign dma_bready = dma_bready_unit && core_ports_open;
   assign cpl_valid = cpl_valid_unit && core_ports_open;
-  assign reg_req_port = reg_req && mgmt_ports_open;
+  assign reg_req_port = reg_req && mgmt_requests_open;
   assign reg_ack = reg_ack_unit && mgmt_ports_open;
 
   // Each enable already holds its gate open during core reset, so that the

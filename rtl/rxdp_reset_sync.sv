@@ -5,7 +5,8 @@ module rxdp_reset_sync #(
   input  logic reset_n,
   input  logic scan_mode,
   output logic reset,
-  output logic ports_open
+  output logic ports_open,
+  output logic requests_open
 );
 
   logic [1:0]        release_sync_stage;
@@ -50,6 +51,14 @@ module rxdp_reset_sync #(
   end
 
   assign ports_open = release_sync_stage[1] && ports_released;
+
+  // An input that a group of the domain's registers samples together is
+  // closed by ports_released alone, which changes only just after a clk edge:
+  // it falls at the first edge after the pin falls (the second if the fall
+  // comes too near that edge for it to be seen) and rises at the edge where
+  // reset is released. ports_open, which the pin clears between edges, would
+  // reach some of those registers before an edge and others after it.
+  assign requests_open = ports_released;
 
   // scan_mode hands reset to the tester
   assign reset = scan_mode ? !reset_n : !sync_stage[STAGES-1];
