@@ -3,11 +3,23 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# regional gates free again for legalization
+# regional and register-enable gates free again for legalization
 foreach inst [$block getInsts] {
   if {[string match u_gate_*.u_icg [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach name $::firm_clock_gates {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+set clock_gate_copies 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match clone_* [$inst getName]]} {
+    incr clock_gate_copies
+  }
+}
+if {$clock_gate_copies > 0} {
+  utl::error FLW 926 "$clock_gate_copies clock gates copied by the tree builder"
 }
 
 # propagated clocks and port budgets from the built tree
