@@ -164,9 +164,10 @@ model:
 	$(MAKE) -C model
 
 # proofs behind two surviving mutants, of the write response ready's form against its definition, and of the reset
-# synchronizer (its reset and its port gate) and the register port for a reset assertion that reaches the port's registers at
-# different edges; each is
-# run again on a copy of its module with one term changed, which must fail
+# synchronizer (its reset and its port gates) and the register port, with the top level's request gate, for a reset
+# assertion that reaches the port's registers at different edges; each is run again on a copy of its module with one term
+# changed, which must fail (for the register port twice: the reset's last stage taken from the release chain, and the
+# request gate taken from ports_open, which the pin clears between edges)
 FORMAL = build/formal
 proofs: | build
 	mkdir -p $(FORMAL)
@@ -191,8 +192,13 @@ proofs: | build
 		> $(FORMAL)/rxdp_reset_sync_open_variant.sv
 	! cmp -s rtl/rxdp_reset_sync.sv $(FORMAL)/rxdp_reset_sync_open_variant.sv
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reset_sync_open_variant reset_sync.sby open_variant
+	grep -q '^  assign reg_req_port = reg_req && mgmt_requests_open;$$' rtl/hyrax_rxdp.sv
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reg_port_reset_proof reg_port_reset.sby proof
 	cd tests/formal && sby -f -d ../../$(FORMAL)/reg_port_reset_variant reg_port_reset.sby variant
+	sed 's/assign requests_open = ports_released;/assign requests_open = ports_open;/' rtl/rxdp_reset_sync.sv \
+		> $(FORMAL)/rxdp_reset_sync_gate_variant.sv
+	! cmp -s rtl/rxdp_reset_sync.sv $(FORMAL)/rxdp_reset_sync_gate_variant.sv
+	cd tests/formal && sby -f -d ../../$(FORMAL)/reg_port_reset_gate_variant reg_port_reset.sby gate_variant
 
 # The second configuration feeds the grid at the chip's M8 crossings alone, for the project's own drop figure.
 ir-chip-feed: $(RESULTS)/6_final.gds

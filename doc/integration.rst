@@ -240,7 +240,9 @@ section Resets).
        acknowledged then. One that it had completed is acknowledged, possibly
        during the initialization, and its effect is lost with the reset.
    * - ``mgmt_rst_n`` alone
-     - From the pin's fall ``reg_ack`` is low and ``reg_req`` is ignored.
+     - From the pin's fall ``reg_ack`` is low. ``reg_req`` is ignored from the
+       second ``mgmt_clk`` edge after the fall (the third when it falls just
+       ahead of an edge).
        ``reg_rdata`` is cleared from the third ``mgmt_clk`` edge after the fall
        (the fourth when it falls just ahead of an edge).
      - No new access starts until the core side's acknowledge is low, a few

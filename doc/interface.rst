@@ -533,7 +533,9 @@ initialization, and its effect is lost with the reset like that of any earlier
 access.
 
 A ``mgmt_clk`` reset, of any width, lowers ``reg_ack`` at the fall of
-``mgmt_rst_n``, and ``reg_req`` is ignored from then until the reset is released.
+``mgmt_rst_n``. ``reg_req`` is ignored from the second ``mgmt_clk`` edge after the
+fall (the third when it falls just ahead of an edge) until the reset is released;
+an access that starts at an earlier edge is taken whole, with all its fields.
 ``reg_rdata`` is cleared from the third ``mgmt_clk`` edge after the fall, or from
 the fourth when it falls just ahead of an edge. An access that ``core_clk`` had
 already taken completes there and takes effect, except that a queue-pair write

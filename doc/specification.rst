@@ -914,11 +914,20 @@ therefore also drives ``ports_open``, the last release stage, which the pin
 clears asynchronously, ANDed with a register that rises at the edge where the
 reset is released. ``ports_open`` is ANDed into every handshake output of its
 domain (``ing_tready``, ``dma_awvalid``, ``dma_wvalid``, ``dma_bready`` and
-``cpl_valid`` in the core domain, ``reg_ack`` in the mgmt domain) and into
-``reg_req``. From the pin's fall until the registers
-leave reset no transfer is shown or taken, for a pulse of any width. Handshakes
-that the units still see in the edges before the reset reaches them are cleared
-with everything else by that reset.
+``cpl_valid`` in the core domain, ``reg_ack`` in the mgmt domain). From the pin's
+fall until the registers leave reset no transfer is shown or taken on those
+ports, for a pulse of any width. Handshakes that the units still see in the
+edges before the reset reaches them are cleared with everything else by that
+reset.
+
+An input that several registers sample together must not change between edges,
+so ``reg_req``, which starts an access and loads its held fields, is gated by
+that register alone (``requests_open``), which changes only just after a
+``mgmt_clk`` edge. It falls at the first edge after the pin falls (the second
+when the pin falls just ahead of an edge), so ``reg_req`` is ignored from the
+next edge until the reset is released, and an access that starts before then is
+taken whole. The core domain's synchronizer has the same output and leaves it
+unused.
 
 A ``core_clk`` reset alone clears the whole data path. Packets in flight, staged
 blocks, tracker entries, parked blocks, outstanding writes, the error map, the

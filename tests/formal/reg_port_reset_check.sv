@@ -39,23 +39,34 @@ module reg_port_reset_check (
   logic mgmt_reset_before;
   logic started = 1'b0;
 
+  logic mgmt_requests_open;
+  logic reg_req_port;
+  logic reg_req_port_before;
+
   rxdp_reset_sync u_mgmt_reset_sync (
-    .clk       (mgmt_clk),
-    .reset_n   (mgmt_rst_n),
-    .scan_mode (1'b0),
-    .reset     (mgmt_reset)
+    .clk           (mgmt_clk),
+    .reset_n       (mgmt_rst_n),
+    .scan_mode     (1'b0),
+    .reset         (mgmt_reset),
+    .ports_open    (),
+    .requests_open (mgmt_requests_open)
   );
+
+  // the request gate as hyrax_rxdp wires it (the Makefile checks that line
+  // in the top level before this proof)
+  assign reg_req_port = reg_req && mgmt_requests_open;
 
   always @($global_clock) begin
     started <= 1'b1;
     mgmt_reset_before <= mgmt_reset;
+    reg_req_port_before <= reg_req_port;
   end
 
   // Two copies of the port run side by side, the late one seeing the reset
-  // one step late. At an edge where the reset rose in the step just before,
-  // each register bit of the port is taken from either copy, chosen freely
-  // there and kept until the next such edge, as registers with different
-  // paths and setup windows would split.
+  // and the gated request one step late. At an edge where either changed in
+  // the step just before, each register bit of the port is taken from either
+  // copy, chosen freely there and kept until the next such edge, as
+  // registers with different paths and setup windows would split.
   logic        prompt_request;
   logic        prompt_held_write;
   logic [15:0] prompt_held_addr;
@@ -76,7 +87,7 @@ module reg_port_reset_check (
     .mgmt_clk         (mgmt_clk),
     .mgmt_reset       (mgmt_reset),
     .core_clk         (core_clk),
-    .reg_req          (reg_req),
+    .reg_req          (reg_req_port),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
@@ -94,7 +105,7 @@ module reg_port_reset_check (
     .mgmt_clk         (mgmt_clk),
     .mgmt_reset       (mgmt_reset_before),
     .core_clk         (core_clk),
-    .reg_req          (reg_req),
+    .reg_req          (reg_req_port_before),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
@@ -116,7 +127,7 @@ module reg_port_reset_check (
   logic [31:0] missed_rdata;
 
   always @(posedge mgmt_clk) begin
-    if (mgmt_reset != mgmt_reset_before) begin
+    if (mgmt_reset != mgmt_reset_before || reg_req_port != reg_req_port_before) begin
       missed_request <= miss_request;
       missed_ack <= miss_ack;
       missed_write <= miss_write;

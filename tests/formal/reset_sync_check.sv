@@ -10,6 +10,7 @@ module reset_sync_check (
   logic       clock_edge;
   logic       reset;
   logic       ports_open;
+  logic       requests_open;
 
   always @($global_clock) begin
     phase <= phase + 2'd1;
@@ -22,13 +23,15 @@ module reset_sync_check (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_mode (1'b0),
-    .reset      (reset),
-    .ports_open (ports_open)
+    .reset         (reset),
+    .ports_open    (ports_open),
+    .requests_open (requests_open)
   );
 
   // pin and reset per clock cycle
   logic       started = 1'b0;
   logic       reset_before;
+  logic       requests_open_before;
   logic       low_so_far = 1'b0;
   logic [7:0] low_cycles = '0;
   logic [4:0] reset_seen = '0;
@@ -37,6 +40,7 @@ module reset_sync_check (
   always @($global_clock) begin
     started <= 1'b1;
     reset_before <= reset;
+    requests_open_before <= requests_open;
     low_so_far <= clock_edge ? !reset_n : (low_so_far || !reset_n);
   end
 
@@ -82,6 +86,17 @@ module reset_sync_check (
       assert (!ports_open);
     if (edges >= 4'd12 && !clock_edge && low_cycles[5:0] == '0 && !low_so_far && reset_n)
       assert (ports_open);
+    // The request gate changes only at a clock edge. It is closed from the
+    // first edge after the pin was low and while reset is asserted, and open
+    // once the pin has been high for six cycles.
+    if (started && !clock_edge)
+      assert (requests_open == requests_open_before);
+    if (edges >= 4'd12 && low_cycles[0])
+      assert (!requests_open);
+    if (edges >= 4'd12 && reset)
+      assert (!requests_open);
+    if (edges >= 4'd12 && low_cycles[5:0] == '0)
+      assert (requests_open);
   end
 
 endmodule
