@@ -3,24 +3,32 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# regional and register-enable gates free again for legalization
+# regional gates free again for legalization
 foreach inst [$block getInsts] {
   if {[string match u_gate_*.u_icg [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
-foreach name $::firm_clock_gates {
-  [$block findInst $name] setPlacementStatus PLACED
-}
-set clock_gate_copies 0
+
+# gate copies
+# The tree builder copies a register-enable gate whose sinks lie far apart and hangs the copy on a leaf of the tree
+# above it, with a tree of its own below. The list of trees to balance was made before the builder ran, so the copy's
+# tree was left out of the balance: in run22 the completion's gate copy (clone_1__187346_) clocked 54 port registers
+# 130 ps before the other port registers (sign-off port skew 130.7 ps, core_clk skew 221.6 ps at SS). Every gate's
+# tree is now listed. Keeping every gate firm through the builder instead, so that it makes no copy (tried in run24's
+# first tree stage), raised the bank write-queue entry gates' mean sink wire from about 165 to 300 um and the latest
+# tree mean after the balance from 628 to 676 ps (cause not traced).
+set gate_copies 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match clone_* [$inst getName]]} {
-    incr clock_gate_copies
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL" && [$output getName] ni $::clock_tree_nets} {
+      lappend ::clock_tree_nets [$output getName]
+      incr gate_copies
+    }
   }
 }
-if {$clock_gate_copies > 0} {
-  utl::error FLW 926 "$clock_gate_copies clock gates copied by the tree builder"
-}
+utl::info FLW 926 "$gate_copies clock gate trees made by the tree builder added to the balance"
 
 # propagated clocks and port budgets from the built tree
 set ::clock_tree_built 1

@@ -69,25 +69,15 @@ utl::info FLW 924 "$removed clock gates with a tied-high enable removed"
 # every clock stage; delay repeaters stay LVT.
 set regional_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set local_master [$db findMaster ICGx4_ASAP7_75t_SL]
-set ::firm_clock_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     if {[string match u_gate_*.u_icg [$inst getName]]} {
       $inst swapMaster $regional_master
     } else {
       $inst swapMaster $local_master
-      # The tree builder also copies a register-enable gate whose sinks lie far apart and hangs the copy on a leaf of
-      # the tree above, which the balance then misses: in run20 to run23 the completion's gate was copied, and in
-      # run22 the copy's 54 registers saw the clock 130 ps before the other port registers. Every gate stays firm
-      # through the tree builder, as the regional gates do below, and clock_finish.tcl releases it.
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend ::firm_clock_gates [$inst getName]
-      }
     }
   }
 }
-utl::info FLW 925 "[llength $::firm_clock_gates] register-enable gates firm through the tree builder"
 
 # root at the core_clk pin
 set root_net [$block findNet core_root_clk]
