@@ -91,9 +91,13 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # otherwise the next make would take it as built. A failed repair or shift session (a crash, a reroute with more
 # markers than before, a router stop) leaves the measured database in place: the finish then takes the routed layout
 # unrepaired, and the ECO report and make's output say so. A failed touch-up or last measurement stops the stage.
-# The fix session after the touch-up repairs slew and hold with new cells where the touch-up could not; when it has
-# changed the database (5_4_eco_fixed) the touch-up runs once more.
+# The first touch-up also trims the staging SRAMs' clock leads (ECO_LEAD_TRIM=1) from the clock figures of the
+# rerouted database (ECO_LEADS; make ignores their status, since they always list missed targets, and the trim
+# stops if a report or a lead is missing). The fix session after the touch-up
+# repairs slew and hold with new cells where the touch-up could not; when it has changed the database (5_4_eco_fixed)
+# the touch-up runs once more, without the trim.
 ECO_REPORT = $(WORK)/reports/asap7/hyrax_rxdp/base/5_4_eco.rpt
+ECO_LEADS = $(WORK)/reports/asap7/hyrax_rxdp/base/5_4_eco_leads
 LOGS = $(WORK)/logs/asap7/hyrax_rxdp/base
 eco_session = ECO_STEP=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/eco_swap.py flow/scripts/shift_liberty.tcl \
@@ -107,7 +111,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/sc
 	echo "ECO: a repair session failed; the finish takes the routed database unrepaired" >&2; \
 	cp $(RESULTS)/5_4_eco_measured.odb $(RESULTS)/5_route.odb; }
 	test -f $(RESULTS)/5_route.odb
-	$(call eco_session,touchup) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
+	rm -rf $(ECO_LEADS)
+	-$(MAKE) --no-print-directory clock-figures CHECK_ODB=$(RESULTS)/5_route.odb CHECK_SDC=$(RESULTS)/5_route.sdc \
+		CHECK_SPEF=$(RESULTS)/5_4_eco.spef CHECK_REPORTS=$(ECO_LEADS) > $(LOGS)/5_4_eco_leads.log 2>&1
+	ECO_LEADS=$(abspath $(ECO_LEADS)) ECO_LEAD_TRIM=1 $(call eco_session,touchup) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	test ! -f $(RESULTS)/5_4_eco_touchup.txt || openroad -exit -no_init -python flow/scripts/eco_swap.py \
 		$(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_touchup.txt || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	rm -f $(RESULTS)/5_4_eco_fixed $(RESULTS)/5_4_eco_fix.odb $(LOGS)/5_4_eco_fix_route.log.previous

@@ -133,6 +133,9 @@ export ECO_CLOCK_NEAR = 45
 export ECO_TOUCHUP_MARGIN = 25
 # Rounds of the touch-up, each from the extraction read back (a swap's nets are timed on estimates until then).
 export ECO_TOUCHUP_ROUNDS = 5
+# Slack (ps) that a staging SRAM's func setup from its clock at SS and hold into it at FF keep beyond the delay that
+# the first touch-up's lead trim adds to its clock pin (eco.tcl, SRAM clock leads on the extraction).
+export ECO_LEAD_SLACK = 10
 # Hold margin (ps) of the fix session after the touch-up (eco.tcl), which repairs on the extraction: the sign-off's
 # hold at FF equalled the ECO's last measurement on run19's layout (+5.9 ps), so a small margin covers the wires
 # that the fix itself changes.

@@ -710,6 +710,287 @@ proc vt_twins {master other} {
                 && [$master getHeight] == [$other getHeight]}]
 }
 
+# SRAM clock leads on the extraction
+# The tree stage sets each staging SRAM's clock lead over the mean of its bank's flops on placement estimates, with
+# delay stages of 25 to 40 ps, and run22's routed layout read leads of 13 to 64 ps at SS, 7 of 16 within 20 to 40
+# ps at each corner (clock_figures.tcl). The repeater beside each macro's clock pin (sram_clock_<id>, BUFx6f SLVT)
+# has LVT and RVT twins of the same footprint, which delay the pin by 12.1 and 33.2 ps at SS on run22's final
+# database (g_bank[2] macro 0), and a swap changes no wire. The first touch-up (ECO_LEAD_TRIM=1) gives each macro
+# whose lead exceeds 40 ps at a corner the twin that brings the most corners within 20 to 40 ps, and of those the
+# one whose leads lie nearest 30 ps, as long as the macro's func setup slack through its outputs and its hold slack
+# at its inputs keep ECO_LEAD_SLACK ps beyond the delay added. The fix session that follows repairs hold with the
+# swaps in place.
+# The leads come from the project's clock figures on this database and extraction (ECO_LEADS, one session per
+# corner), since this session's arrivals are the latest over both corners and the earliest: at SS its late lead
+# equals the figures' (checked to 1 ps), while run22's early FF leads scaled by the derates (1.05 / 0.95) read 3.5
+# to 4.5 ps below the figures' late FF leads. A swap's added delay at FF is read as its early delay so scaled.
+proc sram_lead_pins {} {
+  set macros {}
+  foreach bank {0 1 2 3} {
+    foreach macro {0 1 2 3} {
+      lappend macros $bank "u_writeout.g_bank\\\[$bank\\\].u_bank.g_macro\\\[$macro\\\].u_sram.u_macro"
+    }
+  }
+  return $macros
+}
+
+proc bank_flop_means {block bank} {
+  # late SS and early FF means of the flops below the bank's regional gate, through buffers and clock gates
+  set total_max 0.0
+  set total_min 0.0
+  set count 0
+  set pending [list u_gate_bank$bank.gated_clk]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending name]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1001 "lead trim: no net $name"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {abs($late) > 1e6 || abs($early) > 1e6} {
+          utl::error FLW 1002 "lead trim: no clock arrival at [get_full_name $pin]"
+        }
+        set total_max [expr {$total_max + $late}]
+        set total_min [expr {$total_min + $early}]
+        incr count
+      } elseif {[[$inst getMaster] isBlock] == 0} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [[$output getNet] getName]
+          }
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 1003 "lead trim: no flops below u_gate_bank$bank"
+  }
+  return [list [expr {$total_max / $count}] [expr {$total_min / $count}]]
+}
+
+proc sram_clock_arrivals {names} {
+  set arrivals {}
+  foreach name $names {
+    set pin [get_pins $name/clk]
+    dict set arrivals $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+proc lead_score {leads} {
+  # corners within 20 to 40 ps, then the farthest distance from 30 ps
+  set inside 0
+  set distance 0.0
+  foreach lead $leads {
+    if {$lead >= 20.0 && $lead <= 40.0} {
+      incr inside
+    }
+    set distance [expr {max($distance, abs($lead - 30.0))}]
+  }
+  return [list $inside $distance]
+}
+
+proc better_score {a b} {
+  lassign $a inside_a distance_a
+  lassign $b inside_b distance_b
+  return [expr {$inside_a > $inside_b || ($inside_a == $inside_b && $distance_a < $distance_b - 0.5)}]
+}
+
+proc clock_figure_leads {file_name} {
+  # staging SRAM leads of one corner from the clock figures' report, by the database's instance names
+  if {![file readable $file_name]} {
+    utl::error FLW 1007 "lead trim: no clock figures report $file_name"
+  }
+  set leads {}
+  set file [open $file_name]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^lead (u_writeout\.g_bank\[(\d)\]\.u_bank\.g_macro\[(\d)\]\.u_sram\.u_macro)/clk\s+(-?[0-9.]+) ps\s+20\.\.40\s+(PASS|FAIL)$} \
+          $line -> name bank macro value]} {
+      dict set leads "u_writeout.g_bank\\\[$bank\\\].u_bank.g_macro\\\[$macro\\\].u_sram.u_macro" $value
+    } elseif {[string match "lead u_writeout*" $line]} {
+      utl::error FLW 1008 "lead trim: unparsed line in $file_name: $line"
+    }
+  }
+  close $file
+  if {[dict size $leads] != 16} {
+    utl::error FLW 1009 "lead trim: [dict size $leads] staging SRAM leads in $file_name, 16 expected"
+  }
+  return $leads
+}
+
+proc sram_lead_trim {block} {
+  set ratio [expr {1.05 / 0.95}]
+  set figure_ss [clock_figure_leads $::env(ECO_LEADS)/clock_figures_slow.rpt]
+  set figure_ff [clock_figure_leads $::env(ECO_LEADS)/clock_figures_fast.rpt]
+  set margin $::env(ECO_LEAD_SLACK)
+  set means {}
+  foreach bank {0 1 2 3} {
+    dict set means $bank [bank_flop_means $block $bank]
+  }
+  set names {}
+  set bank_of {}
+  set tails {}
+  foreach {bank name} [sram_lead_pins] {
+    set macro [$block findInst $name]
+    if {$macro eq "NULL"} {
+      utl::error FLW 1004 "lead trim: no macro $name"
+    }
+    set driver ""
+    foreach iterm [[[$macro findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sram_clock_* [$driver getName]]} {
+      utl::error FLW 1005 "lead trim: the clock pin of $name has no sram_clock repeater"
+    }
+    lappend names $name
+    dict set bank_of $name $bank
+    dict set tails $name $driver
+  }
+  set report [open $::report_file a]
+  set base [sram_clock_arrivals $names]
+  set leads {}
+  set candidates {}
+  foreach name $names {
+    lassign [dict get $means [dict get $bank_of $name]] mean_max mean_min
+    lassign [dict get $base $name] late early
+    if {![dict exists $figure_ss $name]} {
+      utl::error FLW 1010 "lead trim: no clock figure for $name"
+    }
+    set lead_ss [expr {$mean_max - $late}]
+    if {abs($lead_ss - [dict get $figure_ss $name]) > 1.0} {
+      utl::error FLW 1011 [format "lead trim: %s leads by %.1f ps at SS here and %.1f ps in the clock figures" $name \
+        $lead_ss [dict get $figure_ss $name]]
+    }
+    set lead [list $lead_ss [dict get $figure_ff $name]]
+    dict set leads $name $lead
+    puts $report [format "lead trim: %s at %.1f ps SS, %.1f ps FF with %s" $name {*}$lead \
+      [[[dict get $tails $name] getMaster] getName]]
+    if {[lindex $lead 0] > 40.0 || [lindex $lead 1] > 40.0} {
+      lappend candidates $name
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts $report "lead trim: no macro leads by more than 40 ps"
+    close $report
+    return
+  }
+  # slack on each candidate's paths before any swap
+  set slacks {}
+  # (worst over the corners: setup through the macro's outputs, hold at its data and control inputs)
+  foreach name $candidates {
+    set setup_from 1e9
+    set hold_to 1e9
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set setup_from [expr {min($setup_from, [get_property $pin slack_max])}]
+      } elseif {$direction eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+        set hold_to [expr {min($hold_to, [get_property $pin slack_min])}]
+      }
+    }
+    dict set slacks $name [list $setup_from $hold_to]
+  }
+  # each slower twin in turn on every candidate, timed on the extraction
+  set options {}
+  foreach suffix {L R} {
+    set swapped {}
+    foreach name $candidates {
+      set tail [dict get $tails $name]
+      set master [[$tail getMaster] getName]
+      if {![regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$suffix" twin] || $twin eq $master} {
+        continue
+      }
+      if {[lsearch -exact {SL L R} [string range $master [expr {[string last _ $master] + 1}] end]] >=
+          [lsearch -exact {SL L R} $suffix]} {
+        continue
+      }
+      replace_cell [get_cells [$tail getName]] [lindex [get_lib_cells */$twin] 0]
+      lappend swapped $name $master
+    }
+    if {[llength $swapped] == 0} {
+      continue
+    }
+    read_spef_corners $::spef_file
+    set arrivals [sram_clock_arrivals [dict keys $swapped]]
+    dict for {name master} $swapped {
+      dict lappend options $name [list [[[dict get $tails $name] getMaster] getName] [dict get $arrivals $name]]
+      replace_cell [get_cells [[dict get $tails $name] getName]] [lindex [get_lib_cells */$master] 0]
+    }
+  }
+  # choice
+  set chosen {}
+  foreach name $candidates {
+    lassign [dict get $means [dict get $bank_of $name]] mean_max mean_min
+    lassign [dict get $base $name] late early
+    lassign [dict get $slacks $name] setup_from hold_to
+    set best_score [lead_score [dict get $leads $name]]
+    set best ""
+    if {![dict exists $options $name]} {
+      continue
+    }
+    foreach option [dict get $options $name] {
+      lassign $option twin arrival
+      lassign $arrival twin_late twin_early
+      set added_late [expr {$twin_late - $late}]
+      set added_early [expr {$twin_early - $early}]
+      set lead [list [expr {$mean_max - $twin_late}] [expr {[lindex [dict get $leads $name] 1] - $added_early * $ratio}]]
+      set score [lead_score $lead]
+      set fits [expr {$setup_from - $added_late >= $margin && $hold_to - $added_early >= $margin}]
+      puts $report [format "lead trim: %s with %s: %.1f ps SS, %.1f ps FF, %.1f ps later at SS, %.1f ps at FF early;\
+        setup from it %.1f ps, hold into it %.1f ps%s" $name $twin {*}$lead $added_late $added_early $setup_from \
+        $hold_to [expr {$fits ? "" : ", short of the slack margin"}]]
+      if {$fits && [better_score $score $best_score]} {
+        set best_score $score
+        set best $twin
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen $name $best
+    }
+  }
+  dict for {name twin} $chosen {
+    replace_cell [get_cells [[dict get $tails $name] getName]] [lindex [get_lib_cells */$twin] 0]
+    puts $report "lead trim: [[dict get $tails $name] getName] of $name to $twin"
+  }
+  if {[dict size $chosen] > 0} {
+    read_spef_corners $::spef_file
+  }
+  set after [sram_clock_arrivals $names]
+  set inside {0 0}
+  foreach name $names {
+    lassign [dict get $means [dict get $bank_of $name]] mean_max mean_min
+    lassign [dict get $after $name] late early
+    lassign [dict get $base $name] base_late base_early
+    set lead [list [expr {$mean_max - $late}] [expr {[lindex [dict get $leads $name] 1] - ($early - $base_early) * $ratio}]]
+    foreach index {0 1} {
+      if {[lindex $lead $index] >= 20.0 && [lindex $lead $index] <= 40.0} {
+        lset inside $index [expr {[lindex $inside $index] + 1}]
+      }
+    }
+  }
+  puts $report [format "lead trim: %d repeaters swapped; %d of 16 leads within 20 to 40 ps at SS and %d at FF\
+    (FF from the clock figures and the scaled early delays added)" [dict size $chosen] {*}$inside]
+  close $report
+  utl::info FLW 1006 [format "lead trim: %d repeaters swapped; %d of 16 leads within 20 to 40 ps at SS and %d at FF" \
+    [dict size $chosen] {*}$inside]
+}
+
 if {$step eq "touchup"} {
   # Setup after the reroute
   # The repair session meets its setup margin on estimates for the nets that it changed, and the full reroute moves
@@ -736,6 +1017,10 @@ if {$step eq "touchup"} {
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+  if {[info exists ::env(ECO_LEAD_TRIM)] && $::env(ECO_LEAD_TRIM) == 1} {
+    sram_lead_trim $block
+    violations "after the lead trim, on the extraction" $::report_file
   }
   # A swap makes the estimator time the cell's nets on their global routes again, in place of the extraction: on
   # run18's database the touch-up read +5.1 ps after 9 swaps, and the extraction alone -17.4 ps. Each round
