@@ -978,8 +978,9 @@ entries (run ``run1``). With arrays mapped one register per element (run
 queue with the W register pair (run ``run9``, 108,969 cells) and the egress select
 copies (run ``run10``, 109,263 cells) the size was about 109,000 cells. With the
 receive path repairs, whose staging write data register and record of 16 issued
-writes add about 1,000 flops, synthesis gives 113,300 cells (run ``run20``), and
-the planned size is about 113,000 cells.
+writes add about 1,000 flops, synthesis gave 113,300 cells (run ``run20``). With
+the reset port gates it gives 111,842 cells (run ``run24``), and the planned size
+is about 112,000 cells.
 
 The plan counted about 13,700 ``core_clk`` flops, and synthesis gives 23,025.
 Most of the difference lies in the four bank regions, which hold 12,688 flops
