@@ -90,7 +90,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # its nine sessions). The first session writes 5_route.odb before the repair, so a failed measure session removes it;
 # otherwise the next make would take it as built. A failed repair or shift session (a crash, a reroute with more
 # markers than before, a router stop) leaves the measured database in place: the finish then takes the routed layout
-# unrepaired, and the ECO report and make's output say so. A failed touch-up or last measurement stops the stage.
+# unrepaired, and the ECO report and make's output say so. A failed touch-up or last measurement stops the stage;
+# the rerouted database stays as 5_4_eco_rerouted.odb.
 # The first touch-up also trims the staging SRAMs' clock leads (ECO_LEAD_TRIM=1) from the clock figures of the
 # rerouted database (ECO_LEADS; make ignores their status, since they always list missed targets, and the trim
 # stops if a report or a lead is missing). The fix session after the touch-up
@@ -111,6 +112,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/sc
 	echo "ECO: a repair session failed; the finish takes the routed database unrepaired" >&2; \
 	cp $(RESULTS)/5_4_eco_measured.odb $(RESULTS)/5_route.odb; }
 	test -f $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_rerouted.odb
 	rm -rf $(ECO_LEADS)
 	-$(MAKE) --no-print-directory clock-figures CHECK_ODB=$(RESULTS)/5_route.odb CHECK_SDC=$(RESULTS)/5_route.sdc \
 		CHECK_SPEF=$(RESULTS)/5_4_eco.spef CHECK_REPORTS=$(ECO_LEADS) > $(LOGS)/5_4_eco_leads.log 2>&1
@@ -130,7 +132,26 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/sc
 	$(call eco_session,after) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	$(call eco_session,after_shift) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+# Shift hold after the ECO stage (flow/scripts/eco_shift_fix.tcl): a session in shift on the ECO's last extraction
+# repairs hold misses below ECO_SHIFT_FIX_MARGIN with the other nets dont_touch; when it has changed the database,
+# eco.tcl's fix_route session routes the changed nets (up to three times, as in the ECO stage), and the after
+# sessions measure both modes again, the ECO's own logs of those sessions kept as *.before_shift_fix.log.
+SHIFT_FIX_DONE = $(RESULTS)/5_5_shift_fix.done
+$(SHIFT_FIX_DONE): $(RESULTS)/5_route.odb flow/scripts/eco_shift_fix.tcl flow/scripts/eco.tcl \
+		flow/scripts/shift_liberty.tcl $(SETTINGS)/shift-fix.mk
+	rm -f $@ $(RESULTS)/5_4_eco_fix.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_shift_fix.tcl RUN_LOG_NAME_STEM=5_5_shift_fix
+	test ! -f $(RESULTS)/5_4_eco_fix.odb || for session in fix_route after after_shift; do \
+		test ! -f $(LOGS)/5_4_eco_$$session.log || mv $(LOGS)/5_4_eco_$$session.log $(LOGS)/5_4_eco_$$session.before_shift_fix.log; \
+		done
+	rm -f $(LOGS)/5_4_eco_fix_route.log.previous
+	test ! -f $(RESULTS)/5_4_eco_fix.odb || $(call eco_session,fix_route) || \
+		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); } || \
+		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); }
+	test ! -f $(RESULTS)/5_4_eco_fix.odb || { $(call eco_session,after) && $(call eco_session,after_shift); }
+	touch $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SHIFT_FIX_DONE)
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 	$(ORFS) do-gds

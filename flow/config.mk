@@ -140,3 +140,8 @@ export ECO_LEAD_SLACK = 10
 # hold at FF equalled the ECO's last measurement on run19's layout (+5.9 ps), so a small margin covers the wires
 # that the fix itself changes.
 export ECO_FIX_HOLD_MARGIN = 3
+
+# shift-fix
+# Hold margin (ps) of the shift fix after the ECO stage (eco_shift_fix.tcl), which repairs shift hold on the ECO's
+# last extraction, as the fix session does in func.
+export ECO_SHIFT_FIX_MARGIN = 3

@@ -715,11 +715,11 @@ proc vt_twins {master other} {
 # delay stages of 25 to 40 ps, and run22's routed layout read leads of 13 to 64 ps at SS, 7 of 16 within 20 to 40
 # ps at each corner (clock_figures.tcl). The repeater beside each macro's clock pin (sram_clock_<id>, BUFx6f SLVT)
 # has LVT and RVT twins of the same footprint, which delay the pin by 12.1 and 33.2 ps at SS on run22's final
-# database (g_bank[2] macro 0), and a swap changes no wire. The first touch-up (ECO_LEAD_TRIM=1) gives each macro
-# whose lead exceeds 40 ps at a corner the twin that brings the most corners within 20 to 40 ps, and of those the
-# one whose leads lie nearest 30 ps, as long as the macro's func setup slack through its outputs and its hold slack
-# at its inputs keep ECO_LEAD_SLACK ps beyond the delay added. The fix session that follows repairs hold with the
-# swaps in place.
+# database (g_bank[2] macro 0), and a swap changes no wire. The first touch-up (ECO_LEAD_TRIM=1), after its setup
+# and slew swaps, gives each macro whose lead exceeds 40 ps at a corner the twin that brings the most corners within
+# 20 to 40 ps, and of those the one whose leads lie nearest 30 ps, as long as the macro's func setup slack through
+# its outputs and its hold slack at its inputs keep ECO_LEAD_SLACK ps beyond the delay added. The fix session that
+# follows repairs hold with the swaps in place.
 # The leads come from the project's clock figures on this database and extraction (ECO_LEADS, one session per
 # corner), since this session's arrivals are the latest over both corners and the earliest: at SS its late lead
 # equals the figures' (checked to 1 ps), while run22's early FF leads scaled by the derates (1.05 / 0.95) read 3.5
@@ -1018,10 +1018,6 @@ if {$step eq "touchup"} {
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
   }
-  if {[info exists ::env(ECO_LEAD_TRIM)] && $::env(ECO_LEAD_TRIM) == 1} {
-    sram_lead_trim $block
-    violations "after the lead trim, on the extraction" $::report_file
-  }
   # A swap makes the estimator time the cell's nets on their global routes again, in place of the extraction: on
   # run18's database the touch-up read +5.1 ps after 9 swaps, and the extraction alone -17.4 ps. Each round
   # therefore reads the extraction back and repairs again from it, up to ECO_TOUCHUP_ROUNDS rounds.
@@ -1049,6 +1045,12 @@ if {$step eq "touchup"} {
     violations "touch-up round $round, on the extraction" $::report_file {setup max}
   }
   touchup_slew
+  # The lead trim comes last: a repair_timing after a swap made here stopped with EST-0104 (inconsistent parasitics
+  # state) in run24's first touch-up, and on run22's database with the trim ahead of a repair.
+  if {[info exists ::env(ECO_LEAD_TRIM)] && $::env(ECO_LEAD_TRIM) == 1} {
+    sram_lead_trim $block
+    violations "after the lead trim, on the extraction" $::report_file
+  }
   set swapped 0
   set swaps {}
   set report [open $::report_file a]
