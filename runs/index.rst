@@ -79,6 +79,9 @@ run22-cts     clock tree   2da7e79         -61.5     -0.062     +8.0        n/a 
 run22-grt     global rt.   2da7e79         +0.35     0          +8.1        0     not run   n/a       130,725    run22
 run22-route   routed       2da7e79         -49.3     -3.98      -17.6       0     0         n/a       n/a        run22
 run22         routed       2da7e79         +1.4      0          +2.4        0     0         n/a       n/a        run22
+run24-cts     clock tree   ed0178e         +0.3      n/a        +8.0        n/a   not run   n/a       127,833    run24
+run24-grt     global rt.   ed0178e         +1.32     n/a        +8.05       0     not run   n/a       130,743    run24
+run24-route   routed       ed0178e         -81.5     -5.94      -24.1       0     0         n/a       n/a        run24
 ============  ===========  ==============  ========  =========  ==========  ====  ========  ========  =========  =====================================
 
 Area is the flow's design area with the macros (23,896 um2). The bench runs that
@@ -95,4 +98,4 @@ row is the ECO touch-up's last setup on the extraction and the ``shift`` hold at
 touch-up stopped the stage (FLW-0979); with its size changes put back (5e688bd) the touch-up read -10.2 ps. Run21-route is the ECO's measurement of run21's routed
 layout (commit 6fc4b7f's stages, the ECO's SDC order of d261264); run21's row is the ECO's last measurement on the
 flow's extraction after the fix sessions of d95ab8e, with 16 pins still over the slew limit and no sign-off. Run22-route is
-the ECO's measurement of run22's routed layout (RTL of a078cd9, stages of 2da7e79); run22's row is sign-off's setup and hold, equal to the ECO's last measurement, on a layout whose sign-off failed ``crossings`` on the port gate of a078cd9 (mended in 54fcd86).
+the ECO's measurement of run22's routed layout (RTL of a078cd9, stages of 2da7e79); run22's row is sign-off's setup and hold, equal to the ECO's last measurement, on a layout whose sign-off failed ``crossings`` on the port gate of a078cd9 (mended in 54fcd86). Run24's rows are of the head's RTL (ed0178e) with the tree stage of 635ae2e; its tree and global-route rows are the repair's last figures on their estimates (hold: the shift session's and the repair's), and run24-route is the ECO's measurement of the routed layout.

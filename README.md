@@ -13,50 +13,52 @@ Final layout of run `run22` (cells coloured by unit: integrity orange, control g
 cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
 `runs/pictures/run22_final.png`.
 
-**The head is not signed off.** Since run19's sign-off the RTL, the constraints, the bench and the ECO stage have
-changed for faults found with legal input (listed under Closed). Run `run22` laid out the RTL of commit a078cd9,
-whose reset port gate was a register that the reset pin cleared: `make signoff NUM_CORES=12` from a fresh clone of
-commit 2da7e79 with an empty build folder, with the ECO commits e9d39a7 and f15a73f pulled in before the stages
-that read them (record `runs/run22.rst`). Its ECO met setup and hold in both modes with no slew pin over the limit,
-and its sign-off failed `crossings` on that register and `clocks` on the skew of 54 port registers behind a copy
-of a clock gate: `SIGNOFF FAIL hyrax_rxdp (not signed off): 26 passed; failed: crossings, clocks; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`. Commit 54fcd86 rebuilds the port gate from the release chain's
-last stage, which the crossing rule allows, and needs a new layout: run `run23`, `make
-signoff NUM_CORES=12` from a fresh clone of commit 54fcd86 with an empty build folder, started at 03:34 and not
-ended in this session. The commits after 54fcd86 change only the documents and the records. The last layout signed
-off is run19's, of the RTL before the repairs (commit 07b9e51): `SIGNOFF PASS hyrax_rxdp: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0 (tag `v1.0`) is the routed layout of run
-`run10`. What is open is listed under Open and in `signoff/pending`.
+**The head is not signed off.** Since run19's sign-off the RTL, the constraints, the bench and the flow have
+changed for faults found with legal input (listed under Closed). Run `run24` lays out the head's RTL (commit
+ed0178e, whose register port request gate changes only at a `mgmt_clk` edge): `make signoff NUM_CORES=12` from a
+fresh clone of commit 9b52227 with an empty build folder, with the flow commits 635ae2e, a27126d and 564102a pulled
+in before the stages that read them (record `runs/run24.rst`). Its tree stage no longer leaves a copy of a clock
+gate out of the balance, global routing ended without overflow and detailed routing without a marker. Its first ECO
+touch-up stopped with EST-0104 after the new SRAM lead trim, which removed the rerouted database; 564102a moves the
+trim behind the touch-up's repair and adds a shift hold fix after the ECO stage, and the ECO's sessions from the
+shift session on were started again by hand in the order of the recipe. When this README was written run24 was in
+that repeated shift session and had no sign-off result. Run22 (RTL of a078cd9) failed `crossings` on its port gate
+(mended in 54fcd86) and `clocks` on the skew of 54 port registers below a gate copy that the balance left out
+(mended in 635ae2e); run23 (RTL of 54fcd86) was stopped during its detailed routing by the end of a session. The
+last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51): `SIGNOFF PASS hyrax_rxdp: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0 (tag `v1.0`) is the routed
+layout of run `run10`. What is open is listed under Open and in `signoff/pending`.
 
 ## Targets
 
 Figures name their run and the commit of the RTL and flow that made them; the records are in `runs/`. Run22's
 figures are of the RTL of commit a078cd9, whose port gate 54fcd86 rebuilt, with the flow of 2da7e79 and the ECO of
-f15a73f. Run19's figures are of the RTL before the repairs and stand for commit 07b9e51. Figures that rest on the macros' typical-only
-Liberty view (setup and hold, the SRAM clock lead, the static IR drop) are estimates. The head's constraints derate
-the macros' setup and hold checks by 10% like their delays (55 ps each); run19's figures were made without that
-derate.
+f15a73f. Run24's clock figures are the project's clock figures on its rerouted database and the ECO's extraction,
+before the touch-up (commit 635ae2e's tree stage), not on a final layout. Run19's figures are of the RTL before the
+repairs and stand for commit 07b9e51. Figures that rest on the macros' typical-only Liberty view (setup and hold,
+the SRAM clock lead, the static IR drop) are estimates. The head's constraints derate the macros' setup and hold
+checks by 10% like their delays (55 ps each); run19's figures were made without that derate.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | setup and hold in both modes at SS, hold at FF (sign-off `slack`) | met | estimate; head not signed off: run22's sign-off, with the SRAM check derate, `slack` passes: func setup +1.4 ps, hold +29.9 ps at SS and +2.4 ps at FF, shift hold +2.4 ps at FF; run19's sign-off, of the RTL before the repairs and without the derate: setup +1.4 ps, hold +5.9 ps | run22; run19 | 2da7e79; 07b9e51 |
-| core_clk insertion delay | at most 350 ps | not met: 649.3 ps SS, 430.7 ps FF (run22); 646.6 ps SS, 428.1 ps FF (run19) (final layout, SPEF) | run22; run19 | 2da7e79; 07b9e51 |
-| core_clk skew | at most 80 ps | not met: 221.6 ps SS, 143.5 ps FF (run22, cause not traced); 137.8 ps SS, 95.1 ps FF (run19) (final layout, SPEF) | run22; run19 | 2da7e79; 07b9e51 |
-| regional gate clock pins | within 25 ps at SS and FF | not met at SS: 41.6 ps SS, 21.3 ps FF (run22); 41.8 ps SS, 21.8 ps FF (run19) | run22; run19 | 2da7e79; 07b9e51 |
-| SRAM clock lead (design review B4) | 30 +- 10 ps | estimate, not met: 7 of 16 staging macros in range at SS and 7 of 16 at FF (run22); 10 and 7 of 16 (run19) | run22; run19 | 2da7e79; 07b9e51 |
+| core_clk insertion delay | at most 350 ps | not met: 621.0 ps SS, 431.5 ps FF (run24, rerouted, before the touch-up); 649.3 ps SS, 430.7 ps FF (run22); 646.6 ps SS, 428.1 ps FF (run19) (SPEF) | run24; run22; run19 | 635ae2e; 2da7e79; 07b9e51 |
+| core_clk skew | at most 80 ps | not met: 123.2 ps SS, 103.2 ps FF (run24, rerouted, before the touch-up); 221.6 ps SS, 143.5 ps FF (run22, with a gate copy's tree left out of the balance); 137.8 ps SS, 95.1 ps FF (run19) (SPEF) | run24; run22; run19 | 635ae2e; 2da7e79; 07b9e51 |
+| regional gate clock pins | within 25 ps at SS and FF | not met at SS: 42.6 ps SS, 22.7 ps FF (run24, rerouted, before the touch-up); 41.6 ps SS, 21.3 ps FF (run22); 41.8 ps SS, 21.8 ps FF (run19) | run24; run22; run19 | 635ae2e; 2da7e79; 07b9e51 |
+| SRAM clock lead (design review B4) | 30 +- 10 ps | estimate, not met: 10 of 16 staging macros in range at SS and 7 of 16 at FF (run24, rerouted, before the lead trim); 7 and 7 (run22); 10 and 7 (run19) | run24; run22; run19 | 635ae2e; 2da7e79; 07b9e51 |
 | port register skew, clock slew (sign-off `clocks`) | 47.05 ps; 60 ps | run22: port register skew not met, 130.7 ps at SS, 95.5 ps at TT and 75.6 ps at FF (54 of 1,891 port registers), clock slew met; run19: every `clocks` item passes | run22; run19 | 2da7e79; 07b9e51 |
 | slew, capacitance, port buffers (sign-off `electrical`) | at most 320 ps | met in run22 and run19: every `electrical` item passes | run22; run19 | 2da7e79; 07b9e51 |
 | DRC, LVS, equivalence, routing (sign-off) | pass | run22 and run19: `drc`, `lvs`, `equiv` and `routing` pass | run22; run19 | 2da7e79; 07b9e51 |
-| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.0% (16,332 of 26,781), 16 of 16 (`make gating` in `.ci/run`) | CI | 54fcd86 |
+| gating coverage | at least 60% of core_clk flops, all 16 staging macros | 61.0% (16,332 of 26,781), 16 of 16 (`make gating` in `.ci/run`) | CI | 635ae2e |
 | SLVT share | at most 25% of cells | 13.5% of 132,498 cells (final layout) | run22 | 2da7e79 |
 | static IR drop | at most 3% per rail, shared: 2% for the block, 1% for the chip's grid | estimate: sign-off's `ir` group passes; with sources at the chip's M8 crossings (`make ir-chip-feed`) 1.18% VDD and 1.25% VSS at 155.9 mW (run22), 1.18% and 1.14% at 154.3 mW (run19), within the block's 2% | run22; run19 | 2da7e79; 07b9e51 |
 | die area (outline fixed at RTL freeze) | at most 79,908 um2 | 79,908 um2 (224.208 x 356.400 um), 57.8% of the core used | run19 | 07b9e51 |
-| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (sign-off's `coverage` group in `.ci/run`) | CI | 54fcd86 |
-| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.9308 (`workload`) | CI | 54fcd86 |
+| line and branch coverage | at least 90% each | 99.6% lines, 99.6% branches (sign-off's `coverage` group in `.ci/run`) | CI | 635ae2e |
+| input and output throughput (`bench_in_beats_per_cycle`, `bench_out_beats_per_cycle`) | at least 0.75 | 0.9851 and 0.9308 (`workload`) | CI | 635ae2e |
 | throughput with 256 queue pairs, every packet in order | at least 0.75 out | not met: 0.64 to 0.67 W beats a cycle at 128 queue pairs in mid-message, 0.32 to 0.33 at 256; 0.75 holds up to 96 (0.91 to 0.94) | bench record | 9f8a9ec |
-| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | CI | 54fcd86 |
-| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | CI | 54fcd86 |
-| planned size | about 50,000 cells (the specification now plans about 113,000) | 112,126 cells at the flow's synthesis (run23), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run23; run19 | 54fcd86; 07b9e51 |
+| placement latency (`bench_latency_cycles`) | at most 15 cycles | 14 | CI | 635ae2e |
+| mutants (all, control) | 85% and 70% (the sign-off's bars) | 96.7% and 85.0% (29 of 30, 17 of 20), with the four survivors listed under Open | CI | 635ae2e |
+| planned size | about 50,000 cells (the specification now plans about 112,000) | 111,842 cells at the flow's synthesis (run24), 107,655 at run19's sign-off synthesis of the RTL before the repairs | run24; run19 | ed0178e; 07b9e51 |
 
 ## Closed and open
 
@@ -72,8 +74,10 @@ Closed:
   outstanding bursts (25aa266, ef261f8; `outstanding`), reset synchronizers that register the assertion
   (2c35e19, 4bae8b3; the proof `reg_port_reset` of `make proofs`) and a port gate per domain that holds every
   handshake low from the reset pin's fall until the registers leave reset (a078cd9, 54fcd86; `short_core_reset`,
-  `short_mgmt_reset`, and the reset synchronizer proof with its port gate variant). Each case failed on the RTL
-  before its repair (`runs/bench.rst`). The testbench passes all twelve runs; coverage, mutants and the proofs run
+  `short_mgmt_reset`, and the reset synchronizer proof with its port gate variant), with the register port's
+  request closed by a register that changes only just after a `mgmt_clk` edge, so that a reset near an edge
+  cannot split an access (ed0178e; the register port proof with the top level's request gate, whose variant with
+  the gate of 54fcd86 fails). Each case failed on the RTL before its repair (`runs/bench.rst`). The testbench passes all twelve runs; coverage, mutants and the proofs run
   in CI.
 - The SRAM macros' setup and hold checks carry the 10% derate of their delays in both modes (`set_timing_derate
   -cell_check`), so the SS and FF sign-off judge the macro inputs against 55 ps.
@@ -85,34 +89,35 @@ Closed:
   alone, splitting off the far loads of a slew net that `repair_design` leaves as it was (e9d39a7); each ECO
   session, and the tree's shift session (2da7e79), sources its SDC over its parasitics, so that the port budgets count from the register
   nearest the mean clock arrival on them (d261264: run20's 84 output hold misses in `shift` came from a reference
-  register 51 ps after the mean); the hand-off views (`make views`) and the check of the Liberty views against
-  flat timing.
+  register 51 ps after the mean); the tree stage's balance takes in the trees of clock gate copies that the tree
+  builder makes (635ae2e); the ECO's first touch-up trims the staging SRAMs' clock leads on the extraction with
+  threshold-voltage twins of their pin repeaters (a27126d, 564102a), and a stage after the ECO repairs shift hold
+  on its last extraction (564102a); the hand-off views (`make views`) and the check of the Liberty views against
+  flat timing. The lead trim and the shift fix have run on run22's database and in run24 (record), not yet to a
+  signed-off layout.
 - Sign-off at `hyrax_rxdp` on run19's layout of the RTL before the repairs: `SIGNOFF PASS`, all 28 groups that
   apply, with setup +1.4 ps and hold +5.9 ps, and its project checks (scan shift through all 16 chains,
   four-state, unclocked, SLVT share 12.5%, chip-feed drop 1.18%, hand-off views and their Liberty check).
 
 Open (targets that stay missed are also rows of `signoff/pending`; figures, causes and attempts are in the run
 records):
-- Sign-off of the head. Run23, the layout of commit 54fcd86, was started at 03:34 and had not ended when this
-  README was written. Run22 (RTL of a078cd9) failed `crossings`: its port gate `ports_open` was a register that
-  the reset pin cleared and that fed the handshake outputs, and the sign-off's reset rule lets the raw reset reach
-  only synchronizer chains whose stages but the last feed the next flop alone; a chain of one stage is refused.
-  Its `clocks` group failed on port register skew: `cpl_data` registers of the completion unit see the clock
-  130.7 ps before the port registers' mean at SS (95.5 ps at TT, 75.6 ps at FF; 54 of 1,891 registers over 47.05
-  ps). They hang below `clone_1__187346_`, a copy of the completion's register-enable gate that placement's repair
-  made, which sits on a leaf net of the ungated tree; why the tree stage's balance left that gate's tree early was
-  not found, and run23's tree stage also has such a copy. Every other group passed. Run23's RTL differs from
-  run22's in the port gate alone, but its layout is made afresh, and run22 met setup and hold on the derated SRAM
-  checks by +1.4 ps and +2.4 ps only, at macro write-data inputs.
+- Sign-off of the head. Run24, the layout of the head's RTL, had not ended when this README was written (status
+  above and `runs/run24.rst`). Its routed layout missed setup by 81.5 ps at SS before the ECO (run22: 49.3 ps), and
+  after the ECO's reroute setup read -74.8 ps at SS on 58 endpoints before the touch-up, which swaps threshold
+  voltages alone; whether the touch-up and the fix session close it is not known yet. Shift hold read -35.2 ps at
+  SS after the reroute, which the new shift fix stage is to repair.
 - The rate with many queue pairs in order: each queue pair in mid-message holds one of the 64 parking places
   between its packets, so above about 100 such queue pairs FIRST and MIDDLE packets are dropped and sent again.
   The rate out is 0.64 to 0.67 W beats a cycle at 128 queue pairs and 0.32 to 0.33 at 256, against 0.75; it holds
   up to 96 (bench record, section Rate with many queue pairs in order). The bench run `rate_96` checks 0.75 there.
 - Every project clock target except the gate spread at FF (run19, final SPEF): insertion 646.6 ps at SS and
   428.1 ps at FF against 350 ps, skew 137.8 and 95.1 ps against 80 ps, gate spread 41.8 ps at SS against 25, SRAM
-  leads 10 of 16 in range at SS and 7 of 16 at FF. Run22 read insertion 649.3 and 430.7 ps, gate spread 41.6 and
-  21.3 ps and 7 of 16 leads at each corner, and a skew of 221.6 ps at SS and 143.5 ps at FF, whose earliest flop
-  (427.7 ps at SS) was not traced. Four tree attempts have missed insertion and skew; the last, a
+  leads 10 of 16 in range at SS and 7 of 16 at FF. Run24's rerouted database, before its touch-up, read insertion
+  621.0 ps at SS and 431.5 ps at FF, skew 123.2 and 103.2 ps, gate spread 42.6 ps at SS and 22.7 ps at FF and 10
+  and 7 leads in range: better than run19 at SS in insertion and skew, worse at FF in insertion (by 3.4 ps) and
+  skew (by 8.1 ps) and at SS in gate spread (by 0.8 ps). The trees are balanced on the placement estimate at SS
+  alone, and the FF spread was not traced. Run22's skew of 221.6 ps came from a gate copy's tree that the balance
+  left out (mended in 635ae2e). Four tree attempts have missed insertion and skew; the last, a
   clock gate copy for each cluster of a gate's flops (run15's trial), raised the balanced tree means by about 40
   ps. The specification's stage budget, read on run15's tree (`make clock-stages`), shows where: the trunk takes
   253 ps to the gates against 130, and the leaf trees below the register-enable gates about 155 ps against 105,
@@ -120,7 +125,7 @@ records):
 - The RTL cause of the setup paths that the ECO closes, one `head_select` register per bank driving 529 mux bits
   to the macros' write data, remains: the registered select copy per macro was not made.
 - The cell count is about twice the plan's 50,000, and the locked limits name 100,000 cells.
-- Four mutants survive (23, 92, 99, 104 in run `mutants-repairs` and in CI at 54fcd86). No test of the specification catches them: 23
+- Four mutants survive (23, 92, 99, 104 in run `mutants-repairs` and in CI at 635ae2e). No test of the specification catches them: 23
   and 104 are proved harmless (`make proofs`); 92 and 99 change a queued write's stored merge flag, which a search
   of the bank's choice logic finds never read under traffic of the specification (`runs/bench.rst`).
 - The weaknesses found while the receive path was repaired and not answered by a change are listed in the design
@@ -143,8 +148,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit 54fcd86 with an empty HOME and environment, `.ci/run` passed in 18
-minutes on the 15-core machine while run22's sign-off and run23's tree stage ran beside it.
+floorplan check. From a fresh clone of commit 635ae2e with an empty HOME and environment, `.ci/run` passed in 18
+minutes on the 15-core machine while run24's tree stage ran beside it.
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record` and beside it
 the project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`, output in
@@ -158,7 +163,10 @@ still miss setup, and the drivers of nets over their slew limit, to a faster thr
 footprint, which changes no wire; `flow/scripts/eco_swap.py` writes the swaps with OpenDB alone and fails if
 any signal net is left without a wire. A fix session then repairs remaining slew and hold misses with new cells,
 with every other net dont_touch, and routes the changed nets in sessions of their own (up to three, after a stop
-with DRT-1231), and the touch-up runs once more. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
+with DRT-1231), and the touch-up runs once more. The first touch-up ends with the staging SRAMs' clock lead trim,
+from the project's clock figures on the rerouted database. A stage of its own after the ECO
+(`flow/scripts/eco_shift_fix.tcl`) repairs shift hold on the ECO's last extraction, routes the changed nets and
+measures both modes again; `make final` runs it ahead of the finish. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
 `check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
 SymbiYosys proofs behind two surviving mutants, of the write response ready's form, of the reset synchronizer's timing
 and of the register port under a reset that reaches its registers at different edges, in `tests/formal`). Builds go to
