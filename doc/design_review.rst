@@ -601,6 +601,12 @@ cases and while the RTL was changed, not yet answered by a change or a bench run
 * The reset synchronizers' assertion stages have no reset, so after power-up the
   reset reaches the registers only once the pin has been low for a few edges of a
   running clock.
+* The register port's request gate ``requests_open`` is a single register that
+  samples the release stage, which the pin clears between edges. If it resolves
+  late from a metastable state at the first edge after the fall, the port's
+  registers can still see it change near the next edge and split an access as
+  the gate of ``ports_open`` could. A ``mgmt_clk`` cycle is left for it to
+  settle; no proof or bench run models metastability.
 
 Left to the specification
 -------------------------
