@@ -150,12 +150,46 @@ signoff NUM_CORES=12``, which takes the ECO database as built and runs the
 shift fix stage, the finish and the sign-off. The measure and repair sessions
 ran with the ECO of a27126d, whose code for them is the head's.
 
+The repeated shift session ended at 11:10 with the same figures as the first
+(shift hold -35.2 ps at SS and -1.1 ps at FF after the reroute). The clock
+figures for the trim read the same as above. The touch-up (11:11 to 11:42)
+then read:
+
+.. code-block:: text
+
+   before touch-up slow: setup WNS -74.8 ps, TNS -1076.9 ps, 58 endpoints
+   touch-up round 1, on the extraction slow: setup WNS -15.2 ps, TNS -80.3 ps, 14 endpoints
+   touch-up round 2, on the extraction slow: setup WNS -9.4 ps, TNS -35.9 ps, 6 endpoints
+   touch-up round 3, on the extraction slow: setup WNS -9.3 ps, TNS -26.6 ps, 4 endpoints
+   touch-up round 4, on the extraction slow: setup WNS -8.8 ps, TNS -17.6 ps, 3 endpoints
+   touch-up round 5, on the extraction slow: setup WNS -8.6 ps, TNS -8.9 ps, 2 endpoints
+   lead trim: 2 repeaters swapped; 12 of 16 leads within 20 to 40 ps at SS and 8 at FF (FF from the clock figures and the scaled early delays added)
+   after the lead trim, on the extraction slow: setup WNS -8.6 ps, TNS -8.9 ps, 2 endpoints; hold WNS 32.2 ps, TNS 0.0 ps, 0 endpoints
+   after the lead trim, on the extraction fast: setup WNS 179.0 ps, TNS 0.0 ps, 0 endpoints; hold WNS 2.7 ps, TNS 0.0 ps, 0 endpoints
+   after the lead trim, on the extraction: 40 pins over their slew limit, 0 over their capacitance limit
+   touch-up: 122 cells swapped to another threshold voltage
+
+The five rounds of threshold-voltage swaps left setup at -8.6 ps at SS on two
+endpoints; the last round's repair named
+``u_writeout.g_bank[3].u_bank.g_macro[3].u_sram.u_macro/wd_in[26]``, a
+staging macro's write data, at +25.4 ps on its estimates. The lead trim made
+the same two swaps as in the first touch-up and changed no setup or hold
+figure. The fix session, which repairs slew and hold, started at 11:43.
+
+The shift fix was tried on a copy of the rerouted database and its extraction
+in a scratch build folder (two threads): it opened 24 nets, read shift hold
++3.5 ps at SS and +3.2 ps at FF on the extraction with global-route estimates
+for the changed nets, and removed the wires of 50 nets for the route session,
+which was not run there.
+
 Not run or not read
 -------------------
 
-- When this record was written the repeated shift session was in its detailed
-  route. The figures after the touch-up, the shift fix, the final layout's
-  project checks and the sign-off are not in this record.
-- The shift fix stage has not run on any database yet.
+- When this record was written run24 was in the ECO's fix session. The figures
+  after it, the shift fix stage, the final layout's project checks and the
+  sign-off are not in this record.
+- Setup at SS stood at -8.6 ps after the touch-up; nothing after it repairs
+  setup, so the sign-off's ``slack`` group is expected to fail unless the fix
+  session's changes move those paths.
 - The setup paths behind the -81.5 ps before the ECO and the -74.8 ps after the
   reroute were not read.

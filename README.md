@@ -148,8 +148,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit 635ae2e with an empty HOME and environment, `.ci/run` passed in 18
-minutes on the 15-core machine while run24's tree stage ran beside it.
+floorplan check. From a fresh clone of commit 567961c with an empty HOME and environment, `.ci/run` passed in 20
+minutes on the 15-core machine while run24's shift session ran beside it (and at 635ae2e in 18 minutes).
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record` and beside it
 the project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`, output in
