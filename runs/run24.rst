@@ -182,12 +182,27 @@ in a scratch build folder (two threads): it opened 24 nets, read shift hold
 for the changed nets, and removed the wires of 50 nets for the route session,
 which was not run there.
 
+The fix session (11:43 to 11:53) opened 6 nets, split the far loads of 5 slew
+nets and left no pin over its slew limit and hold at +3.2 ps at FF on its
+estimates, with setup unchanged at -8.6 ps. Its route session stopped three
+times with DRT-1231 on scan enable pins of nets that the fix had not touched:
+first on a net it added ``scan_enable_leaf_55_net`` for, then on one it added
+``scan_enable_leaf_134_net`` for, then on
+``u_writeout.g_bank[2].u_bank.entry_data[1493]/SE``. The recipe allows three
+attempts, so the ECO stage failed at 12:19 (the script removed ``5_route.odb``
+as the recipe does; ``5_4_eco_rerouted.odb`` and ``5_4_eco_fix.odb`` remain).
+A second script in the build folder (``continue2.sh``) was started at 12:19:
+a fourth route attempt with that pin's net added, then the rest of the recipe
+and ``make signoff NUM_CORES=12``. Each retry adds only the net of the last
+stop, so a recipe that routes a scan enable net again after each stop needs as
+many attempts as stops.
+
 Not run or not read
 -------------------
 
-- When this record was written run24 was in the ECO's fix session. The figures
-  after it, the shift fix stage, the final layout's project checks and the
-  sign-off are not in this record.
+- When this record was written run24 was in the fourth route attempt of the
+  fix. The figures after it, the shift fix stage, the final layout's project
+  checks and the sign-off are not in this record.
 - Setup at SS stood at -8.6 ps after the touch-up; nothing after it repairs
   setup, so the sign-off's ``slack`` group is expected to fail unless the fix
   session's changes move those paths.
