@@ -195,13 +195,14 @@ A second script in the build folder (``continue2.sh``) was started at 12:19:
 a fourth route attempt with that pin's net added, then the rest of the recipe
 and ``make signoff NUM_CORES=12``. Each retry adds only the net of the last
 stop, so a recipe that routes a scan enable net again after each stop needs as
-many attempts as stops.
+many attempts as stops. The fourth attempt (12:19 to 12:40) routed the fix's
+nets with those three nets and left no marker. The second touch-up then read
+setup -8.5 ps at SS on two endpoints (TNS -8.6 ps) before its swaps.
 
 Not run or not read
 -------------------
 
-- When this record was written run24 was in the fourth route attempt of the
-  fix. The figures after it, the shift fix stage, the final layout's project
+- When this record was written run24 was in its second touch-up. The figures after it, the shift fix stage, the final layout's project
   checks and the sign-off are not in this record.
 - Setup at SS stood at -8.6 ps after the touch-up; nothing after it repairs
   setup, so the sign-off's ``slack`` group is expected to fail unless the fix

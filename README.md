@@ -22,8 +22,8 @@ gate out of the balance, global routing ended without overflow and detailed rout
 touch-up stopped with EST-0104 after the new SRAM lead trim, which removed the rerouted database; 564102a moves the
 trim behind the touch-up's repair and adds a shift hold fix after the ECO stage, and the ECO's sessions from the
 shift session on were started again by hand in the order of the recipe. When this README was written run24 was in
-a fourth route attempt of its ECO fix (the recipe's three attempts each stopped with DRT-1231 on a scan enable
-pin) and had no sign-off result. Run22 (RTL of a078cd9) failed `crossings` on its port gate
+its second ECO touch-up, after a fourth route attempt of the fix ended without a marker (the recipe's three
+attempts each stopped with DRT-1231 on a scan enable pin), and had no sign-off result. Run22 (RTL of a078cd9) failed `crossings` on its port gate
 (mended in 54fcd86) and `clocks` on the skew of 54 port registers below a gate copy that the balance left out
 (mended in 635ae2e); run23 (RTL of 54fcd86) was stopped during its detailed routing by the end of a session. The
 last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51): `SIGNOFF PASS hyrax_rxdp: 28
