@@ -196,8 +196,41 @@ a fourth route attempt with that pin's net added, then the rest of the recipe
 and ``make signoff NUM_CORES=12``. Each retry adds only the net of the last
 stop, so a recipe that routes a scan enable net again after each stop needs as
 many attempts as stops. The fourth attempt (12:19 to 12:40) routed the fix's
-nets with those three nets and left no marker. The second touch-up then read
-setup -8.5 ps at SS on two endpoints (TNS -8.6 ps) before its swaps.
+nets with those three nets and left no marker. The rest of the recipe then ran
+(from the session logs ``5_4_eco_touchup.log``, ``5_4_eco_after.log`` and
+``5_4_eco_after_shift.log``):
+
+.. code-block:: text
+
+   before touch-up slow: setup WNS -8.5 ps, TNS -8.6 ps, 2 endpoints
+   touch-up round 1, on the extraction slow: setup WNS -0.2 ps, TNS -0.2 ps, 1 endpoints
+   touch-up round 2, on the extraction slow: setup WNS 3.1 ps, TNS 0.0 ps, 0 endpoints
+   touch-up: 2 cells swapped to another threshold voltage
+   after slow: setup WNS 3.1 ps, TNS 0.0 ps, 0 endpoints; hold WNS 32.2 ps, TNS 0.0 ps, 0 endpoints
+   after fast: setup WNS 178.8 ps, TNS 0.0 ps, 0 endpoints; hold WNS 3.2 ps, TNS 0.0 ps, 0 endpoints
+   after: 0 pins over their slew limit, 0 over their capacitance limit
+   after, shift slow: hold WNS -11.4 ps, TNS -22.7 ps, 2 endpoints
+   after, shift fast: hold WNS 4.0 ps, TNS 0.0 ps, 0 endpoints
+
+So the ECO ended at 12:56 with func setup +3.1 ps at SS, hold +3.2 ps at FF, no
+slew pin over its limit, and shift hold -11.4 ps at SS on two endpoints, which
+the shift fix stage was to repair next.
+
+The ECO database lost
+---------------------
+
+The script then started ``make signoff NUM_CORES=12``, which did not take the
+ECO database as built: it made ``settings/eco.mk`` again from ``flow/config.mk``,
+and that copy had changed. Commit 564102a appended a section after the ECO's,
+so the ECO section, the file's last until then, now ends in a blank line that
+the settings rule copies (``sed -n '/^# eco$/,/^$/p'``). Make took the ECO stage
+as out of date, and its recipe removed ``5_route.odb``, ``5_4_eco_measured.odb``
+and ``5_4_eco_repair.odb`` and started the measure session. It was stopped at
+13:03. The rerouted database from before the touch-up
+(``5_4_eco_rerouted.odb``) and the fix session's database
+(``5_4_eco_fix.odb``) remain in the build folder. The ECO report was started
+again by that measure session, so the figures above come from the logs. No
+shift fix, finish or sign-off ran.
 
 Not run or not read
 -------------------

@@ -21,9 +21,12 @@ in before the stages that read them (record `runs/run24.rst`). Its tree stage no
 gate out of the balance, global routing ended without overflow and detailed routing without a marker. Its first ECO
 touch-up stopped with EST-0104 after the new SRAM lead trim, which removed the rerouted database; 564102a moves the
 trim behind the touch-up's repair and adds a shift hold fix after the ECO stage, and the ECO's sessions from the
-shift session on were started again by hand in the order of the recipe. When this README was written run24 was in
-its second ECO touch-up, after a fourth route attempt of the fix ended without a marker (the recipe's three
-attempts each stopped with DRT-1231 on a scan enable pin), and had no sign-off result. Run22 (RTL of a078cd9) failed `crossings` on its port gate
+shift session on were started again by hand in the order of the recipe. Its ECO, with a fourth route attempt of the fix started by hand
+(the recipe's three each stopped with DRT-1231 on a scan enable pin), ended at 12:56 with func setup +3.1 ps at SS,
+hold +3.2 ps at FF and shift hold -11.4 ps at SS, for the shift fix stage. The `make signoff` that followed found the
+ECO section's settings copy changed (564102a appended a section after it, which added a trailing blank line to the
+copy), took the ECO stage as out of date and removed its database; it was stopped, and run24 has no sign-off
+result. Run22 (RTL of a078cd9) failed `crossings` on its port gate
 (mended in 54fcd86) and `clocks` on the skew of 54 port registers below a gate copy that the balance left out
 (mended in 635ae2e); run23 (RTL of 54fcd86) was stopped during its detailed routing by the end of a session. The
 last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51): `SIGNOFF PASS hyrax_rxdp: 28
@@ -102,12 +105,13 @@ Closed:
 
 Open (targets that stay missed are also rows of `signoff/pending`; figures, causes and attempts are in the run
 records):
-- Sign-off of the head. Run24, the layout of the head's RTL, had not ended when this README was written (status
-  above and `runs/run24.rst`). Its routed layout missed setup by 81.5 ps at SS before the ECO (run22: 49.3 ps), and
-  after the ECO's reroute setup read -74.8 ps at SS on 58 endpoints. The touch-up's five rounds of
-  threshold-voltage swaps left -8.6 ps on two endpoints (a staging macro's write data, the `head_select` paths
-  below), which no later session repairs, so the sign-off's `slack` group is expected to fail. Shift hold read
-  -35.2 ps at SS after the reroute; the new shift fix stage read +3.5 ps on a copy of that database.
+- Sign-off of the head. Run24, the layout of the head's RTL, ended its ECO stage with func setup +3.1 ps at SS,
+  hold +3.2 ps at FF and shift hold -11.4 ps at SS (the shift fix stage was to repair it), and lost that database
+  before its sign-off (status above, `runs/run24.rst`). Its routed layout had missed setup by 81.5 ps at SS before
+  the ECO (run22: 49.3 ps); the touch-up's threshold-voltage swaps took -74.8 ps after the reroute to -8.6 ps and,
+  after the fix, to +3.1 ps. The ECO's fix route retries add only the net of the last DRT-1231 stop, so three
+  attempts did not suffice in run24. The settings rule copies a section's terminating blank line, so a section
+  appended after the last one changes the last one's copy.
 - The rate with many queue pairs in order: each queue pair in mid-message holds one of the 64 parking places
   between its packets, so above about 100 such queue pairs FIRST and MIDDLE packets are dropped and sent again.
   The rate out is 0.64 to 0.67 W beats a cycle at 128 queue pairs and 0.32 to 0.33 at 256, against 0.75; it holds
