@@ -22,11 +22,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export TMPDIR ?= /tmp
 
 # Each stage depends on its own sections of the configuration, so that a placement setting does not cost a new
-# synthesis. A section's copy changes only when its text does.
+# synthesis. A section runs from its heading to the next blank line or the end of the file, and its copy leaves out
+# that blank line, so a section appended after it leaves the copy as it was. A section's copy changes only when its
+# text does.
 SETTINGS = $(WORK)/settings
 $(SETTINGS)/%.mk: flow/config.mk | build
 	@mkdir -p $(SETTINGS)
-	@sed -n '/^# $*$$/,/^$$/p' $< > $@.new
+	@sed -n '/^# $*$$/,/^$$/{/^$$/!p}' $< > $@.new
+	@test -s $@.new || { echo "settings: no section '# $*' in $<" >&2; rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 RTL = $(wildcard $(RTL_DIR)/*.sv)
