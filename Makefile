@@ -104,6 +104,18 @@ ECO_REPORT = $(WORK)/reports/asap7/hyrax_rxdp/base/5_4_eco.rpt
 ECO_LEADS = $(WORK)/reports/asap7/hyrax_rxdp/base/5_4_eco_leads
 LOGS = $(WORK)/logs/asap7/hyrax_rxdp/base
 eco_session = ECO_STEP=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
+# The fix route in up to ECO_FIX_ROUTE_ATTEMPTS sessions (flow/config.mk, eco section): after a stop the next session
+# reads the stopped one's log (*.previous), adds the net of its DRT-1231 pin and routes again, and it stops the
+# stage when the log names no DRT-1231 or a net already listed (FLW-1017, FLW-1018).
+ECO_FIX_ROUTE_ATTEMPTS = $(shell sed -n 's/^export ECO_FIX_ROUTE_ATTEMPTS = \([0-9][0-9]*\)$$/\1/p' flow/config.mk)
+fix_route_sessions = test -n "$(ECO_FIX_ROUTE_ATTEMPTS)" || { echo "no ECO_FIX_ROUTE_ATTEMPTS in flow/config.mk" >&2; exit 1; }; \
+	rm -f $(LOGS)/5_4_eco_fix_route.log.previous; routed=0; attempt=0; \
+	while [ $$attempt -lt $(ECO_FIX_ROUTE_ATTEMPTS) ]; do attempt=$$((attempt + 1)); \
+		if $(call eco_session,fix_route); then routed=1; break; fi; \
+		echo "fix route: attempt $$attempt of $(ECO_FIX_ROUTE_ATTEMPTS) stopped" >&2; \
+		grep -q 'DRT-1231' $(LOGS)/5_4_eco_fix_route.log || break; \
+		mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; done; \
+	test $$routed = 1
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/eco_swap.py flow/scripts/shift_liberty.tcl \
 		$(SETTINGS)/eco.mk
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco_measured.odb $(RESULTS)/5_4_eco_repair.odb \
@@ -124,10 +136,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/sc
 		$(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_touchup.txt || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	rm -f $(RESULTS)/5_4_eco_fixed $(RESULTS)/5_4_eco_fix.odb $(LOGS)/5_4_eco_fix_route.log.previous
 	$(call eco_session,fix) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
-	test ! -f $(RESULTS)/5_4_eco_fix.odb || $(call eco_session,fix_route) || \
-		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); } || \
-		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); } || \
-		{ rm -f $(RESULTS)/5_route.odb; exit 1; }
+	test ! -f $(RESULTS)/5_4_eco_fix.odb || { $(fix_route_sessions); } || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	test ! -f $(RESULTS)/5_4_eco_fixed || $(call eco_session,touchup) || { rm -f $(RESULTS)/5_route.odb; exit 1; }
 	test ! -f $(RESULTS)/5_4_eco_fixed || test ! -f $(RESULTS)/5_4_eco_touchup.txt || \
 		openroad -exit -no_init -python flow/scripts/eco_swap.py $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_touchup.txt || \
@@ -137,7 +146,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/sc
 
 # Shift hold after the ECO stage (flow/scripts/eco_shift_fix.tcl): a session in shift on the ECO's last extraction
 # repairs hold misses below ECO_SHIFT_FIX_MARGIN with the other nets dont_touch; when it has changed the database,
-# eco.tcl's fix_route session routes the changed nets (up to three times, as in the ECO stage), and the after
+# eco.tcl's fix_route session routes the changed nets (in up to ECO_FIX_ROUTE_ATTEMPTS sessions, as in the ECO stage), and the after
 # sessions measure both modes again, the ECO's own logs of those sessions kept as *.before_shift_fix.log.
 SHIFT_FIX_DONE = $(RESULTS)/5_5_shift_fix.done
 $(SHIFT_FIX_DONE): $(RESULTS)/5_route.odb flow/scripts/eco_shift_fix.tcl flow/scripts/eco.tcl \
@@ -147,10 +156,7 @@ $(SHIFT_FIX_DONE): $(RESULTS)/5_route.odb flow/scripts/eco_shift_fix.tcl flow/sc
 	test ! -f $(RESULTS)/5_4_eco_fix.odb || for session in fix_route after after_shift; do \
 		test ! -f $(LOGS)/5_4_eco_$$session.log || mv $(LOGS)/5_4_eco_$$session.log $(LOGS)/5_4_eco_$$session.before_shift_fix.log; \
 		done
-	rm -f $(LOGS)/5_4_eco_fix_route.log.previous
-	test ! -f $(RESULTS)/5_4_eco_fix.odb || $(call eco_session,fix_route) || \
-		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); } || \
-		{ mv $(LOGS)/5_4_eco_fix_route.log $(LOGS)/5_4_eco_fix_route.log.previous; $(call eco_session,fix_route); }
+	test ! -f $(RESULTS)/5_4_eco_fix.odb || { $(fix_route_sessions); }
 	test ! -f $(RESULTS)/5_4_eco_fix.odb || { $(call eco_session,after) && $(call eco_session,after_shift); }
 	touch $@
 

@@ -140,6 +140,12 @@ export ECO_LEAD_SLACK = 10
 # hold at FF equalled the ECO's last measurement on run19's layout (+5.9 ps), so a small margin covers the wires
 # that the fix itself changes.
 export ECO_FIX_HOLD_MARGIN = 3
+# The fix route (eco.tcl) removes the wires of the nets of the cells within ECO_FIX_HALO_X um across and one row up
+# or down of each new, moved or resized cell, so that their pins' access is routed again; it routes again after a
+# DRT-1231 stop on a net not yet listed, in ECO_FIX_ROUTE_ATTEMPTS sessions at most (run24 needed four, each stop
+# about 9 minutes in).
+export ECO_FIX_HALO_X = 1.0
+export ECO_FIX_ROUTE_ATTEMPTS = 6
 
 # shift-fix
 # Hold margin (ps) of the shift fix after the ECO stage (eco_shift_fix.tcl), which repairs shift hold on the ECO's

@@ -1109,6 +1109,92 @@ proc changed_nets {block cells locations} {
   return [dict values $nets]
 }
 
+# Neighbour nets of a fix. The fix route on run21's and run24's databases stopped with DRT-1231 (a pin without an
+# access point) on scan enable pins of nets that the fix had not touched, one pin a stop (run24: three stops, the
+# scan enable leaf nets 55 and 134, then g_bank[2] entry_data[1493]/SE), and each such net, its wires removed,
+# routed clean in the next attempt. A new, moved or resized cell changes the access of the pins beside it, which the
+# router does not route again while their nets keep their wires. The nets of every pin of a placed cell within
+# ECO_FIX_HALO_X um across and one row up or down of a changed cell therefore lose their wires too, clock nets
+# excepted (the tree's wires stay as built). The names go to the fix's net list, which the fix route reads.
+proc neighbour_nets {block cells locations changed} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo_x [expr {round($::env(ECO_FIX_HALO_X) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bin [expr {5 * $dbu}]
+  set boxes {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo_x}]
+    set x1 [expr {[$box xMax] + $halo_x}]
+    set y0 [expr {[$box yMin] - $row_height}]
+    set y1 [expr {[$box yMax] + $row_height}]
+    incr count
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set skip {}
+  foreach net $changed {
+    dict set skip [$net getName] 1
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    set keys {}
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        lappend keys "$bx,$by"
+      }
+    }
+    foreach key $keys {
+      if {![dict exists $boxes $key]} {
+        continue
+      }
+      foreach halo [dict get $boxes $key] {
+        lassign $halo x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"
+          || [dict exists $skip [$net getName]]} {
+        continue
+      }
+      dict set names [$net getName] 1
+    }
+  }
+  utl::info FLW 1016 "neighbour nets: [dict size $names] routed nets on the cells beside $count changed cells"
+  return [lsort [dict keys $names]]
+}
+
+proc write_fix_nets {names} {
+  set file [open $::fix_nets_file w]
+  puts $file [join $names "\n"]
+  close $file
+}
+
 set ::fix_nets_file $::env(RESULTS_DIR)/5_4_eco_fix_nets.txt
 proc route_args {} {
   set args {}
@@ -1232,25 +1318,27 @@ if {$step eq "fix"} {
   violations "fix, on the extraction and global-route estimates for changed nets" $::report_file
   legalize $block $cells
   set nets [changed_nets $block $cells $locations]
+  set neighbours [neighbour_nets $block $cells $locations $nets]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   set report [open $::report_file a]
-  puts $report "fix: [llength $nets] nets with a new, moved or resized cell routed again"
+  puts $report "fix: [llength $nets] nets with a new, moved or resized cell routed again, and [llength $neighbours] neighbour nets"
   close $report
-  utl::info FLW 987 "fix: [llength $nets] nets with a new, moved or resized cell routed again"
+  utl::info FLW 987 "fix: [llength $nets] nets with a new, moved or resized cell routed again, and [llength $neighbours] neighbour nets"
   write_db $::env(RESULTS_DIR)/5_4_eco_fix.odb
-  close [open $::fix_nets_file w]
+  write_fix_nets $neighbours
   exit
 }
 
 # The detailed route of the fix, in sessions of its own: after a detailed route that stopped, a second one in the
 # same session kept the first one's state (run21: 109 markers in both, after the whole design had lost its wires).
-# A route that stops with DRT-1231 (a pin without an access point; run21: g_bank[1] entry_data[2302]/SE, a net
-# that the fix had not touched) names the pin in the session's log; the next session removes that pin's net's wires
-# too and routes again (the recipe allows three sessions).
+# The session removes the wires of the neighbour nets that the fix listed. A route that still stops with DRT-1231
+# names the pin in the session's log; the next session adds that pin's net to the list and routes again. The
+# recipe allows ECO_FIX_ROUTE_ATTEMPTS sessions and stops early when a stop is no DRT-1231, or names a net already
+# listed, since another attempt would then route the same.
 if {$step eq "fix_route"} {
   set none $::env(RESULTS_DIR)/5_4_eco_none.sdc
   close [open $none w]
@@ -1264,12 +1352,20 @@ if {$step eq "fix_route"} {
     set file [open $log_name.previous]
     set text [read $file]
     close $file
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set stops [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$stops eq ""} {
+      utl::error FLW 1017 "fix route: the last attempt stopped without a DRT-1231, so routing again cannot help"
+    }
+    foreach {line pin} $stops {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         utl::error FLW 993 "fix route: no net on $pin, the pin of the last DRT-1231"
       }
-      lappend names [[$iterm getNet] getName]
+      set name [[$iterm getNet] getName]
+      if {[lsearch -exact $names $name] >= 0} {
+        utl::error FLW 1018 "fix route: $pin of the last DRT-1231 is on $name, whose wires the last attempt had removed"
+      }
+      lappend names $name
     }
   }
   set names [lsort -unique [lsearch -all -inline -not $names ""]]
@@ -1283,7 +1379,7 @@ if {$step eq "fix_route"} {
     }
   }
   set report [open $::report_file a]
-  puts $report "fix route: the wires of [llength $names] nets removed after a stop with DRT-1231: $names"
+  puts $report "fix route: the wires of [llength $names] neighbour nets and nets of DRT-1231 stops removed"
   close $report
   set drc_file $::env(REPORTS_DIR)/5_4_eco_fix_drc.rpt
   detailed_route -output_drc $drc_file {*}[route_args] -verbose 1

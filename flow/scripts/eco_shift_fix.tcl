@@ -28,7 +28,8 @@ foreach line [split $text \n] {
     set command ""
   }
 }
-if {$procs < 20 || [info procs load_shift] eq "" || [info procs legalize] eq "" || [info procs changed_nets] eq ""} {
+if {$procs < 20 || [info procs load_shift] eq "" || [info procs legalize] eq "" || [info procs changed_nets] eq ""
+    || [info procs neighbour_nets] eq "" || [info procs write_fix_nets] eq ""} {
   utl::error FLW 1012 "shift fix: eco.tcl's procedures not found ($procs read)"
 }
 set ::report_file $::env(REPORTS_DIR)/5_4_eco.rpt
@@ -76,14 +77,15 @@ foreach net $touched {
 violations "shift fix, on the extraction and global-route estimates for changed nets" $::report_file {hold min}
 legalize $block $cells
 set nets [changed_nets $block $cells $locations]
+set neighbours [neighbour_nets $block $cells $locations $nets]
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 set report [open $::report_file a]
-puts $report "shift fix: [llength $nets] nets with a new, moved or resized cell routed again"
+puts $report "shift fix: [llength $nets] nets with a new, moved or resized cell routed again, and [llength $neighbours] neighbour nets"
 close $report
-utl::info FLW 1015 "shift fix: [llength $nets] nets with a new, moved or resized cell routed again"
+utl::info FLW 1015 "shift fix: [llength $nets] nets with a new, moved or resized cell routed again, and [llength $neighbours] neighbour nets"
 write_db $::env(RESULTS_DIR)/5_4_eco_fix.odb
-close [open $::fix_nets_file w]
+write_fix_nets $neighbours
