@@ -95,9 +95,10 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # markers than before, a router stop) leaves the measured database in place: the finish then takes the routed layout
 # unrepaired, and the ECO report and make's output say so. A failed touch-up or last measurement stops the stage;
 # the rerouted database stays as 5_4_eco_rerouted.odb.
-# The first touch-up also trims the staging SRAMs' clock leads (ECO_LEAD_TRIM=1) from the clock figures of the
-# rerouted database (ECO_LEADS; make ignores their status, since they always list missed targets, and the trim
-# stops if a report or a lead is missing). The fix session after the touch-up
+# The first touch-up also trims the staging SRAMs' clock leads and then the flop skew (ECO_LEAD_TRIM=1), both by
+# threshold-voltage swaps of clock cells, checked against the clock figures of the rerouted database (ECO_LEADS;
+# make ignores their status, since they always list missed targets, and the trims stop if a report, a lead or the
+# skew line is missing). The fix session after the touch-up
 # repairs slew and hold with new cells where the touch-up could not; when it has changed the database (5_4_eco_fixed)
 # the touch-up runs once more, without the trim.
 ECO_REPORT = $(WORK)/reports/asap7/hyrax_rxdp/base/5_4_eco.rpt

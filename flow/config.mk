@@ -136,6 +136,15 @@ export ECO_TOUCHUP_ROUNDS = 5
 # Slack (ps) that a staging SRAM's func setup from its clock at SS and hold into it at FF keep beyond the delay that
 # the first touch-up's lead trim adds to its clock pin (eco.tcl, SRAM clock leads on the extraction).
 export ECO_LEAD_SLACK = 10
+# Flop skew trim after the lead trim (eco.tcl): clock cells whose flops reach within ECO_SKEW_TRIM_WINDOW ps of the
+# earliest or latest arrival at a corner, and not the other end, take their next slower or faster threshold voltage,
+# in up to ECO_SKEW_TRIM_ROUNDS rounds. The session's FF skew is read from early arrivals scaled by the derates; on
+# run25's tree database (placement estimate) it read 129.5 ps against 134.7 ps in a session of the fast corner
+# alone, so it is checked against the clock figures to ECO_SKEW_FF_TOLERANCE ps (a corner mixed up would differ by
+# tens of ps).
+export ECO_SKEW_TRIM_WINDOW = 3
+export ECO_SKEW_TRIM_ROUNDS = 8
+export ECO_SKEW_FF_TOLERANCE = 10
 # Hold margin (ps) of the fix session after the touch-up (eco.tcl), which repairs on the extraction: the sign-off's
 # hold at FF equalled the ECO's last measurement on run19's layout (+5.9 ps), so a small margin covers the wires
 # that the fix itself changes.

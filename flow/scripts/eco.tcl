@@ -991,6 +991,349 @@ proc sram_lead_trim {block} {
     [dict size $chosen] {*}$inside]
 }
 
+# Flop skew trim on the extraction
+# core_clk skew is the latest less the earliest flop clock arrival (clock_figures.tcl). On run25's tree database at
+# FF (placement estimate) both ends sat in single regions: the earliest on two BUFx8 SLVT leaves of bank 0's capture
+# gate (19 flops within 1 ps), the latest on three leaves of one bank 3 write queue entry gate, and every clock cell
+# from bank 0's trunk branch down to those leaves had flops near the earliest arrival and none near the latest. A
+# clock cell's twin of another threshold voltage keeps its footprint and pins, so a swap changes no wire.
+# After the lead trim, each round marks every buffer or inverter of the tree whose flops reach within
+# ECO_SKEW_TRIM_WINDOW ps of the earliest arrival at a corner and not of the latest (to go slower: SLVT to LVT to
+# RVT), or the reverse (to go faster). Such a cell may move when it has that twin and every flop below it has
+# ECO_LEAD_SLACK ps of setup and hold slack; the topmost movable cell on each path from the root is swapped. The
+# extraction is read back, and a cell's swap is put back (and the cell held) when one of its flops ends below its
+# setup or hold slack before the swap, or below ECO_LEAD_SLACK ps where it had more. A round is put back when the
+# sum of the two corners' skews falls by less than 0.1 ps, when either corner's skew ends more than 0.5 ps above
+# its value before the trim (on run25's tree database one round took FF from 123.6 to 120.7 ps and SS from 127.2
+# to 127.3 ps), or when a pin more is over its slew limit; the trim then ends, as it does after
+# ECO_SKEW_TRIM_ROUNDS rounds or when no cell may move. On that database (placement estimate) three rounds took
+# the skew from 141.6 to 127.2 ps at SS and from 129.5 to 123.6 ps at FF with 7 cells swapped.
+# Arrivals are this session's: the late arrival is the slow corner's and the early one the fast corner's, scaled
+# by the derates (1.05 / 0.95) for the FF figure. Both are checked against the project's clock figures on this
+# database (ECO_LEADS) before the lead trim, to 1 ps at SS and ECO_SKEW_FF_TOLERANCE ps at FF (FLW-1021; seen to
+# fail with the FF figure 12 ps off, and FLW-1020 with its line missing).
+proc clock_figure_skew {file_name} {
+  if {![file readable $file_name]} {
+    utl::error FLW 1019 "skew trim: no clock figures report $file_name"
+  }
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set values [regexp -all -inline -line {^skew over \d+ core_clk flops\s+(-?[0-9.]+) ps\s} $text]
+  if {[llength $values] != 2} {
+    utl::error FLW 1020 "skew trim: [expr {[llength $values] / 2}] skew lines in $file_name, 1 expected"
+  }
+  return [lindex $values 1]
+}
+
+proc clock_cell_flops {block} {
+  # core_clk flop instances below each buffer and inverter of the tree, through buffers, inverters and clock gates,
+  # and each such cell's nearest buffer or inverter above it: {cell -> flops} {cell -> parent}
+  set root [$block findNet core_root_clk]
+  if {$root eq "NULL"} {
+    utl::error FLW 1023 "skew trim: no net core_root_clk"
+  }
+  set below {}
+  set parent {}
+  set pending [list [list $root ""]]
+  set order {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] net above
+    set pending [lreplace $pending end end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && $above ne ""} {
+          dict lappend below $above [$inst getName]
+        }
+        continue
+      }
+      set next $above
+      if {[regexp {^(BUF|INV)} $master]} {
+        set next [$inst getName]
+        dict set parent $next $above
+        lappend order $next
+      } elseif {![string match ICG* $master] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  # each cell's flops include those of the cells below it (children come after their parents in the walk)
+  foreach cell [lreverse $order] {
+    set above [dict get $parent $cell]
+    if {$above ne "" && [dict exists $below $cell]} {
+      dict lappend below $above {*}[dict get $below $cell]
+    }
+  }
+  if {[dict size $below] == 0} {
+    utl::error FLW 1023 "skew trim: no core_clk flop below a clock buffer"
+  }
+  return [list $below $parent]
+}
+
+proc flop_arrivals {block} {
+  # late (SS) and early (FF) clock arrival in ps of every core_clk flop: flop -> {late early}
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {abs($late) > 1e6 || abs($early) > 1e6} {
+      continue
+    }
+    dict set arrivals [$inst getName] [list [expr {[sta::time_ui_sta $late] * 1e12}] \
+      [expr {[sta::time_ui_sta $early] * 1e12}]]
+  }
+  return $arrivals
+}
+
+proc arrival_bounds {arrivals} {
+  # {late min, late max, early min, early max}
+  set bounds {1e9 -1e9 1e9 -1e9}
+  dict for {flop value} $arrivals {
+    lassign $value late early
+    lassign $bounds late_min late_max early_min early_max
+    set bounds [list [expr {min($late_min, $late)}] [expr {max($late_max, $late)}] [expr {min($early_min, $early)}] \
+      [expr {max($early_max, $early)}]]
+  }
+  if {[lindex $bounds 0] > [lindex $bounds 1]} {
+    utl::error FLW 1024 "skew trim: no core_clk flop with a clock arrival"
+  }
+  return $bounds
+}
+
+proc flop_slacks {flops} {
+  # worst setup and hold slack in ps over the pins of each flop
+  set slacks {}
+  foreach flop $flops {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells $flop]] {
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        set setup [expr {min($setup, [sta::time_ui_sta $value] * 1e12)}]
+      }
+      set value [get_property $pin slack_min]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        set hold [expr {min($hold, [sta::time_ui_sta $value] * 1e12)}]
+      }
+    }
+    dict set slacks $flop [list $setup $hold]
+  }
+  return $slacks
+}
+
+proc next_twin {master_name direction} {
+  # the next slower (up) or faster (down) threshold voltage of the same cell, or empty
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name -> base vt]} {
+    return ""
+  }
+  set index [lsearch -exact $order $vt]
+  if {$index < 0} {
+    return ""
+  }
+  incr index [expr {$direction eq "up" ? 1 : -1}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin $base[lindex $order $index]
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+proc skew_figures_check {block} {
+  # this session's skew at both corners against the project's clock figures on the same database and extraction
+  set ratio [expr {1.05 / 0.95}]
+  set figure_ss [clock_figure_skew $::env(ECO_LEADS)/clock_figures_slow.rpt]
+  set figure_ff [clock_figure_skew $::env(ECO_LEADS)/clock_figures_fast.rpt]
+  lassign [arrival_bounds [flop_arrivals $block]] late_min late_max early_min early_max
+  set skew_ss [expr {$late_max - $late_min}]
+  set skew_ff [expr {($early_max - $early_min) * $ratio}]
+  set report [open $::report_file a]
+  puts $report [format "skew trim: %.1f ps at SS and %.1f ps at FF (early, scaled) in this session; clock figures %.1f and\
+    %.1f ps" $skew_ss $skew_ff $figure_ss $figure_ff]
+  close $report
+  if {abs($skew_ss - $figure_ss) > 1.0 || abs($skew_ff - $figure_ff) > $::env(ECO_SKEW_FF_TOLERANCE)} {
+    utl::error FLW 1021 [format "skew trim: this session reads %.1f ps at SS and %.1f ps at FF, the clock figures %.1f and\
+      %.1f ps" $skew_ss $skew_ff $figure_ss $figure_ff]
+  }
+}
+
+proc flop_skew_trim {block} {
+  set ratio [expr {1.05 / 0.95}]
+  set window $::env(ECO_SKEW_TRIM_WINDOW)
+  set margin $::env(ECO_LEAD_SLACK)
+  lassign [clock_cell_flops $block] below parent
+  set arrivals [flop_arrivals $block]
+  lassign [arrival_bounds $arrivals] late_min late_max early_min early_max
+  set skew_ss [expr {$late_max - $late_min}]
+  set skew_ff [expr {($early_max - $early_min) * $ratio}]
+  set report [open $::report_file a]
+  puts $report [format "skew trim: %.1f ps at SS and %.1f ps at FF (early, scaled) over %d flops below %d clock cells" \
+    $skew_ss $skew_ff [dict size $arrivals] [dict size $below]]
+  close $report
+  set start_ss $skew_ss
+  set start_ff $skew_ff
+  set kept {}
+  set held {}
+  set slew_count [sta::max_slew_violation_count]
+  for {set round 1} {$round <= $::env(ECO_SKEW_TRIM_ROUNDS)} {incr round} {
+    set early_ss [expr {$late_min + $window}]
+    set late_ss [expr {$late_max - $window}]
+    set early_ff [expr {$early_min + $window / $ratio}]
+    set late_ff [expr {$early_max - $window / $ratio}]
+    # each cell's side: up (slower) where its flops reach the early tail and not the late one, down where the reverse
+    set side {}
+    dict for {cell flops} $below {
+      set is_early 0
+      set is_late 0
+      foreach flop $flops {
+        if {![dict exists $arrivals $flop]} {
+          continue
+        }
+        lassign [dict get $arrivals $flop] late early
+        if {$late < $early_ss || $early < $early_ff} {
+          set is_early 1
+        }
+        if {$late > $late_ss || $early > $late_ff} {
+          set is_late 1
+        }
+      }
+      if {$is_early != $is_late} {
+        dict set side $cell [expr {$is_early ? "up" : "down"}]
+      }
+    }
+    # A sided cell may move when it has a twin, is not held, and every flop below it has ECO_LEAD_SLACK ps of setup
+    # and hold slack; of those, the topmost on each path from the root moves.
+    set sided_flops {}
+    dict for {cell direction} $side {
+      lappend sided_flops {*}[dict get $below $cell]
+    }
+    set slacks [flop_slacks [lsort -unique $sided_flops]]
+    set movable {}
+    dict for {cell direction} $side {
+      if {[dict exists $held $cell] || [string match sram_clock_* $cell]} {
+        continue
+      }
+      set master [[[$block findInst $cell] getMaster] getName]
+      set twin [next_twin $master $direction]
+      if {$twin eq ""} {
+        continue
+      }
+      set fits 1
+      foreach flop [dict get $below $cell] {
+        lassign [dict get $slacks $flop] setup hold
+        if {$setup < $margin || $hold < $margin} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        dict set movable $cell [list $master $twin]
+      }
+    }
+    set swaps {}
+    dict for {cell swap} $movable {
+      set above [dict get $parent $cell]
+      while {$above ne "" && !([dict exists $movable $above]
+          && [dict get $side $above] eq [dict get $side $cell])} {
+        set above [dict get $parent $above]
+      }
+      if {$above eq ""} {
+        dict set swaps $cell $swap
+      }
+    }
+    if {[dict size $swaps] == 0} {
+      break
+    }
+    set flops {}
+    dict for {cell swap} $swaps {
+      lappend flops {*}[dict get $below $cell]
+    }
+    set before [flop_slacks [lsort -unique $flops]]
+    dict for {cell swap} $swaps {
+      replace_cell [get_cells $cell] [lindex [get_lib_cells */[lindex $swap 1]] 0]
+    }
+    read_spef_corners $::spef_file
+    set after [flop_slacks [lsort -unique $flops]]
+    set undone {}
+    dict for {cell swap} $swaps {
+      foreach flop [dict get $below $cell] {
+        lassign [dict get $before $flop] setup hold
+        lassign [dict get $after $flop] new_setup new_hold
+        if {$new_setup < min($setup, $margin) - 0.05 || $new_hold < min($hold, $margin) - 0.05} {
+          lappend undone $cell
+          break
+        }
+      }
+    }
+    foreach cell $undone {
+      replace_cell [get_cells $cell] [lindex [get_lib_cells */[lindex [dict get $swaps $cell] 0]] 0]
+      dict set held $cell 1
+      dict unset swaps $cell
+    }
+    if {[llength $undone] > 0} {
+      read_spef_corners $::spef_file
+    }
+    set new_arrivals [flop_arrivals $block]
+    lassign [arrival_bounds $new_arrivals] new_late_min new_late_max new_early_min new_early_max
+    set new_ss [expr {$new_late_max - $new_late_min}]
+    set new_ff [expr {($new_early_max - $new_early_min) * $ratio}]
+    set report [open $::report_file a]
+    puts $report [format "skew trim round %d: %d clock cells swapped, %d put back for slack; %.1f ps at SS, %.1f ps at FF" \
+      $round [dict size $swaps] [llength $undone] $new_ss $new_ff]
+    close $report
+    if {[dict size $swaps] == 0} {
+      # every swap put back for slack: those cells are held, and the next round takes the cells below them
+      continue
+    }
+    if {$new_ss + $new_ff > $skew_ss + $skew_ff - 0.1 || $new_ss > $start_ss + 0.5 || $new_ff > $start_ff + 0.5
+        || [sta::max_slew_violation_count] > $slew_count} {
+      # no gain over both corners, or a corner over its skew before the trim: the round's swaps are put back
+      dict for {cell swap} $swaps {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */[lindex $swap 0]] 0]
+      }
+      read_spef_corners $::spef_file
+      set report [open $::report_file a]
+      puts $report "skew trim round $round put back: no gain over both corners, a corner over its skew before the trim,\
+        or a pin more over its slew limit"
+      close $report
+      break
+    }
+    dict for {cell swap} $swaps {
+      dict set kept $cell 1
+    }
+    set arrivals $new_arrivals
+    lassign [list $new_late_min $new_late_max $new_early_min $new_early_max] late_min late_max early_min early_max
+    set skew_ss $new_ss
+    set skew_ff $new_ff
+  }
+  set report [open $::report_file a]
+  dict for {cell value} $kept {
+    puts $report "skew trim: $cell to [[[$block findInst $cell] getMaster] getName]"
+  }
+  puts $report [format "skew trim: %d clock cells swapped; %.1f ps at SS and %.1f ps at FF (early, scaled)" \
+    [dict size $kept] $skew_ss $skew_ff]
+  close $report
+  utl::info FLW 1022 [format "skew trim: %d clock cells swapped; skew %.1f ps at SS, %.1f ps at FF" [dict size $kept] \
+    $skew_ss $skew_ff]
+}
+
 if {$step eq "touchup"} {
   # Setup after the reroute
   # The repair session meets its setup margin on estimates for the nets that it changed, and the full reroute moves
@@ -1048,8 +1391,11 @@ if {$step eq "touchup"} {
   # The lead trim comes last: a repair_timing after a swap made here stopped with EST-0104 (inconsistent parasitics
   # state) in run24's first touch-up, and on run22's database with the trim ahead of a repair.
   if {[info exists ::env(ECO_LEAD_TRIM)] && $::env(ECO_LEAD_TRIM) == 1} {
+    skew_figures_check $block
     sram_lead_trim $block
     violations "after the lead trim, on the extraction" $::report_file
+    flop_skew_trim $block
+    violations "after the skew trim, on the extraction" $::report_file
   }
   set swapped 0
   set swaps {}
