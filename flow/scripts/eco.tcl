@@ -1005,7 +1005,8 @@ proc sram_lead_trim {block} {
 # setup or hold slack before the swap, or below ECO_LEAD_SLACK ps where it had more. A round is put back when the
 # sum of the two corners' skews falls by less than 0.1 ps, when either corner's skew ends more than 0.5 ps above
 # its value before the trim (on run25's tree database one round took FF from 123.6 to 120.7 ps and SS from 127.2
-# to 127.3 ps), or when a pin more is over its slew limit; the trim then ends, as it does after
+# to 127.3 ps), when the regional gates' clock pins spread wider at a corner (a move above a gate moves its pin),
+# or when a pin more is over its slew limit; the trim then ends, as it does after
 # ECO_SKEW_TRIM_ROUNDS rounds or when no cell may move. On that database (placement estimate) three rounds took
 # the skew from 141.6 to 127.2 ps at SS and from 129.5 to 123.6 ps at FF with 7 cells swapped.
 # Arrivals are this session's: the late arrival is the slow corner's and the early one the fast corner's, scaled
@@ -1114,6 +1115,19 @@ proc arrival_bounds {arrivals} {
   return $bounds
 }
 
+proc gate_spread {} {
+  # late (SS) and early (FF, scaled by the derates) spread of the five regional gates' clock pins in ps
+  set late {}
+  set early {}
+  foreach gate {integrity bank0 bank1 bank2 bank3} {
+    set pin [get_pins u_gate_$gate.u_icg/CLK]
+    lappend late [expr {[sta::time_ui_sta [get_property $pin arrival_max_rise]] * 1e12}]
+    lappend early [expr {[sta::time_ui_sta [get_property $pin arrival_min_rise]] * 1e12}]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+    [expr {([tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]) * 1.05 / 0.95}]]
+}
+
 proc flop_slacks {flops} {
   # worst setup and hold slack in ps over the pins of each flop
   set slacks {}
@@ -1189,6 +1203,7 @@ proc flop_skew_trim {block} {
   close $report
   set start_ss $skew_ss
   set start_ff $skew_ff
+  lassign [gate_spread] gates_ss gates_ff
   set kept {}
   set held {}
   set slew_count [sta::max_slew_violation_count]
@@ -1302,7 +1317,9 @@ proc flop_skew_trim {block} {
       # every swap put back for slack: those cells are held, and the next round takes the cells below them
       continue
     }
+    lassign [gate_spread] new_gates_ss new_gates_ff
     if {$new_ss + $new_ff > $skew_ss + $skew_ff - 0.1 || $new_ss > $start_ss + 0.5 || $new_ff > $start_ff + 0.5
+        || $new_gates_ss > $gates_ss + 0.05 || $new_gates_ff > $gates_ff + 0.05
         || [sta::max_slew_violation_count] > $slew_count} {
       # no gain over both corners, or a corner over its skew before the trim: the round's swaps are put back
       dict for {cell swap} $swaps {
@@ -1310,8 +1327,9 @@ proc flop_skew_trim {block} {
       }
       read_spef_corners $::spef_file
       set report [open $::report_file a]
-      puts $report "skew trim round $round put back: no gain over both corners, a corner over its skew before the trim,\
-        or a pin more over its slew limit"
+      puts $report [format "skew trim round %d put back (gate spread %.1f ps at SS, %.1f ps at FF): no gain over both\
+        corners, a corner over its skew before the trim, a wider gate spread, or a pin more over its slew limit" \
+        $round $new_gates_ss $new_gates_ff]
       close $report
       break
     }
@@ -1322,13 +1340,15 @@ proc flop_skew_trim {block} {
     lassign [list $new_late_min $new_late_max $new_early_min $new_early_max] late_min late_max early_min early_max
     set skew_ss $new_ss
     set skew_ff $new_ff
+    set gates_ss $new_gates_ss
+    set gates_ff $new_gates_ff
   }
   set report [open $::report_file a]
   dict for {cell value} $kept {
     puts $report "skew trim: $cell to [[[$block findInst $cell] getMaster] getName]"
   }
-  puts $report [format "skew trim: %d clock cells swapped; %.1f ps at SS and %.1f ps at FF (early, scaled)" \
-    [dict size $kept] $skew_ss $skew_ff]
+  puts $report [format "skew trim: %d clock cells swapped; %.1f ps at SS and %.1f ps at FF (early, scaled); gate spread\
+    %.1f and %.1f ps" [dict size $kept] $skew_ss $skew_ff $gates_ss $gates_ff]
   close $report
   utl::info FLW 1022 [format "skew trim: %d clock cells swapped; skew %.1f ps at SS, %.1f ps at FF" [dict size $kept] \
     $skew_ss $skew_ff]
