@@ -1,0 +1,87 @@
+Run run25: the head's RTL from an empty build folder, with the ECO's neighbour nets and skew trim
+================================================================================================
+
+Run25 is ``make route NUM_CORES=14`` in a fresh clone of commit 66f9821 with an
+empty build folder, started at 22:11, followed by ``make signoff NUM_CORES=14``
+in the same clone once the clone had been brought forward to the ECO commits
+(a script in the build folder waits for the route to end, pulls and starts the
+sign-off). Commit 66f9821 carries the RTL of ed0178e and the tree stage of
+635ae2e, as run24 did, and the settings rule that leaves out a section's closing
+blank line; every stage up to the route is therefore run24's, at 14 threads in
+place of 12. The commits pulled before the ECO stage:
+
+- e56fee6: the fix route removes the wires of the neighbour nets of the fix's
+  cells, and runs again while each DRT-1231 stop names a new net (up to six
+  sessions).
+- be3b570 and d5ed1c7: the flop skew trim in the first touch-up.
+
+Stages
+------
+
+=====================================  ==============  ==========
+stage                                  time            minutes
+=====================================  ==============  ==========
+synthesis, floorplan and placement     22:11 to 22:28  17
+clock tree and its shift session       22:28 to 23:20  52
+global routing with repair             23:20 to 23:59  39
+=====================================  ==============  ==========
+
+Synthesis gave 111,842 cells, as in run24. The tree stage's messages equal
+run24's: one gate copy added to the balance (FLW-0926), 137 tree means of 572.5
+to 626.2 ps after the balance with 735 delay repeaters, 5,141 hold buffers, and
+``shift`` hold +8.3 ps at SS and +8.0 ps at FF after the shift session.
+
+The tree database's skew
+------------------------
+
+A timing session of the fast corner alone on the tree database
+(``4_1_cts.odb``, placement estimate with the tree's M5 wire setting) read the
+core_clk flop arrivals from 338.9 to 473.6 ps. Both ends sat in single
+regions: the 19 earliest flops (338.9 to 339.7 ps) on two BUFx8 SLVT leaves of
+bank 0's capture gate, the latest (465.6 to 473.6 ps) on leaves of one bank 3
+write queue entry gate. Within single register-enable gate trees the arrivals
+spread by up to 84 ps (bank 0's capture gate, 512 flops, 338.9 to 422.4 ps),
+so the balance of tree means alone cannot bring the skew to its target. Every
+clock cell from bank 0's trunk branch down to its earliest leaves had flops
+near the earliest arrival and none near the latest, and the reverse held on
+bank 3's branch.
+
+The ECO's skew trim (be3b570, d5ed1c7) was run on a copy of this database with
+placement estimates in place of the extraction (two threads): six rounds swapped
+28 clock cells to their slower or faster twins and took the skew from 141.6 to
+127.3 ps at SS and from 129.5 to 115.1 ps at FF (early arrivals scaled), with
+the gate spread at 40.2 ps at SS and 29.4 ps at FF on those estimates; the
+seventh round was put back.
+
+Route and ECO
+-------------
+
+=====================================  ==============  ==========
+stage                                  time            minutes
+=====================================  ==============  ==========
+detailed routing and fill              23:59 to 01:00  61
+ECO measurement, both modes            01:00 to 01:13  13
+ECO repair session                     01:13 to 02:44  91
+ECO shift session and reroute          02:44 to (running at 03:40)
+=====================================  ==============  ==========
+
+Global routing ended without overflow and the detailed router without a marker.
+The ECO's measurement of the routed layout and its repair session read the same
+figures as run24's, though the repair took 91 minutes (run24: 62, at 12
+threads):
+
+.. code-block:: text
+
+   before slow: setup WNS -81.5 ps, TNS -5938.3 ps, 278 endpoints; hold WNS 10.1 ps, TNS 0.0 ps, 0 endpoints
+   before fast: setup WNS 175.2 ps, TNS 0.0 ps, 0 endpoints; hold WNS -24.1 ps, TNS -729.1 ps, 91 endpoints
+   before: 155 pins over their slew limit, 0 over their capacitance limit
+   before shift slow: hold WNS -68.3 ps, TNS -3308.1 ps, 79 endpoints
+   before shift fast: hold WNS -24.1 ps, TNS -1193.3 ps, 153 endpoints
+   repair func, on global-route estimates for changed nets slow: setup WNS 9.9 ps, TNS 0.0 ps, 0 endpoints; hold WNS 34.7 ps, TNS 0.0 ps, 0 endpoints
+   repair func, on global-route estimates for changed nets fast: setup WNS 185.7 ps, TNS 0.0 ps, 0 endpoints; hold WNS 12.0 ps, TNS 0.0 ps, 0 endpoints
+   shift repaired, on global-route estimates slow: hold WNS 12.2 ps, TNS 0.0 ps, 0 endpoints
+   shift repaired, on global-route estimates fast: hold WNS 12.0 ps, TNS 0.0 ps, 0 endpoints
+
+The neighbour nets of e56fee6 were tried on a copy of the routed database
+(``5_3_fillcell.odb``, two threads) with two hold buffers swapped to their LVT
+twins: 4 changed nets and 42 neighbour nets, found in 9.7 s.

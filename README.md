@@ -13,25 +13,21 @@ Final layout of run `run22` (cells coloured by unit: integrity orange, control g
 cyan and pink, egress brown; clock repeaters and gates black; macros dark grey). The larger picture is
 `runs/pictures/run22_final.png`.
 
-**The head is not signed off.** Since run19's sign-off the RTL, the constraints, the bench and the flow have
-changed for faults found with legal input (listed under Closed). Run `run24` lays out the head's RTL (commit
-ed0178e, whose register port request gate changes only at a `mgmt_clk` edge): `make signoff NUM_CORES=12` from a
-fresh clone of commit 9b52227 with an empty build folder, with the flow commits 635ae2e, a27126d and 564102a pulled
-in before the stages that read them (record `runs/run24.rst`). Its tree stage no longer leaves a copy of a clock
-gate out of the balance, global routing ended without overflow and detailed routing without a marker. Its first ECO
-touch-up stopped with EST-0104 after the new SRAM lead trim, which removed the rerouted database; 564102a moves the
-trim behind the touch-up's repair and adds a shift hold fix after the ECO stage, and the ECO's sessions from the
-shift session on were started again by hand in the order of the recipe. Its ECO, with a fourth route attempt of the fix started by hand
-(the recipe's three each stopped with DRT-1231 on a scan enable pin), ended at 12:56 with func setup +3.1 ps at SS,
-hold +3.2 ps at FF and shift hold -11.4 ps at SS, for the shift fix stage. The `make signoff` that followed found the
-ECO section's settings copy changed (564102a appended a section after it, which added a trailing blank line to the
-copy), took the ECO stage as out of date and removed its database; it was stopped, and run24 has no sign-off
-result. Run22 (RTL of a078cd9) failed `crossings` on its port gate
-(mended in 54fcd86) and `clocks` on the skew of 54 port registers below a gate copy that the balance left out
-(mended in 635ae2e); run23 (RTL of 54fcd86) was stopped during its detailed routing by the end of a session. The
-last layout signed off is run19's, of the RTL before the repairs (commit 07b9e51): `SIGNOFF PASS hyrax_rxdp: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Release 1.0 (tag `v1.0`) is the routed
-layout of run `run10`. What is open is listed under Open and in `signoff/pending`.
+**The head is not signed off.** The last layout signed off is run19's, of the RTL before the repairs (commit
+07b9e51): `SIGNOFF PASS hyrax_rxdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+It lacks every repair listed under Closed from the receive path repairs on (22c3167 to ed0178e), among them the two
+serious reset faults (a short reset pulse that loses an accepted AXI4 write address or acknowledges a register
+write never made, and a mgmt reset near a `mgmt_clk` edge that hands the core an access made of two accesses'
+fields), and its timing was judged without the SRAM setup and hold derate. Run `run25` lays out the head's RTL
+(commit ed0178e): `make route NUM_CORES=14` and then `make signoff NUM_CORES=14` from a fresh clone with an empty
+build folder, the ECO commits e56fee6, be3b570 and d5ed1c7 pulled in before its ECO stage (record
+`runs/run25.rst`). Its stages up to the route equal run24's (no global-route
+overflow, no routing marker, setup -81.5 ps at SS on the routed layout before the ECO, whose repair session met its
+estimates at +9.9 ps); at this commit its ECO is routing the design again, and no ECO result, shift fix, finish or
+sign-off of it is in. Run24, of the same RTL, lost its ECO database to a
+settings copy that a later config section had changed (mended in 66f9821), and run22 (RTL of a078cd9) failed
+`crossings` and `clocks` (mended in 54fcd86 and 635ae2e). Release 1.0 (tag `v1.0`) is the routed layout of run
+`run10`. What is open is listed under Open and in `signoff/pending`.
 
 ## Targets
 
@@ -95,23 +91,22 @@ Closed:
   nearest the mean clock arrival on them (d261264: run20's 84 output hold misses in `shift` came from a reference
   register 51 ps after the mean); the tree stage's balance takes in the trees of clock gate copies that the tree
   builder makes (635ae2e); the ECO's first touch-up trims the staging SRAMs' clock leads on the extraction with
-  threshold-voltage twins of their pin repeaters (a27126d, 564102a), and a stage after the ECO repairs shift hold
-  on its last extraction (564102a); the hand-off views (`make views`) and the check of the Liberty views against
-  flat timing. The lead trim and the shift fix have run on run22's database and in run24 (record), not yet to a
-  signed-off layout.
+  threshold-voltage twins of their pin repeaters (a27126d, 564102a) and then trims the flop skew with
+  threshold-voltage twins of clock cells (be3b570, d5ed1c7), the fix route also routes again the nets on the cells
+  beside the fix's cells and is tried again while each DRT-1231 stop names a new net (e56fee6), a stage after the
+  ECO repairs shift hold on its last extraction (564102a), and a config section's settings copy leaves out its
+  closing blank line, so that appending a section changes no stage's inputs (66f9821); the hand-off views (`make
+  views`) and the check of the Liberty views against flat timing. The lead trim and the shift fix have run on
+  run22's database and in run24, the skew trim on run25's tree database with placement estimates and the neighbour
+  nets on run25's routed database with two cells changed (records), none yet to a signed-off layout.
 - Sign-off at `hyrax_rxdp` on run19's layout of the RTL before the repairs: `SIGNOFF PASS`, all 28 groups that
   apply, with setup +1.4 ps and hold +5.9 ps, and its project checks (scan shift through all 16 chains,
   four-state, unclocked, SLVT share 12.5%, chip-feed drop 1.18%, hand-off views and their Liberty check).
 
 Open (targets that stay missed are also rows of `signoff/pending`; figures, causes and attempts are in the run
 records):
-- Sign-off of the head. Run24, the layout of the head's RTL, ended its ECO stage with func setup +3.1 ps at SS,
-  hold +3.2 ps at FF and shift hold -11.4 ps at SS (the shift fix stage was to repair it), and lost that database
-  before its sign-off (status above, `runs/run24.rst`). Its routed layout had missed setup by 81.5 ps at SS before
-  the ECO (run22: 49.3 ps); the touch-up's threshold-voltage swaps took -74.8 ps after the reroute to -8.6 ps and,
-  after the fix, to +3.1 ps. The ECO's fix route retries add only the net of the last DRT-1231 stop, so three
-  attempts did not suffice in run24. The settings rule copies a section's terminating blank line, so a section
-  appended after the last one changes the last one's copy.
+- Sign-off of the head: run25 (status above, `runs/run25.rst`) has not reached it. Its routed layout missed setup
+  by 81.5 ps at SS before the ECO, as run24's did (run22: 49.3 ps).
 - The rate with many queue pairs in order: each queue pair in mid-message holds one of the 64 parking places
   between its packets, so above about 100 such queue pairs FIRST and MIDDLE packets are dropped and sent again.
   The rate out is 0.64 to 0.67 W beats a cycle at 128 queue pairs and 0.32 to 0.33 at 256, against 0.75; it holds
@@ -154,8 +149,8 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, synthesis, the gating check, floorplan,
 the pin check (`make check-pins`), global placement, `signoff run --early` on the placed database and the
-floorplan check. From a fresh clone of commit 567961c with an empty HOME and environment, `.ci/run` passed in 20
-minutes on the 15-core machine while run24's shift session ran beside it (and at 635ae2e in 18 minutes).
+floorplan check. From a fresh clone of commit d5ed1c7 with an empty HOME and environment, `.ci/run` passed in 31
+minutes on the 15-core machine while run25's ECO repair session ran beside it (at 567961c in 20 minutes).
 
 `make signoff` builds every stage that is out of date, runs the whole `signoff run` with `--record` and beside it
 the project's own checks (`make clock-figures vt-share unclocked scan-shift four-state ir-chip-feed`, output in
@@ -168,9 +163,11 @@ from their leaf buffer to a nearer one of their tree, routes the design again, a
 still miss setup, and the drivers of nets over their slew limit, to a faster threshold voltage of the same
 footprint, which changes no wire; `flow/scripts/eco_swap.py` writes the swaps with OpenDB alone and fails if
 any signal net is left without a wire. A fix session then repairs remaining slew and hold misses with new cells,
-with every other net dont_touch, and routes the changed nets in sessions of their own (up to three, after a stop
-with DRT-1231), and the touch-up runs once more. The first touch-up ends with the staging SRAMs' clock lead trim,
-from the project's clock figures on the rerouted database. A stage of its own after the ECO
+with every other net dont_touch, and routes the changed nets in sessions of their own, with the nets on the cells
+beside each changed cell routed again too (up to six sessions, while each stop is a DRT-1231 on a net not yet
+routed again), and the touch-up runs once more. The first touch-up ends with the staging SRAMs' clock lead trim
+and the flop skew trim, threshold-voltage swaps of clock cells checked against the project's clock figures on the
+rerouted database. A stage of its own after the ECO
 (`flow/scripts/eco_shift_fix.tcl`) repairs shift hold on the ECO's last extraction, routes the changed nets and
 measures both modes again; `make final` runs it ahead of the finish. Other targets: `make clock-stages` (each tree stage's arrival by region, a report), `make bench`, `mutants`, `coverage`, `gating`, `early`, `check-floorplan`,
 `check-pins`, `pin-table` (the integration notes' pin table, from a placed database), `model` and `proofs` (the
