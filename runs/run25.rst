@@ -62,7 +62,9 @@ stage                                  time            minutes
 detailed routing and fill              23:59 to 01:00  61
 ECO measurement, both modes            01:00 to 01:13  13
 ECO repair session                     01:13 to 02:44  91
-ECO shift session and reroute          02:44 to (running at 03:40)
+ECO shift session and reroute          02:44 to 03:53  69
+clock figures for the trims            03:53 to 03:58  5
+first touch-up with the trims          03:58 to 04:44  46
 =====================================  ==============  ==========
 
 Global routing ended without overflow and the detailed router without a marker.
@@ -85,3 +87,36 @@ threads):
 The neighbour nets of e56fee6 were tried on a copy of the routed database
 (``5_3_fillcell.odb``, two threads) with two hold buffers swapped to their LVT
 twins: 4 changed nets and 42 neighbour nets, found in 9.7 s.
+
+The reroute again equalled run24's: shift hold -35.2 ps at SS on 20 endpoints
+and -1.1 ps at FF after it, and setup -74.8 ps at SS before the touch-up. The
+project's clock figures on the rerouted database and the ECO's extraction
+(``5_4_eco_leads``) equal run24's as well:
+
+==============================  ================  ================  ==========
+figure                          SS                FF                target
+==============================  ================  ================  ==========
+core_clk insertion, max         621.0 ps          431.5 ps          350 ps
+core_clk insertion, min         497.8 ps          324.1 ps
+skew over 26,781 flops          123.2 ps          103.2 ps          80 ps
+regional gate clock pins        42.6 ps           22.7 ps           25 ps
+==============================  ================  ================  ==========
+
+The first touch-up's five setup rounds and two slew rounds left setup at -8.6
+ps at SS on two endpoints, as in run24, and the lead trim made run24's two
+swaps. The skew trim's check read 123.2 ps at SS (the figures' value) and 99.8
+ps at FF from the scaled early arrivals (figures: 103.2 ps). Its first round
+swapped four cells, which took the skew to 119.3 ps at SS and 98.1 ps at FF but
+the regional gates' spread from 42.6 to 49.7 ps at SS (the cells stood above
+gates), so the round was put back; the trim of d5ed1c7 then ended with no
+swap. The head's trim leaves the cells above the regional gates' clock pins to
+the gate balance, and holds a put-back round's cells and goes on with the
+cells below them (section The head's skew trim on the rerouted database).
+
+The fix session (04:44 to 04:53) repaired slew and hold with new cells on 12
+nets and listed 116 neighbour nets. Its first route session stopped with
+DRT-1231 at 05:04 on ``u_control.u_tracker.last_entry[6]/SE``, a scan enable pin whose
+net was not among the neighbour nets; the second session, with that net added,
+then started. So the neighbour nets did not prevent that stop: the pin lies
+outside the 1 um and one-row halo of every changed cell, and the cause of such
+stops remains untraced. The route's retries are what carry the stage past them.

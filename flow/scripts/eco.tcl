@@ -999,15 +999,17 @@ proc sram_lead_trim {block} {
 # clock cell's twin of another threshold voltage keeps its footprint and pins, so a swap changes no wire.
 # After the lead trim, each round marks every buffer or inverter of the tree whose flops reach within
 # ECO_SKEW_TRIM_WINDOW ps of the earliest arrival at a corner and not of the latest (to go slower: SLVT to LVT to
-# RVT), or the reverse (to go faster). Such a cell may move when it has that twin and every flop below it has
+# RVT), or the reverse (to go faster). Cells above a regional gate's clock pin stay as the gate balance set them
+# (run25's first touch-up: its first round's four cells, above gates, widened the SS gate spread from 42.6 to
+# 49.7 ps). Such a cell may move when it has that twin and every flop below it has
 # ECO_LEAD_SLACK ps of setup and hold slack; the topmost movable cell on each path from the root is swapped. The
 # extraction is read back, and a cell's swap is put back (and the cell held) when one of its flops ends below its
 # setup or hold slack before the swap, or below ECO_LEAD_SLACK ps where it had more. A round is put back when the
 # sum of the two corners' skews falls by less than 0.1 ps, when either corner's skew ends more than 0.5 ps above
 # its value before the trim (on run25's tree database one round took FF from 123.6 to 120.7 ps and SS from 127.2
 # to 127.3 ps), when the regional gates' clock pins spread wider at a corner (a move above a gate moves its pin),
-# or when a pin more is over its slew limit; the trim then ends, as it does after
-# ECO_SKEW_TRIM_ROUNDS rounds or when no cell may move. On that database (placement estimate) three rounds took
+# or when a pin more is over its slew limit; the cells of a round put back are held, and the next round takes the
+# cells below them. The trim ends after ECO_SKEW_TRIM_ROUNDS rounds or when no cell may move. On that database (placement estimate) three rounds took
 # the skew from 141.6 to 127.2 ps at SS and from 129.5 to 123.6 ps at FF with 7 cells swapped.
 # Arrivals are this session's: the late arrival is the slow corner's and the early one the fast corner's, scaled
 # by the derates (1.05 / 0.95) for the FF figure. Both are checked against the project's clock figures on this
@@ -1036,6 +1038,7 @@ proc clock_cell_flops {block} {
   }
   set below {}
   set parent {}
+  set ::skew_trim_above_gates {}
   set pending [list [list $root ""]]
   set order {}
   while {[llength $pending] > 0} {
@@ -1054,6 +1057,9 @@ proc clock_cell_flops {block} {
         continue
       }
       set next $above
+      if {[regexp {^u_gate_(bank\d|integrity)\.u_icg$} [$inst getName]] && $above ne ""} {
+        dict set ::skew_trim_above_gates $above 1
+      }
       if {[regexp {^(BUF|INV)} $master]} {
         set next [$inst getName]
         dict set parent $next $above
@@ -1066,6 +1072,14 @@ proc clock_cell_flops {block} {
           lappend pending [list [$output getNet] $next]
         }
       }
+    }
+  }
+  # cells above a regional gate's clock pin stay as the tree stage's gate balance set them
+  foreach cell [dict keys $::skew_trim_above_gates] {
+    set above [dict get $parent $cell]
+    while {$above ne ""} {
+      dict set ::skew_trim_above_gates $above 1
+      set above [dict get $parent $above]
     }
   }
   # each cell's flops include those of the cells below it (children come after their parents in the walk)
@@ -1242,7 +1256,8 @@ proc flop_skew_trim {block} {
     set slacks [flop_slacks [lsort -unique $sided_flops]]
     set movable {}
     dict for {cell direction} $side {
-      if {[dict exists $held $cell] || [string match sram_clock_* $cell]} {
+      if {[dict exists $held $cell] || [string match sram_clock_* $cell]
+          || [dict exists $::skew_trim_above_gates $cell]} {
         continue
       }
       set master [[[$block findInst $cell] getMaster] getName]
@@ -1324,14 +1339,15 @@ proc flop_skew_trim {block} {
       # no gain over both corners, or a corner over its skew before the trim: the round's swaps are put back
       dict for {cell swap} $swaps {
         replace_cell [get_cells $cell] [lindex [get_lib_cells */[lindex $swap 0]] 0]
+        dict set held $cell 1
       }
       read_spef_corners $::spef_file
       set report [open $::report_file a]
-      puts $report [format "skew trim round %d put back (gate spread %.1f ps at SS, %.1f ps at FF): no gain over both\
-        corners, a corner over its skew before the trim, a wider gate spread, or a pin more over its slew limit" \
-        $round $new_gates_ss $new_gates_ff]
+      puts $report [format "skew trim round %d put back (%.1f ps at SS, %.1f ps at FF, gate spread %.1f and %.1f ps): no\
+        gain over both corners, a corner over its skew before the trim, a wider gate spread, or a pin more over its\
+        slew limit; its cells held" $round $new_ss $new_ff $new_gates_ss $new_gates_ff]
       close $report
-      break
+      continue
     }
     dict for {cell swap} $swaps {
       dict set kept $cell 1

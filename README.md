@@ -23,8 +23,12 @@ fields), and its timing was judged without the SRAM setup and hold derate. Run `
 build folder, the ECO commits e56fee6, be3b570 and d5ed1c7 pulled in before its ECO stage (record
 `runs/run25.rst`). Its stages up to the route equal run24's (no global-route
 overflow, no routing marker, setup -81.5 ps at SS on the routed layout before the ECO, whose repair session met its
-estimates at +9.9 ps); at this commit its ECO is routing the design again, and no ECO result, shift fix, finish or
-sign-off of it is in. Run24, of the same RTL, lost its ECO database to a
+estimates at +9.9 ps), and so do its reroute (setup -74.8 ps at SS, shift hold -35.2 ps at SS), its clock
+figures on the rerouted database and its first touch-up (setup -8.6 ps at SS on two endpoints). Its skew trim made
+no swap: its first round, above the regional gates, widened their spread and was put back, and the trim of
+d5ed1c7 stopped there (the head's trim leaves those cells alone and goes on). At this commit its fix route is in its third session (the first two
+stopped with DRT-1231 on scan enable pins, each net then added), and no ECO result, shift fix, finish or sign-off
+of it is in. Run24, of the same RTL, lost its ECO database to a
 settings copy that a later config section had changed (mended in 66f9821), and run22 (RTL of a078cd9) failed
 `crossings` and `clocks` (mended in 54fcd86 and 635ae2e). Release 1.0 (tag `v1.0`) is the routed layout of run
 `run10`. What is open is listed under Open and in `signoff/pending`.
@@ -113,11 +117,14 @@ records):
   up to 96 (bench record, section Rate with many queue pairs in order). The bench run `rate_96` checks 0.75 there.
 - Every project clock target except the gate spread at FF (run19, final SPEF): insertion 646.6 ps at SS and
   428.1 ps at FF against 350 ps, skew 137.8 and 95.1 ps against 80 ps, gate spread 41.8 ps at SS against 25, SRAM
-  leads 10 of 16 in range at SS and 7 of 16 at FF. Run24's rerouted database, before its touch-up, read insertion
-  621.0 ps at SS and 431.5 ps at FF, skew 123.2 and 103.2 ps, gate spread 42.6 ps at SS and 22.7 ps at FF and 10
-  and 7 leads in range: better than run19 at SS in insertion and skew, worse at FF in insertion (by 3.4 ps) and
-  skew (by 8.1 ps) and at SS in gate spread (by 0.8 ps). The trees are balanced on the placement estimate at SS
-  alone, and the FF spread was not traced. Run22's skew of 221.6 ps came from a gate copy's tree that the balance
+  leads 10 of 16 in range at SS and 7 of 16 at FF. The rerouted databases of run24 and run25 (the head's RTL) read
+  insertion 621.0 ps at SS and 431.5 ps at FF, skew 123.2 and 103.2 ps, gate spread 42.6 ps at SS and 22.7 ps at
+  FF and 10 and 7 leads in range: better than run19 at SS in insertion and skew, worse at FF in insertion (by 3.4
+  ps) and skew (by 8.1 ps) and at SS in gate spread (by 0.8 ps), which would be regressions in a final layout. On
+  run25's tree database both ends of the FF arrivals sat in single regions (bank 0's capture gate early, a bank 3
+  write queue entry gate late), and single gate trees spread by up to 84 ps; the ECO's skew trim answers the skew
+  with threshold-voltage swaps of clock cells below the gates and has not yet reached a final layout. The gate
+  spread at SS has no trim. Run22's skew of 221.6 ps came from a gate copy's tree that the balance
   left out (mended in 635ae2e). Four tree attempts have missed insertion and skew; the last, a
   clock gate copy for each cluster of a gate's flops (run15's trial), raised the balanced tree means by about 40
   ps. The specification's stage budget, read on run15's tree (`make clock-stages`), shows where: the trunk takes
