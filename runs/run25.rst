@@ -120,3 +120,50 @@ net was not among the neighbour nets; the second session, with that net added,
 then started. So the neighbour nets did not prevent that stop: the pin lies
 outside the 1 um and one-row halo of every changed cell, and the cause of such
 stops remains untraced. The route's retries are what carry the stage past them.
+
+The head's skew trim on the rerouted database
+---------------------------------------------
+
+The trim of f154c42 was run in a session of its own (two threads) on a copy of
+run25's rerouted database with the first touch-up's 122 swaps written by
+``eco_swap.py`` and the ECO's extraction of the rerouted database, beside the
+run's fix route. Its check read the same figures as the touch-up's (123.2 ps
+at SS, 99.8 ps at FF from the scaled early arrivals). Its rounds, up to the end
+of the session:
+
+.. code-block:: text
+
+   skew trim round 1: 2 clock cells swapped, 2 put back for slack; 119.2 ps at SS, 98.0 ps at FF
+   skew trim round 2: 4 clock cells swapped, 0 put back for slack; 116.9 ps at SS, 96.8 ps at FF
+   skew trim round 3: 2 clock cells swapped, 0 put back for slack; 116.9 ps at SS, 96.8 ps at FF
+   skew trim round 3 put back (116.9 ps at SS, 96.8 ps at FF, gate spread 42.6 and 22.6 ps): no gain over both corners, ...; its cells held
+
+The FF values are early arrivals scaled by the derates, which read 3.4 ps
+below the clock figures' late FF skew on this database before the trim; so
+after two kept rounds the FF skew would read about 100 ps in the figures,
+still above run19's listed 95.1 ps. The later rounds had not ended when this
+record was written.
+
+Where run25 stood at the end of the session
+-------------------------------------------
+
+The fix route's first three sessions each stopped with DRT-1231 on a scan
+enable pin of a net outside the neighbour halo (117, 118 and 119 nets listed
+after them), and the fourth session was running at 05:38. No ECO result, shift
+fix, finish, project check or sign-off of run25 is in this record. The build
+folder holds the routed database (``5_3_fillcell.odb``), the rerouted database
+(``5_4_eco_rerouted.odb``), the repair session's database and, once the ECO
+ends, ``5_route.odb``. A later session that finds the folder can go on from the
+rerouted database with the head's trim (the touch-up onwards, as run24's
+record describes for a by-hand continuation), or from ``5_route.odb`` into the
+shift fix stage; a fresh clone gives every input a new date, so make would
+take every stage as out of date unless the clone's files get a date before the
+databases'.
+
+Not run or not read
+-------------------
+
+- No final layout, so no final clock figures, no sign-off, no project checks
+  and no views for run25.
+- The cause of the DRT-1231 stops on scan enable pins was not traced.
+- The gate spread at SS (42.6 ps against run19's 41.8 ps) has no trim.
