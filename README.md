@@ -26,11 +26,11 @@ overflow, no routing marker, setup -81.5 ps at SS on the routed layout before th
 estimates at +9.9 ps), and so do its reroute (setup -74.8 ps at SS, shift hold -35.2 ps at SS), its clock
 figures on the rerouted database and its first touch-up (setup -8.6 ps at SS on two endpoints). Its skew trim made
 no swap: its first round, above the regional gates, widened their spread and was put back, and the trim of
-d5ed1c7 stopped there (the head's trim leaves those cells alone and goes on). When the session ended its fix route was in its fourth session (the first three stopped with
+d5ed1c7 stopped there (the head's trim leaves those cells alone and goes on). At this commit (05:38) its fix route is in its fourth session (the first three stopped with
 DRT-1231 on scan enable pins, each net then added), and no ECO result, shift fix, finish or sign-off of it is in.
 The head's trim, run on a copy of run25's rerouted database, took skew from 123.2 to 116.9 ps at SS and from
-99.8 to 96.8 ps at FF (early arrivals scaled; the figures read FF 3.4 ps higher) in two kept rounds before the
-session ended. Run24, of the same RTL, lost its ECO database to a
+99.8 to 96.8 ps at FF (early arrivals scaled; the figures read FF 3.4 ps higher) in two kept rounds; its later rounds
+were running. Run24, of the same RTL, lost its ECO database to a
 settings copy that a later config section had changed (mended in 66f9821), and run22 (RTL of a078cd9) failed
 `crossings` and `clocks` (mended in 54fcd86 and 635ae2e). Release 1.0 (tag `v1.0`) is the routed layout of run
 `run10`. What is open is listed under Open and in `signoff/pending`.
