@@ -137,12 +137,15 @@ of the session:
    skew trim round 2: 4 clock cells swapped, 0 put back for slack; 116.9 ps at SS, 96.8 ps at FF
    skew trim round 3: 2 clock cells swapped, 0 put back for slack; 116.9 ps at SS, 96.8 ps at FF
    skew trim round 3 put back (116.9 ps at SS, 96.8 ps at FF, gate spread 42.6 and 22.6 ps): no gain over both corners, ...; its cells held
+   skew trim round 4: 2 clock cells swapped, 0 put back for slack; 116.9 ps at SS, 96.8 ps at FF
+   skew trim round 4 put back (116.9 ps at SS, 96.8 ps at FF, gate spread 42.6 and 22.6 ps): no gain over both corners, ...; its cells held
 
 The FF values are early arrivals scaled by the derates, which read 3.4 ps
 below the clock figures' late FF skew on this database before the trim; so
 after two kept rounds the FF skew would read about 100 ps in the figures,
-still above run19's listed 95.1 ps. The later rounds had not ended when this
-record was written.
+still above run19's listed 95.1 ps. Rounds 3 and 4 gained nothing (the cells
+that reach the ends either have no twin left or carry flops short of the slack
+guard); the last four rounds had not ended when this record was written.
 
 Where run25 stood at the end of the session
 -------------------------------------------
