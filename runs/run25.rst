@@ -143,9 +143,9 @@ of the session:
 The FF values are early arrivals scaled by the derates, which read 3.4 ps
 below the clock figures' late FF skew on this database before the trim; so
 after two kept rounds the FF skew would read about 100 ps in the figures,
-still above run19's listed 95.1 ps. Rounds 3 and 4 gained nothing (the cells
-that reach the ends either have no twin left or carry flops short of the slack
-guard); the last four rounds had not ended when this record was written.
+still above run19's listed 95.1 ps. Rounds 3 and 4 gained nothing (which
+cells they swapped and why the ends did not move was not read); the last four
+rounds had not ended when this record was written.
 
 Where run25 stood at the end of the session
 -------------------------------------------
